@@ -1,0 +1,105 @@
+# Vergennes-SW build. Synthesis and layout stages write into build/; a stage
+# reruns only when the content of its inputs or settings changes.
+
+SHELL   := /bin/bash
+TOP     := vergennes
+BUILD   := build
+THREADS ?= 8
+
+include flow/config.mk
+include tools/tools.mk
+
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ROUTE_DEPTH ?=
+MODES       := func shift bist
+
+KIT_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM      := RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
+TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+LEF_FILES := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+             $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_SRAM)/lef/$(SRAM).lef
+
+SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+NETLIST   := $(BUILD)/synth/$(TOP).v
+
+export PROJECT_ROOT := $(CURDIR)
+export THREADS TOP SLOW_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
+
+# stage NAME, INPUT FILES, SETTINGS, COMMAND
+# The stage is skipped when its inputs and settings hash to the value stored
+# by its last good run. A failed run removes the hash, so it runs again.
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@sum=$$( { sha256sum $(sort $(2)) | cut -c1-64; echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(BUILD)/$(1)/inputs.sha256 ] && [ "$$(cat $(BUILD)/$(1)/inputs.sha256)" = "$$sum" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(BUILD)/$(1)/inputs.sha256; start=$$SECONDS; \
+	    if ! ( $(4) ) > $(BUILD)/$(1)/$(1).log 2>&1; then \
+	        tail -30 $(BUILD)/$(1)/$(1).log; echo "$(1): FAILED, see $(BUILD)/$(1)/$(1).log"; exit 1; \
+	    fi; \
+	    echo "$$sum" > $(BUILD)/$(1)/inputs.sha256; \
+	    echo "$(1): done in $$((SECONDS - start)) s"; \
+	fi
+endef
+
+.PHONY: all synth floorplan grid place timing early check-floorplan check-floorplan-bad picture clean-layout
+
+all: place timing check-floorplan
+
+# synthesis
+synth:
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SLOW_LIBS),$(RTL_FILES) $(ROUTE_DEPTH), \
+	    SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=constraints/func.sdc $(SYNTH_COMMAND) && \
+	    $(call count_logic_cells,$(NETLIST),$(BUILD)/synth/cell_count.txt) && \
+	    cat $(BUILD)/synth/cell_count.txt)
+
+# layout stages, each from the database of the one before
+LAYOUT_ENV = NETLIST=$(NETLIST) MODE_SDC=constraints/func.sdc STAGE_OUT=$(BUILD)/$(1)
+
+floorplan: synth
+	$(call stage,floorplan,$(NETLIST) $(SDC_FILES) flow/config.mk flow/load.tcl flow/floorplan.tcl \
+	    flow/scan_replace.tcl flow/checks.tcl $(LEF_FILES),, \
+	    $(call LAYOUT_ENV,floorplan) START_DB= $(LAYOUT_COMMAND) flow/floorplan.tcl)
+
+grid: floorplan
+	$(call stage,grid,$(BUILD)/floorplan/floorplan.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/pdn.tcl \
+	    flow/checks.tcl,, \
+	    $(call LAYOUT_ENV,grid) START_DB=$(BUILD)/floorplan/floorplan.odb $(LAYOUT_COMMAND) flow/pdn.tcl)
+
+place: grid
+	$(call stage,place,$(BUILD)/grid/grid.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/place.tcl \
+	    flow/checks.tcl,, \
+	    $(call LAYOUT_ENV,place) START_DB=$(BUILD)/grid/grid.odb $(LAYOUT_COMMAND) flow/place.tcl)
+
+# placed timing in every mode
+timing: place
+	@for mode in $(MODES); do \
+	    mkdir -p $(BUILD)/timing; \
+	    MODE=$$mode MODE_SDC=constraints/$$mode.sdc START_DB=$(BUILD)/place/placed.odb \
+	        $(LAYOUT_COMMAND) flow/report_timing.tcl > $(BUILD)/timing/$$mode.rpt 2>&1 || { tail $(BUILD)/timing/$$mode.rpt; exit 1; }; \
+	    echo "timing: $(BUILD)/timing/$$mode.rpt"; \
+	done
+
+# the sign-off command's constraint checks on the placed layout
+early: place
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def
+
+# floorplan and scan rules, and a bad floorplan that must fail them
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --lef $(LEF_FILES) --config flow/config.mk
+
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --lef $(LEF_FILES) --config flow/config.mk
+
+# layout picture of the placed chip
+picture: place
+	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture.tcl \
+	    > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
+
+clean-layout:
+	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/timing

@@ -1,0 +1,11 @@
+run,rtl,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,utilization_pct,record
+synth-256,full,synthesis,func,,,,,,779085,36937,,route_depth.rst
+synth-128,full,synthesis,func,,,,,,665136,32907,,route_depth.rst
+place-0,full,placement,,,,,0.0990,,987885,,53.1,place_buffers.rst
+place-1,full,placement,func,-1.055,-2.147,-0.590,,,,,,place_spi_crossing.rst
+place-2,full,placement,func,0.984,0.000,-0.549,,,,,,place_spi_crossing.rst
+place-3,full,placement,func,0.673,0.000,-0.610,0.0987,,980966,,52.9,place_spi_crossing.rst
+place-3,full,placement,shift,12.124,0.000,0.398,0.0987,,980966,,52.9,place_spi_crossing.rst
+place-3,full,placement,bist,0.673,0.000,-0.610,0.0987,,980966,,52.9,place_spi_crossing.rst
+early-1,full,placement,all,,,,,,,,,early_pad_liberty.rst
+early-2,full,placement,all,,,,,,,,,early_pad_liberty.rst
