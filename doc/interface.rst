@@ -360,7 +360,7 @@ packet-not-accepted answers, ``RX_RETRIES`` packet-retry answers, ``TX_PACKETS``
 for the first time, ``TX_RETRANSMITS`` packets sent again, and ``SYMBOL_ERRORS`` control symbols
 that were discarded or ignored.
 
-The route table of each port has ``ROUTE_DEPTH`` entries (256 in this design). A packet whose
+The route table of each port has ``ROUTE_DEPTH`` entries (128 in this design). A packet whose
 destination ID is ``ROUTE_DEPTH`` or more, or whose entry is not valid, has an invalid route.
 Entries at or beyond ``ROUTE_DEPTH`` read as 0 and ignore writes.
 
@@ -412,7 +412,7 @@ clock of all eight memories to ``core_clk``; runs March C- on port A and then po
 eight memories at once, followed by the pseudo-random pass; switches the clocks back; and
 releases the fabric. ``BUSY`` is set from the write until the release. ``DONE`` and ``PASS``
 and the ``FAIL`` bits then hold the result until the next start or reset. A run takes about
-13,000 core cycles (0.11 ms). Links are idle during the run and start with link-request after
+11,500 core cycles (0.1 ms). Links are idle during the run and start with link-request after
 it, as after a reset.
 
 Simultaneous requests

@@ -2,7 +2,7 @@
 // Ingress buffers are written on port_clk and read on core_clk; egress buffers the other way
 // round. Every signal that crosses between clocks goes through a wrapper in this file.
 module vergennes_core #(
-    parameter int ROUTE_DEPTH = 256
+    parameter int ROUTE_DEPTH = 128
 ) (
     input  logic        core_clk_in,
     input  logic        port_clk_in,

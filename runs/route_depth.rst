@@ -18,8 +18,8 @@ costs about 8,000 cells of the 8,800 in the estimate. The depth of 128 comes
 nearest the planned 32,000 cells, 2.8% above it. The depth of 256 is 15% above
 the plan. Both stay far below the specification's ceiling of 64,000.
 
-The depth is not changed here. The RTL still carries 256, and every placement
-in this folder was made at 256.
+``ROUTE_DEPTH`` is therefore set to 128, once, in the core's RTL. The earlier
+placements in this folder (place-0 to place-3) were made at 256.
 
 Synthesis at 256 reported the clock met with 0.73 ns to spare on its own
 estimate, and at 128 with 0.77 ns. The RTL was still being written while these
