@@ -187,21 +187,34 @@ window, from the oldest unacknowledged ackID to the next one to be assigned.
      - every packet before a is acknowledged; transmission resumes with packet a
    * - packet-not-accepted
      - stop sending packets, send link-request
-   * - link-response(a)
-     - every packet before a in the window is acknowledged; the window is renumbered so
-       that its oldest packet has ackID a, and transmission resumes with it
+   * - link-response(a), a link-request outstanding, a from the oldest outstanding ackID to
+       the next one to be assigned
+     - every packet before a is acknowledged; transmission resumes with packet a
+   * - link-response(a), a link-request outstanding, no packet outstanding
+     - numbering continues at a
+   * - link-response with no link-request outstanding, or with an ackID outside those bounds
+     - ignored, counted in ``SYMBOL_ERRORS``
    * - acknowledge or retry whose ackID is outside the window
      - ignored, counted in ``SYMBOL_ERRORS``
    * - no acknowledge for 4,096 cycles while the window is not empty
      - send link-request
 
 After link-request the transmitter sends no packet until a link-response arrives. It repeats
-the link-request every 4,096 cycles without an answer. The acknowledge timer restarts whenever
-the window's oldest packet changes and whenever the window becomes non-empty.
+the link-request every 4,096 cycles without an answer. While a link-request is due or
+outstanding, the transmitter ignores every control symbol but the link-response, free count
+included, and a packet-not-accepted starts no second link-request. The acknowledge timer
+restarts whenever the window's oldest packet changes and whenever the window becomes
+non-empty.
+
+Both time-outs must exceed the link's longest round trip. A partner answers a packet after
+its last nibble, behind at most one packet of its own (525 cycles with its gap) and its queued
+control symbols (at most 8 of 9 cycles), so an answer is due within about 620 cycles of the
+packet's end. The 4,096-cycle time-outs leave a wide margin for the partner's own pipeline.
 
 After ``rst_n``, after a soft reset and after a memory BIST run, a transmitter first sends
 link-request and starts numbering at the ackID that the link-response returns. It has no packet
-outstanding then, so it frees nothing.
+outstanding then, so it frees nothing. Until that link-response arrives the partner's
+free-buffer count is taken as 0, and the count in the link-response is the first one used.
 
 Between two packets the transmitter sends the control symbols that are due, in this order:
 acknowledges and link-responses in the order of their cause, then link-request, then status.
@@ -249,8 +262,8 @@ Flow control
 A packet of priority p is sent to a partner only while the partner's last reported free-buffer
 count, less the packets already granted to that link and not yet acknowledged, exceeds the
 threshold of p (register ``THRESHOLDS``; 3, 2, 1 and 0 after reset for priorities 0 to 3). The
-free count and the acknowledges that arrive in one control symbol take effect together. After
-any reset the partner's count is taken as 0 until its first control symbol arrives.
+free count in a control symbol already includes every packet that the same symbol
+acknowledges, and the two take effect together.
 
 The switch itself answers packet-retry only when it has no free ingress slot.
 
@@ -354,7 +367,7 @@ descriptor becomes visible at the head of its priority queue to the edge at whic
 word is written into the egress buffer. ``NODE_BUSY`` and ``NODE_PACKETS`` together give the
 crossing time per packet.
 
-Port counters: ``RX_ACCEPTED`` counts packet-accepted answers for stored packets,
+All counters wrap. Port counters: ``RX_ACCEPTED`` counts packet-accepted answers for stored packets,
 ``RX_DROPPED`` packets accepted and dropped for an invalid route, ``RX_ERRORS``
 packet-not-accepted answers, ``RX_RETRIES`` packet-retry answers, ``TX_PACKETS`` packets sent
 for the first time, ``TX_RETRANSMITS`` packets sent again, and ``SYMBOL_ERRORS`` control symbols
@@ -430,7 +443,7 @@ Simultaneous requests
      - both are applied in order
    * - several ingress buffers request one node in the same cycle
      - the highest priority wins; within a priority, round robin from the port after the
-       last one granted
+       last one granted (port 0 first after a reset)
    * - a packet-not-accepted arrives while the link is sending a packet
      - the packet is completed; link-request follows
    * - a link-request arrives while a packet is being received

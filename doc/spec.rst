@@ -1,0 +1,387 @@
+Vergennes-SW specification
+==========================
+
+Vergennes-SW is a four-port packet switch for rugged embedded multiprocessor boards, built as
+one flat chip in IHP SG13G2 with a 61-pad ring. Each port is a 4-bit link with a frame strobe
+in each direction, clocked by the board's 50 MHz processor clock. A packet is received and
+checked on the port clock, stored in a two-port SRAM, moved across a crossbar on the 118 MHz
+core clock into a second two-port SRAM, and sent out again with a fresh CRC and link-level
+retry. An SPI slave loads the route tables and reads the counters, and a memory BIST tests all
+eight SRAMs.
+
+What a board or a testbench sees (pins, link protocol, SPI frame, registers, resets) is in the
+interface specification. This page describes the inside: clocks, units, pipeline, memories,
+floorplan, power and test.
+
+Clocks and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pad
+     - period
+     - setup / hold uncertainty
+     - drives
+   * - ``core_clk``
+     - north centre
+     - 8.474 ns
+     - 0.25 / 0.05 ns
+     - readers, nodes, egress writers, registers, BIST, core side of every buffer
+   * - ``port_clk``
+     - south centre
+     - 20 ns
+     - 0.6 / 0.05 ns
+     - links, route tables, ingress writers, port counters, port side of every buffer
+   * - ``spi_sclk``
+     - west
+     - 50 ns
+     - 1.5 / 0.05 ns
+     - the SPI shifter alone
+   * - ``scan_clk``
+     - ``port_clk`` pad
+     - 40 ns
+     - 0.6 / 0.05 ns
+     - every register, in shift mode
+
+The three functional clocks are asynchronous to each other. Every crossing goes through one of
+four wrappers, and nothing else crosses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - wrapper
+     - where
+   * - single control bits, slot releases, Gray pointers and counts
+     - ``sync_2ff``
+     - release toggles, egress commit count, clock-switch enables
+   * - per-priority descriptor queues
+     - ``gray_fifo`` (8 entries)
+     - ingress writer to ingress reader, one per priority and port
+   * - held data with a request and acknowledge
+     - ``handshake_sync``
+     - SPI requests into the core, register access into the port domain, read data back,
+       credit updates from each link
+   * - reset release
+     - ``reset_sync``
+     - ``rst_n`` into each of the three domains
+
+The port side of each buffer (port A of an ingress buffer, port B of an egress buffer) is
+clocked through ``clock_mux_glitchfree``, which selects ``port_clk`` in normal operation and
+``core_clk`` during a BIST run. Each side enables its own branch through a two-stage
+synchronizer only after the other branch's enable has been seen low, and each branch is gated
+by a latch-based clock gate, so the output never carries a runt pulse.
+
+Data path
+---------
+
+A packet takes this path from port i to port e:
+
+1. ``link_rx`` captures the pins in flip-flops beside the pads, frames the nibbles, separates
+   control symbols from packets, assembles 32-bit words and checks the length, the CRC and the
+   ackID.
+2. ``ingress_writer`` takes the lowest free slot of the ingress buffer when the packet header
+   arrives, looks up the destination ID in the port's route table and writes each word as it
+   arrives. At the end, a stored packet gets its switch header (word 0) and its descriptor
+   {egress port, slot} is pushed into the Gray FIFO of its priority. Any other outcome frees
+   the slot.
+3. On the core side the head of every priority queue is visible without a further queue write.
+   ``ingress_reader`` offers one request at a time to the node of the egress port, for the
+   highest-priority head whose node accepts that priority.
+4. ``xbar_node`` e grants one reader per packet, highest priority first and round robin within
+   a priority, and moves the packet at one word per core cycle into ``egress_writer`` e.
+5. ``egress_writer`` writes the packet into the next slot of the egress ring and counts it as
+   committed. ``link_tx`` reads it on the port clock, sends it with a fresh ackID and CRC, and
+   frees the slot only when the partner has acknowledged it.
+
+Buffer layout
+~~~~~~~~~~~~~
+
+Each buffer is a 512x32 two-port SRAM divided into 7 slots of 73 words (511 words). Slot s
+starts at word 73s. A packet occupies 3 to 66 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 0
+     - switch header: bits 6:0 beat count (words that follow, 2 to 65), bits 9:8 priority,
+       bits 13:12 egress port, bits 17:16 ingress port
+   * - 1
+     - packet header as received (the ackID is rewritten on transmission)
+   * - 2 to 65
+     - payload, 1 to 64 words
+
+A 256-byte payload therefore takes 66 buffer words, within the 70 that the crossing budget
+allows, and the slot leaves 7 words unused.
+
+Ingress slots are freed in any order, because packets leave for different egress ports: the
+ingress writer keeps a 7-bit free mask, and the reader returns a slot by toggling one of seven
+release bits, each synchronized into ``port_clk``. A slot cannot be taken again before its
+release has been seen, so a toggle is never missed. Egress slots are used and freed in
+transmit order, so the egress buffer is a ring: packet number i since the last reset sits in
+slot i mod 7. The writer announces committed packets by a 3-bit Gray count modulo 8, and
+``link_tx`` returns freed slots through the credit update below.
+
+Header schedule
+~~~~~~~~~~~~~~~
+
+The header of a packet must reach the egress buffer within six core cycles of the edge at
+which its descriptor becomes visible on the core side, with no contention. The schedule takes
+five, with a register at each end of every long wire but the request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - E0
+     - descriptor visible at the head of its priority FIFO
+   * - E1
+     - header address sampled by the ingress SRAM; request registered at the node
+   * - E2
+     - header captured in the register beside the ingress SRAM; grant registered
+   * - E3
+     - header word in the node's output register (bus and 4:1 select in one cycle)
+   * - E4
+     - word in the write register beside the egress SRAM
+   * - E5
+     - header written
+
+The request runs from the descriptor register through the reader's selection logic and the
+wire into the node's register in one cycle, about 1.7 mm and 2 ns at most. A register at the
+reader's end would add a cycle and leave no margin. Each node reports the largest header
+latency it has seen in ``NODE_HEADER_MAX``; the testbench reads it from an idle switch.
+
+Offer protocol
+~~~~~~~~~~~~~~
+
+A node registers each request at one edge and answers it at the next, with a registered grant
+or none. The reader holds an unchanged request continuously. To change its offer, because a
+higher-priority head has arrived or the node has stopped accepting that priority, the reader
+first withdraws the request for one cycle and waits for the answer to the last copy that the
+node registered. It honours a grant if one comes, and only then offers elsewhere. A reader is
+therefore never granted by two nodes, and no node grants a copy that the reader has already
+abandoned. Concurrent assertions in the reader check that grants are one-hot and come only
+from the node offered to two cycles before.
+
+Flow control and credit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each egress writer keeps two numbers for its link: ``in_flight``, the packets granted and not
+yet acknowledged by the partner, and ``partner_free``, the free-buffer count in the partner's
+last control symbol. Priority p is accepted while ``partner_free - in_flight`` exceeds the
+threshold of p and ``in_flight`` is below 7. ``in_flight`` also counts the egress slots in use,
+because a slot is freed only by its acknowledge.
+
+A packet counts against the partner from its grant until an acknowledge arrives whose symbol
+also carries a free count that includes it. ``link_tx`` sends the number of slots freed and
+the latest free count to the core as one update through ``handshake_sync``, so the core never
+sees a freed slot without the free count that goes with it. While an update is in flight,
+``link_tx`` accumulates freed slots and keeps the latest count.
+
+Link rules
+~~~~~~~~~~
+
+The frame formats and the transmitter and receiver rules are in the interface specification.
+The choices behind them:
+
+- Acknowledges are cumulative within the window, so a lost packet-accepted is repaired by the
+  next one, and by the time-out and link-request when it was the only one outstanding.
+- A packet with an invalid route is acknowledged and dropped, because refusing it would make
+  the partner resend it forever while the route tables are still empty after reset.
+- The receiver keeps its expected ackID through soft resets and BIST. After any reset the
+  transmitter starts with link-request and takes the ackID that the partner returns, freeing
+  nothing. A reset of this chip alone therefore loses only the packets that were inside it.
+  ``rst_n`` clears the expected ackID too, so it needs the partner's link reset as well.
+- Every control symbol carries the free-buffer count, and a status symbol is repeated at least
+  every 1,024 port cycles, so a lost status symbol on an idle link cannot block a priority.
+- Control symbols are sent only between packets. An acknowledge can therefore wait for up to
+  one packet (524 cycles), well inside the 4,096-cycle time-out.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``link_rx`` x4
+     - port
+     - pad-side capture, framing, control-symbol decode, CRC and ackID check, answers
+   * - ``route_table`` x4
+     - port
+     - ``ROUTE_DEPTH`` entries of {valid, egress port}, each behind one clock gate
+   * - ``ingress_writer`` x4
+     - port
+     - slot allocation, word writes, switch header, descriptor push, slot release
+   * - ``ingress_reader`` x4
+     - core
+     - offer selection, offer protocol, header prefetch, read port and stream
+   * - ``xbar_node`` x4
+     - core
+     - arbitration, one word per cycle, node counters
+   * - ``egress_writer`` x4
+     - core
+     - flow control, egress ring and write port, commit count
+   * - ``link_tx`` x4
+     - port
+     - ackID window, retransmission, link-request recovery, control symbols, CRC generation
+   * - ``mbist_ctrl``, ``mbist_collar`` x8
+     - core
+     - March C- on each port, then the pseudo-random pass
+   * - ``spi_slave``, ``reg_front``, ``reg_file``, ``port_regs``, ``reset_ctrl``
+     - spi, core, port
+     - register access, counters, soft resets, BIST control
+
+``ROUTE_DEPTH`` (128 to 256) is the sizing parameter. It is set once, from the first
+synthesis, to the value that brings the chip nearest 32,000 cells; see the run records.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere and is released through a two-stage reset
+synchronizer in each of the core, port and SPI domains. The soft resets and the BIST hold
+share one handshake in ``reset_ctrl``: the fabric reset (every link and buffer unit) asserts
+in the core domain at once, is synchronized into the port domain, is released in the port
+domain first, and is released in the core domain only after the core has seen the port side's
+release. Both halves of every crossing are therefore cleared together, whatever the length of
+the request. The ``CONTROL`` bits, the SPI path to them and the handshake are reset by
+``rst_n`` alone, so a core soft reset can always be released over SPI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - minimum length
+   * - ``rst_n``
+     - everything
+     - 100 ns: five port cycles, so that every synchronizer chain in each clocked domain has
+       been cleared and released in order
+   * - ``CORE_RESET``
+     - the fabric and the core registers
+     - none; the handshake holds the fabric reset for at least two port cycles and four core
+       cycles
+   * - ``PORT_RESET``
+     - the fabric and the port counters
+     - as ``CORE_RESET``
+   * - BIST
+     - the fabric, for the length of the run
+     - the run
+
+Memory BIST
+-----------
+
+All eight memories are tested at once by ``mbist_ctrl`` and one ``mbist_collar`` beside each
+memory. The collar drives the macro's own BIST pins, with the macro's internal select, and
+holds the address counter, the data generator and the comparator, so only a few control and
+status wires run to the controller. Each macro's BIST clock pins are tied to its functional
+clock pins, because its Liberty times the read data only from those. During the run the port
+side of every macro is switched to ``core_clk``, so both ports and the read-back registers are
+timed at core speed.
+
+A run holds the fabric in reset, switches the clocks, runs March C- on port A and then on port
+B of all memories, runs the pseudo-random pass, switches the clocks back and releases the
+fabric.
+
+March C- is {either(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); either(r0)}, 10
+operations a word, with all-zero and all-one words.
+
+Pseudo-random pass
+~~~~~~~~~~~~~~~~~~
+
+Every collar runs the same maximal-length LFSR of degree 32, with the primitive polynomial
+x^32 + x^22 + x^2 + x + 1 (L = 2^32 - 1), advanced 32 steps per cycle, so that each data word
+holds 32 consecutive elements of its stream, the earliest in bit 0. Take the reference sequence
+s in its characteristic phase, in which s(2t) = s(t). Memory j (0 to 3: ingress buffers of
+ports 0 to 3; 4 to 7: egress buffers) sees the stream u_j(k) = s(j + 8k), the decimation of s
+by 8 starting at element j, so that the eight memories interleaved see consecutive elements of
+one sequence. Because 8 is a power of two, decimation keeps the polynomial: u_j is s itself,
+shifted to the phase j · (1/8 mod L) (equations (5) to (7) in section III of "Вычисление
+фазовых сдвигов М-последовательности" by Morozov and Murashko; the same property serves the
+generators of several rates in "Генератор псевдослучайных последовательностей по модулю три с
+различной частотой формирования" by Rysovany and Gogotov). Here 1/8 mod L = 2^29. So every
+collar has the same next-state logic and differs only in its seed, its LFSR state at that
+phase. The reference model computes the seeds, writes them into the RTL package, and gives
+the expected words. The pass writes words 0 to 511 through port A and reads them back through
+port B against the stream that the collar regenerates from its seed.
+
+Test mode
+---------
+
+With ``test_mode`` at 1, a clock mux at the root of the core and SPI trees selects the
+``port_clk`` pad, the reset synchronizers are bypassed from ``rst_n``, the port-side clock
+switches hold ``port_clk``, memory enables are held off, and ``scan_en`` opens every clock
+gate. Scan data enter on the 16 ``pn_rx_data`` pins and leave on the 16 ``pn_tx_data`` pins, so
+there are up to 16 chains, each within one clock tree or joined to the next by a lockup latch,
+and none ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is square and sized at 52% utilization, counting cells and macros. With about
+0.95 mm2 of cells after scan, repair and the clock trees and 1.21 mm2 of macros (eight times
+685.49 x 219.77 um), that is about 2.04 mm on a side, inside a die of about 2.5 mm.
+
+Signals use Metal1 to Metal5 only, the macros block Metal1 to Metal4, and Metal5 runs
+horizontally, so no signal can cross a macro vertically. Every macro keeps its long pin edge
+horizontal, so that its vertical Metal4 supply stripes can be crossed by horizontal Metal5
+straps. The floorplan is therefore four port tiles, one in each corner: port 0 north-west, 1
+north-east, 2 south-east, 3 south-west. A tile holds the port's ingress and egress SRAM one
+above the other with their pin edges facing a horizontal channel of about 200 um, so a tile is
+about 685 x 640 um. The channels of ports 1 and 3 open onto their own sides of the die, and
+ports 0 and 2 reach theirs through the north and south arms. The four tiles leave a cross with
+arms about 700 um wide: the nodes and the BIST controller sit at its centre, and the SPI slave
+and registers in the west arm. Every channel's inner end opens onto the cross, so the word
+buses run from tile to centre and back without passing over a macro.
+
+.. list-table:: Pad ring (61 pads, 80 x 180 um, 180 um corners)
+   :header-rows: 1
+
+   * - side
+     - pads
+     - count
+   * - north
+     - p0 link (10), ``core_clk`` at the centre, VDD, VSS
+     - 13
+   * - east
+     - p1 link (10), ``test_mode``, ``scan_en``, VDD, VSS, IOVDD, IOVSS
+     - 16
+   * - south
+     - p2 link (10), ``port_clk`` at the centre, VDD, VSS
+     - 13
+   * - west
+     - p3 link (10), ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``, VDD,
+       VSS, IOVDD, IOVSS
+     - 19
+
+Clock distribution
+------------------
+
+``port_clk`` enters at the south centre, runs up the south arm to the middle of the core and
+divides there into an H whose four branches end in the four tile channels. There it serves the
+port logic and, through the clock switches, the port side of both SRAMs, and branches continue
+to the pad-side flip-flops at each edge. The budget is about 0.3 ns in the pad, 2.0 ns in the
+trunk and 0.8 ns in the leaf levels, against the 3.5 ns insertion limit, with a skew of at most
+0.6 ns over every ``port_clk`` sink. ``core_clk`` enters at the north centre and runs down to
+the middle, then out to the four channels and the centre logic. Trunks from each pad to the
+last level above the leaves are routed at double width and double spacing.
+
+Power
+-----
+
+The core is fed only from its eight VDD and VSS pads. A core ring and a mesh on TopMetal1
+(vertical) and TopMetal2 (horizontal) carry the current; the Metal1 rails are fed by via
+stacks from the TopMetal1 straps, and horizontal Metal5 straps over each macro cross its
+vertical Metal4 supply stripes and are tied up to TopMetal1. The peak load is 1.25 times the
+power of the all-memory BIST run. At that load the static drop must stay within 2% of 1.08 V
+on each rail, and the current in every supply wire and via within half the technology LEF's
+DC current limit. Drop scales with the load, so the sign-off, which computes the drop at the
+BIST run's own power, holds it to 1.6%. A project script scales the BIST run's segment
+currents by 1.25 and compares each with half its limit.
