@@ -410,6 +410,8 @@ has completed.
 While a part of the chip is in reset it accepts nothing:
 
 - a link whose fabric is in reset sends nothing and discards what it receives without answer;
+  a frame that the chip is sending when a soft reset or a BIST run begins is cut short, and
+  the partner sees a framing or CRC error, which the link-request after the reset clears;
 - while ``CORE_IN_RESET`` is set, every register but ``ID``, ``CONTROL`` and ``STATUS``
   refuses SPI access: a read returns 0xFFFFFFFF and a write is dropped;
 - while ``PORT_IN_RESET`` is set, the port counters refuse access in the same way.
