@@ -17,3 +17,6 @@ define count_logic_cells
 	     $$NF ~ /^sg13g2_(buf|tie)/ { buffers += $$1 } \
 	     END { printf "logic_cells %d\nbuffers_and_ties %d\n", cells, buffers }' $(1).counts > $(2)
 endef
+
+# equivalence of the placed netlist with the RTL
+EQUIV_COMMAND = tools/equiv.sh
