@@ -18,6 +18,9 @@ SRAM      := RM_IHPSG13_2P_512x32_c2_bm_bist
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
              $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+             $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib
 TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LEF_FILES := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
              $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_SRAM)/lef/$(SRAM).lef
@@ -26,7 +29,7 @@ SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 NETLIST   := $(BUILD)/synth/$(TOP).v
 
 export PROJECT_ROOT := $(CURDIR)
-export THREADS TOP SLOW_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
+export THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
 
 # stage NAME, INPUT FILES, SETTINGS, COMMAND
 # The stage is skipped when its inputs and settings hash to the value stored
@@ -46,7 +49,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan grid place timing early check-floorplan check-floorplan-bad picture clean-layout
+.PHONY: all synth floorplan grid place scan cts route eco timing early check-floorplan check-floorplan-bad picture clean-layout
 
 all: place timing check-floorplan
 
@@ -74,6 +77,31 @@ place: grid
 	$(call stage,place,$(BUILD)/grid/grid.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/place.tcl \
 	    flow/checks.tcl,, \
 	    $(call LAYOUT_ENV,place) START_DB=$(BUILD)/grid/grid.odb $(LAYOUT_COMMAND) flow/place.tcl)
+
+# scan chains by placement; the chain list is left in build/scan/chains.txt
+scan: place
+	$(call stage,scan,$(BUILD)/place/placed.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/scan_stitch.tcl \
+	    flow/checks.tcl,, \
+	    $(call LAYOUT_ENV,scan) START_DB=$(BUILD)/place/placed.odb $(LAYOUT_COMMAND) flow/scan_stitch.tcl)
+
+# clock trees, then setup and hold repair with the trees' latencies
+cts: scan
+	$(call stage,cts,$(BUILD)/scan/scan.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/clock_tree.tcl \
+	    flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl,, \
+	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/scan/scan.odb $(LAYOUT_COMMAND) flow/clock_tree.tcl && \
+	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/cts/tree.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/repair_timing.tcl)
+
+# global and detailed route with fillers
+route: cts
+	$(call stage,route,$(BUILD)/cts/cts.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/scenes.tcl flow/route.tcl \
+	    flow/checks.tcl,, \
+	    $(call LAYOUT_ENV,route) START_DB=$(BUILD)/cts/cts.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/route.tcl)
+
+# timing ECO on the routed database, the final layout
+eco: route
+	$(call stage,final,$(BUILD)/route/routed.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/scenes.tcl flow/eco.tcl \
+	    flow/checks.tcl,, \
+	    $(call LAYOUT_ENV,final) START_DB=$(BUILD)/route/routed.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/eco.tcl)
 
 # placed timing in every mode
 timing: place
@@ -103,3 +131,7 @@ picture: place
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/timing
+
+# continuous integration
+include sim.mk
+include ci.mk

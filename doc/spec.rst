@@ -266,14 +266,24 @@ the request. The ``CONTROL`` bits, the SPI path to them and the handshake are re
        been cleared and released in order
    * - ``CORE_RESET``
      - the fabric and the core registers
-     - none; the handshake holds the fabric reset for at least two port cycles and four core
-       cycles
+     - none; the handshake holds the port-side fabric reset for at least 3 port cycles and
+       the core-side for at least 14 core cycles, whatever the request's length
    * - ``PORT_RESET``
      - the fabric and the port counters
      - as ``CORE_RESET``
    * - BIST
      - the fabric, for the length of the run
      - the run
+
+The handshake's lengths follow from its synchronizers. The port side asserts at port edge P0.
+The core sees that through two flip-flops and drops its request at most 2Tc + Tc later, which
+is under one port period, and the port side sees the drop two edges later, so the port-side
+reset lasts at least (ceil(2Tc/Tp) + 2)Tp = 3Tp = 60 ns. The core side asserts first, waits
+about 2Tp for the port side to assert, at least 3Tp while it is held, and 2Tc + Tc to see its
+release, about 5Tp + 2Tc = 117 ns or 14 core cycles. A request made over SPI lasts at least
+one write frame, 2.45 us at 20 MHz, so in practice the request, not the handshake, sets the
+length. ``PORT_IN_RESET`` and ``FABRIC_IN_RESET`` in ``STATUS`` clear only once the release
+has been seen on the core side.
 
 Memory BIST
 -----------

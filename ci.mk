@@ -1,0 +1,43 @@
+# Checks that run on every landing: the bench and its mutants, the flow through
+# placement with its constraint checks, the equivalence check of the placed
+# netlist, the early sign-off and the floorplan rules. Each step appends its
+# result, and the last line counts them.
+
+CI_RESULTS := $(BUILD)/ci-results.txt
+CI_STEPS   := ci-model ci-bench ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad
+
+.PHONY: ci ci-reset $(CI_STEPS)
+
+ci: ci-reset
+	@status=0; for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(CI_RESULTS); \
+	    else echo "FAIL $$step" >> $(CI_RESULTS); status=1; fi; \
+	done; \
+	cat $(CI_RESULTS); \
+	echo "$$(grep -c ^PASS $(CI_RESULTS)) passed, $$(grep -c ^FAIL $(CI_RESULTS)) failed"; \
+	exit $$status
+
+ci-reset:
+	@mkdir -p $(BUILD) && rm -f $(CI_RESULTS)
+
+# reference model
+ci-model:
+	python3 -m pytest -q tests
+
+# the bench on the RTL, with its mutants
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+# the flow through placement fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply
+ci-place: place
+
+ci-equiv: place
+	mkdir -p $(BUILD)/equiv
+	SYNTH_STAGES=$(BUILD)/synth/stages $(EQUIV_COMMAND) $(BUILD)/place/placed.odb $(BUILD)/equiv/ci
+
+ci-early: early
+
+ci-floorplan: check-floorplan
+
+ci-floorplan-bad: check-floorplan-bad

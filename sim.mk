@@ -1,0 +1,121 @@
+# Simulation: bench runs on RTL and netlists, the four-state reset check and the scan shift
+
+SIM         := tools/sim.sh
+SIM_DIR     := build/sim
+NETLIST     ?= build/synth/vergennes.v
+CHAIN_LIST  ?= build/scan/chains.txt
+SCAN_DB     ?= build/scan/scan.odb
+
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SRAM_MODEL  := $(filter tb/sram_fault_pkg.sv tb/sram_model.sv,$(BENCH_FILES))
+CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# file list LIST of FILES; a missing file, such as a netlist not yet built, fails here
+define file_list
+	@mkdir -p $(dir $(1))
+	@for file in $(2); do \
+	    [ -f $$file ] || { echo "missing $$file" >&2; exit 1; }; \
+	    echo $$file; \
+	done > $(1)
+endef
+
+# runs of TOP on the files of LIST, logs under OUT: $(call bench_run,MODE,TOP,LIST,OUT,OPTIONS)
+bench_run = python3 scripts/run_benches.py --simulator $(SIM) --jobs 4 --mode $(1) --top $(2) --files $(3) --out $(4) $(5)
+
+# A bad input must fail by the bench's own verdict, not by a crash or a missing file.
+failed_by_bench = tail -n 1 $(1) | grep -q -x 'BENCH FAIL' && echo "$@: $(1) ends with BENCH FAIL, as it must"
+
+XCHECK_FILES = $(KIT_VERILOG) $(1) $(SRAM_MODEL) tb/reset_xcheck_tb.sv
+XCHECK_OUT   = $(SIM_DIR)/xcheck/$(basename $(notdir $(1)))
+GATE_OUT     = $(SIM_DIR)/gate/$(basename $(notdir $(1)))
+SCAN_OUT     = $(SIM_DIR)/scan/$(basename $(notdir $(1)))
+
+.PHONY: sim sim-verdicts xcheck xcheck-rtl xcheck-bad gate-bist gate-bist-bad scan-netlist scan-shift scan-shift-bad
+
+# every bench run on the RTL
+sim:
+	$(call file_list,$(SIM_DIR)/rtl/files.f,$(KIT_VERILOG) $(SIM_RTL) $(BENCH_FILES))
+	SIM_TIMEOUT=120 $(call bench_run,rtl,vergennes_tb,$(SIM_DIR)/rtl/files.f,$(SIM_DIR)/rtl,--design design.json --period $(CORE_PERIOD))
+
+# The runner must pass the clean log and fail each of the others.
+sim-verdicts:
+	$(call file_list,$(SIM_DIR)/verdicts/files.f,tests/cases/bench_verdicts.sv)
+	SIM_TIMEOUT=10 $(call bench_run,rtl,bench_verdicts,$(SIM_DIR)/verdicts/files.f,$(SIM_DIR)/verdicts, \
+	    --run +case=pass --run +case=fail --run +case=fail_then_pass --run +case=error_then_pass \
+	    --run +case=pass_not_last --run +case=silent --run +case=hang --run +case=unknown) \
+	    | tee $(SIM_DIR)/verdicts/summary.txt; \
+	grep -q -x '1 passed, 7 failed' $(SIM_DIR)/verdicts/summary.txt && grep -q '^PASS  case=pass ' $(SIM_DIR)/verdicts/summary.txt
+
+# no output unknown after rst_n, on a netlist and on the RTL
+xcheck:
+	$(call file_list,$(call XCHECK_OUT,$(NETLIST))/files.f,$(call XCHECK_FILES,$(NETLIST)))
+	SIM_TIMEOUT=300 $(call bench_run,gate,reset_xcheck_tb,$(call XCHECK_OUT,$(NETLIST))/files.f,$(call XCHECK_OUT,$(NETLIST)))
+
+xcheck-rtl:
+	$(call file_list,$(SIM_DIR)/xcheck/rtl/files.f,$(call XCHECK_FILES,$(SIM_RTL)))
+	SIM_TIMEOUT=120 $(call bench_run,rtl,reset_xcheck_tb,$(SIM_DIR)/xcheck/rtl/files.f,$(SIM_DIR)/xcheck/rtl)
+
+# A transmitter state flop without its reset must leave its port's outputs unknown.
+XCHECK_BAD_NETLIST := $(SIM_DIR)/bad/reset_tied.v
+XCHECK_BAD_FLOP    := u_core.g_port[0].u_link_tx.phase[0]$$_DFFE_PP0P_
+
+xcheck-bad:
+	@mkdir -p $(SIM_DIR)/bad
+	python3 scripts/tie_pin.py build/synth/vergennes.v $(XCHECK_BAD_NETLIST) \
+	    --instance '$(XCHECK_BAD_FLOP)' --pin RESET_B --value 1
+	$(call file_list,$(call XCHECK_OUT,$(XCHECK_BAD_NETLIST))/files.f,$(call XCHECK_FILES,$(XCHECK_BAD_NETLIST)))
+	! SIM_TIMEOUT=300 $(call bench_run,gate,reset_xcheck_tb,$(call XCHECK_OUT,$(XCHECK_BAD_NETLIST))/files.f,$(call XCHECK_OUT,$(XCHECK_BAD_NETLIST)))
+	@$(call failed_by_bench,$(call XCHECK_OUT,$(XCHECK_BAD_NETLIST))/reset_xcheck_tb.log)
+
+# memory BIST through the bench on a netlist
+gate-bist:
+	$(call file_list,$(call GATE_OUT,$(NETLIST))/files.f,$(KIT_VERILOG) $(NETLIST) $(BENCH_FILES))
+	SIM_TIMEOUT=900 $(call bench_run,gate,vergennes_tb,$(call GATE_OUT,$(NETLIST))/files.f,$(call GATE_OUT,$(NETLIST)), \
+	    --run +test=bist --period $(CORE_PERIOD))
+
+# The fail flag of memory 3 stuck at 1 must fail the BIST run.
+GATE_BAD_NETLIST := $(SIM_DIR)/bad/bist_fail_stuck.v
+GATE_BAD_FLOP    := u_core.u_mbist.fail_q[3]$$_DFF_PP0_
+
+gate-bist-bad:
+	@mkdir -p $(SIM_DIR)/bad
+	python3 scripts/tie_pin.py build/synth/vergennes.v $(GATE_BAD_NETLIST) \
+	    --instance '$(GATE_BAD_FLOP)' --pin D --value 1
+	$(call file_list,$(call GATE_OUT,$(GATE_BAD_NETLIST))/files.f,$(KIT_VERILOG) $(GATE_BAD_NETLIST) $(BENCH_FILES))
+	! SIM_TIMEOUT=900 $(call bench_run,gate,vergennes_tb,$(call GATE_OUT,$(GATE_BAD_NETLIST))/files.f,$(call GATE_OUT,$(GATE_BAD_NETLIST)), \
+	    --run +test=bist --period $(CORE_PERIOD))
+	@$(call failed_by_bench,$(call GATE_OUT,$(GATE_BAD_NETLIST))/bist.log)
+
+# Scan shift through every chain of CHAIN_LIST. The netlist is written from the
+# stitched layout unless SCAN_NETLIST names another, such as the routed one.
+SCAN_NETLIST ?= $(SIM_DIR)/scan/scan.v
+
+$(SIM_DIR)/scan/scan.v: $(SCAN_DB)
+	$(SIM) netlist $(SCAN_DB) $@
+
+scan-netlist: $(SIM_DIR)/scan/scan.v
+
+define scan_bench
+	@mkdir -p $(call SCAN_OUT,$(1))
+	python3 scripts/scan_shift_bench.py $(CHAIN_LIST) $(call SCAN_OUT,$(1))/scan_shift_tb.sv --netlist $(1)
+	$(call file_list,$(call SCAN_OUT,$(1))/files.f,$(KIT_VERILOG) $(1) $(SRAM_MODEL) $(call SCAN_OUT,$(1))/scan_shift_tb.sv)
+endef
+
+scan-shift: $(filter $(SIM_DIR)/scan/scan.v,$(SCAN_NETLIST))
+	$(call scan_bench,$(SCAN_NETLIST))
+	SIM_TIMEOUT=600 $(call bench_run,gate,scan_shift_tb,$(call SCAN_OUT,$(SCAN_NETLIST))/files.f,$(call SCAN_OUT,$(SCAN_NETLIST)))
+
+# One flop's scan input tied low, in the middle of chain 3, must break that chain.
+SCAN_BAD_NETLIST := $(SIM_DIR)/bad/scan_broken.v
+
+scan-shift-bad: $(SIM_DIR)/scan/scan.v
+	@mkdir -p $(SIM_DIR)/bad
+	python3 scripts/tie_pin.py $(SIM_DIR)/scan/scan.v $(SCAN_BAD_NETLIST) --pin SCD --value 0 \
+	    --instance "$$(awk '$$1 == 3 && $$2 == 100 { print $$3 }' $(CHAIN_LIST))"
+	$(call scan_bench,$(SCAN_BAD_NETLIST))
+	! SIM_TIMEOUT=600 $(call bench_run,gate,scan_shift_tb,$(call SCAN_OUT,$(SCAN_BAD_NETLIST))/files.f,$(call SCAN_OUT,$(SCAN_BAD_NETLIST)))
+	@$(call failed_by_bench,$(call SCAN_OUT,$(SCAN_BAD_NETLIST))/scan_shift_tb.log)
