@@ -26,7 +26,7 @@ ci-model:
 
 # the bench on the RTL, with its mutants
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 # the flow through placement fails on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply
