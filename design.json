@@ -61,7 +61,9 @@
       "tb/vergennes_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/bist_image.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=traffic",

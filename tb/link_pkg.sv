@@ -340,6 +340,11 @@ package link_pkg;
         int corrupt_crc_packets;
         int framing_packets;
         int wrong_ackid_packets;
+        int short_symbols;
+        bit short_symbol_due;
+        int fake_status_free = -1;
+        bit fake_status_due;
+        int response_delay;
 
         // Statistics
         int packets_sent;
@@ -391,6 +396,8 @@ package link_pkg;
             last_reported = -1;
             quiet_cycles = 0;
             controls.delete();
+            short_symbol_due = 0;
+            fake_status_due = 0;
         endfunction
 
         function void send(Packet packet);
@@ -486,8 +493,10 @@ package link_pkg;
                 STATUS: status_received++;
                 LINK_REQUEST: begin
                     requests_received++;
-                    controls.push_back('{LINK_RESPONSE, expected, cycle});
+                    controls.push_back('{LINK_RESPONSE, expected, cycle + response_delay});
                     state = RECEIVER_NORMAL;
+                    if (fake_status_free >= 0)
+                        fake_status_due = 1;
                 end
                 LINK_RESPONSE: begin
                     responses_received++;
@@ -660,6 +669,15 @@ package link_pkg;
 
         // Choose the next frame: due symbols in order, link-request, status, then a packet
         function void schedule();
+            // A two-nibble symbol straight after a bad packet, ahead of everything else
+            if (short_symbol_due) begin
+                short_symbol_due = 0;
+                out_frame = {4'hC, 4'(STATUS)};
+                out_is_packet = 0;
+                note("sends a control symbol of two nibbles");
+                return;
+            end
+
             for (int i = 0; i < controls.size(); i++)
                 if (controls[i].due <= cycle) begin
                     control_t control;
@@ -673,6 +691,16 @@ package link_pkg;
                     end
                     return;
                 end
+            // A status with a made-up free count while the chip waits for its link-response
+            if (fake_status_due) begin
+                fake_status_due = 0;
+                out_frame = symbol_frame(STATUS, 3'd0, fake_status_free);
+                out_is_packet = 0;
+                note($sformatf("sends status free %0d while its buffers are full", fake_status_free));
+                fake_status_free = -1;
+                return;
+            end
+
             if (request_due) begin
                 start_symbol(LINK_REQUEST, 3'd0);
                 request_due = 0;
@@ -718,6 +746,10 @@ package link_pkg;
                     corrupt_crc_packets--;
                     out_frame[out_frame.size() - 1] = out_frame[out_frame.size() - 1] ^ 4'h8;
                     note("sends a bad CRC");
+                    if (short_symbols > 0) begin
+                        short_symbols--;
+                        short_symbol_due = 1;
+                    end
                 end else if (framing_packets > 0) begin
                     framing_packets--;
                     void'(out_frame.pop_back());

@@ -14,6 +14,14 @@ package sram_fault_pkg;
   int  write_count[$];
   int  write_order[$];
 
+  // Words last written through the BIST pins of each instance
+  logic [31:0] bist_contents [8][512];
+
+  // Writes of one word through both ports at the same edge, which leave it undefined
+  int  collisions;
+  int  collision_instance = -1;
+  int  collision_address;
+
   function automatic int register_instance(string name);
     instance_names.push_back(name);
     write_count.push_back(0);
@@ -47,6 +55,19 @@ package sram_fault_pkg;
     if (write_count[instance_index] == 0)
       write_order.push_back(instance_index);
     write_count[instance_index]++;
+  endfunction
+
+  function automatic void note_bist_write(int instance_index, int address, logic [31:0] data);
+    if (instance_index < 8)
+      bist_contents[instance_index][address] = data;
+  endfunction
+
+  function automatic void note_collision(int instance_index, int address);
+    if (collisions == 0) begin
+      collision_instance = instance_index;
+      collision_address = address;
+    end
+    collisions++;
   endfunction
 
 endpackage

@@ -44,6 +44,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     logic [31:0] a_read;
     logic [31:0] b_read;
 
+    // A word written through both ports at the same edge is left unknown
+    realtime a_written_at = -1.0;
+    realtime b_written_at = -1.0;
+    int a_written_address;
+    int b_written_address;
+
     // BIST pin selection
     wire        a_clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
     wire        a_enable  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
@@ -68,6 +74,15 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         merged = sram_fault_pkg::apply(instance_index, a_address, merged);
         if (a_enable && a_write) begin
             memory[a_address] <= merged;
+            if (A_BIST_EN)
+                sram_fault_pkg::note_bist_write(instance_index, a_address, merged);
+            a_written_at = $realtime;
+            a_written_address = a_address;
+            if (b_written_at == $realtime && b_written_address == a_address) begin
+                memory[a_address] <= 'x;
+                sram_fault_pkg::note_bist_write(instance_index, a_address, 'x);
+                sram_fault_pkg::note_collision(instance_index, a_address);
+            end
             if (!A_BIST_EN)
                 sram_fault_pkg::note_write(instance_index);
             if (a_read_en)
@@ -84,6 +99,15 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         merged = sram_fault_pkg::apply(instance_index, b_address, merged);
         if (b_enable && b_write) begin
             memory[b_address] <= merged;
+            if (B_BIST_EN)
+                sram_fault_pkg::note_bist_write(instance_index, b_address, merged);
+            b_written_at = $realtime;
+            b_written_address = b_address;
+            if (a_written_at == $realtime && a_written_address == b_address) begin
+                memory[b_address] <= 'x;
+                sram_fault_pkg::note_bist_write(instance_index, b_address, 'x);
+                sram_fault_pkg::note_collision(instance_index, b_address);
+            end
             if (b_read_en)
                 b_read <= merged;
         end else if (b_enable && b_read_en) begin

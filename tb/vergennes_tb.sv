@@ -118,6 +118,7 @@ module vergennes_tb;
         result = 32'h0;
         if ($realtime < cs_high_since + 50ns)
             #(cs_high_since + 50ns - $realtime);
+        check(spi_miso === 1'b0, $sformatf("spi_miso not low between frames (before the frame to %h)", address));
         spi_cs_n = 1'b0;
         for (int k = 1; k <= length; k++) begin
             spi_mosi = k <= 48 ? bits[48 - k] : 1'b0;
@@ -189,6 +190,21 @@ module vergennes_tb;
             for (int i = 0; i < 3; i++)
                 spi_write(node_address(n, i), 32'h0);
         end
+    endtask
+
+    // Every node and port counter against the values given, -1 where anything goes
+    task automatic expect_counters(input int node_values[4][3], input int port_values[4][7], input string what);
+        string node_names[3] = '{"NODE_BUSY", "NODE_PACKETS", "NODE_HEADER_MAX"};
+        string port_names[7] = '{"RX_ACCEPTED", "RX_DROPPED", "RX_ERRORS", "RX_RETRIES", "TX_PACKETS",
+                                 "TX_RETRANSMITS", "SYMBOL_ERRORS"};
+        for (int m = 0; m < 4; m++)
+            for (int i = 0; i < 3; i++)
+                if (node_values[m][i] >= 0)
+                    expect_read(node_address(m, i), 32'(node_values[m][i]), $sformatf("%s %0d %s", node_names[i], m, what));
+        for (int n = 0; n < 4; n++)
+            for (int i = 0; i < 7; i++)
+                if (port_values[n][i] >= 0)
+                    expect_counter(n, i, port_values[n][i], $sformatf("%s %s", port_names[i], what));
     endtask
 
     // Route tables and thresholds
@@ -348,6 +364,66 @@ module vergennes_tb;
 
     // BIST
 
+    logic [31:0] bist_image [8 * 512];
+
+    function automatic bit contains(string text, string part);
+        for (int i = 0; i + part.len() <= text.len(); i++)
+            if (text.substr(i, i + part.len() - 1) == part)
+                return 1;
+        return 0;
+    endfunction
+
+    // Memory j from an instance name: j = port for an ingress buffer, 4 + port for an egress buffer
+    function automatic int memory_number(string name);
+        int port;
+        port = -1;
+        for (int i = 0; i + 6 <= name.len() && port < 0; i++)
+            if (name.substr(i, i + 5) == "g_port")
+                for (int k = i + 6; k < name.len() && port < 0; k++)
+                    if (name.getc(k) >= "0" && name.getc(k) <= "3")
+                        port = name.getc(k) - "0";
+        if (port < 0)
+            return -1;
+        if (contains(name, "u_ingress"))
+            return port;
+        if (contains(name, "u_egress"))
+            return 4 + port;
+        return -1;
+    endfunction
+
+    // After a run every memory holds words 0 to 511 of its own pseudo-random stream
+    task automatic check_bist_contents(input string what);
+        bit seen[8];
+        $readmemh("tests/cases/bist_image.hex", bist_image);
+        check(sram_fault_pkg::instance_names.size() == 8,
+              $sformatf("%s: %0d memory instances, expected 8", what, sram_fault_pkg::instance_names.size()));
+        foreach (sram_fault_pkg::instance_names[k]) begin
+            int memory;
+            int wrong;
+            int first_wrong;
+            wrong = 0;
+            first_wrong = 0;
+            memory = memory_number(sram_fault_pkg::instance_names[k]);
+            if (memory < 0 || seen[memory]) begin
+                fail($sformatf("%s: no memory number for %s", what, sram_fault_pkg::instance_names[k]));
+                continue;
+            end
+            seen[memory] = 1;
+            for (int address = 511; address >= 0; address--)
+                if (sram_fault_pkg::bist_contents[k][address] !== bist_image[512 * memory + address]) begin
+                    wrong++;
+                    first_wrong = address;
+                end
+            check(wrong == 0, $sformatf("%s: memory %0d holds %0d words off its pseudo-random stream, first word %0d is %h, expected %h",
+                                        what, memory, wrong, first_wrong, sram_fault_pkg::bist_contents[k][first_wrong],
+                                        bist_image[512 * memory + first_wrong]));
+        end
+        check(sram_fault_pkg::collisions == 0,
+              $sformatf("%s: %0d words written through both ports at the same edge, first word %0d of %s", what,
+                        sram_fault_pkg::collisions, sram_fault_pkg::collision_address,
+                        sram_fault_pkg::collision_instance >= 0 ? sram_fault_pkg::instance_names[sram_fault_pkg::collision_instance] : "none"));
+    endtask
+
     task automatic run_bist(output logic [31:0] result, input string what);
         realtime start;
         spi_write(REG_BIST_CONTROL, 32'h1);
@@ -433,6 +509,57 @@ module vergennes_tb;
             expect_counter(n, TX_RETRANSMITS, 0, "TX_RETRANSMITS");
             expect_counter(n, SYMBOL_ERRORS, 0, "SYMBOL_ERRORS");
         end
+
+        // Counters through each reset, on a quiet switch
+        begin
+            int node_values[4][3];
+            int port_values[4][7];
+            int accepted[4];
+
+            $display("PORT_RESET clears the port counters and keeps the node counters");
+            for (int m = 0; m < 4; m++)
+                for (int i = 0; i < 3; i++)
+                    node_values[m][i] = -1;
+            for (int m = 0; m < 4; m++) begin
+                logic [31:0] data;
+                spi_read(node_address(m, 1), data);
+                node_values[m][1] = int'(data);
+            end
+            foreach (port_values[n, i])
+                port_values[n][i] = 0;
+            soft_reset_pulse(32'h2, "PORT_RESET on a quiet switch");
+            wait_settled(50us, "links after PORT_RESET");
+            expect_counters(node_values, port_values, "after PORT_RESET");
+
+            $display("CORE_RESET clears the node counters and keeps the port counters");
+            for (int n = 0; n < 4; n++)
+                void'(send(n, 8'h10 + (n + 2) % 4, 1, 2));
+            wait_settled(50us, "traffic before CORE_RESET");
+            for (int n = 0; n < 4; n++) begin
+                read_counter(n, RX_ACCEPTED, accepted[n]);
+                check(accepted[n] > 0, $sformatf("port %0d counted no packet before CORE_RESET", n));
+            end
+            soft_reset_pulse(32'h1, "CORE_RESET on a quiet switch");
+            wait_settled(50us, "links after CORE_RESET");
+            foreach (node_values[m, i])
+                node_values[m][i] = 0;
+            foreach (port_values[n, i])
+                port_values[n][i] = -1;
+            for (int n = 0; n < 4; n++)
+                port_values[n][RX_ACCEPTED] = accepted[n];
+            expect_counters(node_values, port_values, "after CORE_RESET");
+
+            $display("rst_n clears the counters");
+            for (int n = 0; n < 4; n++)
+                void'(send(n, 8'h10 + (n + 3) % 4, 2, 2));
+            wait_settled(50us, "traffic before rst_n");
+            pin_reset(100ns);
+            #1us;
+            foreach (port_values[n, i])
+                port_values[n][i] = i == RX_ACCEPTED || i == TX_PACKETS ? 0 : -1;
+            expect_counters(node_values, port_values, "after rst_n");
+            expect_read(REG_THRESHOLDS, 32'h0123, "THRESHOLDS after rst_n");
+        end
     endtask
 
     // Memory BIST with live links in both directions
@@ -463,6 +590,7 @@ module vergennes_tb;
         $display("BIST: all eight memories took about %0.1f us, BIST_STATUS %h", ($realtime - start) / 1us, result);
         check(!result[0] && result[1] && result[2] && result[15:8] == 8'h00,
               $sformatf("BIST_STATUS %h, expected DONE and PASS with no FAIL bit", result));
+        check_bist_contents("BIST with live links");
 
         // Links resume with link-request, and the traffic must finish
         random_traffic(12, 8, 0);
@@ -536,6 +664,20 @@ module vergennes_tb;
             expect_counter(n, RX_ACCEPTED, 2, "RX_ACCEPTED");
         end
 
+        // Port 0's table is filled and the others get one more valid entry last, so a write that
+        // also lands on another entry, in its own table or another, makes that entry valid.
+        $display("R3: a packet to every entry, with port 0's table full and the others as loaded");
+        for (int destination = 0; destination < ROUTE_DEPTH; destination++)
+            set_route(0, destination, destination % 4);
+        for (int n = 1; n < 4; n++)
+            set_route(n, 8'h7E, (n + 1) % 4);
+        for (int destination = 0; destination < ROUTE_DEPTH; destination++)
+            for (int n = 0; n < 4; n++)
+                void'(send(n, destination, destination % 4, 1));
+        wait_settled(200us, "a packet to every entry");
+        for (int n = 0; n < 4; n++)
+            expect_counter(n, RX_DROPPED, board.dropped_at[n], "RX_DROPPED");
+
         $display("R2: lost packet-accepted recovered by the next acknowledge");
         requests = partner[1].requests_received;
         partner[1].lose_accepts = 1;
@@ -594,6 +736,34 @@ module vergennes_tb;
         void'(send(2, 8'h11, 2, 4));
         wait_settled(100us, "wrong ackID");
         expect_counter(2, RX_ERRORS, 3, "RX_ERRORS");
+
+        // The packet after the short symbol leaves before the packet-not-accepted reaches the partner
+        $display("a bad CRC, a control symbol of two nibbles and a packet, back to back");
+        begin
+            Packet following[4];
+            int not_accepted[4];
+            for (int n = 0; n < 4; n++) begin
+                spi_write(counter_address(n, RX_ERRORS), 0);
+                spi_write(counter_address(n, SYMBOL_ERRORS), 0);
+            end
+            for (int n = 0; n < 4; n++) begin
+                not_accepted[n] = partner[n].not_accepted_received;
+                partner[n].corrupt_crc_packets = 1;
+                partner[n].short_symbols = 1;
+                void'(send(n, 8'h10 + (n + 1) % 4, 1, 2));
+                following[n] = send(n, 8'h10 + (n + 3) % 4, 2, 2);
+            end
+            wait_settled(100us, "short symbol while error-stopped");
+            for (int n = 0; n < 4; n++) begin
+                check(following[n].sends == 2, $sformatf("port %0d: packet %0d was sent %0d times, expected 2",
+                                                         n, following[n].id, following[n].sends));
+                check(partner[n].not_accepted_received == not_accepted[n] + 1,
+                      $sformatf("port %0d answered %0d packet-not-accepted, expected one for the bad CRC alone",
+                                n, partner[n].not_accepted_received - not_accepted[n]));
+                expect_counter(n, RX_ERRORS, 1, "RX_ERRORS");
+                expect_counter(n, SYMBOL_ERRORS, 1, "SYMBOL_ERRORS");
+            end
+        end
 
         $display("corrupted packet-accepted toward port 3");
         spi_write(counter_address(3, SYMBOL_ERRORS), 0);
@@ -683,6 +853,55 @@ module vergennes_tb;
         #30us;
         foreach (partner[n])
             partner[n].keepalive_limit = 0;
+
+        // Each node's only packet waits at its reader until the partner reports free buffers
+        // again, 1.5 us after the packet's end. The header latency includes that wait, less the
+        // descriptor's crossing, which we allow 0.5 us. Four rounds give every reader each priority.
+        $display("header latency of packets held by flow control");
+        for (int round = 0; round < 4; round++) begin
+            Packet held[4];
+            realtime last_end;
+            foreach (partner[n])
+                partner[n].buffers = 0;
+            #1us;
+            for (int m = 0; m < 4; m++)
+                spi_write(node_address(m, 2), 32'h0);
+            for (int n = 0; n < 4; n++)
+                held[n] = send(n, 8'h10 + (n + 1) % 4, (n + round) % 4, 1);
+            #1us;
+            last_end = 0;
+            foreach (held[n]) begin
+                check(held[n].last_end_at > 0, $sformatf("partner %0d had not sent packet %0d after 1 us", n, held[n].id));
+                if (held[n].last_end_at > last_end)
+                    last_end = held[n].last_end_at;
+            end
+            if (last_end + 1.5us > $realtime)
+                #(last_end + 1.5us - $realtime);
+            foreach (partner[n])
+                partner[n].buffers = 7;
+            wait_settled(20us, "packets held by flow control");
+            for (int m = 0; m < 4; m++) begin
+                logic [31:0] value;
+                spi_read(node_address(m, 2), value);
+                check(value >= 118 && value < 256,
+                      $sformatf("NODE_HEADER_MAX %0d is %0d after a priority %0d packet from port %0d was held 1.5 us",
+                                m, value, (m + 3 + round) % 4, (m + 3) % 4));
+            end
+        end
+
+        $display("status from a full partner while the chip's link-request is outstanding");
+        partner[3].buffers = 0;
+        #2us;
+        partner[3].fake_status_free = 7;
+        partner[3].response_delay = 600;
+        soft_reset_pulse(32'h1, "CORE_RESET with partner 3 full");
+        low = send(0, 8'h13, 0, 1);
+        #16us;
+        check(partner[3].fake_status_free < 0, "partner 3 got no link-request after CORE_RESET");
+        check(low.delivered == 0, "port 3 sent a packet on a free count taken while its link-request was outstanding");
+        partner[3].response_delay = 0;
+        partner[3].buffers = 7;
+        wait_settled(50us, "after partner 3 reported free buffers");
     endtask
 
     // Register port with the earliest spi_cs_n timing
@@ -737,6 +956,12 @@ module vergennes_tb;
         check(data === 32'h7, $sformatf("a read frame with 70 clocks returned %h", data));
         spi_frame(1'b0, REG_ID, 32'h0, data, 20);
         expect_read(REG_ID, 32'h5653_0001, "ID after a short read frame");
+
+        // Cut after three data bits, so the next bit out is a 1
+        spi_frame(1'b0, REG_ID, 32'h0, data, 35);
+        #(SPI_HALF);
+        check(spi_miso === 1'b0, "spi_miso not low after a read frame that ended in its data phase");
+        expect_read(REG_ID, 32'h5653_0001, "ID after a read frame that ended in its data phase");
 
         // Routes written over SPI steer traffic
         load_routes(0);
