@@ -253,7 +253,9 @@ ingress buffer, 0 to 7.
      - discarded without answer
 
 The answer to a packet is sent after its last nibble. A packet that arrives while the port's
-logic is in reset is discarded without answer. The expected ackID is kept through soft resets
+logic is in reset is discarded without answer. After ``rst_n`` rises, a partner starts its
+first frame no earlier than 10 port cycles later; a frame begun before that may be discarded
+and counted in ``SYMBOL_ERRORS``. The expected ackID is kept through soft resets
 and BIST, and is set to 0 only by ``rst_n``, so ``rst_n`` needs the partner's link reset too.
 
 Flow control

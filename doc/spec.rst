@@ -239,8 +239,61 @@ Units
      - spi, core, port
      - register access, counters, soft resets, BIST control
 
-``ROUTE_DEPTH`` (128 to 256) is the sizing parameter. It is set once, from the first
-synthesis, to the value that brings the chip nearest 32,000 cells; see the run records.
+``ROUTE_DEPTH`` (128 to 256) is the sizing parameter. It was set once, from the first
+synthesis, to 128: the chip synthesized to 36,937 logic cells at 256 and to 32,907 at 128,
+the nearest to the planned 32,000 (run record "Route-table depth from the first synthesis").
+
+Receive side
+~~~~~~~~~~~~
+
+``link_rx`` registers the pins with nothing in front of the flip-flops. It decides whether a
+packet gets an answer from its second nibble, which carries the ackID: in retry-stopped a
+frame with the expected ackID is handled as in normal even if it turns out too short, and any
+other frame is discarded. A frame whose first nibble is neither 0xA nor 0xC is discarded
+without answer and counted in ``SYMBOL_ERRORS``. The header word goes to the writer once 12
+nibbles are in, and every word goes out 4 nibbles late, so the CRC never completes a word.
+At most 72 words of one frame are written into a slot. The answer to a frame is ready three
+port edges after its last nibble. A frame already under way when the fabric reset ends is
+ignored until its strobe falls. The ingress writer pushes a descriptor one port cycle after
+it writes the switch header, so the header is in the SRAM before the core can see the slot.
+A route-table write completes at the next edge; an SPI read of an entry waits for a cycle
+without a lookup.
+
+Core side
+~~~~~~~~~
+
+A reader that changes its offer drives no request for two cycles, the one in which it decides
+and the next. A grant that arrives in either is honoured, and a new offer starts in the third
+cycle. The reader registers the accept flags at its end of the wire, so its offers follow a
+change of accept one cycle late, while the node grants only on its own current accept. While
+an offer is held, the reader keeps the header in a holding register and word 1 in the read
+capture, so after a grant the stream runs at one word per cycle. It pops the descriptor in the
+cycle after the grant and toggles the slot's release bit once the last word has been read.
+
+A node can grant again in the cycle in which its last word is in its output register, which
+leaves one idle cycle between packets. Its busy signal runs from the grant to the cycle in
+which the last word sits in the write register, so an uncontended packet costs its word count
+plus 2 cycles: 68 for a 66-word packet. It reports the header latency as the request's age
+plus 5, held at 255. The egress writer computes accept from the next counts, so a grant or a
+credit affects accept from the following cycle, and advances the commit count at the edge that
+writes a packet's last word.
+
+Transmit side
+~~~~~~~~~~~~~
+
+``link_tx`` keeps its window (base ackID, oldest slot, packets outstanding, next to send,
+link-request state) in a read stage and a write stage one cycle later, with a bypass from the
+write stage, so it never stalls. One event enters per cycle: a partner symbol first, then a
+time-out, then the send engine's request, which retries if it lost. While a link-request is
+due or outstanding, only the link-response counts, free count included. A link-response frees
+the packets before its ackID when that ackID lies within the window or just past it; with
+nothing outstanding it only sets the numbering; otherwise it is ignored and counted. The
+acknowledge timer also restarts on a link-response and on each link-request sent, which times
+the repeats. A slot freed while it is being sent is returned to the core only after its frame
+ends, so the core never overwrites a slot that is being read. The answer queue holds 8
+entries, more than a partner that keeps to the window can fill. A control symbol follows one
+low cycle, and a packet about eight. The status timer counts from the start of the last control
+symbol, so a status symbol can wait behind one packet.
 
 Resets
 ------
@@ -298,7 +351,20 @@ timed at core speed.
 
 A run holds the fabric in reset, switches the clocks, runs March C- on port A and then on port
 B of all memories, runs the pseudo-random pass, switches the clocks back and releases the
-fabric.
+fabric. It takes 11,444 core cycles: 10,240 March operations, 1,024 pseudo-random ones, and
+the handshakes of the fabric hold and the clock switches.
+
+The controller runs 14 elements: March C- on port A (0 to 5), on port B (6 to 11), the
+pseudo-random write through port A (12) and read through port B (13). For each it drives
+``step`` (bit 2: the element writes, bit 1: it reads, bit 0: the value read, or written by a
+write-only element; a read-then-write element writes the complement), ``port_b``,
+``descending`` and ``prng``, and holds ``run`` high until every collar reports ``done``. A
+read is compared three cycles after its address leaves the collar. The LFSR state is the data
+word itself (bit i is element n + i), stepped once per pseudo-random write and once per
+compare. A collar's fail flag is sticky while ``bist_en`` is high, so ``FAIL`` bits can be set
+while ``BUSY`` is still 1. The controller waits 15 cycles after the clock switches report the
+port clock again before it releases the fabric, because it sees only the AND of their
+acknowledges.
 
 March C- is {either(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); either(r0)}, 10
 operations a word, with all-zero and all-one words.
@@ -319,7 +385,8 @@ generators of several rates in "Генератор псевдослучайны�
 различной частотой формирования" by Rysovany and Gogotov). Here 1/8 mod L = 2^29. So every
 collar has the same next-state logic and differs only in its seed, its LFSR state at that
 phase. The reference model computes the seeds, writes them into the RTL package, and gives
-the expected words. The pass writes words 0 to 511 through port A and reads them back through
+the expected words. The seeds of memories 0 to 7 are 0x80000000, 0x7CA4A020, 0x46800400,
+0x70F88440, 0x82108000, 0x8A731800, 0xC8929080 and 0xB459A988. The pass writes words 0 to 511 through port A and reads them back through
 port B against the stream that the collar regenerates from its seed.
 
 Test mode
