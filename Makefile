@@ -27,6 +27,7 @@ LEF_FILES := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/
 
 SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 NETLIST   := $(BUILD)/synth/$(TOP).v
+PYTHON_EXE ?= python3
 
 export PROJECT_ROOT := $(CURDIR)
 export THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
@@ -49,9 +50,9 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan grid place scan cts route eco timing early check-floorplan check-floorplan-bad picture clean-layout
+.PHONY: all synth floorplan grid place scan cts route eco gds timing-final picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
 
-all: place timing check-floorplan
+all: gds clock-report check-floorplan
 
 # synthesis
 synth:
@@ -103,6 +104,47 @@ eco: route
 	    flow/checks.tcl,, \
 	    $(call LAYOUT_ENV,final) START_DB=$(BUILD)/route/routed.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/eco.tcl)
 
+# port_clk insertion and skew on the final layout, and a limit it can't meet
+clock-report: eco
+	CLOCK_LIMITS="port_clk:$(PORT_CLOCK_INSERTION):$(PORT_CLOCK_SKEW)" START_DB=$(BUILD)/final/final.odb \
+	    MODE_SDC=constraints/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(BUILD)/final/clock_report.txt 2>&1; \
+	    status=$$?; grep -v '^\[\|^read \|generated-by' $(BUILD)/final/clock_report.txt; exit $$status
+
+clock-report-bad: eco
+	! CLOCK_LIMITS="$$(cat tests/cases/clock_limits_unmet.txt)" START_DB=$(BUILD)/final/final.odb \
+	    MODE_SDC=constraints/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(BUILD)/final/clock_report_bad.txt 2>&1
+	@tail -1 $(BUILD)/final/clock_report_bad.txt
+
+# GDS: the final DEF streamed with the kit's layouts, the seal ring and fill
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CELL_GDS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+               $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(KIT_SRAM)/gds/$(SRAM).gds
+FILL_KEEP_OUT := sg13g2_IOPad sg13g2_Corner bondpad RM_IHPSG13
+
+gds: eco
+	$(call stage,gds,$(BUILD)/final/final.def scripts/merge_gds.py scripts/fill_gds.py $(CELL_GDS) $(LEF_FILES),, \
+	    die=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $(BUILD)/final/final.def) && \
+	    PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	        -rd width=$$die -rd height=$$die -rd output=$(BUILD)/gds/sealring.gds && \
+	    $(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/final.def --lef $(LEF_FILES) --gds $(CELL_GDS) \
+	        --map $(PLATFORM_DIR)/sg13g2.map --seal $(BUILD)/gds/sealring.gds --out $(BUILD)/gds/merged.gds && \
+	    $(PYTHON_EXE) scripts/fill_gds.py --gds $(BUILD)/gds/merged.gds --out $(BUILD)/final/$(TOP).gds \
+	        --keep-out-cells $(FILL_KEEP_OUT))
+
+# supply current density at the peak load, from the sign-off's IR analysis
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+current-density:
+	python3 scripts/current_density.py --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv \
+	    --def $(BUILD)/final/final.def --tech-lef $(TECH_LEF) --macro-lef $(KIT_SRAM)/lef/$(SRAM).lef
+
+# a grid over half the limit, and a torn line, must both fail
+current-density-bad:
+	! python3 scripts/current_density.py --current tests/cases/over/VDD.current.csv \
+	    --def tests/cases/grid_small.def --tech-lef $(TECH_LEF)
+	! python3 scripts/current_density.py --current tests/cases/torn/VDD.current.csv \
+	    --def tests/cases/grid_small.def --tech-lef $(TECH_LEF)
+
 # placed timing in every mode
 timing: place
 	@for mode in $(MODES); do \
@@ -112,13 +154,19 @@ timing: place
 	    echo "timing: $(BUILD)/timing/$$mode.rpt"; \
 	done
 
+# final timing in every mode at both corners
+timing-final: eco
+	START_DB=$(BUILD)/final/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 \
+	    $(LAYOUT_COMMAND) flow/report_final.tcl > $(BUILD)/final/timing.rpt 2>&1 || { tail $(BUILD)/final/timing.rpt; exit 1; }
+	@grep -A7 '^scene ' $(BUILD)/final/timing.rpt
+
 # the sign-off command's constraint checks on the placed layout
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def
 
 # floorplan and scan rules, and a bad floorplan that must fail them
-check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --lef $(LEF_FILES) --config flow/config.mk
+check-floorplan: scan
+	python3 scripts/check_floorplan.py --def $(BUILD)/scan/scan.def --lef $(LEF_FILES) --config flow/config.mk
 
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --lef $(LEF_FILES) --config flow/config.mk
@@ -129,8 +177,15 @@ picture: place
 	    openroad -exit -no_init -no_splash flow/picture.tcl \
 	    > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
+# layout picture of the routed chip
+picture-routed: eco
+	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/picture.tcl \
+	    > $(BUILD)/final/picture.log 2>&1 || { tail $(BUILD)/final/picture.log; exit 1; }
+
 clean-layout:
-	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/timing
+	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route \
+	    $(BUILD)/final $(BUILD)/gds $(BUILD)/timing
 
 # continuous integration
 include sim.mk

@@ -22,8 +22,9 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] board.sdc]
 
 # link pins, system-synchronous to port_clk at its pad
-source /opt/signoff/sdc.tcl
-set port_clock_arrival [at_mean_arrival port_clk]
+# The budgets count from the clock edge at the pad, so they name the clock
+# alone and the tree's latency is timed inside the chip.
+set port_clock_arrival [list -clock port_clk]
 set link_inputs  [get_ports {p*_rx_data* p*_rx_frame}]
 set link_outputs [get_ports {p*_tx_data* p*_tx_frame}]
 set_input_delay  {*}$port_clock_arrival -max 10.0 $link_inputs
@@ -32,7 +33,7 @@ set_output_delay {*}$port_clock_arrival -max 8.0  $link_outputs
 set_output_delay {*}$port_clock_arrival -min 0.0  $link_outputs
 
 # SPI pins
-set spi_clock_arrival [at_mean_arrival spi_sclk]
+set spi_clock_arrival [list -clock spi_sclk]
 set_input_delay  {*}$spi_clock_arrival -max 20.0 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay  {*}$spi_clock_arrival -min 0.0  [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$spi_clock_arrival -max 25.0 [get_ports spi_miso]
@@ -73,3 +74,14 @@ set_false_path -hold -from $spi_held_words
 
 # port side of each buffer: ingress port A, egress port B
 set port_side_registers [get_cells -hierarchical {*u_ingress_buffer.a_dout_q* *u_egress_buffer.b_dout_q*}]
+
+# Scan data pins carry nothing while scan_en is held low, yet the flops'
+# views keep their setup checks. Chains cross clock trees through lockup
+# latches, so the links between registers get the crossing bound here and
+# are timed in shift mode. Scan inputs keep their link budget.
+# Synthesis and the floorplan read this before the scan flops exist.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins]} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers] -to $scan_data_pins
+    set_false_path -hold -from [all_registers] -to $scan_data_pins
+}

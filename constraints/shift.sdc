@@ -15,8 +15,7 @@ set_case_analysis 0 [get_pins -hierarchical {*u_ingress_clk_mux.u_clock_or/B *u_
 source [file join [file dirname [info script]] board.sdc]
 
 # the board is the same, so every data pin keeps the link budget
-source /opt/signoff/sdc.tcl
-set scan_clock_arrival [at_mean_arrival scan_clk]
+set scan_clock_arrival [list -clock scan_clk]
 set data_inputs [get_ports {p*_rx_data* p*_rx_frame spi_cs_n spi_mosi scan_en}]
 set_input_delay  {*}$scan_clock_arrival -max 10.0 $data_inputs
 set_input_delay  {*}$scan_clock_arrival -min 2.0  $data_inputs

@@ -28,4 +28,26 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY     = 0.62
 export CELL_PAD          = 1
-export SCAN_STITCHED     = 0
+export SCAN_STITCHED     = 1
+
+# clock trees
+# The specification's port_clk limits at the slow corner, from its pad
+export PORT_CLOCK_INSERTION = 3.5
+export PORT_CLOCK_SKEW      = 0.6
+# Trunk buffers stand at most 300 um apart; leaves take IHP's fanout limit of 8.
+export CLOCK_TRUNK_CELL  = sg13g2_buf_8
+export CLOCK_TRUNK_PITCH = 300
+export CTS_CLUSTER_SIZE  = 8
+export CTS_MAX_SKEW      = 0.3
+export HOLD_SLACK_MARGIN = 0.1
+# one delay buffer on an early tap, about 0.13 ns at the slow corner
+export CLOCK_DELAY_CELL  = sg13g2_buf_4
+export CLOCK_DELAY_STEP  = 0.13
+
+# routing
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.5
+export ROUTE_ADJUST_UPPER  = 0.15
+export ANTENNA_CELL        = sg13g2_antennanp
+export ANTENNA_MARGIN      = 30
+export FILL_CELLS          = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

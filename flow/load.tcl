@@ -17,6 +17,10 @@ if {[info exists ::env(START_DB)] && $::env(START_DB) ne ""} {
     link_design $::env(TOP)
 }
 
+# Behind a built tree, port budgets count from the registers' mean clock arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 with_output_to_variable sdc_log { read_sdc $::env(MODE_SDC) }
 puts $sdc_log
 check_constraints $sdc_log

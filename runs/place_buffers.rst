@@ -8,8 +8,8 @@ these buffers lengthen the wires:
 
 .. code-block:: text
 
-   [INFO GPL-9001] 1647 buffers were chosen before the cells had places and tie cells that lie apart.
-   [INFO RSZ-0038] Inserted 6038 buffers in 1506 nets.
+   1647 buffers were chosen before the cells had places and tie cells that lie apart.
+   Inserted 6038 buffers in 1506 nets.
 
 Repair then added another 6,038 buffers, because the fixed buffer trees did not
 fit the placement. We now remove the synthesis buffers before global placement

@@ -9,3 +9,12 @@ place-3,full,placement,shift,12.124,0.000,0.398,0.0987,,980966,,52.9,place_spi_c
 place-3,full,placement,bist,0.673,0.000,-0.610,0.0987,,980966,,52.9,place_spi_crossing.rst
 early-1,full,placement,all,,,,,,,,,early_pad_liberty.rst
 early-2,full,placement,all,,,,,,,,,early_pad_liberty.rst
+cts-1,full,clock tree,func,-3.643,-43.281,0.100,,,,,,clock_tree.rst
+cts-2,full,clock tree,all,0.819,0.000,0.100,,,,,,clock_tree.rst
+route-1,full,detailed route,func,1.141,0.000,-0.249,3,0,,,,route_eco.rst
+eco-1,full,ECO,all,,,,,,,,,route_eco.rst
+eco-2,full,ECO,all,0.898,0.000,0.127,,0,,,,route_eco.rst
+eco-3,full,ECO,all,0.488,0.000,0.124,2,0,909593,,50.8,route_eco.rst
+signoff-tl1,full,sign-off timing and layout,all,,,,,0,,,,signoff_first.rst
+signoff-tl2,full,sign-off timing and layout,all,0.857,0.000,0.112,,0,909593,,50.8,signoff_first.rst
+gds-1,full,GDS with seal ring and fill,,,,,,,,,,gds_fill.rst
