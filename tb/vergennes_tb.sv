@@ -98,6 +98,10 @@ module vergennes_tb;
         forever #(PORT_PERIOD / 2) port_clk = ~port_clk;
     end
 
+    // Normal operation keeps both test pins low. The timing of the functional and BIST modes
+    // rests on it: their scan data paths are false paths only while scan_en is 0.
+    test_pins_low: assert property (@(posedge port_clk) !test_mode && !scan_en);
+
     Scoreboard board;
     LinkPartner partner[4];
     string test_name;
