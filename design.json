@@ -4,6 +4,7 @@
     "rtl/crc16_pkg.sv",
     "rtl/mbist_seeds_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",

@@ -171,9 +171,32 @@ module reset_ctrl (
     assign fabric_in_reset = !fabric_core_rst_q;
 
     // scan drives every reset from the pin
-    assign core_regs_rst_n   = test_mode ? core_rst_n : core_regs_rst_q;
-    assign port_regs_rst_n   = test_mode ? port_rst_n : counters_rst_q;
-    assign fabric_core_rst_n = test_mode ? core_rst_n : fabric_core_rst_q;
-    assign fabric_port_rst_n = test_mode ? port_rst_n : fabric_port_rst_q;
+    reset_mux u_core_regs_bypass (
+        .rst_func_n (core_regs_rst_q),
+        .rst_test_n (core_rst_n),
+        .select_test(test_mode),
+        .rst_n      (core_regs_rst_n)
+    );
+
+    reset_mux u_port_regs_bypass (
+        .rst_func_n (counters_rst_q),
+        .rst_test_n (port_rst_n),
+        .select_test(test_mode),
+        .rst_n      (port_regs_rst_n)
+    );
+
+    reset_mux u_fabric_core_bypass (
+        .rst_func_n (fabric_core_rst_q),
+        .rst_test_n (core_rst_n),
+        .select_test(test_mode),
+        .rst_n      (fabric_core_rst_n)
+    );
+
+    reset_mux u_fabric_port_bypass (
+        .rst_func_n (fabric_port_rst_q),
+        .rst_test_n (port_rst_n),
+        .select_test(test_mode),
+        .rst_n      (fabric_port_rst_n)
+    );
 
 endmodule

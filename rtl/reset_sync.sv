@@ -20,6 +20,11 @@ module reset_sync (
     end
 
     // scan drives every reset straight from the pin
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    reset_mux u_bypass (
+        .rst_func_n (stage2),
+        .rst_test_n (rst_n_in),
+        .select_test(test_mode),
+        .rst_n      (rst_n_out)
+    );
 
 endmodule
