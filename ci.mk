@@ -24,9 +24,9 @@ ci-reset:
 ci-model:
 	python3 -m pytest -q tests
 
-# the bench on the RTL, with its mutants
+# the bench on the RTL, with its coverage and mutants
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 # the flow through placement fails on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply

@@ -13,6 +13,9 @@ What a board or a testbench sees (pins, link protocol, SPI frame, registers, res
 interface specification. This page describes the inside: clocks, units, pipeline, memories,
 floorplan, power and test.
 
+The RTL is frozen at commit f510c65. A later change to ``rtl/`` needs a reason from a
+sign-off report, a review or a failing test, and is recorded in the run records.
+
 Clocks and domains
 ------------------
 
