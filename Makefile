@@ -50,7 +50,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan grid place scan cts route eco gds timing-final picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
+.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
 
 all: gds clock-report check-floorplan
 
@@ -136,7 +136,8 @@ gds: eco
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 current-density:
 	python3 scripts/current_density.py --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv \
-	    --def $(BUILD)/final/final.def --tech-lef $(TECH_LEF) --macro-lef $(KIT_SRAM)/lef/$(SRAM).lef
+	    --def $(BUILD)/final/final.def --tech-lef $(TECH_LEF) --macro-lef $(KIT_SRAM)/lef/$(SRAM).lef \
+	    $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 
 # a grid over half the limit, and a torn line, must both fail
 current-density-bad:
@@ -186,6 +187,58 @@ picture-routed: eco
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route \
 	    $(BUILD)/final $(BUILD)/gds $(BUILD)/timing
+
+# hand-off views: GDS, the die's abstract, netlists, the SDC of each mode, and
+# the SPEF and Liberty model of each corner. SPEF is the sign-off's own
+# extraction, so a sign-off run must come first.
+HANDOFF   := $(BUILD)/handoff
+CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+             $(KIT_SRAM)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# physical-only cells, left out of the logical netlist
+PHYSICAL_CELLS := bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* $(ANTENNA_CELL)
+HANDOFF_ENV     = HANDOFF_OUT=$(HANDOFF) START_DB=$(BUILD)/final/final.odb CLOCK_TREE_BUILT=1 \
+                  PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
+FINAL_NETLIST  := $(HANDOFF)/$(TOP).v
+
+handoff: gds
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	@for mode in $(MODES); do \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+	        $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF)/$$mode.log 2>&1 || { tail $(HANDOFF)/$$mode.log; exit 1; }; \
+	    echo "handoff: $(HANDOFF)/$(TOP)_$$mode.sdc"; \
+	done
+	@for corner in $(CORNERS); do \
+	    spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	    [ -f $$spef ] || { echo "handoff: no $$spef, run make signoff first"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/$(TOP)_$$corner.spef; \
+	    case $$corner in slow*) libs="$(SLOW_LIBS)";; fast*) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef \
+	        SLOW_LIBS="$$libs" MODE_SDC=constraints/func.sdc \
+	        $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail $(HANDOFF)/$$corner.log; exit 1; }; \
+	    echo "handoff: $(HANDOFF)/$(TOP)_$$corner.lib"; \
+	done
+	@ls $(HANDOFF)
+
+# The whole sign-off from a clean checkout: the chip to GDS, the sign-off
+# command, the hand-off views, and the project's own checks on the final
+# layout and netlist. Every check runs even after a failure, and any failure
+# fails the target.
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	for check in clock-report current-density check-floorplan sim; do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || { echo "signoff: xcheck FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory gate-bist NETLIST=$(FINAL_NETLIST) || { echo "signoff: gate-bist FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || { echo "signoff: scan-shift FAILED"; status=1; }; \
+	if [ $$status = 0 ]; then echo "signoff: every check passed"; else echo "signoff: FAILED"; fi; \
+	exit $$status
 
 # continuous integration
 include sim.mk

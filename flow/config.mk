@@ -22,6 +22,7 @@ export STRAP_OFFSET      = 40
 export MACRO_STRAP_WIDTH  = 4
 export MACRO_STRAP_PITCH  = 24
 export MACRO_STRAP_OFFSET = 8
+export RAIL_VIA_COLUMNS   = 4
 
 # placement
 export MIN_ROUTING_LAYER = Metal2

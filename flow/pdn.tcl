@@ -28,7 +28,12 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitc
     -offset $::env(STRAP_OFFSET) -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::env(STRAP_WIDTH) -pitch $::env(STRAP_PITCH) \
     -offset $::env(STRAP_OFFSET) -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# The stacks to the rails are kept to RAIL_VIA_COLUMNS cuts across the
+# strap. A stack as wide as the strap blocked every Metal2 track under it, and
+# global routing overflowed in those columns along the SRAM pin edges, where
+# every pin is reached on Metal2. A rail draws tens of microamperes at a
+# stack, far below the current limit of even one cut.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $::env(RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # buffer grid

@@ -18,3 +18,7 @@ eco-3,full,ECO,all,0.488,0.000,0.124,2,0,909593,,50.8,route_eco.rst
 signoff-tl1,full,sign-off timing and layout,all,,,,,0,,,,signoff_first.rst
 signoff-tl2,full,sign-off timing and layout,all,0.857,0.000,0.112,,0,909593,,50.8,signoff_first.rst
 gds-1,full,GDS with seal ring and fill,,,,,,,,,,gds_fill.rst
+signoff-pads,full,sign-off function and power,bist,,,,,,,,,signoff_closing.rst
+eco-4,full,ECO,all,0.283,0.000,0.118,0,0,904754,,50.6,signoff_closing.rst
+signoff-1,full,whole sign-off,all,0.843,0.000,0.092,0,1,904754,32880,50.6,signoff_closing.rst
+gds-2,full,GDS with seal ring and fill,,,,,,0,,,,signoff_closing.rst
