@@ -41,3 +41,8 @@ ci-early: early
 ci-floorplan: check-floorplan
 
 ci-floorplan-bad: check-floorplan-bad
+
+# Murphi models of the link, outside CI (Debian package rumur)
+.PHONY: model
+model:
+	formal/run.sh
