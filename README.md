@@ -11,9 +11,10 @@ filled GDS.
 ![routed chip](runs/routed.png)
 
 **The chip is not signed off.** The whole sign-off run (signoff-1, recorded in
-`runs/signoff_closing.rst`) ended SIGNOFF FAIL on three items, listed in `signoff/pending`:
-the bond-pad wires above Metal5, one Metal2 density window, and the figure record, which that
-run did not write. Every other check passed, timing in all three modes at every corner included.
+`runs/signoff_closing.rst`) ended SIGNOFF FAIL on three items: the bond-pad wires above
+Metal5 and one Metal2 density window, both listed in `signoff/pending`, and the figure record,
+which that run did not write. A later run of the checks that give the main figures
+(signoff-record) wrote `runs/signoff.csv` with the same figures. Every other check passed, timing in all three modes at every corner included.
 
 ## Targets and results
 
@@ -59,7 +60,8 @@ Open, each a row of `signoff/pending`:
   which no die with the kit's pad cells can meet; the row is marked as a fault of the command.
 - `drc:rule/M2Fil.h`. Metal2 covers 24.907% of the 800 um window at the die centre, against
   25%. A fill change for it came after signoff-1 and has not been through a whole run.
-- `record`. signoff-1 did not write `runs/signoff.csv`.
+- `record`. signoff-1 did not write `runs/signoff.csv`; signoff-record then did, so the next
+  whole run compares against it.
 
 Known weaknesses, not failures: the current-density check does not judge the 43,700 short
 links from the Metal1 rails to the cell pins (at the layer's minimum width the worst would be
