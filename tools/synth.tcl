@@ -52,7 +52,7 @@ report_self_check > $out/self_check.txt
 write_netlist $out/$top.v
 
 # The constraints that synthesis read, as one file for the tools after it.
-# Files sourced beside the SDC are inlined; the signoff helper stays a source.
+# Files sourced beside the SDC are inlined; the sign-off procedures stay a source.
 proc inline_sdc {path} {
     set channel [open $path]
     set text ""

@@ -3,7 +3,7 @@
 SYNTH_TOOL  := gatesyn
 LAYOUT_TOOL := laypnr
 
-# synthesis, with the signoff helper readable from the constraints
+# synthesis, with the sign-off's SDC procedures readable from the constraints
 SYNTH_COMMAND = $(SYNTH_TOOL) tools/synth.tcl
 
 # layout stages: one script per run, threads pinned so that runs repeat
