@@ -65,7 +65,7 @@ var
   forward: Wire;
   backward: Wire;
 
--- helpers
+-- functions
 
 function threshold(p: Priority): FreeCount;
 begin
