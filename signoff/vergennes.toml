@@ -74,7 +74,6 @@ reason = "The output pad's Liberty limits its pad pin to 2.1 pF at the slow corn
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["p*_tx_data*"]
 stage = "layout"
 reason = "Scan flops replace the plain ones after the floorplan, with their scan enables on the scan_en pad. After placement the chains are stitched by location, from the rx_data pads to muxes in front of the tx_data pads that pass the chain while test_mode is high, with lockup latches where a chain changes clock tree."
 
