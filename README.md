@@ -68,7 +68,8 @@ links from the Metal1 rails to the cell pins (at the layer's minimum width the w
 1.184 of half the limit); the SRAMs' BIST power is an upper bound added by hand, because their
 Liberty gives no energy for the BIST pins; two mutants survive (a `link_tx` case that needs two
 4,096-cycle time-outs to reach, and a clock gate's test enable, which shows only in scan); and the
-equivalence check in CI proves the placed netlist only with `test_mode` and `scan_en` at 0.
+equivalence checks prove the netlists only with `test_mode` and `scan_en` at 0, so scan and
+test-clock behaviour rests on the scan shift simulation.
 
 ## Building and testing
 
