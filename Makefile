@@ -226,7 +226,8 @@ handoff: gds
 # The whole sign-off from a clean checkout: the chip to GDS, the sign-off
 # command, the hand-off views, and the project's own checks on the final
 # layout and netlist. Every check runs even after a failure, and any failure
-# fails the target.
+# fails the target. The recipe calls make again, so even 'make -n signoff'
+# starts the sign-off command.
 signoff: gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \

@@ -96,7 +96,10 @@ marked one window on Metal2:
 
 That window lost about 1% of drawn Metal2 when the rail via stacks were
 narrowed (see below). The Metal2 squares now stand 0.3 um apart instead of
-0.5 um, which is still above the 0.24 um that wide metal needs.
+0.5 um, which is still above the 0.24 um that wide metal needs. On that fill
+(global Metal2 40.0%) the density deck passed with no marker, and the kit's
+Metal(n) and Metal(n) fill tables (``--table=metaln --table=metalnfiller``)
+passed too. The whole sign-off below ran before this change.
 
 =========  ========  ========  ===========
 layer      before    after     limit (%)
@@ -104,15 +107,14 @@ layer      before    after     limit (%)
 Activ      32.8      36.1      35 to 55
 GatPoly    14.1      15.6      at least 15
 Metal1     37.4      37.4      35 to 60
-Metal2     34.9      35.2      35 to 60
+Metal2     34.9      40.0      35 to 60
 Metal3     43.2      47.8      35 to 60
 Metal4     43.3      49.1      35 to 60
 Metal5     41.7      47.1      35 to 60
 =========  ========  ========  ===========
 
-Global densities in %, from the kit's deck. The worst centre windows went
-from 15.9% to above 25% on Metal3 to Metal5, and Metal2's from 25.8% to
-24.9%.
+Global densities in %, from the kit's deck on the last fill. The worst
+centre windows went from 15.9% to above 25% on Metal3 to Metal5.
 
 Global-route overflow
 ---------------------
@@ -213,7 +215,33 @@ global route      2 tracks over on Metal2        0
 utilization       50.8%                          50.6%
 ================  =============================  ===============================
 
-Not run in this record: ``make handoff`` and the simulation checks of
-``make signoff`` on the final netlist of signoff-1. The reset, BIST and scan
-simulations passed on a netlist written from the same final database
-before the run.
+The project's own checks then ran on the same final database:
+
+==========================  ==================================================
+check                       result
+==========================  ==================================================
+current density (1.25x)     worst 0.560 of half the limit, VSS Metal1 rail at
+                            (2395.61, 771.12), 0.44 um wide
+clock report                port_clk insertion 2.507 ns, skew 0.407 ns
+floorplan and scan rules    passed, utilization 49.0%
+four-state reset check      passed on the final netlist
+gate-level BIST run         passed on the final netlist
+scan shift, 16 chains       passed on the final netlist
+==========================  ==================================================
+
+The current-density script needed four fixes before it could read the
+sign-off's segment files: the pads' rotated orientations, the SRAM size
+that a pad library's SITE overwrote, the metal of via arrays, and via ends
+that lie on a wire node rather than on the via's point. It also met 43,700
+links from rails to cell pins, which the analysis draws with each cell's
+whole current. That metal is the cells' own, so these links are reported
+and not judged. At Metal1's minimum width the worst would be 1.184 (0.095 mA
+into one cell at (2365.24, 597.24)).
+
+``make handoff`` wrote the GDS with the last fill, the die's LEF abstract,
+the netlists, the SDC of each mode, and the SPEF and Liberty model of each
+corner. Because the GDS carries the Metal2 fill change, it is not the GDS
+that signoff-1 checked.
+
+The floorplan check counts 15 chains where the scan bench counts 16, and
+both pass; the difference is not explained yet.
