@@ -11,7 +11,7 @@ filled GDS.
 ![routed chip](runs/routed.png)
 
 **The chip is not signed off.** The whole sign-off run (signoff-1, recorded in
-`runs/signoff_closing.rst`) ended SIGNOFF FAIL on three items: the bond-pad wires above
+`runs/signoff_closing.rst`) ended SIGNOFF FAIL on three items: the bond pads above
 Metal5 and one Metal2 density window, both listed in `signoff/pending`, and the figure record,
 which that run did not write. A later run of the checks that give the main figures
 (signoff-record) wrote `runs/signoff.csv` with the same figures. Every other check passed, timing in all three modes at every corner included.
@@ -37,7 +37,7 @@ Figures come from the whole sign-off run signoff-1 on the layout built from comm
 | power of the BIST run | | 95.94 mW, SRAMs 66.19 mW (an upper bound, see runs/signoff_closing.rst) | signoff-1 |
 | static IR drop at BIST power | at most 1.6% per rail | 0.754% (8.14 mV) | signoff-1 |
 | supply current at 1.25 x BIST | at most half the LEF limit | worst 0.560 of half the limit (VSS Metal1 strap) | `make current-density` on signoff-1 |
-| signals on Metal1 to Metal5 | | core wiring on Metal2 to Metal5; bond-pad wires on TopMetal2 | signoff-1, open |
+| signals on Metal1 to Metal5 | | every routed wire on Metal2 to Metal5; the bond pads (the die's ports) on TopMetal2 | signoff-1, open |
 | DRC with density, LVS | clean | LVS 24 of 24; DRC clean but M2Fil.h (24.907% in one 800 um window) | signoff-1, open |
 
 ## Status
@@ -55,11 +55,13 @@ report, the current-density check and the floorplan rules. Each was seen to fail
 
 Open, each a row of `signoff/pending`:
 
-- `routing:top_layer`. The 49 signal pads' wires to their bond pads, and the chip's ports on the
-  bond pads, are on TopMetal2. The sign-off holds them to the signal-layer limit of Metal5,
-  which no die with the kit's pad cells can meet; the row is marked as a fault of the command.
+- `routing:top_layer`. The die's 49 signal ports are its bond pads, which abut their pads' pins
+  and are drawn on every metal up to TopMetal2; no routed wire is above Metal5. The sign-off
+  holds the bond pads to the signal-layer limit of Metal5, which no die with the kit's pad
+  cells can meet, so the row is marked as a fault of the command.
 - `drc:rule/M2Fil.h`. Metal2 covers 24.907% of the 800 um window at the die centre, against
-  25%. A fill change for it came after signoff-1 and has not been through a whole run.
+  25%. A 0.3 um Metal2 fill gap fixes it in the kit's density deck, but that fill came after
+  signoff-1 and has not been through the sign-off's DRC.
 - `record`. signoff-1 did not write `runs/signoff.csv`; signoff-record then did, so the next
   whole run compares against it.
 
