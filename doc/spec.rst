@@ -407,7 +407,9 @@ Floorplan
 
 The core is square and sized at 52% utilization, counting cells and macros. With about
 0.95 mm2 of cells after scan, repair and the clock trees and 1.21 mm2 of macros (eight times
-685.49 x 219.77 um), that is about 2.04 mm on a side, inside a die of about 2.5 mm.
+685.49 x 219.77 um), that is about 2.04 mm on a side. The pad ring, the 70 um bond pads outside it and the seal
+ring make the die 2.767 mm on a side. The routed core holds 50.6% (the run record "Closing the
+open sign-off items").
 
 Signals use Metal1 to Metal5 only, the macros block Metal1 to Metal4, and Metal5 runs
 horizontally, so no signal can cross a macro vertically. Every macro keeps its long pin edge
