@@ -11,10 +11,11 @@ import klayout.db as db
 # deck). Later passes fill what the earlier ones left, on grids of their own.
 # Small squares fit between the rails of the filler cells and between routed
 # wires, which is where the logic-heavy centre of the core needs its fill.
-# Metal2 squares stand 0.3 um apart, above the 0.24 um that wide metal needs,
-# because the 0.5 um gap left the 800 um window at the core centre at 24.9%.
+# Metal2 squares stand 0.42 um apart, the kit's least space between Metal2 fill
+# shapes (M2Fil.b), because the 0.5 um gap left the 800 um window at the core
+# centre at 24.9%.
 SMALL = (1.5, 0.5)
-METAL2_SMALL = (1.5, 0.3)
+METAL2_SMALL = (1.5, 0.42)
 METALS = {
     "Metal1": (8, [SMALL, SMALL, SMALL], 0.45, 35.0, 60.0),
     "Metal2": (10, [METAL2_SMALL, METAL2_SMALL, METAL2_SMALL], 0.45, 35.0, 60.0),

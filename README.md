@@ -60,8 +60,9 @@ Open, each a row of `signoff/pending`:
   holds the bond pads to the signal-layer limit of Metal5, which no die with the kit's pad
   cells can meet, so the row is marked as a fault of the command.
 - `drc:rule/M2Fil.h`. Metal2 covers 24.907% of the 800 um window at the die centre, against
-  25%. A 0.3 um Metal2 fill gap fixes it in the kit's density deck, but that fill came after
-  signoff-1 and has not been through the sign-off's DRC.
+  25%. A first fix, a 0.3 um gap between Metal2 fill squares, broke the fill's own spacing rule
+  M2Fil.b (0.42 um) in a DRC-only run (so_drc2), so the fill now keeps 0.42 um. That fill has
+  not been through the sign-off's DRC, so both rules stay open.
 - `record`. signoff-1 did not write `runs/signoff.csv`; signoff-record then did, so the next
   whole run compares against it.
 
