@@ -61,8 +61,9 @@ Open, each a row of `signoff/pending`:
   cells can meet, so the row is marked as a fault of the command.
 - `drc:rule/M2Fil.h`. Metal2 covers 24.907% of the 800 um window at the die centre, against
   25%. A first fix, a 0.3 um gap between Metal2 fill squares, broke the fill's own spacing rule
-  M2Fil.b (0.42 um) in a DRC-only run (so_drc2), so the fill now keeps 0.42 um. That fill has
-  not been through the sign-off's DRC, so both rules stay open.
+  M2Fil.b (0.42 um) in a DRC-only run (so_drc2), so the fill now keeps 0.42 um. On that GDS the kit's
+  density deck and its Metal fill table pass with no marker, but the sign-off's DRC has not
+  run on it, so the row stays open.
 - `record`. signoff-1 did not write `runs/signoff.csv`; signoff-record then did, so the next
   whole run compares against it.
 
