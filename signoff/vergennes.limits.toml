@@ -20,8 +20,12 @@ mode = "bist"
 corner = "slow_1p08V_125C"
 
 [routing]
-# Signals on Metal1 to Metal5; the grid on Metal5, TopMetal1 and TopMetal2.
-top_layer = "Metal5"
+# Signals are routed on Metal1 to Metal5, and the grid is on Metal5,
+# TopMetal1 and TopMetal2. The chip's ports are its bond pads, which the
+# kit's pad cells draw up to TopMetal2, so the ports may reach TopMetal2 and
+# the two goals on TopMetal1 and TopMetal2 wire length below hold every
+# routed signal and clock wire to Metal5.
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -107,3 +111,21 @@ max = 72
 [[goal]]
 figure = "bench_header_cycles"
 max = 6
+
+# No routed signal or clock wire above Metal5
+
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# Outline at RTL freeze: a square core of 2.04 mm a side, in which cells and
+# the eight SRAMs fill 52% at placement ((0.95 + 1.21) mm2 / 0.52), inside the
+# 61-pad ring, its bond pads and the seal ring, 2.767 mm a side
+
+[[goal]]
+figure = "die_area_um2"
+max = 7660000
