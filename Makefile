@@ -155,11 +155,22 @@ timing: place
 	    echo "timing: $(BUILD)/timing/$$mode.rpt"; \
 	done
 
-# final timing in every mode at both corners
+# final timing in every mode at each corner, one session a corner
+# The router's own extraction read 6.6% more wire capacitance than the
+# sign-off's (median over all nets), so the extraction runs in OpenROAD.
 timing-final: eco
-	START_DB=$(BUILD)/final/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 \
-	    $(LAYOUT_COMMAND) flow/report_final.tcl > $(BUILD)/final/timing.rpt 2>&1 || { tail $(BUILD)/final/timing.rpt; exit 1; }
-	@grep -A7 '^scene ' $(BUILD)/final/timing.rpt
+	@mkdir -p $(BUILD)/final/timing
+	EXTRACT_DEF=$(BUILD)/final/final.def EXTRACT_SPEF=$(BUILD)/final/timing/nominal.spef \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(BUILD)/final/timing/extract.log 2>&1 \
+	    || { tail $(BUILD)/final/timing/extract.log; exit 1; }
+	@for corner in $(CORNERS); do \
+	    case $$corner in slow*) libs="$(SLOW_LIBS)";; fast*) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
+	    START_DB=$(BUILD)/final/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
+	        TIMING_CORNER=$$corner TIMING_OUT=$(BUILD)/final/timing EXTRACTED_SPEF=$(BUILD)/final/timing/nominal.spef \
+	        $(LAYOUT_COMMAND) flow/report_final.tcl > $(BUILD)/final/timing/$$corner.rpt 2>&1 \
+	        || { tail $(BUILD)/final/timing/$$corner.rpt; exit 1; }; \
+	    grep -E "^(corner|$$corner) " $(BUILD)/final/timing/$$corner.rpt | tail -n +$$([ $$corner = $(firstword $(CORNERS)) ] && echo 1 || echo 2); \
+	done
 
 # the sign-off command's constraint checks on the placed layout
 early: place

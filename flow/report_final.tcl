@@ -1,18 +1,70 @@
-# Timing of the final layout: every mode at both corners, extracted parasitics
+# Timing of the final layout at one corner, every mode, on the extracted parasitics
 
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] scenes.tcl]
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set corner $::env(TIMING_CORNER)
+set out $::env(TIMING_OUT)
+file mkdir $out
 
-puts [format "%-10s %9s %9s %9s %9s" scene setup_ns tns_ns hold_ns hold_tns]
-foreach scene {func_slow func_fast shift_slow shift_fast bist_slow bist_fast} {
-    puts [format "%-10s %9.3f %9.3f %9.3f %9.3f" $scene [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+# Parasitics at this corner
+# The extraction holds the nominal model of the kit's rules. The slow corner
+# is timed with the wire capacitance 12% above it and the fast corner 12%
+# below, the RC corners of the sign-off's timing.
+set cap_unit [dict get {slow 1.12 typ 1 fast 0.88} [lindex [split $corner _] 0]]
+set file [open $::env(EXTRACTED_SPEF)]
+set spef [read $file]
+close $file
+if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $cap_unit PF" spef]} {
+    error "no *C_UNIT 1 PF line in $::env(EXTRACTED_SPEF)"
 }
-foreach scene {func_slow bist_slow func_fast} {
-    puts "worst paths, $scene"
-    report_checks -scene $scene -path_delay max -group_path_count 1 -format end -digits 3
-    report_checks -scene $scene -path_delay min -group_path_count 1 -format end -digits 3
+set file [open $out/$corner.spef w]
+puts -nonewline $file $spef
+close $file
+unset spef
+read_spef -name $corner $out/$corner.spef
+
+# Modes
+# Only this corner's libraries are loaded, so that no clock latency or
+# cell delay of another corner leaks into the scene. Output ports get a path
+# group of their own, so that each clock's worst register path shows too.
+foreach mode {func shift bist} {
+    set_mode $mode
+    with_output_to_variable sdc_log { read_sdc -mode $mode constraints/$mode.sdc }
+    check_constraints $sdc_log
+    set_propagated_clock [all_clocks]
+    group_path -name outputs -to [all_outputs]
+}
+foreach mode {func shift bist} {
+    define_scene $mode -mode $mode -liberty $::env(SLOW_LIBS) -spef $corner
+}
+set_mode func
+
+# Worst slack of each kind of check
+set kinds {setup output_setup recovery hold output_hold removal}
+puts [format "%-16s %-6s %13s %13s %13s %13s %13s %13s" corner mode {*}$kinds]
+foreach mode {func shift bist} {
+    set worst [dict create]
+    foreach end [sta::find_timing_paths -path_delay min_max -group_path_count 1 -scene $mode] {
+        set kind [string map {"output setup" output_setup "output hold" output_hold "latch setup" setup "latch hold" hold} \
+            [$end check_role]]
+        set slack [expr {[$end slack] * 1e9}]
+        if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
+            dict set worst $kind $slack
+        }
+    }
+    set row [format "%-16s %-6s" $corner $mode]
+    foreach kind $kinds {
+        if {![dict exists $worst $kind]} {
+            error "no $kind path in mode $mode"
+        }
+        append row [format " %13.3f" [dict get $worst $kind]]
+    }
+    puts $row
+}
+
+foreach mode {func shift bist} {
+    puts "worst paths, $mode"
+    report_checks -scene $mode -path_delay max -group_path_count 1 -format end -digits 3
+    report_checks -scene $mode -path_delay min -group_path_count 1 -format end -digits 3
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators

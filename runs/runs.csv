@@ -23,3 +23,4 @@ eco-4,full,ECO,all,0.283,0.000,0.118,0,0,904754,,50.6,signoff_closing.rst
 signoff-1,full,whole sign-off,all,0.843,0.000,0.092,0,1,904754,32880,50.6,signoff_closing.rst
 gds-2,full,GDS with seal ring and fill,,,,,,0,,,,signoff_closing.rst
 signoff-record,full,sign-off main figures with --record,all,0.843,0.000,0.092,,,904754,32880,50.6,signoff_closing.rst
+timing-final-2,full,final timing report (flow),all,0.836,0.000,0.092,,,,,,timing_sessions.rst
