@@ -31,11 +31,11 @@ We found four, in the order they mattered.
 2. The ECO session's last figures are the routed repair's working
    parasitics, a selective extraction that the repair leaves in the session
    (RCX-0916). Neither session read what the sign-off reads.
-3. Via resistance. The platform's RC script scales the cut layers for the
-   placement estimates, the database keeps the scaled value, and sourcing the
-   script again in the next session scales it once more. A fresh session held
-   Via1 at 0.002 ohm against 20 ohm in the technology LEF. The sign-off
-   extracts with the LEF's values.
+3. Via resistance. The platform's RC script sets the cut layers for the
+   placement estimates, and the database keeps those values, which the
+   extraction then reads: Via1 at 2 ohm against 20 ohm in the technology LEF,
+   and every other via layer but the contact at a tenth of its LEF value too.
+   The sign-off extracts with the LEF's values.
 4. The extractor. With the via values fixed and the nets from the pads to the
    bond pads left out (the pad's Liberty and the board load stand for them,
    and the sign-off leaves them out too), the router's extraction still read
