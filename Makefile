@@ -180,8 +180,13 @@ early: place
 check-floorplan: scan
 	python3 scripts/check_floorplan.py --def $(BUILD)/scan/scan.def --lef $(LEF_FILES) --config flow/config.mk
 
-check-floorplan-bad:
+check-floorplan-bad: scan
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --lef $(LEF_FILES) --config flow/config.mk
+	awk -f tests/cases/broken_chains.awk $(BUILD)/scan/chains.txt $(BUILD)/scan/scan.def > $(BUILD)/scan/broken_chains.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/scan/broken_chains.def --lef $(LEF_FILES) --config flow/config.mk \
+	    > $(BUILD)/scan/broken_chains.txt || true
+	grep FAIL $(BUILD)/scan/broken_chains.txt
+	grep -q "^FAIL 14 chains run from" $(BUILD)/scan/broken_chains.txt
 
 # layout picture of the placed chip
 picture: place

@@ -398,9 +398,51 @@ Test mode
 With ``test_mode`` at 1, a clock mux at the root of the core and SPI trees selects the
 ``port_clk`` pad, the reset synchronizers are bypassed from ``rst_n``, the port-side clock
 switches hold ``port_clk``, memory enables are held off, and ``scan_en`` opens every clock
-gate. Scan data enter on the 16 ``pn_rx_data`` pins and leave on the 16 ``pn_tx_data`` pins, so
-there are up to 16 chains, each within one clock tree or joined to the next by a lockup latch,
-and none ends on a synchronizer's first stage.
+gate. Shift runs at 25 MHz (``scan_clk``, 40 ns) on the ``port_clk`` pad.
+
+Scan data enter on the 16 ``pn_rx_data`` pins and leave on the 16 ``pn_tx_data`` pins, one
+chain for each pin pair, so there are exactly 16 chains. Chain 4n + b enters at
+``pn_rx_data[b]`` and leaves through a mux in front of the ``pn_tx_data[b]`` pad, which passes
+the chain while ``test_mode`` is 1. The chains are stitched after placement. The registers are
+dealt out by their angle around the die centre, so that each chain holds the sector next to its
+own pads and all chains are equally long. Within a chain the registers of the port tree come
+first (those behind the clock switches last among them), then the core tree, then the SPI tree.
+Where a chain passes from one tree to the next it goes through a lockup latch, which is open
+while the launching clock is low, so the skew between the trees cannot race the shifted bit. A
+synchronizer's first stage is always followed by its own second stage, so no chain ends on a
+first stage.
+
+A lockup latch adds no shift cycle, so the length of a chain in shift cycles is its number of
+registers. The 8,487 registers form 9 chains of 530 and 7 of 531, with 18 lockup latches:
+
+=====  =================  =================  =====================  =========  ==============
+chain  scan in            scan out           trees, in shift order  registers  lockup latches
+=====  =================  =================  =====================  =========  ==============
+0      ``p0_rx_data[0]``  ``p0_tx_data[0]``  port, core, SPI        530        2
+1      ``p0_rx_data[1]``  ``p0_tx_data[1]``  port, core             531        1
+2      ``p0_rx_data[2]``  ``p0_tx_data[2]``  port, core             530        1
+3      ``p0_rx_data[3]``  ``p0_tx_data[3]``  port, core             531        1
+4      ``p1_rx_data[0]``  ``p1_tx_data[0]``  port, core             530        1
+5      ``p1_rx_data[1]``  ``p1_tx_data[1]``  port, core             530        1
+6      ``p1_rx_data[2]``  ``p1_tx_data[2]``  port, core             531        1
+7      ``p1_rx_data[3]``  ``p1_tx_data[3]``  port, core             530        1
+8      ``p2_rx_data[0]``  ``p2_tx_data[0]``  port, core             530        1
+9      ``p2_rx_data[1]``  ``p2_tx_data[1]``  port, core             531        1
+10     ``p2_rx_data[2]``  ``p2_tx_data[2]``  port, core             530        1
+11     ``p2_rx_data[3]``  ``p2_tx_data[3]``  port, core             531        1
+12     ``p3_rx_data[0]``  ``p3_tx_data[0]``  port, core             531        1
+13     ``p3_rx_data[1]``  ``p3_tx_data[1]``  port, core             530        1
+14     ``p3_rx_data[2]``  ``p3_tx_data[2]``  port, core             530        1
+15     ``p3_rx_data[3]``  ``p3_tx_data[3]``  port, core, SPI        531        2
+=====  =================  =================  =====================  =========  ==============
+
+The floorplan check traces every chain in the stitched layout from its scan-in pad. It fails
+unless there are 16 chains, each leaving at the pad of its own port and bit, every scan
+register is on exactly one of them, a lockup latch sits wherever a chain changes tree, and every
+first stage is followed by its second. The scan shift simulation shifts random bits through
+every chain of the final netlist and compares them at the scan-out pins. Both report the
+lengths in this table. The chain list that stitching writes gives each chain's positions,
+lockup latches included, so its length field is one or two above the register count.
 
 Floorplan
 ---------
@@ -408,11 +450,21 @@ Floorplan
 The core is square and sized at 52% utilization, counting cells and macros. With about
 0.95 mm2 of cells after scan, repair and the clock trees and 1.21 mm2 of macros (eight times
 685.49 x 219.77 um), that is about 2.04 mm on a side. The pad ring, the 70 um bond pads outside it and the seal
-ring make the die 2.767 mm on a side. The routed core holds 50.6% (the run record "Closing the
-open sign-off items").
+ring make the die 2.767 mm on a side.
+
+Utilization is given at two stages. The detailed placer reported 52.9% after global and
+detailed placement with timing repair (run place-3). The ECO on the routed layout recovers
+area from cells with slack, so the final layout holds 50.6% (run signoff-1, the sign-off's
+placement check). The floorplan check in CI bounds the placed figure at 52% within 5 points.
+It counts cells and macros over the whole core on the stitched placement, before the clock
+trees and hold repair, and reads 49.0% there. The placer's figure is higher because it also
+counts the 10 um halos around the macros as taken, about 0.15 mm2.
 
 Signals use Metal1 to Metal5 only, the macros block Metal1 to Metal4, and Metal5 runs
-horizontally, so no signal can cross a macro vertically. Every macro keeps its long pin edge
+horizontally, so no signal can cross a macro vertically. The die's ports are its bond pads,
+which the pad cells draw up to TopMetal2, so the sign-off's routing check takes TopMetal2 as
+the top layer, and two goals hold the routed wire length on TopMetal1 and on TopMetal2 at
+zero. The router itself is limited to Metal5. Every macro keeps its long pin edge
 horizontal, so that its vertical Metal4 supply stripes can be crossed by horizontal Metal5
 straps. The floorplan is therefore four port tiles, one in each corner: port 0 north-west, 1
 north-east, 2 south-east, 3 south-west. A tile holds the port's ingress and egress SRAM one

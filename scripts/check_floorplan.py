@@ -15,7 +15,14 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = ["Metal1", "Metal5", "TopMetal1", "TopMetal2"]
 # Via stacks land on every layer between, so only long supply wires count.
 LANDING_LENGTH_UM = 20.0
-MAX_CHAINS = 16
+# one chain from each pn_rx_data pad to the pn_tx_data pad of the same port and bit
+CHAINS = 16
+LINK_DATA = re.compile(r"p(\d)_(rx|tx)_data\[(\d)\]$")
+# hold repair puts delay cells on scan paths after the clock tree
+BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
+LOCKUP_LATCH = re.compile(r"sg13g2_dllrq_\d+$")
+FIRST_STAGE = re.compile(r"\.(meta|stage1)\$")
+OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "p2c"}
 # a clock pad may sit a few microns off the centre where the row spreads the pads
 CENTRE_TOLERANCE_UM = 10.0
 
@@ -277,7 +284,7 @@ def main():
             parity[net] = inverted
             for instance, pin in design["nets"].get(net, []):
                 master = components.get(instance, {}).get("master", "")
-                if pin == "A" and re.match(r"sg13g2_buf_\d+$", master):
+                if pin == "A" and BUFFER.match(master):
                     frontier.append((pin_net.get((instance, "X")), inverted))
                 elif pin == "A" and re.match(r"sg13g2_inv_\d+$", master):
                     frontier.append((pin_net.get((instance, "Y")), 1 - inverted))
@@ -294,21 +301,147 @@ def main():
         report.check(len(looped) == len(flops), f"chains unstitched, yet {len(flops) - len(looped)} SCD pins leave their own Q")
         print(f"scan: {len(flops)} scan flops, chains not stitched yet")
     else:
-        heads = [name for name in flops if re.match(r"p\d_rx_data", str(net_port(design, pin_net.get((name, "SCD")), pads)))]
-        report.check(0 < len(heads) <= MAX_CHAINS, f"{len(heads)} chains start at link inputs, expected 1 to {MAX_CHAINS}")
-        report.check(not looped, f"{len(looped)} scan flops are on no chain")
-        print(f"scan: {len(flops)} scan flops in {len(heads)} chains")
+        check_chains(design, components, pads, pin_net, buffered, flops, report)
 
     return report.done()
 
 
-def net_port(design, net, pads):
-    """The top port whose input pad drives a net, if any."""
-    for port, pins in design["nets"].items():
-        pad = next((instance for instance, pin in pins if pin == "pad" and instance in pads), None)
-        if pad and (pad, "p2c") in [(instance, pin) for instance, pin in design["nets"].get(net, [])]:
-            return port
-    return None
+def check_chains(design, components, pads, pin_net, buffered, flops, report):
+    """Follow each chain from its scan-in pad, as shift moves the data, to a scan-out pad."""
+    nets = design["nets"]
+    driver = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            if pin in OUTPUT_PINS:
+                driver[net] = instance
+
+    def master(instance):
+        return components.get(instance, {}).get("master", "")
+
+    def pad_of(port):
+        return next((instance for instance, pin in nets.get(port, []) if pin == "pad" and instance in pads), None)
+
+    # scan-out muxes: the mux in front of each tx_data pad, selected by test_mode
+    test_mode_tree = buffered(pin_net.get((pad_of("test_mode"), "p2c")))
+    mux_outputs = {name: buffered(pin_net.get((name, "X"))) for name, component in components.items()
+                   if component["master"].startswith("sg13g2_mux2_")}
+    scan_in, scan_out = {}, {}
+    for port in nets:
+        link = LINK_DATA.match(port)
+        pad = pad_of(port) if link else None
+        if pad is None:
+            continue
+        if link.group(2) == "rx":
+            scan_in[port] = pin_net.get((pad, "p2c"))
+            continue
+        mux = next((mux for mux, reached in mux_outputs.items() if pin_net.get((pad, "c2p")) in reached), None)
+        if mux is None:
+            report.check(False, f"{port} is not driven through a scan-out mux")
+            continue
+        report.check(pin_net.get((mux, "S")) in test_mode_tree, f"scan-out mux {mux} of {port} is not selected by test_mode")
+        scan_out[mux] = port
+
+    # Registers and latches take the chain on SCD and D; anything else on those nets is function.
+    def next_element(net):
+        found = []
+        for reached in buffered(net):
+            for instance, pin in nets.get(reached, []):
+                if pin == "SCD" and instance in flops:
+                    found.append(("register", instance))
+                elif pin == "D" and LOCKUP_LATCH.match(master(instance)):
+                    found.append(("lockup", instance))
+                elif pin == "A1" and instance in scan_out:
+                    found.append(("out", instance))
+        return found
+
+    # clock tree of a register or latch in test mode, as the stitch names it
+    def clock_tree(net):
+        for _ in range(60):
+            source = driver.get(net)
+            if source is None:
+                return None
+            if source.endswith("u_core_clk_mux.u_mux"):
+                return "core"
+            if source.endswith("u_spi_clk_mux.u_mux"):
+                return "spi"
+            if source == pad_of("port_clk"):
+                return "port"
+            cell = master(source)
+            if cell.startswith("sg13g2_slgcp"):
+                net = pin_net.get((source, "CLK"))
+            elif re.match(r"sg13g2_(buf|inv|or2)_\d+$", cell):
+                net = pin_net.get((source, "A"))
+            else:
+                return None
+        return None
+
+    owner = {}
+    traced = []
+    for port in sorted(scan_in, key=lambda name: tuple(int(value) for value in re.findall(r"\d+", name))):
+        elements = []
+        net = scan_in[port]
+        end = None
+        while True:
+            found = next_element(net)
+            if len(found) != 1:
+                where = f"after {elements[-1][1]}, {len(elements)} elements in" if elements else "at its pad"
+                report.check(False, f"chain from {port} {'forks' if found else 'ends'} {where}")
+                break
+            kind, instance = found[0]
+            if kind == "out":
+                end = scan_out[instance]
+                break
+            if instance in owner:
+                report.check(False, f"chain from {port} runs into {instance}, already on the chain from {owner[instance]}")
+                break
+            owner[instance] = port
+            elements.append((kind, instance))
+            net = pin_net.get((instance, "Q"))
+        if end is None:
+            continue
+        source, sink = LINK_DATA.match(port), LINK_DATA.match(end)
+        report.check(source.group(1, 3) == sink.group(1, 3), f"chain from {port} leaves at {end}")
+        traced.append((port, end, elements))
+
+    # lockup latches where the tree changes, and no first stage without its second
+    untraced = []
+    for port, end, elements in traced:
+        previous_tree = None
+        latch_tree = None
+        for index, (kind, instance) in enumerate(elements):
+            tree = clock_tree(pin_net.get((instance, "GATE_N" if kind == "lockup" else "CLK")))
+            if tree is None:
+                untraced.append(instance)
+                continue
+            if kind == "lockup":
+                report.check(tree == previous_tree, f"lockup latch {instance} is on the {tree} tree, "
+                                                    f"the register before it on the {previous_tree} tree")
+                latch_tree = tree
+                continue
+            report.check(previous_tree in (None, tree) or latch_tree == previous_tree,
+                         f"chain from {port} goes from the {previous_tree} tree to the {tree} tree at {instance} "
+                         f"without a lockup latch")
+            previous_tree, latch_tree = tree, None
+            if FIRST_STAGE.search(instance):
+                following, second = elements[index + 1] if index + 1 < len(elements) else (None, None)
+                report.check(following == "register" and pin_net.get((second, "D")) in buffered(pin_net.get((instance, "Q"))),
+                             f"synchronizer stage {instance} is not followed by its own second stage")
+    report.check(not untraced, f"{len(untraced)} scan clocks reach no root in test mode, such as {untraced[:3]}")
+
+    unchained = sorted(set(flops) - set(owner))
+    report.check(len(traced) == CHAINS, f"{len(traced)} chains run from a pn_rx_data pad to a pn_tx_data pad, expected {CHAINS}")
+    report.check(not unchained, f"{len(unchained)} scan flops are on no chain, such as {unchained[:3]}")
+
+    lengths, latches = [], 0
+    for port, end, elements in traced:
+        registers = sum(1 for kind, _ in elements if kind == "register")
+        lengths.append(registers)
+        latches += len(elements) - registers
+        print(f"scan chain {port} to {end}: {registers} registers, {len(elements) - registers} lockup")
+    if lengths:
+        print(f"scan: {len(flops)} scan flops in {len(traced)} chains of {min(lengths)} to {max(lengths)}, {latches} lockup latches")
+    else:
+        print(f"scan: {len(flops)} scan flops, no chain traced")
 
 
 if __name__ == "__main__":
