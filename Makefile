@@ -132,19 +132,52 @@ gds: eco
 	    $(PYTHON_EXE) scripts/fill_gds.py --gds $(BUILD)/gds/merged.gds --out $(BUILD)/final/$(TOP).gds \
 	        --keep-out-cells $(FILL_KEEP_OUT))
 
-# supply current density at the peak load, from the sign-off's IR analysis
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
-current-density:
-	python3 scripts/current_density.py --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv \
-	    --def $(BUILD)/final/final.def --tech-lef $(TECH_LEF) --macro-lef $(KIT_SRAM)/lef/$(SRAM).lef \
-	    $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+# Supply current density and IR drop at the peak load, from the sign-off's IR
+# analysis, which must have run at the power of the BIST run.
+SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
+PEAK_WORKLOAD := test=bist
+CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+PAD_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+CURRENT_DENSITY = python3 scripts/current_density.py \
+    --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv --def $(BUILD)/final/final.def \
+    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(KIT_SRAM)/lef/$(SRAM).lef $(PAD_LEFS) \
+    --signoff-report $(SIGNOFF_OUT)/report.json --workload $(PEAK_WORKLOAD)
+PEAK_IR = python3 scripts/peak_ir.py --ir $(SIGNOFF_OUT)/ir --nets VDD VSS --def $(BUILD)/final/final.def \
+    --pad-lef $(PAD_LEFS) --signoff-report $(SIGNOFF_OUT)/report.json --workload $(PEAK_WORKLOAD)
 
-# a grid over half the limit, and a torn line, must both fail
+current-density:
+	$(CURRENT_DENSITY)
+
+# both reports for the hand-off; a check that can't run leaves none
+PEAK_LOAD_OUT := $(BUILD)/peak_load
+.PHONY: peak-load
+peak-load:
+	@rm -f $(PEAK_LOAD_OUT)/current_density.rpt $(PEAK_LOAD_OUT)/ir_drop.rpt
+	@status=0; \
+	$(CURRENT_DENSITY) --report $(PEAK_LOAD_OUT)/current_density.rpt || status=1; \
+	$(PEAK_IR) --report $(PEAK_LOAD_OUT)/ir_drop.rpt || status=1; \
+	exit $$status
+
+# Each input listed in cases.txt must end the check with its status and make
+# it print its line, so that a check passes no bad input for a wrong reason.
+PEAK_CASES := tests/cases/peak_load
 current-density-bad:
-	! python3 scripts/current_density.py --current tests/cases/over/VDD.current.csv \
-	    --def tests/cases/grid_small.def --tech-lef $(TECH_LEF)
-	! python3 scripts/current_density.py --current tests/cases/torn/VDD.current.csv \
-	    --def tests/cases/grid_small.def --tech-lef $(TECH_LEF)
+	@while read -r check input status text; do \
+	    [[ -z $$check || $$check == \#* ]] && continue; \
+	    folder=$(PEAK_CASES)/$$input; report=$$folder/report.json; [ -f $$report ] || report=$(PEAK_CASES)/report.json; \
+	    if [ $$check = current_density ]; then \
+	        command="python3 scripts/current_density.py --current $$folder/VDD.current.csv --def $(PEAK_CASES)/chip.def \
+	            --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(PAD_LEFS) --signoff-report $$report"; \
+	    else \
+	        command="python3 scripts/peak_ir.py --ir $$folder --nets VDD --def $(PEAK_CASES)/chip.def \
+	            --pad-lef $(PAD_LEFS) --signoff-report $$report"; \
+	    fi; \
+	    output=$$($$command 2>&1); result=$$?; \
+	    if [ $$result != $$status ] || ! grep -q -- "$$text" <<< "$$output"; then \
+	        echo "$$output"; echo "$$check on $$input: status $$result, expected $$status and '$$text'"; exit 1; \
+	    fi; \
+	    echo "$$check on $$input: status $$result, $$(grep -m1 -- "$$text" <<< "$$output")"; \
+	done < $(PEAK_CASES)/cases.txt
 
 # placed timing in every mode
 timing: place
