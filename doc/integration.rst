@@ -3,68 +3,338 @@ Integration notes
 
 Vergennes-SW is delivered as a sealed, filled chip: a GDS with its seal ring and metal fill,
 the gate-level netlist, the SDC of each mode, the extracted parasitics, and an abstract (LEF)
-and timing views (Liberty) of the whole die for board-level and package work. ``make handoff``
-writes them into ``build/handoff/``. This page lists what a board or package designer must
-provide and what software must do after power-up.
+and timing views (Liberty) of the whole die for board and package work. ``make handoff``
+writes them into ``build/handoff/``. The link protocol, the SPI frame and the registers are in
+the interface specification.
 
-Supplies and pads
------------------
+Figures on this page name the run that made them. signoff-1 is the whole sign-off run on the
+routed layout, recorded in the run record "Closing the open sign-off items".
 
-The die has 61 pads of 80 x 180 um with 180 um corners. The core is fed only from its four
-VDD/VSS pad pairs, one on each side, at 1.2 V nominal (1.08 V at the slow corner). The I/O
-ring has two IOVDD/IOVSS pairs, on the east and west sides. All core supply pads must be
-bonded: the power grid and its IR-drop and current-density budgets assume current enters
-through all eight.
+Pads
+----
+
+The die is 2766.96 um on a side and carries 61 pads of 80 x 180 um in a ring with 180 um
+corners. Each pad has a 70 um square bond pad outside it, 125 um further out than the pad's
+centre, and the die's ports are these bond pads. Every signal pad is a 3.3 V pad:
+``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut16mA`` for outputs.
+
+Pads are numbered on each side clockwise around the die: the north side from west to east, the
+east side from north to south, the south side from east to west and the west side from south
+to north. Centres are in micrometres from the die's lower-left (south-west) corner, as in the
+layout. The table below was written by ``scripts/pad_map.py`` from the final DEF of the
+signoff-1 layout (``python3 scripts/pad_map.py build/final/final.def --lef ...`` with the
+flow's LEF files), and must be written again after any change to the pad ring.
+
+=====  =====  =================  ===========  ===================  ===============  ====================
+side   order  pad                kind         cell                 pad centre (um)  bond pad centre (um)
+=====  =====  =================  ===========  ===================  ===============  ====================
+north  1      ``p0_rx_data[0]``  input        sg13g2_IOPadIn       437.0, 2536.0    437.0, 2661.0
+north  2      ``p0_rx_data[1]``  input        sg13g2_IOPadIn       594.0, 2536.0    594.0, 2661.0
+north  3      ``p0_rx_data[2]``  input        sg13g2_IOPadIn       751.0, 2536.0    751.0, 2661.0
+north  4      ``p0_rx_data[3]``  input        sg13g2_IOPadIn       908.0, 2536.0    908.0, 2661.0
+north  5      ``p0_rx_frame``    input        sg13g2_IOPadIn       1065.0, 2536.0   1065.0, 2661.0
+north  6      ``VDD``            core supply  sg13g2_IOPadVdd      1222.0, 2536.0   1222.0, 2661.0
+north  7      ``core_clk``       input        sg13g2_IOPadIn       1379.0, 2536.0   1379.0, 2661.0
+north  8      ``VSS``            core ground  sg13g2_IOPadVss      1536.0, 2536.0   1536.0, 2661.0
+north  9      ``p0_tx_frame``    output       sg13g2_IOPadOut16mA  1693.0, 2536.0   1693.0, 2661.0
+north  10     ``p0_tx_data[3]``  output       sg13g2_IOPadOut16mA  1850.0, 2536.0   1850.0, 2661.0
+north  11     ``p0_tx_data[2]``  output       sg13g2_IOPadOut16mA  2007.0, 2536.0   2007.0, 2661.0
+north  12     ``p0_tx_data[1]``  output       sg13g2_IOPadOut16mA  2164.0, 2536.0   2164.0, 2661.0
+north  13     ``p0_tx_data[0]``  output       sg13g2_IOPadOut16mA  2321.0, 2536.0   2321.0, 2661.0
+east   1      ``p1_tx_data[0]``  output       sg13g2_IOPadOut16mA  2536.0, 2344.0   2661.0, 2344.0
+east   2      ``p1_tx_data[1]``  output       sg13g2_IOPadOut16mA  2536.0, 2215.0   2661.0, 2215.0
+east   3      ``p1_tx_data[2]``  output       sg13g2_IOPadOut16mA  2536.0, 2086.0   2661.0, 2086.0
+east   4      ``p1_tx_data[3]``  output       sg13g2_IOPadOut16mA  2536.0, 1957.0   2661.0, 1957.0
+east   5      ``p1_tx_frame``    output       sg13g2_IOPadOut16mA  2536.0, 1828.0   2661.0, 1828.0
+east   6      ``p1_rx_frame``    input        sg13g2_IOPadIn       2536.0, 1699.0   2661.0, 1699.0
+east   7      ``p1_rx_data[3]``  input        sg13g2_IOPadIn       2536.0, 1570.0   2661.0, 1570.0
+east   8      ``p1_rx_data[2]``  input        sg13g2_IOPadIn       2536.0, 1441.0   2661.0, 1441.0
+east   9      ``p1_rx_data[1]``  input        sg13g2_IOPadIn       2536.0, 1312.0   2661.0, 1312.0
+east   10     ``p1_rx_data[0]``  input        sg13g2_IOPadIn       2536.0, 1183.0   2661.0, 1183.0
+east   11     ``VDD``            core supply  sg13g2_IOPadVdd      2536.0, 1054.0   2661.0, 1054.0
+east   12     ``VSS``            core ground  sg13g2_IOPadVss      2536.0, 925.0    2661.0, 925.0
+east   13     ``IOVDD``          I/O supply   sg13g2_IOPadIOVdd    2536.0, 796.0    2661.0, 796.0
+east   14     ``IOVSS``          I/O ground   sg13g2_IOPadIOVss    2536.0, 667.0    2661.0, 667.0
+east   15     ``scan_en``        input        sg13g2_IOPadIn       2536.0, 538.0    2661.0, 538.0
+east   16     ``test_mode``      input        sg13g2_IOPadIn       2536.0, 409.0    2661.0, 409.0
+south  1      ``p2_tx_data[0]``  output       sg13g2_IOPadOut16mA  2321.0, 230.0    2321.0, 105.0
+south  2      ``p2_tx_data[1]``  output       sg13g2_IOPadOut16mA  2164.0, 230.0    2164.0, 105.0
+south  3      ``p2_tx_data[2]``  output       sg13g2_IOPadOut16mA  2007.0, 230.0    2007.0, 105.0
+south  4      ``p2_tx_data[3]``  output       sg13g2_IOPadOut16mA  1850.0, 230.0    1850.0, 105.0
+south  5      ``p2_tx_frame``    output       sg13g2_IOPadOut16mA  1693.0, 230.0    1693.0, 105.0
+south  6      ``VSS``            core ground  sg13g2_IOPadVss      1536.0, 230.0    1536.0, 105.0
+south  7      ``port_clk``       input        sg13g2_IOPadIn       1379.0, 230.0    1379.0, 105.0
+south  8      ``VDD``            core supply  sg13g2_IOPadVdd      1222.0, 230.0    1222.0, 105.0
+south  9      ``p2_rx_frame``    input        sg13g2_IOPadIn       1065.0, 230.0    1065.0, 105.0
+south  10     ``p2_rx_data[3]``  input        sg13g2_IOPadIn       908.0, 230.0     908.0, 105.0
+south  11     ``p2_rx_data[2]``  input        sg13g2_IOPadIn       751.0, 230.0     751.0, 105.0
+south  12     ``p2_rx_data[1]``  input        sg13g2_IOPadIn       594.0, 230.0     594.0, 105.0
+south  13     ``p2_rx_data[0]``  input        sg13g2_IOPadIn       437.0, 230.0     437.0, 105.0
+west   1      ``p3_rx_data[0]``  input        sg13g2_IOPadIn       230.0, 390.0     105.0, 390.0
+west   2      ``p3_rx_data[1]``  input        sg13g2_IOPadIn       230.0, 500.0     105.0, 500.0
+west   3      ``p3_rx_data[2]``  input        sg13g2_IOPadIn       230.0, 610.0     105.0, 610.0
+west   4      ``p3_rx_data[3]``  input        sg13g2_IOPadIn       230.0, 720.0     105.0, 720.0
+west   5      ``p3_rx_frame``    input        sg13g2_IOPadIn       230.0, 830.0     105.0, 830.0
+west   6      ``p3_tx_frame``    output       sg13g2_IOPadOut16mA  230.0, 940.0     105.0, 940.0
+west   7      ``p3_tx_data[3]``  output       sg13g2_IOPadOut16mA  230.0, 1050.0    105.0, 1050.0
+west   8      ``p3_tx_data[2]``  output       sg13g2_IOPadOut16mA  230.0, 1160.0    105.0, 1160.0
+west   9      ``p3_tx_data[1]``  output       sg13g2_IOPadOut16mA  230.0, 1270.0    105.0, 1270.0
+west   10     ``p3_tx_data[0]``  output       sg13g2_IOPadOut16mA  230.0, 1380.0    105.0, 1380.0
+west   11     ``VSS``            core ground  sg13g2_IOPadVss      230.0, 1490.0    105.0, 1490.0
+west   12     ``VDD``            core supply  sg13g2_IOPadVdd      230.0, 1600.0    105.0, 1600.0
+west   13     ``IOVSS``          I/O ground   sg13g2_IOPadIOVss    230.0, 1710.0    105.0, 1710.0
+west   14     ``IOVDD``          I/O supply   sg13g2_IOPadIOVdd    230.0, 1820.0    105.0, 1820.0
+west   15     ``rst_n``          input        sg13g2_IOPadIn       230.0, 1930.0    105.0, 1930.0
+west   16     ``spi_sclk``       input        sg13g2_IOPadIn       230.0, 2040.0    105.0, 2040.0
+west   17     ``spi_cs_n``       input        sg13g2_IOPadIn       230.0, 2150.0    105.0, 2150.0
+west   18     ``spi_mosi``       input        sg13g2_IOPadIn       230.0, 2260.0    105.0, 2260.0
+west   19     ``spi_miso``       output       sg13g2_IOPadOut16mA  230.0, 2370.0    105.0, 2370.0
+=====  =====  =================  ===========  ===================  ===============  ====================
+
+That is 13 pads on the north side, 16 on the east, 13 on the south and 19 on the west.
+
+Supplies and power-up
+---------------------
+
+The core runs from VDD at 1.2 V nominal and is timed at 1.08 V in the slow corner. The pad ring
+runs from IOVDD at 3.3 V nominal, timed at 3.0 V in the slow corner. The core is fed only from
+its four VDD/VSS pairs, one on each side, and the power grid, its IR drop and its current
+density were analysed with current entering through all eight, so every core supply pad must be
+bonded. The two IOVDD/IOVSS pairs sit on the east and west sides.
+
+The chip has no power-on reset. After power-up the board must:
+
+1. Hold ``rst_n`` low for at least 100 ns once both supplies are up and all three clocks run,
+   with ``spi_cs_n`` high and ``test_mode`` and ``scan_en`` low.
+2. Reset every link partner at the same time, because ``rst_n`` clears the chip's expected
+   ackIDs and the partners must start their numbering again too.
+3. Release ``rst_n``. A partner may start its first frame 10 port cycles later, and the first
+   SPI frame may start 1 us later.
+4. Load the route tables (``0x1000 + 0x100n + d``) and, where needed, ``THRESHOLDS``. Until an
+   entry is loaded, packets to it are acknowledged and dropped.
+
+Each link then starts with link-request and resumes numbering where its partner expects it.
 
 Clocks
 ------
 
+The three clocks are asynchronous to each other, and each has its own pad.
+
 .. list-table::
    :header-rows: 1
 
-   * - pin
+   * - clock
+     - pad
      - frequency
-     - notes
+     - setup / hold uncertainty
    * - ``core_clk``
-     - 118 MHz
-     - free-running from power-up; unrelated to the other clocks
+     - north 7, at the centre
+     - 118 MHz (8.474 ns)
+     - 0.25 / 0.05 ns
    * - ``port_clk``
-     - 50 MHz
-     - the board's processor clock; every link partner's timing is referred to it at the
-       chip's pin
+     - south 7, at the centre
+     - 50 MHz (20 ns)
+     - 0.6 / 0.05 ns
    * - ``spi_sclk``
-     - up to 20 MHz
-     - runs only during SPI frames
+     - west 16
+     - up to 20 MHz (50 ns)
+     - 1.5 / 0.05 ns
 
-The link timing (input 2 to 10 ns after the rising edge at the pin, output valid 8 ns before the
-next edge into 10 pF) assumes that ``port_clk`` reaches the chip and the link partners with
-matched delays. The chip's own insertion delay from the ``port_clk`` pad to its registers is
-at most 3.5 ns and is already included in these figures.
+``core_clk`` must run freely from power-up. ``port_clk`` is the board's processor clock, and the
+link partners' timing is balanced to it at the chip's pin. ``spi_sclk`` is low when idle and
+runs only during SPI frames.
 
-Power-up and reset
-------------------
+The link budgets below are counted from the ``port_clk`` edge at the chip's pad, so the chip's
+own clock tree is inside them. That tree must keep its insertion delay at most 3.5 ns and its
+skew over every ``port_clk`` register at most 0.6 ns. The clock report (``make clock-report``)
+on the signoff-1 layout measured 2.507 ns of insertion and 0.407 ns of skew over 5,571
+``port_clk`` sinks at the slow corner. The core and SPI trees have no limit of their own. The
+same report gave 2.320 ns and 0.719 ns for ``core_clk`` and 0.916 ns for ``spi_sclk``.
 
-1. Hold ``rst_n`` low for at least 100 ns with all clocks running and ``spi_cs_n`` high, and
-   reset every link partner at the same time: ``rst_n`` clears the chip's expected ackIDs.
-2. Release ``rst_n``. Wait 1 us before the first SPI frame.
-3. Load the route tables (``0x1000 + 0x100n + d``) and, if needed, ``THRESHOLDS``. Until an
-   entry is loaded, packets to it are acknowledged and dropped.
-4. Each link starts with link-request and resumes numbering where its partner expects it.
+Pin timing and output load
+--------------------------
 
-A soft reset (``CONTROL``) or a BIST run discards every packet held in the chip and cuts any
-frame that the chip is sending at that moment. The links recover by themselves through
-link-request; the partner needs no reset.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - pins
+     - clock at its pad
+     - budget
+   * - ``pn_rx_data``, ``pn_rx_frame``
+     - ``port_clk``
+     - driven by the partner 2 ns to 10 ns after the rising edge
+   * - ``pn_tx_data``, ``pn_tx_frame``
+     - ``port_clk``
+     - valid 8 ns before the next rising edge into 10 pF, held at least 0 ns after the edge
+   * - ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sclk``
+     - driven 0 ns to 20 ns after the rising edge
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - valid 25 ns before the next rising edge, launched on the rising edge
 
-``test_mode`` and ``scan_en`` must be tied low on a board. In test mode the ``port_clk`` pad
-clocks every register at up to 25 MHz, and the 16 scan chains enter on the ``pn_rx_data`` pins
-and leave on the ``pn_tx_data`` pins. The memory BIST is run over SPI and needs no test pins.
+``spi_cs_n`` must stay high for at least 50 ns between frames.
 
-Peak load
+Every output is timed into 10 pF. The output pad's Liberty limits its pad pin to 2.1 pF at the
+slow corner (2.095 pF), far below the board load, although its delay tables reach 15 pF. The
+sign-off therefore lists the pad pins of every ``pn_tx_data``, ``pn_tx_frame`` and ``spi_miso``
+pad as macro pins, with that reason, and holds them to the range of the delay tables instead of
+the 2.1 pF limit. The board constraints set 10 pF on every output, so all output timing is
+taken from the tables at 10 pF. The board must keep each output's load, trace and receiver
+included, at or below 10 pF. Up to 15 pF is still inside the tables but is not timed.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere and is released through a two-stage synchronizer
+in each of the core, port and SPI domains. Two soft resets in the ``CONTROL`` register clear the
+packet path without touching the route tables. Either soft reset holds every link and buffer
+(the fabric) in reset, entering it in the core domain first and leaving it there last, so that
+both halves of every crossing are cleared together. ``STATUS`` shows when a release has
+completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - minimum length
+   * - ``rst_n`` low
+     - every domain: route tables, counters, expected ackIDs, ``CONTROL`` and all else
+     - nothing
+     - 100 ns (five port cycles); the link partners need their own reset with it
+   * - ``CORE_RESET`` (``CONTROL`` bit 0)
+     - the fabric (every buffer, queue, node transfer and link state) and the core registers:
+       ``THRESHOLDS``, the node counters, the BIST controller and its status
+     - route tables, port counters, expected ackIDs
+     - none; the chip holds the port side at least 3 port cycles and the core side at least 14
+       core cycles
+   * - ``PORT_RESET`` (``CONTROL`` bit 1)
+     - the fabric and the port counters
+     - route tables, core registers, node counters, expected ackIDs
+     - as ``CORE_RESET``
+
+Writing 1 to a ``CONTROL`` bit asserts that soft reset and writing 0 releases it. A soft
+reset or a BIST run discards every packet held in the chip and cuts short any frame that the
+chip is sending. The links recover by themselves through link-request, and the partner needs no
+reset. While ``CORE_IN_RESET`` is set, every register but ``ID``, ``CONTROL`` and ``STATUS``
+refuses SPI access (a read returns 0xFFFFFFFF and a write is dropped), and while
+``PORT_IN_RESET`` is set the port counters refuse access in the same way.
+
+Memory BIST
+-----------
+
+The BIST tests all eight SRAMs at once at core speed in normal operation, with ``test_mode``
+and ``scan_en`` low. It needs no test pins:
+
+1. Write 1 to ``BIST_CONTROL`` (0x0004) bit 0. The write is ignored while a run is in
+   progress.
+2. Poll ``BIST_STATUS`` (0x0005) until ``DONE`` (bit 1) is 1. ``BUSY`` (bit 0) is 1 from the
+   start until the fabric is released. A run takes 11,444 core cycles, 97 us at 118 MHz.
+3. A good chip reads 0x00000006: ``DONE`` and ``PASS`` (bit 2) set, and every ``FAIL`` bit
+   (bits 15:8) clear. ``FAIL`` bit 8 + j marks memory j: 0 to 3 are the ingress buffers of
+   ports 0 to 3, and 4 to 7 their egress buffers.
+
+The result holds until the next start or reset. During the run the fabric is held in reset,
+so buffered packets are lost and the links are idle, and afterwards each link starts with
+link-request as after a soft reset. A ``CORE_RESET`` during a run abandons it and leaves
+``DONE`` at 0. The run is March C- on port A and then port B of every memory, followed by a
+pseudo-random pass, as the specification's Memory BIST section describes. It is also the chip's
+peak load (see below).
+
+Scan test
 ---------
 
-The all-memory BIST run draws the most power. The power grid is sized for 1.25 times that
-load, fed from the eight core pads, with a static drop of at most 2% on each rail and every
-supply wire and via at or below half its DC current limit.
+With ``test_mode`` at 1 the ``port_clk`` pad clocks every register, the reset synchronizers are
+bypassed from ``rst_n``, the memory enables are held off and ``scan_en`` opens every clock gate.
+There are 16 chains. Chain 4n + b enters at ``pn_rx_data[b]`` and leaves at ``pn_tx_data[b]``.
+The chains hold 530 or 531 registers each, 8,487 in all, as tabled in the specification's
+Test mode section, and 18 lockup latches join them where they pass from one clock tree to the
+next. A lockup latch adds no shift cycle.
+
+To shift:
+
+1. Hold ``rst_n`` high, because test mode takes every register's reset straight from it.
+2. Hold ``spi_cs_n`` low, because it clears the SPI shifter directly and chains 0 and 15 pass
+   through the SPI registers.
+3. Set ``test_mode`` to 1 and ``scan_en`` to 1, and clock ``port_clk`` at up to 25 MHz (40 ns).
+   ``core_clk`` and ``spi_sclk`` are not used and may stay low.
+4. Drive the scan-in pins and ``scan_en`` 2 ns to 10 ns after each rising edge of ``port_clk``
+   at its pad. The scan-out pins are valid 8 ns before the next rising edge and held at least
+   0 ns after it, into 10 pF, as in normal operation.
+
+A bit driven on the scan-in pin of a chain of L registers before rising edge m appears on its
+scan-out pin after edge m + L - 1 and stays until edge m + L. For chain 1 (531 registers), a
+bit applied before edge 1 is first seen after edge 531, so a flush of N bits takes N + 530
+edges. The scan shift simulation (``make scan-shift``) drives random bits for 1,126 edges on
+all 16 chains at once and compares every bit that has had time to arrive, 596 or 597 bits a
+chain. On the hand-off netlist of the signoff-1 layout it passed 16 of 16 chains. In the
+signoff-1 timing of mode ``shift`` the worst setup slack at 40 ns was 10.82 ns.
+
+To leave scan, set ``scan_en`` and ``test_mode`` to 0 and then reset the chip with ``rst_n``
+as at power-up, because every register, the reset synchronizers and the clock switches
+included, holds shifted data.
+
+No capture patterns are delivered. The capture cycle (``scan_en`` low with ``test_mode`` at 1)
+is timed in mode ``shift`` but is not simulated.
+
+Peak load and supply limits
+---------------------------
+
+The all-memory BIST run draws the most power, and the peak load is 1.25 times its power. At
+that load, fed only from the eight core pads, the static drop must stay within 2% of 1.08 V on
+each rail, and every supply wire and via within half its DC current limit in the technology
+LEF. The sign-off computes the drop at the BIST run's own power, so it holds the drop to 1.6%
+there.
+
+The figures below are those of signoff-1 and will be replaced by those of the final sign-off
+run. The worst current-density ratio in particular is being computed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - signoff-1
+     - made by
+   * - power of the BIST run (slow corner, mode ``bist``)
+     -
+     - 95.94 mW, of which SRAMs 66.19 mW (an upper bound)
+     - sign-off power check, signoff-1
+   * - peak load, 1.25 times the BIST run
+     -
+     - 119.9 mW
+     - 1.25 x 95.94 mW
+   * - static IR drop at the BIST run's power
+     - 1.6% (2% at the peak load)
+     - 0.754% (8.14 mV)
+     - sign-off IR check, signoff-1
+   * - worst supply current at the peak load
+     - half the LEF DC limit
+     - 0.560 of half the limit, a VSS Metal1 rail at (2395.61, 771.12) um, 0.44 um wide
+     - ``make current-density`` on the segment currents of signoff-1, grid metal only
+
+Each SRAM is charged the energy of a write on both ports in every core cycle, because its
+Liberty gives no energy for the BIST pins. The current-density figure covers the grid metal and
+vias only, and the short Metal1 links from the rails to the cell pins are not judged (see the
+known limitations below).
+
+Known limitations
+-----------------
+
+- The chip is not signed off. signoff-1 ended SIGNOFF FAIL on three items. The bond pads, which
+  the kit's pad cells draw up to TopMetal2, fail the sign-off's check that signals stay on
+  Metal5 or below, which no die with these pad cells can meet. One 800 um window at the die
+  centre has 24.907% Metal2 against 25% (rule M2Fil.h). The figure record was not written by
+  that run, and a later run of the main checks (signoff-record) wrote it.
+- The Metal2 fill now keeps 0.42 um between squares. On that GDS the kit's density deck passes,
+  but the sign-off's DRC has not run on it, so the hand-off GDS is not the GDS that signoff-1
+  checked.
+- The current-density check does not judge the 43,700 short links from the Metal1 rails to the
+  cell pins. At Metal1's minimum width the worst of them would be 1.184 of half the limit.
+- The SRAMs' BIST power is an upper bound added by hand.
+- Two mutants survive: a ``link_tx`` case that needs two 4,096-cycle time-outs to reach, and a
+  clock gate's test enable, which shows only in scan.
+- The equivalence checks prove the netlists only with ``test_mode`` and ``scan_en`` at 0, so
+  scan and test-clock behaviour rests on the scan shift simulation.
