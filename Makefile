@@ -237,9 +237,10 @@ clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route \
 	    $(BUILD)/final $(BUILD)/gds $(BUILD)/timing
 
-# hand-off views: GDS, the die's abstract, netlists, the SDC of each mode, and
-# the SPEF and Liberty model of each corner. SPEF is the sign-off's own
-# extraction, so a sign-off run must come first.
+# hand-off views: the sealed and filled GDS, the die's abstract, netlists, the SDC of
+# each mode, the SPEF, Liberty model and SDF of each corner, the peak-load
+# reports and the simulations of the final netlist, with a manifest. SPEF is
+# the sign-off's own extraction, so a sign-off run must come first.
 HANDOFF   := $(BUILD)/handoff
 CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -252,14 +253,31 @@ HANDOFF_ENV     = HANDOFF_OUT=$(HANDOFF) START_DB=$(BUILD)/final/final.odb CLOCK
                   PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
 FINAL_NETLIST  := $(HANDOFF)/$(TOP).v
 
+# Peak-load hook: the target that writes the IR-drop and current-density
+# reports at 1.25 times the BIST run's power, and the reports it leaves.
+PEAK_LOAD_TARGET  := peak-load
+PEAK_LOAD_REPORTS := $(BUILD)/peak_load/ir_drop.rpt $(BUILD)/peak_load/current_density.rpt
+
 handoff: gds
-	@mkdir -p $(HANDOFF)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/sim $(HANDOFF)/peak_load
 	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	@for mode in $(MODES); do \
 	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
-	        $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF)/$$mode.log 2>&1 || { tail $(HANDOFF)/$$mode.log; exit 1; }; \
+	        $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF)/logs/$$mode.log 2>&1 || { tail $(HANDOFF)/logs/$$mode.log; exit 1; }; \
 	    echo "handoff: $(HANDOFF)/$(TOP)_$$mode.sdc"; \
 	done
+
+	@# Each written SDC must read back with no warning that its source did not give.
+	@for mode in $(MODES); do \
+	    log=$(HANDOFF)/logs/$${mode}_read_back.log; \
+	    $(HANDOFF_ENV) HANDOFF_SDC_CHECK=1 MODE_SDC=$(HANDOFF)/$(TOP)_$$mode.sdc \
+	        $(LAYOUT_COMMAND) flow/handoff.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
+	    extra=$$(comm -13 <(grep -o 'WARNING [A-Z]*-[0-9]*' $(HANDOFF)/logs/$$mode.log | sort -u) \
+	        <(grep -o 'WARNING [A-Z]*-[0-9]*' $$log | sort -u)); \
+	    [ -z "$$extra" ] || { echo "handoff: $(TOP)_$$mode.sdc reads back with" $$extra; exit 1; }; \
+	    grep '^read back' $$log; \
+	done
+
 	@for corner in $(CORNERS); do \
 	    spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
 	    [ -f $$spef ] || { echo "handoff: no $$spef, run make signoff first"; exit 1; }; \
@@ -267,10 +285,30 @@ handoff: gds
 	    case $$corner in slow*) libs="$(SLOW_LIBS)";; fast*) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
 	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef \
 	        SLOW_LIBS="$$libs" MODE_SDC=constraints/func.sdc \
-	        $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail $(HANDOFF)/$$corner.log; exit 1; }; \
-	    echo "handoff: $(HANDOFF)/$(TOP)_$$corner.lib"; \
+	        $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF)/logs/$$corner.log 2>&1 || { tail $(HANDOFF)/logs/$$corner.log; exit 1; }; \
+	    echo "handoff: $(HANDOFF)/$(TOP)_$$corner.lib, $(TOP)_$$corner.sdf"; \
 	done
-	@ls $(HANDOFF)
+
+	@# simulations of the final netlist, zero-delay and timed
+	$(MAKE) --no-print-directory gate-bist NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory -j 4 gate-bist-timed scan-shift-timed SDF_DIR=$(HANDOFF) TIMED_NETLIST=$(FINAL_NETLIST)
+	cp $(SIM_DIR)/gate/$(TOP)/bist.log $(HANDOFF)/sim/bist_zero_delay.log
+	cp $(SIM_DIR)/scan/$(TOP)/scan_shift_tb.log $(HANDOFF)/sim/scan_shift_zero_delay.log
+	@for corner in $(TIMED_CORNERS); do \
+	    for run in bist scan_shift_tb; do \
+	        for part in "" .annotation .violations; do \
+	            cp $(SIM_DIR)/timed/$$corner/$$run.log$$part $(HANDOFF)/sim/$${run%_tb}_$$corner.log$$part || exit 1; \
+	        done; \
+	    done; \
+	done
+
+	@# peak-load hook
+	$(MAKE) --no-print-directory $(PEAK_LOAD_TARGET)
+	cp $(PEAK_LOAD_REPORTS) $(HANDOFF)/peak_load/
+
+	python3 scripts/manifest.py $(HANDOFF) --top $(TOP) --out $(HANDOFF)/MANIFEST.txt \
+	    --signoff-report $(SIGNOFF_OUT)/report.json --signed $(TOP).gds=$(BUILD)/final/$(TOP).gds
 
 # The whole sign-off from a clean checkout: the chip to GDS, the sign-off
 # command, the hand-off views, and the project's own checks on the final

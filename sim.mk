@@ -119,3 +119,80 @@ scan-shift-bad: $(SIM_DIR)/scan/scan.v
 	$(call scan_bench,$(SCAN_BAD_NETLIST))
 	! SIM_TIMEOUT=600 $(call bench_run,gate,scan_shift_tb,$(call SCAN_OUT,$(SCAN_BAD_NETLIST))/files.f,$(call SCAN_OUT,$(SCAN_BAD_NETLIST)))
 	@$(call failed_by_bench,$(call SCAN_OUT,$(SCAN_BAD_NETLIST))/scan_shift_tb.log)
+
+# Timed runs of BIST and scan shift on the final netlist, with the router's
+# delays from the hand-off SDF: the fast corner's minimum values and the slow
+# corner's maximum values.
+TIMED_CORNERS  := fast_1p32V_m40C slow_1p08V_125C
+TIMED_NETLIST  ?= build/handoff/vergennes.v
+TIMED_FULL     ?= build/handoff/vergennes.pwr.v
+SDF_DIR        ?= build/handoff
+TIMED_OUT       = $(SIM_DIR)/timed/$(1)
+timed_delays    = $(if $(filter fast%,$(1)),min,max)
+
+# The bench holds rst_n low from 2 ns to 202 ns, while every register starts from X.
+BENCH_RESET_END_NS := 202
+
+# BIST with live links: scan inputs fed across clock trees and the first flops
+# of synchronizers may see violations, because the clocks are asynchronous.
+define timed_bist
+	$(call file_list,$(call TIMED_OUT,$(2))/bist.f,$(KIT_VERILOG) $(TIMED_NETLIST) $(BENCH_FILES))
+	detached=$$(python3 scripts/sdf_detached.py --sdf $(1) --netlist $(TIMED_NETLIST) \
+	    --full-netlist $(TIMED_FULL) --physical-cells "$(PHYSICAL_CELLS)") && \
+	SIM_SDF=$(1) SIM_SDF_INSTANCE=vergennes_tb.dut SIM_SDF_DELAYS=$(call timed_delays,$(2)) SIM_SDF_DETACHED=$$detached \
+	    SIM_TIMEOUT=900 $(call bench_run,gate,vergennes_tb,$(call TIMED_OUT,$(2))/bist.f,$(call TIMED_OUT,$(2)), \
+	    --run +test=bist --period $(CORE_PERIOD))
+	python3 scripts/check_violations.py $(call TIMED_OUT,$(2))/bist.log.violations --after-ns $(BENCH_RESET_END_NS) \
+	    --allow-synchronizers --allow-lockup-loads $(CHAIN_LIST)
+endef
+
+# Scan shift in one clock tree: no violation at all.
+define timed_scan
+	@mkdir -p $(call TIMED_OUT,$(2))
+	python3 scripts/scan_shift_bench.py $(CHAIN_LIST) $(call TIMED_OUT,$(2))/scan_shift_tb.sv --netlist $(TIMED_NETLIST)
+	$(call file_list,$(call TIMED_OUT,$(2))/scan.f,$(KIT_VERILOG) $(TIMED_NETLIST) $(SRAM_MODEL) $(call TIMED_OUT,$(2))/scan_shift_tb.sv)
+	detached=$$(python3 scripts/sdf_detached.py --sdf $(1) --netlist $(TIMED_NETLIST) \
+	    --full-netlist $(TIMED_FULL) --physical-cells "$(PHYSICAL_CELLS)") && \
+	SIM_SDF=$(1) SIM_SDF_INSTANCE=scan_shift_tb.dut SIM_SDF_DELAYS=$(call timed_delays,$(2)) SIM_SDF_DETACHED=$$detached \
+	    SIM_TIMEOUT=600 $(call bench_run,gate,scan_shift_tb,$(call TIMED_OUT,$(2))/scan.f,$(call TIMED_OUT,$(2)))
+	python3 scripts/check_violations.py $(call TIMED_OUT,$(2))/scan_shift_tb.log.violations
+endef
+
+.PHONY: gate-bist-timed scan-shift-timed timed-bad
+
+gate-bist-timed: $(addprefix gate-bist-timed-,$(TIMED_CORNERS))
+scan-shift-timed: $(addprefix scan-shift-timed-,$(TIMED_CORNERS))
+
+# one corner each, such as gate-bist-timed-slow_1p08V_125C
+gate-bist-timed-%:
+	$(call timed_bist,$(SDF_DIR)/vergennes_$*.sdf,$*)
+
+scan-shift-timed-%:
+	$(call timed_scan,$(SDF_DIR)/vergennes_$*.sdf,$*)
+
+# Two bad inputs, each of which must fail. An SDF whose core instances are
+# misnamed leaves most cells without delays and must fail the annotation check.
+# The slow corner's delays stretched by half must break the BIST run.
+TIMED_BAD  := $(SIM_DIR)/timed/bad
+TIMED_SLOW := $(SDF_DIR)/vergennes_slow_1p08V_125C.sdf
+
+timed-bad:
+	@mkdir -p $(TIMED_BAD)/misnamed $(TIMED_BAD)/stretched
+	sed 's/^  (INSTANCE u_core/  (INSTANCE u_kore/' $(TIMED_SLOW) > $(TIMED_BAD)/misnamed.sdf
+	! python3 scripts/sdf_detached.py --sdf $(TIMED_BAD)/misnamed.sdf --netlist $(TIMED_NETLIST) \
+	    --full-netlist $(TIMED_FULL) --physical-cells "$(PHYSICAL_CELLS)" 2> $(TIMED_BAD)/misnamed/names.txt
+	@tail -n 1 $(TIMED_BAD)/misnamed/names.txt
+	python3 scripts/scan_shift_bench.py $(CHAIN_LIST) $(TIMED_BAD)/misnamed/scan_shift_tb.sv --netlist $(TIMED_NETLIST)
+	$(call file_list,$(TIMED_BAD)/misnamed/scan.f,$(KIT_VERILOG) $(TIMED_NETLIST) $(SRAM_MODEL) $(TIMED_BAD)/misnamed/scan_shift_tb.sv)
+	detached=$$(python3 scripts/sdf_detached.py --sdf $(TIMED_SLOW) --netlist $(TIMED_NETLIST) \
+	    --full-netlist $(TIMED_FULL) --physical-cells "$(PHYSICAL_CELLS)") && \
+	! SIM_SDF=$(TIMED_BAD)/misnamed.sdf SIM_SDF_INSTANCE=scan_shift_tb.dut SIM_SDF_DELAYS=max SIM_SDF_DETACHED=$$detached \
+	    SIM_TIMEOUT=600 $(call bench_run,gate,scan_shift_tb,$(TIMED_BAD)/misnamed/scan.f,$(TIMED_BAD)/misnamed) \
+	    > $(TIMED_BAD)/misnamed/summary.txt
+	@cat $(TIMED_BAD)/misnamed/summary.txt
+	grep -q 'SDF not fully annotated' $(TIMED_BAD)/misnamed/summary.txt
+	python3 scripts/scale_sdf.py $(TIMED_SLOW) $(TIMED_BAD)/vergennes_stretched.sdf --factor 1.5
+	! $(MAKE) --no-print-directory gate-bist-timed TIMED_CORNERS=stretched SDF_DIR=$(TIMED_BAD) \
+	    SIM_DIR=$(TIMED_BAD) > $(TIMED_BAD)/stretched/summary.txt 2>&1
+	@grep -E '^(PASS|FAIL) ' $(TIMED_BAD)/stretched/summary.txt
+	@$(call failed_by_bench,$(TIMED_BAD)/timed/stretched/bist.log)
