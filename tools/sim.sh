@@ -2,6 +2,9 @@
 # Simulator and netlist commands for the testbenches
 # Usage: tools/sim.sh rtl|gate LOG TOP FILE_LIST [+PLUSARG ...]
 #        tools/sim.sh netlist LAYOUT_DB NETLIST
+# A gate run is timed when SIM_SDF names an SDF file, annotated at the instance
+# SIM_SDF_INSTANCE with its min or max values (SIM_SDF_DELAYS). SIM_SDF_DETACHED
+# is the number of its wire delays that end on cells the netlist leaves out.
 set -uo pipefail
 
 # netlist of a layout database, without the cells that have no model
@@ -36,14 +39,34 @@ case $mode in
     rtl)  ;;
     # Cell models run without their specify blocks, so a netlist starts from X
     # with zero delays.
-    gate) options+=(-nospecify) ;;
+    gate) [ -n "${SIM_SDF:-}" ] || options+=(-nospecify) ;;
     *)    echo "sim.sh: unknown mode $mode" >&2; exit 2 ;;
 esac
 
+# Timing checks only report, because the first flops of synchronizers and
+# scan inputs fed across clock trees are expected to see violations. The
+# caller judges the list.
+timed=0
+if [ "$mode" = gate ] && [ -n "${SIM_SDF:-}" ]; then
+    for name in SIM_SDF_INSTANCE SIM_SDF_DELAYS SIM_SDF_DETACHED; do
+        [ -n "${!name:-}" ] || { echo "sim.sh: $name is not set for a timed run" >&2; exit 2; }
+    done
+    [ -f "$SIM_SDF" ] || { echo "sim.sh: no SDF file $SIM_SDF" >&2; exit 1; }
+    timed=1
+    options+=(-sdf "$SIM_SDF_DELAYS:$SIM_SDF_INSTANCE=$SIM_SDF" -tchk_report "$log.tchk")
+fi
+
 mkdir -p "$(dirname "$log")"
 echo "poppy sim ${options[*]} $*" > "$log.cmd"
-timeout "${SIM_TIMEOUT:-600}" poppy sim "${options[@]}" "$@" > "$log" 2>&1
-status=$?
+rm -f "$log.tchk" "$log.annotation" "$log.violations"
+if [ $timed = 1 ]; then
+    # annotation and timing-check summaries come on stderr, after the bench's verdict
+    timeout "${SIM_TIMEOUT:-600}" poppy sim "${options[@]}" "$@" > "$log" 2> "$log.annotation"
+    status=$?
+else
+    timeout "${SIM_TIMEOUT:-600}" poppy sim "${options[@]}" "$@" > "$log" 2>&1
+    status=$?
+fi
 
 if [ $status -eq 124 ]; then
     echo "sim.sh: $log: timed out after ${SIM_TIMEOUT:-600} s" >&2
@@ -59,4 +82,63 @@ if grep -q -E '^(ERROR|FATAL):|: error:' "$log"; then
     echo "sim.sh: $log: $(grep -m1 -E '^(ERROR|FATAL):|: error:' "$log")" >&2
     exit 1
 fi
+[ $timed = 1 ] || exit 0
+
+if grep -q -E '^(ERROR|FATAL):|: error:' "$log.annotation"; then
+    echo "sim.sh: $log: $(grep -m1 -E '^(ERROR|FATAL):|: error:' "$log.annotation")" >&2
+    exit 1
+fi
+
+# Every cell, path and check of the SDF must be annotated, and only the wire
+# delays to cells outside the netlist may be left over.
+python3 - "$log" "$SIM_SDF_DETACHED" "$SIM_SDF_INSTANCE" <<'PYTHON' || exit 1
+import re
+import sys
+
+log, detached, scope = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+summary = [line for line in open(log + ".annotation") if line.startswith("[sdf] ")]
+if len(summary) != 1:
+    sys.exit(f"sim.sh: {log}: {len(summary)} SDF annotation summaries, expected one")
+line = summary[0]
+figures = {
+    "cells": r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)",
+    "iopath": r"IOPATH (\d+) \((\d+) applied\)",
+    "wires": r"INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\)",
+    "checks": r"TIMINGCHECK (\d+) \((\d+) applied\)",
+    "skipped": r"skipped constructs (\d+)",
+    "parse": r"parse errors (\d+)",
+    "macros": r"macro shells: (\d+)/(\d+) matched",
+}
+values = {}
+for name, pattern in figures.items():
+    match = re.search(pattern, line)
+    if not match:
+        sys.exit(f"sim.sh: {log}: no '{name}' figure in the annotation summary")
+    values[name] = [int(group) for group in match.groups()]
+faults = []
+matched, cells, missing, mismatched = values["cells"]
+if cells == 0 or matched != cells or missing or mismatched:
+    faults.append(f"{matched} of {cells} cells matched, {missing} not found, {mismatched} of another type")
+if values["iopath"][0] == 0 or values["iopath"][1] != values["iopath"][0]:
+    faults.append("IOPATH %d of %d applied" % (values["iopath"][1], values["iopath"][0]))
+if values["checks"][1] != values["checks"][0]:
+    faults.append("TIMINGCHECK %d of %d applied" % (values["checks"][1], values["checks"][0]))
+if values["wires"][2] != detached:
+    faults.append(f"{values['wires'][2]} wire delays unresolved, {detached} end outside the netlist")
+if values["skipped"][0] or values["parse"][0]:
+    faults.append(f"{values['skipped'][0]} constructs skipped, {values['parse'][0]} parse errors")
+if values["macros"][0] != values["macros"][1]:
+    faults.append("%d of %d macros timed at their pins" % tuple(values["macros"]))
+if faults:
+    sys.exit(f"sim.sh: {log}: SDF not fully annotated: " + "; ".join(faults))
+
+# timing-check violations as: time in ps, instance below the annotated one, check
+rows = [row.rstrip("\n").split("\t") for row in open(log + ".tchk")]
+if not rows or rows[0][:4] != ["t", "instance", "cell", "check"]:
+    sys.exit(f"sim.sh: {log}.tchk: not a timing-check report")
+with open(log + ".violations", "w") as out:
+    for row in rows[1:]:
+        instance = row[1][len(scope) + 1:] if row[1].startswith(scope + ".") else row[1]
+        out.write(f"{row[0]} {instance} {row[3].lstrip('$')}\n")
+PYTHON
 exit 0
