@@ -519,3 +519,109 @@ on each rail, and the current in every supply wire and via within half the techn
 DC current limit. Drop scales with the load, so the sign-off, which computes the drop at the
 BIST run's own power, holds it to 1.6%. A project script scales the BIST run's segment
 currents by 1.25 and compares each with half its limit.
+
+Known limitations
+-----------------
+
+Two parts of the frozen RTL rest on a timing margin instead of a handshake, and two kinds of
+mutant survive the testbench. The margins below are counted in cycles of the stated clocks,
+core 118 MHz (Tc = 8.474 ns) and port 50 MHz (Tp = 20 ns), which the interface specification
+gives without a range, and SPI at up to 20 MHz (Ts = 50 ns at the fastest). The corner enters
+only through clock skew, at most 0.6 ns, and through a synchronizer that resolves one cycle
+late, which we count as one extra cycle at every synchronizer.
+
+BIST clock switch-back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``mbist_ctrl`` sees only the AND of the eight clock-switch acknowledges, so its fall shows the
+first switch to be back on ``port_clk``, not the last. The controller waits a fixed 15 cycles
+instead and drops the fabric hold 17 core cycles after that first fall. All eight switches
+take the request at the same core edge and are built alike, so they can differ only by one
+late cycle in each of their two synchronizers: the stop request into the port side and the
+port's stopped flag back into the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - in cycles
+     - at the stated clocks
+   * - spread of the eight acknowledges
+     - Tp + Tc
+     - 28.5 ns
+   * - wait from the first fall to the fabric hold's release
+     - 17 Tc
+     - 144.1 ns
+   * - margin
+     - 16 Tc - Tp
+     - 115.6 ns
+
+The margin would vanish only for a port clock below 1/16 of the core clock (7.4 MHz). The
+real slack is larger, because the port-side fabric reset ends at least Tc + 2Tp (48.5 ns)
+after the hold, and a packet needs 12 more port cycles for its header before its first SRAM
+write. The testbench cannot make the switches disagree, because in RTL they are identical and
+no synchronizer resolves late. It covers the reachable end instead. In the last BIST run of
+``+test=bist_fault`` each partner holds a 16-word packet until the chip's link-request after
+the run, so all eight buffers are written and read as early as the link allows. Each packet
+ended 2.97 us after the link-request and arrived intact. A copy of the RTL in which one switch
+returns to ``port_clk`` 100 port cycles late fails this case with a corrupted frame from
+port 3, while ``+test=bist`` still passes on it.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+``reg_file`` passes each access to a route entry or a port counter into the request handshake
+as a one-cycle push and does not look at the handshake's busy flag. ``port_regs`` does the same
+with the read data. A push made while its handshake is busy would be lost. Two pushes are as
+close as the SPI requests behind them, and a write's request comes at its 48th clock and a
+read's at its 16th. The closest pair is therefore a write, or a read cut after its command,
+followed by a read. Their requests are 16 Ts plus the 50 ns of ``spi_cs_n`` high apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - in cycles
+     - at 20 MHz SPI
+   * - least spacing of two requests
+     - 16 Ts + 50 ns
+     - 850 ns
+   * - request handshake busy, worst
+     - 4 Tp + 3 Tc
+     - 105.4 ns
+   * - read data handshake busy, worst
+     - 4 Tc + 3 Tp
+     - 93.9 ns
+   * - margin, less one core cycle of skew between the requests and one cycle to push
+     - 16 Ts + 50 ns - 4 Tp - 5 Tc
+     - 728 ns
+
+A slower SPI clock only adds to the margin, which would vanish only above about 220 MHz. The
+holding register in ``spi_slave`` rests on the same spacing. ``+test=spi`` runs both closest
+pairs (a route write and its read-back, and a counter read cut after 16 clocks and a route
+read) over one port clock period in eight 2.5 ns steps, and passes. A copy of the RTL whose
+read data handshake stays busy 110 core cycles longer (930 ns) fails the second pair, whose
+route read then returns 0.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the testbench does not catch it
+   * - the test enable of a route-table clock gate stuck at 0, and the ``test_mode`` select of
+       a reset bypass stuck at 0
+     - Both act only with ``test_mode`` at 1. Every bench run holds ``test_mode`` and
+       ``scan_en`` at 0, as the interface specification requires in operation, and on the
+       final netlist test mode puts the scan chains on the ``pn_tx_data`` pins. The scan
+       shift simulation through every chain covers test mode on the netlist.
+   * - in ``link_tx``, the ``PHASE_CRC`` match stuck at 1 in the logic of ``packet_active``,
+       which then never rises
+     - It matters only when a slot is freed while it is being read out. That takes a stale
+       link-response that rewinds the window to a packet the partner already holds, and its
+       late acknowledge during the resend, so two 4,096-cycle time-outs. It shows on the pins
+       only if the egress ring is full and a waiting packet overwrites the slot, and then only
+       in the resent frame, which the partner discards. The bench has no such case yet, and
+       the coverage shows the slot hold in ``link_tx`` never reached.

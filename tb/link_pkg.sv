@@ -23,11 +23,19 @@ package link_pkg;
     int failures = 0;
     bit verbose = 0;
 
+    // The report sits in a class so that the simulator keeps one copy of it. A package function
+    // is built into each of its callers, and check has about 200.
+    class Failure;
+        static function void report(string message);
+            failures++;
+            $display("CHECK FAILED at %0t ps: %s", $time, message);
+            $display("BENCH FAIL");
+            $error("%s", message);
+        endfunction
+    endclass
+
     function automatic void fail(string message);
-        failures++;
-        $display("CHECK FAILED at %0t ps: %s", $time, message);
-        $display("BENCH FAIL");
-        $error("%s", message);
+        Failure::report(message);
     endfunction
 
     function automatic void check(bit condition, string message);
@@ -249,6 +257,13 @@ package link_pkg;
             return count;
         endfunction
 
+        function void show_unsettled();
+            foreach (packets[i])
+                if (!settled(packets[i]))
+                    $display("  packet %0d from port %0d to port %0d: sends %0d accepted %0d",
+                             i, packets[i].ingress, packets[i].egress, packets[i].sends, packets[i].accepted);
+        endfunction
+
         function void final_check();
             int delivered;
             int lost;
@@ -285,7 +300,6 @@ package link_pkg;
         int port;
         Scoreboard board;
         realtime drive_delay;
-        realtime sample_delay;
         longint cycle;
         bit in_reset;
         realtime cut_allowed_until;
@@ -308,10 +322,12 @@ package link_pkg;
         bit request_sent;
         int ack_timer;
         int request_timer;
+        int ack_timeout = ACK_TIMEOUT;
         int chip_free;
         bit respect_flow = 1;
         bit request_after_reset = 1;
         bit peer_injects_errors;
+        bit hold_for_request;
 
         // Receiver of the chip's frames
         nibble_queue_t in_frame;
@@ -345,6 +361,7 @@ package link_pkg;
         int fake_status_free = -1;
         bit fake_status_due;
         int response_delay;
+        int stray_nibbles;
 
         // Statistics
         int packets_sent;
@@ -359,6 +376,7 @@ package link_pkg;
         int symbols_ignored;
         int status_received;
         int requests_received;
+        realtime request_received_at;
         int keepalive_limit;
         longint last_chip_symbol_cycle;
         longint last_packet_from_chip_cycle;
@@ -368,7 +386,6 @@ package link_pkg;
             this.port = port;
             this.board = board;
             this.drive_delay = drive_delay;
-            sample_delay = 19ns;
             reset_link();
         endfunction
 
@@ -416,6 +433,11 @@ package link_pkg;
 
         function bit idle();
             return pending.size() == 0 && window.size() == 0 && !stopped;
+        endfunction
+
+        function void show_state();
+            $display("  partner %0d: pending %0d window %0d stopped %0d chip free %0d",
+                     port, pending.size(), window.size(), stopped, chip_free);
         endfunction
 
         function void note(string message);
@@ -493,6 +515,8 @@ package link_pkg;
                 STATUS: status_received++;
                 LINK_REQUEST: begin
                     requests_received++;
+                    request_received_at = $realtime;
+                    hold_for_request = 0;
                     controls.push_back('{LINK_RESPONSE, expected, cycle + response_delay});
                     state = RECEIVER_NORMAL;
                     if (fake_status_free >= 0)
@@ -644,7 +668,7 @@ package link_pkg;
             end
             if (send_index > 0 && !stopped) begin
                 ack_timer++;
-                if (ack_timer >= ACK_TIMEOUT) begin
+                if (ack_timer >= ack_timeout) begin
                     note("acknowledge time-out");
                     stopped = 1;
                     request_due = 1;
@@ -652,7 +676,7 @@ package link_pkg;
             end
             if (request_sent) begin
                 request_timer++;
-                if (request_timer >= ACK_TIMEOUT) begin
+                if (request_timer >= ack_timeout) begin
                     note("link-request unanswered");
                     request_due = 1;
                 end
@@ -720,7 +744,7 @@ package link_pkg;
                     return;
                 end
             end
-            if (stopped)
+            if (stopped || hold_for_request)
                 return;
             if (send_index >= window.size()) begin
                 if (pending.size() == 0 || window.size() >= WINDOW_LIMIT)
@@ -769,44 +793,42 @@ package link_pkg;
             end
         endfunction
 
-        // The bench drives drive_frame and drive_data onto the pins drive_delay after each edge
-        task run();
-            drive_frame = 1'b0;
-            drive_data = 4'h0;
-            forever begin
-                @(posedge link.clock);
-                cycle++;
-                #(sample_delay);
-                sample();
-                if (in_reset) begin
-                    drive_frame = 1'b0;
-                    drive_data = 4'h0;
-                    continue;
-                end
-                housekeeping();
+        // One port cycle: take the chip's outputs, then choose drive_frame and drive_data, which
+        // the bench puts on the pins at once
+        function void step();
+            cycle++;
+            sample();
 
-                // A frame starts only after a cycle with the strobe low
-                if (out_frame.size() == 0 && !drive_frame)
-                    schedule();
-                if (out_frame.size() > 0) begin
-                    drive_frame = 1'b1;
-                    drive_data = out_frame.pop_front();
-                    if (out_frame.size() == 0 && out_is_packet) begin
-                        last_packet_end = $realtime + PORT_CYCLE;
-                        out_packet.last_end_at = last_packet_end;
-                    end
-                end else begin
-                    drive_frame = 1'b0;
-                    drive_data = 4'($urandom);
-                end
+            // A frame of 0x5 nibbles that no protocol rule produces, driven even in reset
+            if (stray_nibbles > 0) begin
+                stray_nibbles--;
+                drive_frame = 1'b1;
+                drive_data = 4'h5;
+                return;
             end
-        endtask
 
-        task start();
-            fork
-                run();
-            join_none
-        endtask
+            if (in_reset) begin
+                drive_frame = 1'b0;
+                drive_data = 4'h0;
+                return;
+            end
+            housekeeping();
+
+            // A frame starts only after a cycle with the strobe low
+            if (out_frame.size() == 0 && !drive_frame)
+                schedule();
+            if (out_frame.size() > 0) begin
+                drive_frame = 1'b1;
+                drive_data = out_frame.pop_front();
+                if (out_frame.size() == 0 && out_is_packet) begin
+                    last_packet_end = $realtime + PORT_CYCLE - drive_delay;
+                    out_packet.last_end_at = last_packet_end;
+                end
+            end else begin
+                drive_frame = 1'b0;
+                drive_data = 4'($urandom);
+            end
+        endfunction
     endclass
 
 endpackage

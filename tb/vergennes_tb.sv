@@ -108,27 +108,50 @@ module vergennes_tb;
     int seed = 1;
     int route[4][256];
     int thresholds[4] = '{3, 2, 1, 0};
-    realtime cs_high_since;
 
     // SPI master
+    // One process drives every frame and spi_frame only hands it the request. The simulator
+    // builds a task's body into each of its callers, and there are about 200.
+    bit frame_pending;
+    bit frame_write;
+    logic [14:0] frame_address;
+    logic [31:0] frame_data;
+    int frame_clocks;
+    logic [31:0] frame_result;
+    realtime cs_high_since;
+    realtime spi_extra_gap;
 
     task automatic spi_frame(input bit write, input logic [14:0] address, input logic [31:0] data,
                              output logic [31:0] result, input int clocks = 0);
+        frame_write = write;
+        frame_address = address;
+        frame_data = data;
+        frame_clocks = clocks;
+        frame_pending = 1;
+        wait (!frame_pending);
+        result = frame_result;
+    endtask
+
+    // A frame of frame_clocks clocks, 48 for a write and 64 for a read when 0
+    initial forever begin
         logic [47:0] bits;
         int length;
         bit miso_bad;
-        length = clocks > 0 ? clocks : (write ? 48 : 64);
-        bits = {write, address, write ? data : 32'h0};
-        result = 32'h0;
-        if ($realtime < cs_high_since + 50ns)
-            #(cs_high_since + 50ns - $realtime);
-        check(spi_miso === 1'b0, $sformatf("spi_miso not low between frames (before the frame to %h)", address));
+        wait (frame_pending);
+        length = frame_clocks > 0 ? frame_clocks : (frame_write ? 48 : 64);
+        bits = {frame_write, frame_address, frame_write ? frame_data : 32'h0};
+        frame_result = 32'h0;
+        miso_bad = 0;
+        if ($realtime < cs_high_since + 50ns + spi_extra_gap)
+            #(cs_high_since + 50ns + spi_extra_gap - $realtime);
+        spi_extra_gap = 0;
+        check(spi_miso === 1'b0, $sformatf("spi_miso not low between frames (before the frame to %h)", frame_address));
         spi_cs_n = 1'b0;
         for (int k = 1; k <= length; k++) begin
             spi_mosi = k <= 48 ? bits[48 - k] : 1'b0;
             #(SPI_HALF);
-            if (!write && k >= 33 && k <= 64)
-                result = {result[30:0], spi_miso};
+            if (!frame_write && k >= 33 && k <= 64)
+                frame_result = {frame_result[30:0], spi_miso};
             else if (k <= 64 && spi_miso !== 1'b0)
                 miso_bad = 1;
             spi_sclk = 1'b1;
@@ -140,9 +163,10 @@ module vergennes_tb;
         spi_cs_n = 1'b1;
         spi_mosi = 1'b0;
         cs_high_since = $realtime;
-        check(!miso_bad, $sformatf("spi_miso not low outside the data phase (address %h)", address));
-        check(!$isunknown(result), $sformatf("SPI read of %h returned unknown bits", address));
-    endtask
+        check(!miso_bad, $sformatf("spi_miso not low outside the data phase (address %h)", frame_address));
+        check(!$isunknown(frame_result), $sformatf("SPI read of %h returned unknown bits", frame_address));
+        frame_pending = 0;
+    end
 
     task automatic spi_write(input logic [14:0] address, input logic [31:0] data);
         logic [31:0] unused;
@@ -277,15 +301,9 @@ module vergennes_tb;
         while (board.unsettled() > 0 || !links_idle()) begin
             if ($realtime - start > limit) begin
                 fail($sformatf("%s: %0d packets unsettled after %0t ps", what, board.unsettled(), $realtime - start));
-                foreach (board.packets[i])
-                    if (!board.settled(board.packets[i]))
-                        $display("  packet %0d from port %0d to port %0d: sends %0d accepted %0d",
-                                 i, board.packets[i].ingress, board.packets[i].egress,
-                                 board.packets[i].sends, board.packets[i].accepted);
+                board.show_unsettled();
                 foreach (partner[n])
-                    $display("  partner %0d: pending %0d window %0d stopped %0d chip free %0d",
-                             n, partner[n].pending.size(), partner[n].window.size(), partner[n].stopped,
-                             partner[n].chip_free);
+                    partner[n].show_state();
                 return;
             end
             #1us;
@@ -607,6 +625,7 @@ module vergennes_tb;
         int ingress_memory;
         int egress_memory;
         logic [31:0] result;
+        Packet early[4];
 
         bring_up();
         load_routes(0);
@@ -633,10 +652,25 @@ module vergennes_tb;
         run_bist(result, "stuck-at-0 in memory 1");
         check(!result[2] && result[15:8] == 8'h02, $sformatf("BIST_STATUS %h, expected FAIL bit 9 alone", result));
 
-        // Without the fault the next run passes and traffic flows
+        // Without the fault the next run passes. Packets queued before it wait at the partners
+        // for the chip's link-request after the run, so they are written into every ingress and
+        // egress buffer as early as the link allows after the clocks have switched back.
         sram_fault_pkg::clear_faults();
+        foreach (partner[n])
+            partner[n].hold_for_request = 1;
+        for (int n = 0; n < 4; n++)
+            early[n] = send(n, 8'h10 + (n + 1) % 4, 3, 16);
         run_bist(result, "fault removed");
         check(result[2] && result[15:8] == 8'h00, $sformatf("BIST_STATUS %h, expected PASS", result));
+        wait_settled(50us, "packets right after the run");
+        for (int n = 0; n < 4; n++) begin
+            realtime after_request;
+            after_request = early[n].last_end_at - partner[n].request_received_at;
+            $display("port %0d: packet %0d ended %0.2f us after the chip's link-request", n, early[n].id, after_request / 1us);
+            check(early[n].delivered == 1 && after_request < 200 * PORT_PERIOD,
+                  $sformatf("packet %0d from port %0d: delivered %0d, ended %0.2f us after the chip's link-request",
+                            early[n].id, n, early[n].delivered, after_request / 1us));
+        end
         for (int i = 0; i < 6; i++)
             void'(send(1, 8'h12, i % 4, 8));
         wait_settled(200us, "traffic after BIST");
@@ -939,6 +973,22 @@ module vergennes_tb;
                         $sformatf("route entry %0d of port %0d", destination, port));
         end
 
+        // Two accesses into the port domain 850 ns apart, the least spacing of their requests,
+        // with the pair moved over one port_clk period in 2.5 ns steps: a write and its
+        // read-back, then a counter read cut after its command and a route read
+        $display("R8: port-domain accesses at the least spacing, over one port clock period");
+        for (int phase = 0; phase < 8; phase++) begin
+            logic [14:0] entry;
+            entry = route_address(phase % 4, 8'h60 + phase);
+            value = 32'(4 + phase % 4);
+            spi_extra_gap = phase * 2.5ns;
+            spi_write(entry, value);
+            expect_read(entry, value, $sformatf("route entry read 850 ns after its write, phase %0d", phase));
+            spi_extra_gap = phase * 2.5ns;
+            spi_frame(1'b0, counter_address(phase % 4, RX_ACCEPTED), 32'h0, data, 16);
+            expect_read(entry, value, $sformatf("route entry read 850 ns after a cut counter read, phase %0d", phase));
+        end
+
         // Read-only, unlisted and write-clear registers
         spi_write(REG_ID, 32'h1234_5678);
         expect_read(REG_ID, 32'h5653_0001, "ID after a write");
@@ -978,6 +1028,7 @@ module vergennes_tb;
     // rst_n in mid-traffic at its minimum length
     task automatic test_reset_pin();
         logic [31:0] data;
+        int not_accepted[4];
 
         bring_up();
         load_routes(0);
@@ -1002,16 +1053,27 @@ module vergennes_tb;
                 board.packets[i].egress = route[board.packets[i].ingress][board.packets[i].destination];
         wait_settled(300us, "traffic after rst_n");
 
-        // rst_n while a soft reset is held
+        // rst_n while a soft reset is held, with a stray frame from every partner that begins
+        // in the reset and ends 12 cycles after rst_n rises. Its start was lost, so it can only
+        // be discarded and counted as a symbol error.
         random_traffic(10, 6, 0);
         #5us;
         spi_write(REG_CONTROL, 32'h3);
         board.mark_inside("CORE_RESET and PORT_RESET");
         #3us;
+        foreach (partner[n]) begin
+            not_accepted[n] = partner[n].not_accepted_received;
+            partner[n].stray_nibbles = 17;
+        end
         pin_reset(100ns);
         #1us;
         expect_read(REG_CONTROL, 32'h0, "CONTROL after rst_n during a soft reset");
         wait_status_clear(20us, "rst_n during a soft reset");
+        for (int n = 0; n < 4; n++) begin
+            expect_counter(n, SYMBOL_ERRORS, 1, "SYMBOL_ERRORS after a frame across the end of rst_n");
+            check(partner[n].not_accepted_received == not_accepted[n],
+                  $sformatf("port %0d answered a frame that began in rst_n with packet-not-accepted", n));
+        end
         load_routes(0);
         foreach (board.packets[i])
             if (board.packets[i].sends == 0)
@@ -1019,8 +1081,12 @@ module vergennes_tb;
         wait_settled(300us, "traffic after the second rst_n");
     endtask
 
-    // A soft reset swept over consecutive core cycles of a packet's crossing
+    // A soft reset swept over consecutive core cycles of a packet's crossing. The partners find
+    // the packets lost in each reset by their own time-out, which we shorten to 1,024 cycles
+    // here. That still exceeds the longest round trip of about 620 cycles.
     task automatic reset_sweep(input logic [31:0] bits, input string what, input int steps);
+        foreach (partner[n])
+            partner[n].ack_timeout = 1024;
         for (int k = 0; k < steps; k++) begin
             realtime edge_at;
             realtime frame_start;
@@ -1042,7 +1108,7 @@ module vergennes_tb;
                     soft_reset_pulse(bits, $sformatf("%s step %0d", what, k));
                 end
                 begin
-                    #(edge_at - start - 22 * PORT_PERIOD);
+                    #(edge_at - start - 21 * PORT_PERIOD);
                     first = send(0, 8'h12, 3, 1);
                     second = send(1, 8'h13, 2, 1);
                 end
@@ -1051,6 +1117,8 @@ module vergennes_tb;
                      (reset_at - first.last_end_at) / core_period);
         end
         wait_settled(300us, $sformatf("%s sweep", what));
+        foreach (partner[n])
+            partner[n].ack_timeout = ACK_TIMEOUT;
     endtask
 
     task automatic test_reset_core();
@@ -1222,13 +1290,15 @@ module vergennes_tb;
             expect_counter(n, RX_DROPPED, board.dropped_at[n], "RX_DROPPED");
     endtask
 
-    // Partner outputs, 2 to 10 ns after the rising edge
+    // Partner outputs, 2 to 10 ns after the rising edge. The partners drive at the falling
+    // edge, 10 ns, because every other time in a cycle costs a full evaluation of the design.
     task automatic drive_link(input int port);
         rx_frame[port] = 1'b0;
         rx_data[port] = 4'h0;
         forever begin
             @(posedge port_clk);
             #(partner[port].drive_delay);
+            partner[port].step();
             rx_frame[port] = partner[port].drive_frame;
             rx_data[port] = partner[port].drive_data;
         end
@@ -1247,15 +1317,14 @@ module vergennes_tb;
     initial begin
         board = new();
         forget_routes();
-        partner[0] = new(link0, 0, board, 3ns);
-        partner[1] = new(link1, 1, board, 5.5ns);
-        partner[2] = new(link2, 2, board, 8ns);
-        partner[3] = new(link3, 3, board, 9.5ns);
+        partner[0] = new(link0, 0, board, 10ns);
+        partner[1] = new(link1, 1, board, 10ns);
+        partner[2] = new(link2, 2, board, 10ns);
+        partner[3] = new(link3, 3, board, 10ns);
         foreach (partner[n]) begin
             partner[n].request_after_reset = 0;
             partner[n].reset_link();
             partner[n].in_reset = 1;
-            partner[n].start();
         end
         fork
             drive_link(0);
