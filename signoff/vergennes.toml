@@ -42,8 +42,15 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # the power analysis gave the eight macros 0.03 mW together. Each macro gets
 # the Liberty's largest access energy at the slow corner (a write, 35.05 pJ)
 # on both ports in every core cycle: 2 x 35.05 pJ x 118 MHz = 8.27 mW.
+#
+# The activity is the BIST run's, between the first and the last status read
+# that saw BUSY, so the window holds the memory test alone and none of the
+# traffic before and after it.
 [power]
 macro_mw = { RM_IHPSG13_2P_512x32_c2_bm_bist = 8.27 }
+workload = "test=bist"
+from_ns = "bist_busy_from_ns"
+to_ns = "bist_busy_to_ns"
 
 # Pad ring cells and bond pads as platform cells
 # The pad cells are kit cells instantiated in the RTL. Named as macros, they

@@ -588,6 +588,8 @@ module vergennes_tb;
     task automatic test_bist();
         logic [31:0] result;
         realtime start;
+        realtime first_busy;
+        realtime last_busy;
 
         bring_up();
         load_routes(0);
@@ -604,12 +606,20 @@ module vergennes_tb;
         spi_write(REG_BIST_CONTROL, 32'h1);
         spi_read(REG_BIST_STATUS, result);
         check(result[0] && !result[1], $sformatf("BIST_STATUS %h during the run, expected BUSY alone", result));
+        first_busy = $realtime;
+        last_busy = first_busy;
         expect_read(REG_BIST_CONTROL, 32'h0, "BIST_CONTROL");
         do begin
             #5us;
             spi_read(REG_BIST_STATUS, result);
+            if (result[0])
+                last_busy = $realtime;
         end while (result[0] && $realtime - start < 400us);
         $display("BIST: all eight memories took about %0.1f us, BIST_STATUS %h", ($realtime - start) / 1us, result);
+
+        // Power window: between the first and the last status read that saw BUSY
+        $display("FIGURE bist_busy_from_ns %0d", longint'(first_busy / 1ns));
+        $display("FIGURE bist_busy_to_ns %0d", longint'(last_busy / 1ns));
         check(!result[0] && result[1] && result[2] && result[15:8] == 8'h00,
               $sformatf("BIST_STATUS %h, expected DONE and PASS with no FAIL bit", result));
         check_bist_contents("BIST with live links");
