@@ -24,3 +24,9 @@ signoff-1,full,whole sign-off,all,0.843,0.000,0.092,0,1,904754,32880,50.6,signof
 gds-2,full,GDS with seal ring and fill,,,,,,0,,,,signoff_closing.rst
 signoff-record,full,sign-off main figures with --record,all,0.843,0.000,0.092,,,904754,32880,50.6,signoff_closing.rst
 timing-final-2,full,final timing report (flow),all,0.836,0.000,0.092,,,,,,timing_sessions.rst
+so_drc2,full,sign-off DRC only (0.3 um Metal2 fill gap),,,,,,1583235,,,,m2fil_window.rst
+so_drc3,full,sign-off DRC only (0.42 um Metal2 fill gap),,,,,,0,,,,m2fil_window.rst
+so_bench_final,full,sign-off bench only,,,,,,,,,,bench_time.rst
+so_bist,full,sign-off power and ir on the BIST run (fixed window),,,,,,,,,,current_density_rails.rst
+so_pwr,full,"sign-off bench, power and ir on the BIST run",,,,,,,,,,current_density_rails.rst
+scan-count,full,floorplan check with chain tracing,,,,,,,,,49.0,scan_chain_count.rst
