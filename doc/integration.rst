@@ -7,8 +7,9 @@ and timing views (Liberty) of the whole die for board and package work. ``make h
 writes them into ``build/handoff/``. The link protocol, the SPI frame and the registers are in
 the interface specification.
 
-Figures on this page name the run that made them. signoff-1 is the whole sign-off run on the
-routed layout, recorded in the run record "Closing the open sign-off items".
+Figures on this page name the run that made them. signoff-1 and signoff-2 are whole sign-off
+runs on the same routed layout, recorded in the run records "Closing the open sign-off items"
+and "Closure". signoff-2 ran on the GDS with the final Metal2 fill and the BIST run's power.
 
 Pads
 ----
@@ -270,7 +271,8 @@ bit applied before edge 1 is first seen after edge 531, so a flush of N bits tak
 edges. The scan shift simulation (``make scan-shift``) drives random bits for 1,126 edges on
 all 16 chains at once and compares every bit that has had time to arrive, 596 or 597 bits a
 chain. On the hand-off netlist of the signoff-1 layout it passed 16 of 16 chains. In the
-signoff-1 timing of mode ``shift`` the worst setup slack at 40 ns was 10.82 ns.
+signoff-1 timing of mode ``shift`` at 40 ns the worst setup slack was 17.15 ns and the worst
+recovery slack 10.82 ns, both at the slow corner.
 
 To leave scan, set ``scan_en`` and ``test_mode`` to 0 and then reset the chip with ``rst_n``
 as at power-up, because every register, the reset synchronizers and the clock switches
@@ -286,55 +288,77 @@ The all-memory BIST run draws the most power, and the peak load is 1.25 times it
 that load, fed only from the eight core pads, the static drop must stay within 2% of 1.08 V on
 each rail, and every supply wire and via within half its DC current limit in the technology
 LEF. The sign-off computes the drop at the BIST run's own power, so it holds the drop to 1.6%
-there.
-
-The figures below are those of signoff-1 and will be replaced by those of the final sign-off
-run. The worst current-density ratio in particular is being computed again.
+there. The power is that of the BIST run between the first and the last status read that saw
+BUSY (60.7 to 154.2 us of the run), at the slow corner in mode ``bist``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - signoff-1
-     - made by
-   * - power of the BIST run (slow corner, mode ``bist``)
+     - signoff-2
+   * - power of the BIST run
      -
-     - 95.94 mW, of which SRAMs 66.19 mW (an upper bound)
-     - sign-off power check, signoff-1
+     - 115.9 mW, an estimate
    * - peak load, 1.25 times the BIST run
      -
-     - 119.9 mW
-     - 1.25 x 95.94 mW
-   * - static IR drop at the BIST run's power
-     - 1.6% (2% at the peak load)
-     - 0.754% (8.14 mV)
-     - sign-off IR check, signoff-1
+     - 144.9 mW, an estimate
+   * - static IR drop on VDD at the peak load
+     - 2% (21.6 mV)
+     - 1.169% (12.62 mV), Metal1 at (1921.68, 2007.18) um
+   * - static IR drop on VSS at the peak load
+     - 2% (21.6 mV)
+     - 0.991% (10.70 mV), Metal1 at (1954.56, 2003.40) um
    * - worst supply current at the peak load
      - half the LEF DC limit
-     - 0.560 of half the limit, a VSS Metal1 rail at (2395.61, 771.12) um, 0.44 um wide
-     - ``make current-density`` on the segment currents of signoff-1, grid metal only
+     - 0.668 of half the limit, a VSS Metal1 cell rail at (2398.56, 771.12) um
 
-Each SRAM is charged the energy of a write on both ports in every core cycle, because its
-Liberty gives no energy for the BIST pins. The current-density figure covers the grid metal and
-vias only, and the short Metal1 links from the rails to the cell pins are not judged (see the
-known limitations below).
+Each SRAM is charged the energy of a write on both ports in every core cycle (8.27 mW), because
+its Liberty gives no energy for the BIST pins, so every figure above is an estimate and on the
+high side. The drop and current figures come from ``make peak-load``, which scales the
+sign-off's own IR analysis of the BIST run by 1.25. The analysis feeds VDD and VSS at the bond
+pads of their four pads each. The IOVDD and IOVSS pads feed neither net. The current-density
+figure covers every supply wire and via and the Metal1 rail inside every cell, with the width
+of the cell's own rail (0.44 um). The worst ratio of each layer is in the hand-off's
+``peak_load/current_density.rpt``.
 
 Known limitations
 -----------------
 
-- The chip is not signed off. signoff-1 ended SIGNOFF FAIL on three items. The bond pads, which
-  the kit's pad cells draw up to TopMetal2, fail the sign-off's check that signals stay on
-  Metal5 or below, which no die with these pad cells can meet. One 800 um window at the die
-  centre has 24.907% Metal2 against 25% (rule M2Fil.h). The figure record was not written by
-  that run, and a later run of the main checks (signoff-record) wrote it.
-- The Metal2 fill now keeps 0.42 um between squares. On that GDS the kit's density deck passes,
-  but the sign-off's DRC has not run on it, so the hand-off GDS is not the GDS that signoff-1
-  checked.
-- The current-density check does not judge the 43,700 short links from the Metal1 rails to the
-  cell pins. At Metal1's minimum width the worst of them would be 1.184 of half the limit.
-- The SRAMs' BIST power is an upper bound added by hand.
-- Two mutants survive: a ``link_tx`` case that needs two 4,096-cycle time-outs to reach, and a
-  clock gate's test enable, which shows only in scan.
+BIST clock switch-back
+~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST controller sees only the AND of the eight clock-switch acknowledges. It drops the
+fabric hold 17 core cycles after the first of them falls, instead of waiting for the last. The
+eight switches can differ by at most one late cycle in each of their two synchronizers, a port
+and a core period (28.5 ns). The margin is therefore 16 core periods less one port period,
+115.6 ns at 118 MHz and 50 MHz, and it would vanish only for a port clock below 7.4 MHz. The
+testbench covers the reachable end with partners that send a packet as soon as the link comes
+back after BIST. It passes.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The register file does not look at the busy flag of the handshakes into and out of the port
+domain. It relies on the spacing of SPI frames instead. Two requests are at least 16 SPI
+periods plus 50 ns apart (850 ns at 20 MHz), and a handshake is busy for at most 105 ns. That
+leaves about 730 ns of margin, which would vanish only above an SPI clock of about 220 MHz. The
+testbench runs the closest pairs at eight phases over a port period. It passes.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The test enables of the clock gates and of the reset bypass act only in scan test, which the
+testbench does not run, so the scan shift simulation covers them. A mutant of the ``link_tx``
+slot hold survives, because reaching it needs a stale link-response and two 4,096-cycle
+time-outs, and the testbench has no such case.
+
+Other limits of the checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 - The equivalence checks prove the netlists only with ``test_mode`` and ``scan_en`` at 0, so
-  scan and test-clock behaviour rests on the scan shift simulation.
+  scan and test-clock behaviour rests on the scan shift simulation. Scan capture is timed but
+  not simulated.
+- The timed simulations of the final netlist use the SDF of the fast and slow corners without
+  the sign-off's 5% on-chip variation, and the cell models' timing checks only report.
+- The SRAMs' BIST power is an upper bound added by hand (see above).
