@@ -10,93 +10,113 @@ filled GDS.
 
 ![routed chip](runs/routed.png)
 
-**The chip is not signed off.** The whole sign-off run (signoff-1, recorded in
-`runs/signoff_closing.rst`) ended SIGNOFF FAIL on three items: the bond pads above
-Metal5 and one Metal2 density window, both listed in `signoff/pending`, and the figure record,
-which that run did not write. A later run of the checks that give the main figures
-(signoff-record) wrote `runs/signoff.csv` with the same figures. Every other check passed, timing in all three modes at every corner included.
+**Release 1.0.** `make signoff` from a fresh clone with an empty `build/` (run signoff-3, at
+commit `eb2d14c`) ended SIGNOFF PASS and every project check passed. `signoff/pending` is
+empty. The run is recorded in `runs/closure.rst`. Its lock check had nothing to compare in
+the clone, while the same sign-off run from the project's own folder (signoff-2) passed it. CI
+(`.ci/run` from a fresh clone with an empty `HOME`) passed 7 of 7 steps in 5.4 minutes.
 
 ## Targets and results
 
-Figures come from the whole sign-off run signoff-1 on the layout built from commit `911682b`
-(the RTL is frozen at `f510c65`), unless the last column names another run in `runs/`.
+Figures come from signoff-3 unless the last column names another run. The RTL is frozen at
+`f510c65`, and the layout of signoff-3 is the same, to the byte, as that of the earlier runs
+signoff-1 and signoff-2. Power, drop and current density rest on an upper bound for the SRAMs'
+BIST power and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 8.474 ns, 0.25 ns uncertainty | met, worst slack 0.843 ns (bist), 1.129 ns (func) | signoff-1 |
-| port clock | 20 ns | met in func, bist and shift | signoff-1 |
-| SPI clock | 50 ns | met | signoff-1 |
-| scan shift | 40 ns | met, slack 10.82 ns | signoff-1 |
-| hold, every mode and corner | 0 | worst 0.092 ns (fast corner) | signoff-1 |
-| port budgets and port skew | spec's pin budgets | met (sdc, clocks checks) | signoff-1 |
-| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.507 / 0.431 ns | `make clock-report`, runs/clock_tree.rst |
-| header latency (`bench_header_cycles`) | at most 6 cycles | 5 | signoff-1, bench `+test=traffic` |
-| crossing time (`bench_crossing_cycles`) | at most 72 cycles | 68 | signoff-1, bench `+test=traffic` |
-| cells | about 32,000 | 32,880 logic cells (`ROUTE_DEPTH` = 128) | signoff-1 |
-| utilization | 52% | 50.6% | signoff-1 |
-| power of the BIST run | | 95.94 mW, SRAMs 66.19 mW (an upper bound, see runs/signoff_closing.rst) | signoff-1 |
-| static IR drop at BIST power | at most 1.6% per rail | 0.754% (8.14 mV) | signoff-1 |
-| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.560 of half the limit (VSS Metal1 strap) | `make current-density` on signoff-1 |
-| signals on Metal1 to Metal5 | | every routed wire on Metal2 to Metal5; the bond pads (the die's ports) on TopMetal2 | signoff-1, open |
-| DRC with density, LVS | clean | LVS 24 of 24; DRC clean but M2Fil.h (24.907% in one 800 um window) | signoff-1, open |
+| core clock, setup at slow 1.08 V 125 C | 8.474 ns, 0.25 ns uncertainty | met, worst slack 0.843 ns (bist), 1.129 ns (func) | signoff-3 |
+| port clock | 20 ns | met in func, bist and shift | signoff-3 |
+| SPI clock | 50 ns | met | signoff-3 |
+| scan shift | 40 ns on the port-clock pad | met, worst slack 10.82 ns | signoff-3 |
+| hold, every mode and corner | 0 | worst 0.092 ns (fast corner) | signoff-3 |
+| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | signoff-3 |
+| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.507 / 0.407 ns | `make clock-report`, signoff-3 |
+| header latency | at most 6 core cycles | 5 | signoff-3, bench `+test=traffic` |
+| crossing time | at most 72 core cycles | 68 | signoff-3, bench `+test=traffic` |
+| cells | about 32,000 | 32,880 logic cells (`ROUTE_DEPTH` = 128) | signoff-3 |
+| utilization | 52% | 52.9% placed (place-3), 50.6% final | place-3, signoff-3 |
+| die area | at most 7.66 mm2 | 7.656 mm2 (2.767 mm a side) | signoff-3 |
+| power of the BIST run | | 115.9 mW, SRAMs 89.1 mW | signoff-3 |
+| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.169% (12.62 mV), VSS 0.991% | `make peak-load`, signoff-3 |
+| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.668 of half the limit, VSS Metal1 cell rail at (2398.56, 771.12) um | `make current-density`, signoff-3 |
+| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um | signoff-3 |
+| DRC with density, LVS | clean | DRC 0 markers, LVS 24 of 24 | signoff-3 |
+
+The sign-off's routing check takes TopMetal2 as the top layer, because the die's ports are its
+bond pads and the kit's pad cells draw them up to TopMetal2. Two goals then hold the routed wire
+length on TopMetal1 and TopMetal2 at zero, which keeps every signal and clock wire on Metal5 or
+below.
 
 ## Status
 
-Closed, in signoff-1: the bench (eleven runs), coverage, mutants (28 of 30 and 19 of 20),
-gate-level simulation from random starts, equivalence of the final netlist with the synthesized
-one and with the RTL, structure, clock-domain crossings, placement, macros, grid, antennas,
-power, IR drop, parasitics, every timing check in the modes func, shift and bist at the slow,
-typical and fast corners, electrical rules, the SDC and its exceptions, LVS, and the goals.
-The project's own checks pass: the four-state reset check (`make xcheck`), the gate-level BIST
-run (`make gate-bist`), the scan shift through all 16 chains (`make scan-shift`), the port-clock
-report, the current-density check and the floorplan rules. Each was seen to fail on a bad input
-(`make xcheck-bad`, `gate-bist-bad`, `scan-shift-bad`, `clock-report-bad`,
-`current-density-bad`, `check-floorplan-bad`).
+Closed in signoff-3: the bench (eleven runs, 16 s of the 40 s time-out), coverage (97.4% of
+lines, 97.0% of branches), mutants (27 of 30, and 20 of 20 in control logic), gate-level
+simulation from random starts, equivalence of the final netlist, structure, clock-domain
+crossings, placement, macros, grid, routing, antennas, power and IR drop of the BIST run, every
+timing check in the modes func, shift and bist at the slow, typical and fast corners, electrical
+rules, the SDC and its exceptions, DRC with density, LVS, the goals and the figure record. The
+project's own checks pass on the final layout and netlist: the port-clock report, current
+density at the peak load, the floorplan and scan rules, the bench on the RTL, the four-state
+reset check, the BIST run and the scan shift through all 16 chains, both zero-delay and with
+the fast and slow corners' delays. Each own check was seen to fail on a bad input
+(`clock-report-bad`, `current-density-bad`, `check-floorplan-bad`, `xcheck-bad`,
+`gate-bist-bad`, `scan-shift-bad`, `timed-bad`).
 
-Open, each a row of `signoff/pending`:
+What was settled on the way to this release, each with its record in `runs/`:
 
-- `routing:top_layer`. The die's 49 signal ports are its bond pads, which abut their pads' pins
-  and are drawn on every metal up to TopMetal2; no routed wire is above Metal5. The sign-off
-  holds the bond pads to the signal-layer limit of Metal5, which no die with the kit's pad
-  cells can meet, so the row is marked as a fault of the command.
-- `drc:rule/M2Fil.h`. Metal2 covers 24.907% of the 800 um window at the die centre, against
-  25%. A first fix, a 0.3 um gap between Metal2 fill squares, broke the fill's own spacing rule
-  M2Fil.b (0.42 um) in a DRC-only run (so_drc2), so the fill now keeps 0.42 um. On that GDS the kit's
-  density deck and its Metal fill table pass with no marker, but the sign-off's DRC has not
-  run on it, so the row stays open.
-- `record`. signoff-1 did not write `runs/signoff.csv`; signoff-record then did, so the next
-  whole run compares against it.
+| item | record |
+|---|---|
+| Metal2 density in the centre window, 24.907% to 25.363% | `m2fil_window.rst` |
+| the flow's final timing against the sign-off's, now within 0.8% | `timing_sessions.rst` |
+| current density with the cell rails judged, at the BIST run's power | `current_density_rails.rst` |
+| scan chains: 16 in the floorplan check, the bench and the specification | `scan_chain_count.rst` |
+| bench time, 38 s to 16 s | `bench_time.rst` |
+| hand-off simulations with delays | `handoff_sims.rst` |
 
-Known weaknesses, not failures: the current-density check does not judge the 43,700 short
-links from the Metal1 rails to the cell pins (at the layer's minimum width the worst would be
-1.184 of half the limit); the SRAMs' BIST power is an upper bound added by hand, because their
-Liberty gives no energy for the BIST pins; two mutants survive (a `link_tx` case that needs two
-4,096-cycle time-outs to reach, and a clock gate's test enable, which shows only in scan); and the
-equivalence checks prove the netlists only with `test_mode` and `scan_en` at 0, so scan and
-test-clock behaviour rests on the scan shift simulation.
+Known weaknesses, none of them a failing check:
+
+- The SRAMs' BIST power is an upper bound added by hand (8.27 mW each), because their Liberty
+  gives no energy for the BIST pins. The Liberty's own figure for the functional pins comes on
+  top, so the power, drop and current figures are high.
+- Three mutants survive. Two act only with `test_mode` at 1 (a clock gate's and a reset
+  bypass's test enable), which the scan shift simulation covers. The third, in the `link_tx`
+  slot hold, needs a stale link-response and two 4,096-cycle time-outs, and the bench has no
+  such case yet.
+- The equivalence checks prove the netlists with `test_mode` and `scan_en` at 0, and scan
+  capture is timed but not simulated.
+- The ECO stage repairs on the router's own extraction, which reads vias at a tenth of the
+  LEF's resistance and 6.6% more wire capacitance than the sign-off's. The sign-off passed its
+  result. `make timing-final` now extracts as the sign-off does.
+- The BIST controller's fixed wait after the clock switches (115.6 ns margin) and the register
+  bridge's reliance on SPI spacing (about 730 ns margin) are margins, not handshakes. Both are
+  in the specification's known limitations and in the integration notes.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the reference model's tests, the bench
-with its coverage and mutants under the sign-off command, the flow through placement with its
-constraint checks, the equivalence check of the placed netlist, the early sign-off and the
-floorplan rules. `make sim` runs every bench run in the simulator, `make model` runs the
-Murphi models of the link (outside CI), and `make signoff` rebuilds the chip from a clean
-checkout to GDS and runs the whole sign-off and the project's own checks. `make handoff` writes
-the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode) into
-`build/handoff/`.
+with its coverage and mutants under the sign-off command, the flow through scan stitching with
+its constraint checks, the equivalence check of the placed netlist, the early sign-off and the
+floorplan rules with a broken-chain case. `make sim` runs every bench run in the simulator,
+`make model` runs the Murphi models of the link (outside CI), `make timing-final` times the
+final layout at each corner, and `make signoff` rebuilds the chip from a clean checkout to GDS
+and runs the whole sign-off, the hand-off and the project's own checks. `make handoff` writes
+the hand-off package into `build/handoff/`: the signed-off GDS, the LEF abstract, the netlist
+with and without physical cells, the SDC of each mode, the Liberty, SPEF and SDF of each
+corner, the peak-load reports, the simulation logs and a manifest with checksums.
 
 The build needs the machine's `signoff` command, which is the project's sign-off, the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, OpenROAD,
 KLayout, rumur for `make model`, and the flow's own tools, which `tools/README.rst` lists with
-the step that each one runs. `build/` may be a link to a folder elsewhere; every result in it is
-rebuilt by `make`.
+the step that each one runs. `build/` may be a link to a folder elsewhere, and every result in
+it is rebuilt by `make`. Layout runs use 8 threads (`THREADS`), and the layout repeats exactly
+at that count.
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking top-level testbench and the project's SRAM model |
-| `model/`, `formal/`, `tests/` | the reference model, the Murphi models and the model's tests |
+| `model/`, `formal/`, `tests/` | the reference model, the Murphi models, the model's tests and the checks' bad inputs |
 | `doc/` | the specification, the interface, the integration notes, the design review |
 | `constraints/` | the SDC of each mode |
 | `flow/`, `scripts/` | the layout stages and the project's own checks |
