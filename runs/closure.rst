@@ -97,7 +97,7 @@ figure                     signoff-1     signoff-2     signoff-3
 worst setup slack          0.843 ns      0.843 ns      0.843 ns
 worst hold slack           0.092 ns      0.092 ns      0.092 ns
 power                      95.94 mW      115.91 mW     115.91 mW
-activity of the power run   traffic run   BIST run      BIST run
+activity of power run      traffic run   BIST run      BIST run
 IR drop at that power      0.754%        0.935%        0.935%
 DRC                        M2Fil.h       clean         clean
 routing                    top layer     pass          pass
