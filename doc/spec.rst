@@ -517,8 +517,12 @@ vertical Metal4 supply stripes and are tied up to TopMetal1. The peak load is 1.
 power of the all-memory BIST run. At that load the static drop must stay within 2% of 1.08 V
 on each rail, and the current in every supply wire and via within half the technology LEF's
 DC current limit. Drop scales with the load, so the sign-off, which computes the drop at the
-BIST run's own power, holds it to 1.6%. A project script scales the BIST run's segment
-currents by 1.25 and compares each with half its limit.
+BIST run's own power, holds it to 1.6%. The sign-off's power check takes the BIST run's
+activity between the first and the last status read that saw BUSY. A project script scales
+that analysis' segment currents by 1.25 and compares each with half its limit, the Metal1 rail
+inside every cell included, at the width of the cell's own rail (0.44 um). In the release run
+(signoff-3) the worst ratio is 0.668 of half the limit, on a VSS rail next to port 2's egress
+buffer, and the worst drop at the peak load is 1.169% on VDD.
 
 Known limitations
 -----------------
