@@ -527,12 +527,13 @@ buffer, and the worst drop at the peak load is 1.169% on VDD.
 Known limitations
 -----------------
 
-Two parts of the frozen RTL rest on a timing margin instead of a handshake, and two kinds of
-mutant survive the testbench. The margins below are counted in cycles of the stated clocks,
-core 118 MHz (Tc = 8.474 ns) and port 50 MHz (Tp = 20 ns), which the interface specification
-gives without a range, and SPI at up to 20 MHz (Ts = 50 ns at the fastest). The corner enters
-only through clock skew, at most 0.6 ns, and through a synchronizer that resolves one cycle
-late, which we count as one extra cycle at every synchronizer.
+Two parts of the frozen RTL rest on a timing margin instead of a handshake, and two mutants
+that act only in test mode survive the testbench. The margins below are counted in cycles of
+the stated clocks, core 118 MHz (Tc = 8.474 ns) and port 50 MHz (Tp = 20 ns), which the
+interface specification gives without a range, and SPI at up to 20 MHz (Ts = 50 ns at the
+fastest). The corner enters only through clock skew, at most 0.6 ns, and through a
+synchronizer that resolves one cycle late, which we count as one extra cycle at every
+synchronizer.
 
 BIST clock switch-back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -621,11 +622,15 @@ Surviving mutants
        ``scan_en`` at 0, as the interface specification requires in operation, and on the
        final netlist test mode puts the scan chains on the ``pn_tx_data`` pins. The scan
        shift simulation through every chain covers test mode on the netlist.
-   * - in ``link_tx``, the ``PHASE_CRC`` match stuck at 1 in the logic of ``packet_active``,
-       which then never rises
-     - It matters only when a slot is freed while it is being read out. That takes a stale
-       link-response that rewinds the window to a packet the partner already holds, and its
-       late acknowledge during the resend, so two 4,096-cycle time-outs. It shows on the pins
-       only if the egress ring is full and a waiting packet overwrites the slot, and then only
-       in the resent frame, which the partner discards. The bench has no such case yet, and
-       the coverage shows the slot hold in ``link_tx`` never reached.
+
+The slot hold in ``link_tx`` matters only when a slot is freed while it is being read out, and
+the last case of ``+test=errors`` reaches it. Port 1's partner takes seven packets of 64 words
+and keeps back their packet-accepted, so the egress ring is full and an eighth packet waits for
+a slot. At the time-out it answers the link-request with a stale link-response that names the
+oldest of the seven, which the chip must resend. The kept packet-accepted of that packet goes
+out as soon as the resend's header arrives, and frees the slot that is being read. The partner
+checks every packet frame that it discards as it checks a delivered one, and a resent packet
+must carry the ackID under which it was taken. A copy of the RTL in which ``packet_active``
+never rises (the ``PHASE_CRC`` match stuck at 1 in its logic) fails this case, because the
+eighth packet overwrites the slot and the resent frame carries its words from payload word 4
+on.

@@ -122,6 +122,7 @@ package link_pkg;
         int sends;
         bit accepted;
         int delivered;
+        logic [2:0] delivered_ackid;
         bit may_lose;
         bit abandoned;
         realtime created_at;
@@ -185,25 +186,18 @@ package link_pkg;
                 dropped_at[packet.ingress]++;
         endfunction
 
-        // Compare a packet taken by a partner with the one the bench sent
-        function void deliver(int egress, logic [31:0] header, logic [31:0] payload[$]);
+        // Compare a packet frame from the chip with the packet the bench sent, or return null
+        function Packet compare(int egress, logic [31:0] header, logic [31:0] payload[$]);
             Packet packet;
             int id;
-            int stream_last;
             logic [31:0] expected_header;
             if (payload.size() == 0 || payload[0][31:24] != 8'h5A || int'(payload[0][23:0]) >= packets.size()) begin
-                fail($sformatf("port %0d delivered a packet that the bench never sent (header %h, first word %h)",
+                fail($sformatf("port %0d sent a packet that the bench never sent (header %h, first word %h)",
                                egress, header, payload.size() > 0 ? payload[0] : 32'h0));
-                return;
+                return null;
             end
             id = int'(payload[0][23:0]);
             packet = packets[id];
-            packet.delivered++;
-            packet.delivered_at = $realtime;
-            if (verbose)
-                $display("%0t ps: packet %0d delivered at port %0d", $time, id, egress);
-            if (packet.delivered > 1)
-                fail($sformatf("packet %0d delivered twice (port %0d)", id, egress));
             if (packet.egress != egress)
                 fail($sformatf("packet %0d from port %0d to destination %h left on port %0d, route gives %0d",
                                id, packet.ingress, packet.destination, egress, packet.egress));
@@ -219,6 +213,24 @@ package link_pkg;
                         fail($sformatf("packet %0d payload word %0d is %h, expected %h", id, i, payload[i], packet.payload[i]));
                         break;
                     end
+            return packet;
+        endfunction
+
+        function void deliver(int egress, logic [31:0] header, logic [31:0] payload[$]);
+            Packet packet;
+            int id;
+            int stream_last;
+            packet = compare(egress, header, payload);
+            if (packet == null)
+                return;
+            id = packet.id;
+            packet.delivered++;
+            packet.delivered_at = $realtime;
+            packet.delivered_ackid = header[27:25];
+            if (verbose)
+                $display("%0t ps: packet %0d delivered at port %0d", $time, id, egress);
+            if (packet.delivered > 1)
+                fail($sformatf("packet %0d delivered twice (port %0d)", id, egress));
             // Its acknowledge may still be on the way, or lost
             accepted(packet);
             if (packet.egress >= 0 && packet.egress < 4) begin
@@ -230,6 +242,15 @@ package link_pkg;
                     last_delivered[packet.ingress][packet.egress][packet.priority_level] = id;
             end
             delivered_to[egress]++;
+        endfunction
+
+        // A discarded frame still carries one whole packet, under the ackID that it was taken with
+        function void discarded(int egress, logic [31:0] header, logic [31:0] payload[$]);
+            Packet packet;
+            packet = compare(egress, header, payload);
+            if (packet != null && packet.delivered > 0 && header[27:25] != packet.delivered_ackid)
+                fail($sformatf("port %0d resent packet %0d as ackID %0d, taken as ackID %0d",
+                               egress, packet.id, header[27:25], packet.delivered_ackid));
         endfunction
 
         // Packets inside the chip when a reset or BIST hits may be lost
@@ -363,6 +384,19 @@ package link_pkg;
         int response_delay;
         int stray_nibbles;
 
+        // Packet-accepted answers kept back, and a link-response that still names the oldest of
+        // them. The chip then resends packets that the partner holds, and the kept answer of the
+        // oldest arrives once the resend has begun.
+        int withhold_accepts;
+        control_t withheld[$];
+        bit stale_response;
+        bit [2:0] stale_ackid;
+        int stale_span;
+        int stale_outstanding;
+        bit late_accept_due;
+        realtime late_accept_at;
+        int stale_frames;
+
         // Statistics
         int packets_sent;
         int packets_resent;
@@ -415,6 +449,9 @@ package link_pkg;
             controls.delete();
             short_symbol_due = 0;
             fake_status_due = 0;
+            withheld.delete();
+            stale_span = 0;
+            late_accept_due = 0;
         endfunction
 
         function void send(Packet packet);
@@ -517,7 +554,19 @@ package link_pkg;
                     requests_received++;
                     request_received_at = $realtime;
                     hold_for_request = 0;
-                    controls.push_back('{LINK_RESPONSE, expected, cycle + response_delay});
+                    stale_span = 0;
+                    if (stale_response && withheld.size() > 0) begin
+                        stale_response = 0;
+                        stale_ackid = withheld[0].ackid;
+                        stale_span = int'(3'(expected - stale_ackid));
+                        stale_outstanding = withheld.size();
+                        late_accept_due = 1;
+                        while (withheld.size() > 1)
+                            void'(withheld.pop_back());
+                        note($sformatf("answers with a stale link-response(%0d)", stale_ackid));
+                        controls.push_back('{LINK_RESPONSE, stale_ackid, cycle});
+                    end else
+                        controls.push_back('{LINK_RESPONSE, expected, cycle + response_delay});
                     state = RECEIVER_NORMAL;
                     if (fake_status_free >= 0)
                         fake_status_due = 1;
@@ -578,10 +627,15 @@ package link_pkg;
             last_packet_from_chip_cycle = cycle;
             if (state == RECEIVER_ERROR_STOPPED || (state == RECEIVER_RETRY_STOPPED && ackid != expected)) begin
                 packets_discarded++;
+                board.discarded(port, header, payload);
                 return;
             end
             if (ackid != expected) begin
-                if (!peer_injects_errors)
+                // After a stale link-response the chip resends what the partner already holds
+                if (int'(3'(ackid - stale_ackid)) < stale_span) begin
+                    stale_frames++;
+                    board.discarded(port, header, payload);
+                end else if (!peer_injects_errors)
                     fail($sformatf("port %0d sent ackID %0d while the partner expected %0d", port, ackid, expected));
                 controls.push_back('{PACKET_NOT_ACCEPTED, expected, cycle});
                 state = RECEIVER_ERROR_STOPPED;
@@ -598,7 +652,11 @@ package link_pkg;
             expected++;
             state = RECEIVER_NORMAL;
             packets_taken++;
-            if (lose_accepts > 0) begin
+            if (withhold_accepts > 0) begin
+                withhold_accepts--;
+                note($sformatf("packet-accepted(%0d) kept back", ackid));
+                withheld.push_back('{PACKET_ACCEPTED, ackid, cycle});
+            end else if (lose_accepts > 0) begin
                 lose_accepts--;
                 note($sformatf("packet-accepted(%0d) lost on the wire", ackid));
             end else if (delay_accepts > 0) begin
@@ -637,8 +695,16 @@ package link_pkg;
                     fail($sformatf("port %0d drives an unknown nibble inside a frame", port));
                 in_frame.push_back(data);
                 in_active = 1;
-                if (in_frame.size() == 8 && in_frame[0] == 4'hA)
+                if (in_frame.size() == 8 && in_frame[0] == 4'hA) begin
                     check_flow(in_frame);
+                    if (late_accept_due) begin
+                        late_accept_due = 0;
+                        late_accept_at = $realtime;
+                        note($sformatf("late packet-accepted(%0d) during the resend", withheld[0].ackid));
+                        controls.push_back('{PACKET_ACCEPTED, withheld[0].ackid, cycle});
+                        withheld.delete();
+                    end
+                end
             end else begin
                 if (frame_bit !== 1'b0)
                     fail($sformatf("port %0d frame strobe is unknown", port));

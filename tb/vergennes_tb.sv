@@ -825,6 +825,31 @@ module vergennes_tb;
         for (int i = 0; i < 9; i++)
             void'(send(1, 8'h13, i % 4, 2));
         wait_settled(100us, "traffic after the corrupted acknowledge");
+
+        // Seven packets of 64 words fill port 1's egress ring and an eighth waits for a slot.
+        // The oldest slot is freed while its packet is resent, and the eighth must not overwrite
+        // it before the frame is out.
+        $display("stale link-response, then the late packet-accepted of the resent packet, egress ring full");
+        begin
+            int retransmits;
+            spi_write(counter_address(1, TX_RETRANSMITS), 0);
+            partner[1].withhold_accepts = WINDOW_LIMIT;
+            partner[1].stale_response = 1;
+            partner[1].stale_frames = 0;
+            partner[1].late_accept_at = 0;
+            for (int i = 0; i <= WINDOW_LIMIT; i++)
+                void'(send(i % 2 == 0 ? 0 : 2, 8'h11, 3, 64));
+            wait_settled(300us, "stale link-response");
+            check(partner[1].stale_outstanding == WINDOW_LIMIT,
+                  $sformatf("port 1 had %0d packets outstanding at its time-out, expected %0d",
+                            partner[1].stale_outstanding, WINDOW_LIMIT));
+            check(partner[1].late_accept_at > 0, "port 1 did not resend after the stale link-response");
+            check(partner[1].stale_frames > 0, "no resent frame of port 1 reached the partner after the stale link-response");
+            read_counter(1, TX_RETRANSMITS, retransmits);
+            check(retransmits >= 2, $sformatf("port 1 counted %0d retransmits, expected at least 2", retransmits));
+            $display("stale link-response: %0d retransmits, %0d resent frames checked",
+                     retransmits, partner[1].stale_frames);
+        end
     endtask
 
     // Flow control and the blocked-reader cases
