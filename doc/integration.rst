@@ -349,9 +349,8 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The test enables of the clock gates and of the reset bypass act only in scan test, which the
-testbench does not run, so the scan shift simulation covers them. A mutant of the ``link_tx``
-slot hold survives, because reaching it needs a stale link-response and two 4,096-cycle
-time-outs, and the testbench has no such case.
+testbench does not run, so the scan shift simulation covers them. These are the two mutants of
+30 that survive.
 
 Other limits of the checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

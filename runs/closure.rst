@@ -1,5 +1,5 @@
-Closure (signoff-2 and signoff-3)
-=================================
+Closure (signoff-2 to signoff-4)
+================================
 
 signoff-1 had failed on three items: the bond pads above Metal5, one Metal2
 density window and the figure record. The locked limits then took TopMetal2
@@ -88,21 +88,55 @@ The peak-load reports of this run, at 1.25 times the BIST run's 115.9 mW:
 The ratios are to half the LEF limit. Every figure rests on the SRAMs' BIST
 power bound and is an estimate.
 
+signoff-4
+---------
+
+A bench case then killed the ``link_tx`` slot-hold mutant (commit c91c307):
+port 1's partner holds back seven acknowledges and answers the time-out's
+link-request with a stale link-response, so the chip resends a packet whose
+late acknowledge frees its slot during the resend, and the partner checks
+every frame it discards. On a copy of the RTL with the mutant the run
+``+test=errors`` fails (``packet 585 payload word 4 is 3207e7bb, expected
+51e6acdf``), and it passes on the RTL. ``make signoff`` was run again in a
+fresh clone of c91c307 with an empty ``build/`` and ``HOME``, and this run is
+the release:
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 31 s
+    PASS  slack        63 of 63 items passed, 166 s
+    PASS  coverage     3 of 3 items passed, 232 s
+    PASS  mutants      2 of 2 items passed, 583 s
+    PASS  lvs          24 of 24 items passed, 897 s
+    PASS  drc          3 of 3 items passed, 3037 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vergennes: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    signoff: every check passed
+
+Mutants are 28 of 30 (20 of 20 in control logic), with survivors 16 and 24,
+which act only with ``test_mode`` at 1. Coverage is 97.8% of lines and 97.6%
+of branches. The final DEF is the same file as in signoff-2 and signoff-3,
+and every layout, power, drop and current figure repeats. The bench check
+took 31 s of its 40 s time-out in this run, against 16 s alone, because the
+other checks share the machine. CI from a fresh clone of c91c307 with an
+empty ``HOME`` passed 7 of 7 steps in 4.9 minutes.
+
 Main figures
 ------------
 
-=========================  ============  ============  ============
-figure                     signoff-1     signoff-2     signoff-3
-=========================  ============  ============  ============
-worst setup slack          0.843 ns      0.843 ns      0.843 ns
-worst hold slack           0.092 ns      0.092 ns      0.092 ns
-power                      95.94 mW      115.91 mW     115.91 mW
-activity of power run      traffic run   BIST run      BIST run
-IR drop at that power      0.754%        0.935%        0.935%
-DRC                        M2Fil.h       clean         clean
-routing                    top layer     pass          pass
-verdict                    FAIL          PASS          PASS
-=========================  ============  ============  ============
+=========================  ============  ============  ============  ============
+figure                     signoff-1     signoff-2     signoff-3     signoff-4
+=========================  ============  ============  ============  ============
+worst setup slack          0.843 ns      0.843 ns      0.843 ns      0.843 ns
+worst hold slack           0.092 ns      0.092 ns      0.092 ns      0.092 ns
+power                      95.94 mW      115.91 mW     115.91 mW     115.91 mW
+activity of power run      traffic run   BIST run      BIST run      BIST run
+IR drop at that power      0.754%        0.935%        0.935%        0.935%
+DRC                        M2Fil.h       clean         clean         clean
+routing                    top layer     pass          pass          pass
+verdict                    FAIL          PASS          PASS          PASS
+=========================  ============  ============  ============  ============
 
 CI from a fresh clone with an empty ``HOME`` (``.ci/run`` at commit eb2d14c,
 4 threads) passed 7 of 7 steps in 5.4 minutes.

@@ -32,4 +32,5 @@ so_pwr,full,"sign-off bench, power and ir on the BIST run",,,,,,,,,,current_dens
 scan-count,full,floorplan check with chain tracing,,,,,,,,,49.0,scan_chain_count.rst
 signoff-2,full,whole sign-off with --record,all,0.843,0.000,0.092,0,0,904754,32880,50.6,closure.rst
 ci-clean,full,.ci/run from a fresh clone,,,,,,,,,,closure.rst
-signoff-3,full,make signoff from a fresh clone (release 1.0),all,0.843,0.000,0.092,0,0,904754,32880,50.6,closure.rst
+signoff-3,full,make signoff from a fresh clone,all,0.843,0.000,0.092,0,0,904754,32880,50.6,closure.rst
+signoff-4,full,make signoff from a fresh clone (release 1.0),all,0.843,0.000,0.092,0,0,904754,32880,50.6,closure.rst

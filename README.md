@@ -10,38 +10,39 @@ filled GDS.
 
 ![routed chip](runs/routed.png)
 
-**Release 1.0.** `make signoff` from a fresh clone with an empty `build/` (run signoff-3, at
-commit `eb2d14c`) ended SIGNOFF PASS and every project check passed. `signoff/pending` is
+**Release 1.0.** `make signoff` from a fresh clone with an empty `build/` (run signoff-4, at
+commit `c91c307`) ended SIGNOFF PASS and every project check passed. `signoff/pending` is
 empty. The run is recorded in `runs/closure.rst`. Its lock check had nothing to compare in
 the clone, while the same sign-off run from the project's own folder (signoff-2) passed it. CI
-(`.ci/run` from a fresh clone with an empty `HOME`) passed 7 of 7 steps in 5.4 minutes.
+(`.ci/run` from a fresh clone of the same commit with an empty `HOME`) passed 7 of 7 steps in
+4.9 minutes.
 
 ## Targets and results
 
-Figures come from signoff-3 unless the last column names another run. The RTL is frozen at
-`f510c65`, and the layout of signoff-3 is the same, to the byte, as that of the earlier runs
-signoff-1 and signoff-2. Power, drop and current density rest on an upper bound for the SRAMs'
+Figures come from signoff-4 unless the last column names another run. The RTL is frozen at
+`f510c65`, and the layout of signoff-4 is the same, to the byte, as that of the earlier runs
+signoff-1 to signoff-3. Power, drop and current density rest on an upper bound for the SRAMs'
 BIST power and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 8.474 ns, 0.25 ns uncertainty | met, worst slack 0.843 ns (bist), 1.129 ns (func) | signoff-3 |
-| port clock | 20 ns | met in func, bist and shift | signoff-3 |
-| SPI clock | 50 ns | met | signoff-3 |
-| scan shift | 40 ns on the port-clock pad | met, worst slack 10.82 ns | signoff-3 |
-| hold, every mode and corner | 0 | worst 0.092 ns (fast corner) | signoff-3 |
-| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | signoff-3 |
-| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.507 / 0.407 ns | `make clock-report`, signoff-3 |
-| header latency | at most 6 core cycles | 5 | signoff-3, bench `+test=traffic` |
-| crossing time | at most 72 core cycles | 68 | signoff-3, bench `+test=traffic` |
-| cells | about 32,000 | 32,880 logic cells (`ROUTE_DEPTH` = 128) | signoff-3 |
-| utilization | 52% | 52.9% placed (place-3), 50.6% final | place-3, signoff-3 |
-| die area | at most 7.66 mm2 | 7.656 mm2 (2.767 mm a side) | signoff-3 |
-| power of the BIST run | | 115.9 mW, SRAMs 89.1 mW | signoff-3 |
-| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.169% (12.62 mV), VSS 0.991% | `make peak-load`, signoff-3 |
-| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.668 of half the limit, VSS Metal1 cell rail at (2398.56, 771.12) um | `make current-density`, signoff-3 |
-| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um | signoff-3 |
-| DRC with density, LVS | clean | DRC 0 markers, LVS 24 of 24 | signoff-3 |
+| core clock, setup at slow 1.08 V 125 C | 8.474 ns, 0.25 ns uncertainty | met, worst slack 0.843 ns (bist), 1.129 ns (func) | signoff-4 |
+| port clock | 20 ns | met in func, bist and shift | signoff-4 |
+| SPI clock | 50 ns | met | signoff-4 |
+| scan shift | 40 ns on the port-clock pad | met, worst slack 10.82 ns | signoff-4 |
+| hold, every mode and corner | 0 | worst 0.092 ns (fast corner) | signoff-4 |
+| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | signoff-4 |
+| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.507 / 0.407 ns | `make clock-report`, signoff-4 |
+| header latency | at most 6 core cycles | 5 | signoff-4, bench `+test=traffic` |
+| crossing time | at most 72 core cycles | 68 | signoff-4, bench `+test=traffic` |
+| cells | about 32,000 | 32,880 logic cells (`ROUTE_DEPTH` = 128) | signoff-4 |
+| utilization | 52% | 52.9% placed (place-3), 50.6% final | place-3, signoff-4 |
+| die area | at most 7.66 mm2 | 7.656 mm2 (2.767 mm a side) | signoff-4 |
+| power of the BIST run | | 115.9 mW, SRAMs 89.1 mW | signoff-4 |
+| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.169% (12.62 mV), VSS 0.991% | `make peak-load`, signoff-4 |
+| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.668 of half the limit, VSS Metal1 cell rail at (2398.56, 771.12) um | `make current-density`, signoff-4 |
+| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um | signoff-4 |
+| DRC with density, LVS | clean | DRC 0 markers, LVS 24 of 24 | signoff-4 |
 
 The sign-off's routing check takes TopMetal2 as the top layer, because the die's ports are its
 bond pads and the kit's pad cells draw them up to TopMetal2. Two goals then hold the routed wire
@@ -50,8 +51,9 @@ below.
 
 ## Status
 
-Closed in signoff-3: the bench (eleven runs, 16 s of the 40 s time-out), coverage (97.4% of
-lines, 97.0% of branches), mutants (27 of 30, and 20 of 20 in control logic), gate-level
+Closed in signoff-4: the bench (eleven runs, 16 s of the 40 s time-out when run alone, 31 s
+inside the whole run, where other checks share the machine), coverage (97.8% of
+lines, 97.6% of branches), mutants (28 of 30, and 20 of 20 in control logic), gate-level
 simulation from random starts, equivalence of the final netlist, structure, clock-domain
 crossings, placement, macros, grid, routing, antennas, power and IR drop of the BIST run, every
 timing check in the modes func, shift and bist at the slow, typical and fast corners, electrical
@@ -72,6 +74,7 @@ What was settled on the way to this release, each with its record in `runs/`:
 | current density with the cell rails judged, at the BIST run's power | `current_density_rails.rst` |
 | scan chains: 16 in the floorplan check, the bench and the specification | `scan_chain_count.rst` |
 | bench time, 38 s to 16 s | `bench_time.rst` |
+| the `link_tx` slot-hold mutant killed by a stale link-response case | `closure.rst` |
 | hand-off simulations with delays | `handoff_sims.rst` |
 
 Known weaknesses, none of them a failing check:
@@ -79,15 +82,17 @@ Known weaknesses, none of them a failing check:
 - The SRAMs' BIST power is an upper bound added by hand (8.27 mW each), because their Liberty
   gives no energy for the BIST pins. The Liberty's own figure for the functional pins comes on
   top, so the power, drop and current figures are high.
-- Three mutants survive. Two act only with `test_mode` at 1 (a clock gate's and a reset
-  bypass's test enable), which the scan shift simulation covers. The third, in the `link_tx`
-  slot hold, needs a stale link-response and two 4,096-cycle time-outs, and the bench has no
-  such case yet.
+- Two mutants survive. Both act only with `test_mode` at 1 (a clock gate's and a reset
+  bypass's test enable), which the scan shift simulation covers. The case that kills the
+  `link_tx` slot-hold mutant runs on port 1 only, and its stale link-response comes from a
+  partner hook, since a partner within the round-trip bound cannot send one.
 - The equivalence checks prove the netlists with `test_mode` and `scan_en` at 0, and scan
   capture is timed but not simulated.
 - The ECO stage repairs on the router's own extraction, which reads vias at a tenth of the
   LEF's resistance and 6.6% more wire capacitance than the sign-off's. The sign-off passed its
   result. `make timing-final` now extracts as the sign-off does.
+- The bench check's margin to its 40 s time-out shrinks on a loaded machine: 16 s alone, 26 s
+  in signoff-2 and 31 s in signoff-4. The top level's patience is left at its default.
 - The BIST controller's fixed wait after the clock switches (115.6 ns margin) and the register
   bridge's reliance on SPI spacing (about 730 ns margin) are margins, not handshakes. Both are
   in the specification's known limitations and in the integration notes.
