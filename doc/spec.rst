@@ -521,7 +521,7 @@ BIST run's own power, holds it to 1.6%. The sign-off's power check takes the BIS
 activity between the first and the last status read that saw BUSY. A project script scales
 that analysis' segment currents by 1.25 and compares each with half its limit, the Metal1 rail
 inside every cell included, at the width of the cell's own rail (0.44 um). In the release run
-(signoff-3) the worst ratio is 0.668 of half the limit, on a VSS rail next to port 2's egress
+(signoff-4) the worst ratio is 0.668 of half the limit, on a VSS rail next to port 2's egress
 buffer, and the worst drop at the peak load is 1.169% on VDD.
 
 Known limitations

@@ -29,7 +29,7 @@ BIST power and are estimates.
 | core clock, setup at slow 1.08 V 125 C | 8.474 ns, 0.25 ns uncertainty | met, worst slack 0.843 ns (bist), 1.129 ns (func) | signoff-4 |
 | port clock | 20 ns | met in func, bist and shift | signoff-4 |
 | SPI clock | 50 ns | met | signoff-4 |
-| scan shift | 40 ns on the port-clock pad | met, worst slack 10.82 ns | signoff-4 |
+| scan shift | 40 ns on the port-clock pad | met, worst slack 10.82 ns (recovery), 17.15 ns setup | signoff-4 |
 | hold, every mode and corner | 0 | worst 0.092 ns (fast corner) | signoff-4 |
 | port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | signoff-4 |
 | port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.507 / 0.407 ns | `make clock-report`, signoff-4 |
