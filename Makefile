@@ -27,6 +27,8 @@ LEF_FILES := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/
 
 SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 NETLIST   := $(BUILD)/synth/$(TOP).v
+# the final layout that the own checks and the hand-off read
+FINAL_DIR ?= $(BUILD)/final
 PYTHON_EXE ?= python3
 
 export PROJECT_ROOT := $(CURDIR)
@@ -106,14 +108,14 @@ eco: route
 
 # port_clk insertion and skew on the final layout, and a limit it can't meet
 clock-report: eco
-	CLOCK_LIMITS="port_clk:$(PORT_CLOCK_INSERTION):$(PORT_CLOCK_SKEW)" START_DB=$(BUILD)/final/final.odb \
-	    MODE_SDC=constraints/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(BUILD)/final/clock_report.txt 2>&1; \
-	    status=$$?; grep -v '^\[\|^read \|generated-by' $(BUILD)/final/clock_report.txt; exit $$status
+	CLOCK_LIMITS="port_clk:$(PORT_CLOCK_INSERTION):$(PORT_CLOCK_SKEW)" START_DB=$(FINAL_DIR)/final.odb \
+	    MODE_SDC=constraints/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.txt 2>&1; \
+	    status=$$?; grep -v '^\[\|^read \|generated-by' $(FINAL_DIR)/clock_report.txt; exit $$status
 
 clock-report-bad: eco
-	! CLOCK_LIMITS="$$(cat tests/cases/clock_limits_unmet.txt)" START_DB=$(BUILD)/final/final.odb \
-	    MODE_SDC=constraints/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(BUILD)/final/clock_report_bad.txt 2>&1
-	@tail -1 $(BUILD)/final/clock_report_bad.txt
+	! CLOCK_LIMITS="$$(cat tests/cases/clock_limits_unmet.txt)" START_DB=$(FINAL_DIR)/final.odb \
+	    MODE_SDC=constraints/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report_bad.txt 2>&1
+	@tail -1 $(FINAL_DIR)/clock_report_bad.txt
 
 # GDS: the final DEF streamed with the kit's layouts, the seal ring and fill
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -139,10 +141,10 @@ PEAK_WORKLOAD := test=bist
 CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 PAD_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 CURRENT_DENSITY = python3 scripts/current_density.py \
-    --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv --def $(BUILD)/final/final.def \
+    --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv --def $(FINAL_DIR)/final.def \
     --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(KIT_SRAM)/lef/$(SRAM).lef $(PAD_LEFS) \
     --signoff-report $(SIGNOFF_OUT)/report.json --workload $(PEAK_WORKLOAD)
-PEAK_IR = python3 scripts/peak_ir.py --ir $(SIGNOFF_OUT)/ir --nets VDD VSS --def $(BUILD)/final/final.def \
+PEAK_IR = python3 scripts/peak_ir.py --ir $(SIGNOFF_OUT)/ir --nets VDD VSS --def $(FINAL_DIR)/final.def \
     --pad-lef $(PAD_LEFS) --signoff-report $(SIGNOFF_OUT)/report.json --workload $(PEAK_WORKLOAD)
 
 current-density:
@@ -192,17 +194,17 @@ timing: place
 # The router's own extraction read 6.6% more wire capacitance than the
 # sign-off's (median over all nets), so the extraction runs in OpenROAD.
 timing-final: eco
-	@mkdir -p $(BUILD)/final/timing
-	EXTRACT_DEF=$(BUILD)/final/final.def EXTRACT_SPEF=$(BUILD)/final/timing/nominal.spef \
-	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(BUILD)/final/timing/extract.log 2>&1 \
-	    || { tail $(BUILD)/final/timing/extract.log; exit 1; }
+	@mkdir -p $(FINAL_DIR)/timing
+	EXTRACT_DEF=$(FINAL_DIR)/final.def EXTRACT_SPEF=$(FINAL_DIR)/timing/nominal.spef \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(FINAL_DIR)/timing/extract.log 2>&1 \
+	    || { tail $(FINAL_DIR)/timing/extract.log; exit 1; }
 	@for corner in $(CORNERS); do \
 	    case $$corner in slow*) libs="$(SLOW_LIBS)";; fast*) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
-	    START_DB=$(BUILD)/final/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
-	        TIMING_CORNER=$$corner TIMING_OUT=$(BUILD)/final/timing EXTRACTED_SPEF=$(BUILD)/final/timing/nominal.spef \
-	        $(LAYOUT_COMMAND) flow/report_final.tcl > $(BUILD)/final/timing/$$corner.rpt 2>&1 \
-	        || { tail $(BUILD)/final/timing/$$corner.rpt; exit 1; }; \
-	    grep -E "^(corner|$$corner) " $(BUILD)/final/timing/$$corner.rpt | tail -n +$$([ $$corner = $(firstword $(CORNERS)) ] && echo 1 || echo 2); \
+	    START_DB=$(FINAL_DIR)/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
+	        TIMING_CORNER=$$corner TIMING_OUT=$(FINAL_DIR)/timing EXTRACTED_SPEF=$(FINAL_DIR)/timing/nominal.spef \
+	        $(LAYOUT_COMMAND) flow/report_final.tcl > $(FINAL_DIR)/timing/$$corner.rpt 2>&1 \
+	        || { tail $(FINAL_DIR)/timing/$$corner.rpt; exit 1; }; \
+	    grep -E "^(corner|$$corner) " $(FINAL_DIR)/timing/$$corner.rpt | tail -n +$$([ $$corner = $(firstword $(CORNERS)) ] && echo 1 || echo 2); \
 	done
 
 # the sign-off command's constraint checks on the placed layout
@@ -241,7 +243,7 @@ clean-layout:
 # each mode, the SPEF, Liberty model and SDF of each corner, the peak-load
 # reports and the simulations of the final netlist, with a manifest. SPEF is
 # the sign-off's own extraction, so a sign-off run must come first.
-HANDOFF   := $(BUILD)/handoff
+HANDOFF   ?= $(BUILD)/handoff
 CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -249,7 +251,7 @@ TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # physical-only cells, left out of the logical netlist
 PHYSICAL_CELLS := bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* $(ANTENNA_CELL)
-HANDOFF_ENV     = HANDOFF_OUT=$(HANDOFF) START_DB=$(BUILD)/final/final.odb CLOCK_TREE_BUILT=1 \
+HANDOFF_ENV     = HANDOFF_OUT=$(HANDOFF) START_DB=$(FINAL_DIR)/final.odb CLOCK_TREE_BUILT=1 \
                   PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
 FINAL_NETLIST  := $(HANDOFF)/$(TOP).v
 
@@ -260,7 +262,7 @@ PEAK_LOAD_REPORTS := $(BUILD)/peak_load/ir_drop.rpt $(BUILD)/peak_load/current_d
 
 handoff: gds
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/sim $(HANDOFF)/peak_load
-	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	cp $(FINAL_DIR)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	@for mode in $(MODES); do \
 	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
 	        $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF)/logs/$$mode.log 2>&1 || { tail $(HANDOFF)/logs/$$mode.log; exit 1; }; \
@@ -308,7 +310,7 @@ handoff: gds
 	cp $(PEAK_LOAD_REPORTS) $(HANDOFF)/peak_load/
 
 	python3 scripts/manifest.py $(HANDOFF) --top $(TOP) --out $(HANDOFF)/MANIFEST.txt \
-	    --signoff-report $(SIGNOFF_OUT)/report.json --signed $(TOP).gds=$(BUILD)/final/$(TOP).gds
+	    --signoff-report $(SIGNOFF_OUT)/report.json --signed $(TOP).gds=$(FINAL_DIR)/$(TOP).gds
 
 # The whole sign-off from a clean checkout: the chip to GDS, the sign-off
 # command, the hand-off views, and the project's own checks on the final
@@ -331,3 +333,4 @@ signoff: gds
 # continuous integration
 include sim.mk
 include ci.mk
+include eco.mk

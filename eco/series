@@ -1,0 +1,1 @@
+switch_back_ack.patch

@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+"""Write the design file of an ECO: the released design file with its RTL and
+bench sources taken from the patched copy."""
+
+import argparse
+import json
+import os
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("design")
+parser.add_argument("--source", required=True, help="folder that holds the patched rtl/ and tb/")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+with open(args.design) as file:
+    design = json.load(file)
+
+
+def patched(path):
+    copy = os.path.join(args.source, path)
+    if not os.path.isfile(copy):
+        sys.exit(f"eco_design: {copy} is missing")
+    return copy
+
+
+design["files"] = [patched(path) for path in design["files"]]
+design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
+
+with open(args.out, "w") as file:
+    json.dump(design, file, indent=2)
+    file.write("\n")
