@@ -52,7 +52,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
+.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final reset-chains picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
 
 all: gds clock-report check-floorplan
 
@@ -207,13 +207,37 @@ timing-final: eco
 	    grep -E "^(corner|$$corner) " $(FINAL_DIR)/timing/$$corner.rpt | tail -n +$$([ $$corner = $(firstword $(CORNERS)) ] && echo 1 || echo 2); \
 	done
 
+# reset net trees of a final layout: buffer depth, and recovery and removal
+# slack at the slow and fast corners
+RESET_SOURCES ?= u_rst_n_pad u_core.u_core_rst_sync.stage2 u_core.u_port_rst_sync.stage2 \
+                 u_core.u_spi_rst_sync.stage2 u_core.u_resets.core_regs_rst_q u_core.u_resets.counters_rst_q \
+                 u_core.u_resets.fabric_core_rst_q u_core.u_resets.fabric_port_rst_q u_core.u_mbist.hold_req_q \
+                 scan_lockup_*_tie
+RESET_OUT = $(FINAL_DIR)/reset_chains
+
+reset-chains:
+	@mkdir -p $(RESET_OUT)
+	EXTRACT_DEF=$(FINAL_DIR)/final.def EXTRACT_SPEF=$(RESET_OUT)/nominal.spef \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(RESET_OUT)/extract.log 2>&1 \
+	    || { tail $(RESET_OUT)/extract.log; exit 1; }
+	@for corner in $(firstword $(CORNERS)) $(lastword $(CORNERS)); do \
+	    case $$corner in slow*) libs="$(SLOW_LIBS)";; *) libs="$(FAST_LIBS)";; esac; \
+	    START_DB=$(FINAL_DIR)/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
+	        TIMING_CORNER=$$corner TIMING_OUT=$(RESET_OUT) EXTRACTED_SPEF=$(RESET_OUT)/nominal.spef \
+	        RESET_SOURCES='$(RESET_SOURCES)' \
+	        $(LAYOUT_COMMAND) scripts/reset_chains.tcl > $(RESET_OUT)/$$corner.rpt 2>&1 \
+	        || { tail $(RESET_OUT)/$$corner.rpt; exit 1; }; \
+	    sed -n '/^source /,/^deepest sink/p' $(RESET_OUT)/$$corner.rpt | grep -v '^deepest sink'; \
+	done
+
 # the sign-off command's constraint checks on the placed layout
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def
 
 # floorplan and scan rules, and a bad floorplan that must fail them
+FLOORPLAN_DEF ?= $(BUILD)/scan/scan.def
 check-floorplan: scan
-	python3 scripts/check_floorplan.py --def $(BUILD)/scan/scan.def --lef $(LEF_FILES) --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --lef $(LEF_FILES) --config flow/config.mk
 
 check-floorplan-bad: scan
 	! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --lef $(LEF_FILES) --config flow/config.mk

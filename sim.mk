@@ -1,7 +1,7 @@
 # Simulation: bench runs on RTL and netlists, the four-state reset check and the scan shift
 
 SIM         := tools/sim.sh
-SIM_DIR     := build/sim
+SIM_DIR     ?= build/sim
 NETLIST     ?= build/synth/vergennes.v
 CHAIN_LIST  ?= build/scan/chains.txt
 SCAN_DB     ?= build/scan/scan.odb
@@ -9,10 +9,11 @@ SCAN_DB     ?= build/scan/scan.odb
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
-SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+DESIGN_FILE ?= design.json
+SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 SRAM_MODEL  := $(filter tb/sram_fault_pkg.sv tb/sram_model.sv,$(BENCH_FILES))
-CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
 # file list LIST of FILES; a missing file, such as a netlist not yet built, fails here
 define file_list
@@ -39,7 +40,7 @@ SCAN_OUT     = $(SIM_DIR)/scan/$(basename $(notdir $(1)))
 # every bench run on the RTL
 sim:
 	$(call file_list,$(SIM_DIR)/rtl/files.f,$(KIT_VERILOG) $(SIM_RTL) $(BENCH_FILES))
-	SIM_TIMEOUT=120 $(call bench_run,rtl,vergennes_tb,$(SIM_DIR)/rtl/files.f,$(SIM_DIR)/rtl,--design design.json --period $(CORE_PERIOD))
+	SIM_TIMEOUT=120 $(call bench_run,rtl,vergennes_tb,$(SIM_DIR)/rtl/files.f,$(SIM_DIR)/rtl,--design $(DESIGN_FILE) --period $(CORE_PERIOD))
 
 # The runner must pass the clean log and fail each of the others.
 sim-verdicts:
@@ -124,9 +125,9 @@ scan-shift-bad: $(SIM_DIR)/scan/scan.v
 # delays from the hand-off SDF: the fast corner's minimum values and the slow
 # corner's maximum values.
 TIMED_CORNERS  := fast_1p32V_m40C slow_1p08V_125C
-TIMED_NETLIST  ?= build/handoff/vergennes.v
-TIMED_FULL     ?= build/handoff/vergennes.pwr.v
-SDF_DIR        ?= build/handoff
+TIMED_NETLIST  ?= $(HANDOFF)/vergennes.v
+TIMED_FULL     ?= $(HANDOFF)/vergennes.pwr.v
+SDF_DIR        ?= $(HANDOFF)
 TIMED_OUT       = $(SIM_DIR)/timed/$(1)
 timed_delays    = $(if $(filter fast%,$(1)),min,max)
 
