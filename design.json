@@ -77,7 +77,8 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_all",
-      "+test=random"
+      "+test=random",
+      "+test=retry"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,6 +2,12 @@
 include = ["signoff/vergennes.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 
+# Tool time-outs at twice their default
+# The bench's compile is most of its time: alone, the bench check took 27 s
+# of its 40 s time-out, 18 s of it compiling, and inside a whole run, where
+# other checks share the machine, it took 31 s before the retry run was added.
+patience = 2
+
 [files]
 synth = "build/synth/vergennes.v"
 def = "build/final/final.def"

@@ -4,6 +4,12 @@ design = "build/eco1_src/design.json"
 
 # The design file names the patched copy of the RTL and the bench, and the
 # netlist for equivalence is the synthesis of that copy.
+# Tool time-outs at twice their default
+# The bench's compile is most of its time: alone, the bench check took 27 s
+# of its 40 s time-out, 18 s of it compiling, and inside a whole run, where
+# other checks share the machine, it took 31 s before the retry run was added.
+patience = 2
+
 [files]
 synth = "build/eco1_synth/vergennes.v"
 def = "build/eco1_final/final.def"

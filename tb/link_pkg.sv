@@ -397,6 +397,54 @@ package link_pkg;
         realtime late_accept_at;
         int stale_frames;
 
+        // Packet-retry and packet-not-accepted for a good packet. A retry stands for buffers that
+        // another source took as the header arrived, a packet-not-accepted for a CRC error on the
+        // partner's side of the wire. The refusal hits the packet after refuse_skip taken ones.
+        int refuse_kind = -1;
+        int refuse_skip;
+        int refuse_delay;
+        bit retry_after_response;
+        bit retry_next;
+        int retry_permille;
+        int reject_permille;
+
+        // A forced retry can also empty the partner's buffers for empty_cycles, so that the
+        // retry itself reports 0 free. Resends of a packet refused at an empty partner are then
+        // counted and not held to the flow rule.
+        int empty_cycles;
+        longint refill_at = -1;
+        int refilled_buffers;
+        int resends_while_full;
+
+        // The chip's answer to each refusal: after packet-retry(a) the next packet it starts is
+        // a, after packet-not-accepted it starts none before its link-request. A frame that
+        // starts within refusal_allowance cycles of the refusal's last nibble may have been
+        // committed before the chip decoded it.
+        bit watch_refusals;
+        int refusal_allowance = 12;
+        int watch_kind = -1;
+        logic [2:0] watch_ackid;
+        longint watch_end;
+        int mid_frame_nibbles = -1;
+        int packet_at[8];
+        bit counting_stopped;
+        int out_kind = -1;
+        logic [2:0] out_ackid;
+        longint frame_start_cycle;
+
+        // Refusal statistics
+        int retries_sent;
+        int rejects_sent;
+        int answers_mid_packet;
+        int resumes;
+        int requests_after_reject;
+        int frames_in_allowance;
+        int symbols_while_stopped;
+        int latency_max;
+        int frames_from_chip;
+        int first_frames;
+        bit seen_packet[int];
+
         // Statistics
         int packets_sent;
         int packets_resent;
@@ -452,6 +500,15 @@ package link_pkg;
             withheld.delete();
             stale_span = 0;
             late_accept_due = 0;
+            watch_kind = -1;
+            mid_frame_nibbles = -1;
+            counting_stopped = 0;
+            if (refill_at >= 0)
+                buffers = refilled_buffers;
+            refill_at = -1;
+            retry_next = 0;
+            foreach (packet_at[k])
+                packet_at[k] = -1;
         endfunction
 
         function void send(Packet packet);
@@ -498,6 +555,127 @@ package link_pkg;
             end
             if (count > 0)
                 ack_timer = 0;
+        endfunction
+
+        // Refusal of a good packet with the expected ackID, or -1 to take it
+        function int choose_refusal();
+            if (retry_next) begin
+                retry_next = 0;
+                return PACKET_RETRY;
+            end
+            if (refuse_kind >= 0) begin
+                if (refuse_skip > 0)
+                    refuse_skip--;
+                else begin
+                    int kind;
+                    kind = refuse_kind;
+                    refuse_kind = -1;
+                    return kind;
+                end
+            end
+            if (reject_permille > 0 && $urandom_range(999) < reject_permille)
+                return PACKET_NOT_ACCEPTED;
+            if (retry_permille > 0 && $urandom_range(999) < retry_permille)
+                return PACKET_RETRY;
+            return -1;
+        endfunction
+
+        function void refuse(int kind, logic [2:0] ackid);
+            if (kind == PACKET_RETRY && empty_cycles > 0 && refill_at < 0) begin
+                refilled_buffers = buffers;
+                buffers = 0;
+                refill_at = cycle + empty_cycles;
+                empty_cycles = 0;
+            end
+            controls.push_back('{kind, ackid, cycle + refuse_delay});
+            if (kind == PACKET_RETRY)
+                retries_sent++;
+            else
+                rejects_sent++;
+            watch_kind = kind;
+            watch_ackid = ackid;
+            watch_end = -1;
+        endfunction
+
+        // Last nibble of the refusal is on the wire
+        function void refusal_sent();
+            watch_end = cycle;
+            mid_frame_nibbles = in_active && in_frame[0] == 4'hA ? in_frame.size() : -1;
+            if (watch_kind == PACKET_NOT_ACCEPTED)
+                counting_stopped = 1;
+        endfunction
+
+        function void answered_by_request();
+            if (watch_kind >= 0 && watch_end >= 0) begin
+                if (watch_kind == PACKET_NOT_ACCEPTED) begin
+                    requests_after_reject++;
+                    note_latency(frame_start_cycle - watch_end);
+                end else
+                    fail($sformatf("port %0d sent link-request %0d cycles after packet-retry(%0d) instead of resending the packet",
+                                   port, frame_start_cycle - watch_end, watch_ackid));
+                watch_kind = -1;
+            end
+            if (retry_after_response) begin
+                retry_after_response = 0;
+                retry_next = 1;
+            end
+        endfunction
+
+        function void note_latency(longint latency);
+            if (latency > latency_max)
+                latency_max = int'(latency);
+        endfunction
+
+        // Every good packet frame from the chip: the counts behind TX_PACKETS and TX_RETRANSMITS,
+        // one packet per ackID until the partner takes it, and the answer to the last refusal
+        function void observe_frame(logic [2:0] ackid, logic [31:0] first_word);
+            int id;
+            longint latency;
+            id = first_word[31:24] == 8'h5A ? int'(first_word[23:0]) : -1;
+            if (verbose)
+                note($sformatf("received packet %0d ackID %0d, started at cycle %0d", id, ackid, frame_start_cycle));
+            frames_from_chip++;
+            if (!seen_packet.exists(id)) begin
+                seen_packet[id] = 1;
+                first_frames++;
+            end
+            if (!watch_refusals)
+                return;
+
+            if (packet_at[ackid] >= 0 && packet_at[ackid] != id)
+                fail($sformatf("port %0d sent packet %0d as ackID %0d, which carried packet %0d and was not yet taken",
+                               port, id, ackid, packet_at[ackid]));
+            packet_at[ackid] = id;
+
+            if (watch_kind < 0 || watch_end < 0)
+                return;
+            latency = frame_start_cycle - watch_end;
+            if (watch_kind == PACKET_RETRY && ackid == watch_ackid) begin
+                resumes++;
+                note_latency(latency);
+                watch_kind = -1;
+            end else if (latency <= 0)
+                return;
+            else if (latency <= refusal_allowance)
+                frames_in_allowance++;
+            else begin
+                if (watch_kind == PACKET_RETRY)
+                    fail($sformatf("port %0d started packet %0d as ackID %0d %0d cycles after packet-retry(%0d), not the retried packet",
+                                   port, id, ackid, latency, watch_ackid));
+                else
+                    fail($sformatf("port %0d started packet %0d as ackID %0d %0d cycles after packet-not-accepted, before any link-request",
+                                   port, id, ackid, latency));
+                watch_kind = -1;
+            end
+        endfunction
+
+        // A refusal still without its answer at the end of a case
+        function void check_answered(string what);
+            if (watch_kind == PACKET_RETRY)
+                fail($sformatf("%s: port %0d never resent ackID %0d after packet-retry", what, port, watch_ackid));
+            else if (watch_kind == PACKET_NOT_ACCEPTED)
+                fail($sformatf("%s: port %0d sent no link-request after packet-not-accepted", what, port));
+            watch_kind = -1;
         endfunction
 
         // Control symbol from the chip
@@ -568,6 +746,7 @@ package link_pkg;
                     end else
                         controls.push_back('{LINK_RESPONSE, expected, cycle + response_delay});
                     state = RECEIVER_NORMAL;
+                    answered_by_request();
                     if (fake_status_free >= 0)
                         fake_status_due = 1;
                 end
@@ -600,6 +779,12 @@ package link_pkg;
             logic [31:0] header;
             logic [31:0] payload[$];
             logic [2:0] ackid;
+            int refusal;
+            if (mid_frame_nibbles >= 0) begin
+                if (nibbles.size() - mid_frame_nibbles >= 4)
+                    answers_mid_packet++;
+                mid_frame_nibbles = -1;
+            end
             words = (nibbles.size() - 12) / 8;
             good = nibbles.size() >= 20 && nibbles.size() <= 524 && (nibbles.size() - 4) % 8 == 0;
             if (good)
@@ -625,6 +810,7 @@ package link_pkg;
             end
             ackid = header[27:25];
             last_packet_from_chip_cycle = cycle;
+            observe_frame(ackid, payload[0]);
             if (state == RECEIVER_ERROR_STOPPED || (state == RECEIVER_RETRY_STOPPED && ackid != expected)) begin
                 packets_discarded++;
                 board.discarded(port, header, payload);
@@ -641,13 +827,26 @@ package link_pkg;
                 state = RECEIVER_ERROR_STOPPED;
                 return;
             end
-            if (real_free() == 0) begin
+            refusal = choose_refusal();
+            if (refusal == PACKET_NOT_ACCEPTED) begin
+                note($sformatf("packet ackID %0d taken as a CRC error", ackid));
+                board.discarded(port, header, payload);
+                refuse(PACKET_NOT_ACCEPTED, expected);
+                state = RECEIVER_ERROR_STOPPED;
+                return;
+            end
+            if (real_free() == 0 || refusal == PACKET_RETRY) begin
                 note($sformatf("retry ackID %0d", ackid));
-                controls.push_back('{PACKET_RETRY, ackid, cycle});
+                if (refusal == PACKET_RETRY || watch_refusals) begin
+                    board.discarded(port, header, payload);
+                    refuse(PACKET_RETRY, ackid);
+                end else
+                    controls.push_back('{PACKET_RETRY, ackid, cycle});
                 state = RECEIVER_RETRY_STOPPED;
                 return;
             end
             occupied++;
+            packet_at[ackid] = -1;
             release_at.push_back(cycle + drain_cycles + (drain_spread > 0 ? $urandom_range(drain_spread) : 0));
             expected++;
             state = RECEIVER_NORMAL;
@@ -678,6 +877,10 @@ package link_pkg;
             if (state == RECEIVER_ERROR_STOPPED || (state == RECEIVER_RETRY_STOPPED && ackid != expected))
                 return;
             available = report_override >= 0 ? report_override : real_free();
+            if (refill_at >= 0 && packet_at[ackid] >= 0) begin
+                resends_while_full++;
+                return;
+            end
             if (available <= thresholds[priority_level])
                 fail($sformatf("port %0d sent a priority %0d packet to a partner with %0d free buffers (threshold %0d)",
                                port, priority_level, available, thresholds[priority_level]));
@@ -695,6 +898,8 @@ package link_pkg;
                     fail($sformatf("port %0d drives an unknown nibble inside a frame", port));
                 in_frame.push_back(data);
                 in_active = 1;
+                if (in_frame.size() == 1)
+                    frame_start_cycle = cycle;
                 if (in_frame.size() == 8 && in_frame[0] == 4'hA) begin
                     check_flow(in_frame);
                     if (late_accept_due) begin
@@ -722,6 +927,10 @@ package link_pkg;
         endfunction
 
         function void housekeeping();
+            if (refill_at >= 0 && cycle >= refill_at) begin
+                buffers = refilled_buffers;
+                refill_at = -1;
+            end
             if (!hold_full)
                 while (release_at.size() > 0 && release_at[0] <= cycle) begin
                     void'(release_at.pop_front());
@@ -752,6 +961,12 @@ package link_pkg;
         function void start_symbol(int kind, logic [2:0] ackid);
             out_frame = symbol_frame(kind, ackid, reported_free());
             out_is_packet = 0;
+            out_kind = kind;
+            out_ackid = ackid;
+            if (kind == LINK_RESPONSE)
+                counting_stopped = 0;
+            if (counting_stopped)
+                symbols_while_stopped++;
             last_reported = reported_free();
             quiet_cycles = 0;
             note($sformatf("sends %s(%0d) free %0d", symbol_name(kind), ackid, reported_free()));
@@ -764,6 +979,7 @@ package link_pkg;
                 short_symbol_due = 0;
                 out_frame = {4'hC, 4'(STATUS)};
                 out_is_packet = 0;
+                out_kind = -1;
                 note("sends a control symbol of two nibbles");
                 return;
             end
@@ -786,6 +1002,7 @@ package link_pkg;
                 fake_status_due = 0;
                 out_frame = symbol_frame(STATUS, 3'd0, fake_status_free);
                 out_is_packet = 0;
+                out_kind = -1;
                 note($sformatf("sends status free %0d while its buffers are full", fake_status_free));
                 fake_status_free = -1;
                 return;
@@ -890,6 +1107,8 @@ package link_pkg;
                     last_packet_end = $realtime + PORT_CYCLE - drive_delay;
                     out_packet.last_end_at = last_packet_end;
                 end
+                if (out_frame.size() == 0 && !out_is_packet && out_kind == watch_kind && out_ackid == watch_ackid && watch_end < 0)
+                    refusal_sent();
             end else begin
                 drive_frame = 1'b0;
                 drive_data = 4'($urandom);

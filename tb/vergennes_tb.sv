@@ -1319,10 +1319,207 @@ module vergennes_tb;
         partner[$urandom_range(3)].corrupt_crc_packets = 1;
         partner[$urandom_range(3)].lose_accepts = 1;
         partner[$urandom_range(3)].lose_status = 1;
+        foreach (partner[n]) begin
+            partner[n].watch_refusals = 1;
+            partner[n].retry_permille = 60;
+            partner[n].reject_permille = 30;
+        end
         random_traffic(60, 16, 1);
         wait_settled(600us, "random traffic");
-        for (int n = 0; n < 4; n++)
+        for (int n = 0; n < 4; n++) begin
             expect_counter(n, RX_DROPPED, board.dropped_at[n], "RX_DROPPED");
+            partner[n].check_answered("random traffic");
+        end
+        check_transmit_counters("random traffic", 0);
+        foreach (partner[n])
+            $display("random traffic: port %0d got %0d packet-retry and %0d packet-not-accepted, sent %0d frames again",
+                     n, partner[n].retries_sent, partner[n].rejects_sent, case_resent[n]);
+    endtask
+
+    // Transmit counters of every port against the frames that its partner saw since the last
+    // call. SYMBOL_ERRORS may count only symbols that the partner sent between a
+    // packet-not-accepted and its link-response, while the chip's link-request was due.
+    int chip_counts[4][3];
+    int frames_counted[4];
+    int firsts_counted[4];
+    int stopped_symbols[4];
+    int case_resent[4];
+    int case_symbol_errors[4];
+
+    task automatic check_transmit_counters(input string what, input bit with_symbol_errors);
+        for (int n = 0; n < 4; n++) begin
+            int index[3] = '{TX_PACKETS, TX_RETRANSMITS, SYMBOL_ERRORS};
+            int delta[3];
+            int first;
+            int again;
+            int stopped;
+            for (int i = 0; i < 3; i++) begin
+                int value;
+                read_counter(n, index[i], value);
+                delta[i] = (value - chip_counts[n][i]) & 32'hFFFF;
+                chip_counts[n][i] = value;
+            end
+            first = partner[n].first_frames - firsts_counted[n];
+            again = partner[n].frames_from_chip - frames_counted[n] - first;
+            stopped = partner[n].symbols_while_stopped - stopped_symbols[n];
+            firsts_counted[n] = partner[n].first_frames;
+            frames_counted[n] = partner[n].frames_from_chip;
+            stopped_symbols[n] = partner[n].symbols_while_stopped;
+            case_resent[n] = again;
+            case_symbol_errors[n] = delta[2];
+            check(delta[0] == first, $sformatf("%s: port %0d TX_PACKETS counted %0d, its partner got %0d packets",
+                                               what, n, delta[0], first));
+            check(delta[1] == again, $sformatf("%s: port %0d TX_RETRANSMITS counted %0d, its partner got %0d frames again",
+                                               what, n, delta[1], again));
+            if (with_symbol_errors)
+                check(delta[2] <= stopped,
+                      $sformatf("%s: port %0d SYMBOL_ERRORS counted %0d, its partner sent %0d symbols while the chip's link-request was due",
+                                what, n, delta[2], stopped));
+        end
+    endtask
+
+    function automatic bit all_accepted();
+        foreach (board.packets[i])
+            if (!board.packets[i].accepted)
+                return 0;
+        return 1;
+    endfunction
+
+    // Packet-retry and packet-not-accepted from every partner, at the edges of the window.
+    // In each burst case every partner refuses the packet after skip taken ones, answered delay
+    // cycles late. The burst for port e comes from port e + 1 and waits in the chip until that
+    // partner reports free buffers, so it leaves back to back. It holds a one-word packet and
+    // count - 1 of long_words words. The last case refuses at random in random traffic.
+    // The cases run from one loop because the simulator builds a task into each of its callers.
+    task automatic test_retry();
+        string names[6] = '{"packet-retry of the oldest of five outstanding packets",
+                            "packet-retry of the newest of four outstanding packets",
+                            "packet-retry while the chip sends a packet",
+                            "packet-retry from a partner out of buffers",
+                            "packet-not-accepted while the chip sends a packet, then packet-retry after link-response",
+                            "packet-retry and packet-not-accepted at random"};
+        int kinds[6] = '{PACKET_RETRY, PACKET_RETRY, PACKET_RETRY, PACKET_RETRY, PACKET_NOT_ACCEPTED, -1};
+        int skips[6] = '{0, 3, 0, 0, 0, 0};
+        int delays[6] = '{120, 0, 24, 0, 24, 0};
+        int counts[6] = '{5, 4, 3, 3, 3, 0};
+        int long_words[6] = '{1, 1, 8, 1, 8, 0};
+
+        bring_up();
+        load_routes(0);
+        foreach (partner[n])
+            partner[n].watch_refusals = 1;
+        wait_links_up(100us);
+
+        // A symbol that the partner began within 10 cycles of rst_n rising may have been counted
+        for (int n = 0; n < 4; n++)
+            spi_write(counter_address(n, SYMBOL_ERRORS), 32'h0);
+
+        for (int k = 0; k < 6; k++) begin
+            string what;
+            realtime start;
+            int requests[4];
+            int resumes[4];
+            int mid[4];
+            int early[4];
+            int retries[4];
+            int rejects[4];
+
+            what = names[k];
+            $display("%s", what);
+            foreach (partner[n]) begin
+                partner[n].refuse_kind = kinds[k];
+                partner[n].refuse_skip = skips[k];
+                partner[n].refuse_delay = delays[k];
+                partner[n].latency_max = 0;
+                requests[n] = partner[n].requests_received;
+                resumes[n] = partner[n].resumes;
+                mid[n] = partner[n].answers_mid_packet;
+                early[n] = partner[n].frames_in_allowance;
+                retries[n] = partner[n].retries_sent;
+                rejects[n] = partner[n].rejects_sent;
+
+                // Packet-retry(a) acknowledges every packet before a, so only a goes out again
+                if (k == 1)
+                    partner[n].lose_accepts = 3;
+
+                // The retry reports 0 free buffers, and they come back 150 cycles later. Until
+                // then the partner retries every resend.
+                if (k == 3)
+                    partner[n].empty_cycles = 150;
+
+                // The first packet after the link-response is refused with packet-retry
+                if (k == 4)
+                    partner[n].retry_after_response = 1;
+
+                if (k == 5) begin
+                    partner[n].retry_permille = 150;
+                    partner[n].reject_permille = 60;
+                    partner[n].drain_spread = 20;
+                end
+            end
+
+            if (counts[k] > 0) begin
+                foreach (partner[n])
+                    partner[n].buffers = 0;
+                #1us;
+                for (int i = 0; i < counts[k]; i++)
+                    for (int e = 0; e < 4; e++)
+                        void'(send((e + 1) % 4, 8'h10 + e, 3, i == 0 ? 1 : long_words[k]));
+                start = $realtime;
+                while (!all_accepted() && $realtime - start < 20us)
+                    #500ns;
+                foreach (partner[n])
+                    partner[n].buffers = 7;
+            end else
+                random_traffic(40, 4, 0);
+            wait_settled(200us, what);
+
+            foreach (partner[n]) begin
+                partner[n].check_answered(what);
+                check(partner[n].refuse_kind < 0, $sformatf("%s: partner %0d refused no packet", what, n));
+                partner[n].refuse_kind = -1;
+                partner[n].refuse_delay = 0;
+                partner[n].retry_permille = 0;
+                partner[n].reject_permille = 0;
+            end
+            check_transmit_counters(what, 1);
+
+            foreach (partner[n]) begin
+                int request_count;
+                int resume_count;
+                int mid_count;
+                request_count = partner[n].requests_received - requests[n];
+                resume_count = partner[n].resumes - resumes[n];
+                mid_count = partner[n].answers_mid_packet - mid[n];
+                $display("%s: port %0d got %0d packet-retry and %0d packet-not-accepted, sent %0d frames again, %0d link-requests, answered within %0d cycles, %0d frames started in the allowance, SYMBOL_ERRORS %0d%s",
+                         what, n, partner[n].retries_sent - retries[n], partner[n].rejects_sent - rejects[n], case_resent[n],
+                         request_count, partner[n].latency_max, partner[n].frames_in_allowance - early[n],
+                         case_symbol_errors[n], mid_count > 0 ? ", refusal inside a packet" : "");
+                case (k)
+                    0: check(resume_count == 1 && request_count == 0 && case_resent[n] >= 2,
+                             $sformatf("port %0d: %0d resends, %0d frames again and %0d link-requests after packet-retry of the oldest packet, expected 1, the window and 0",
+                                       n, resume_count, case_resent[n], request_count));
+                    1: check(resume_count == 1 && request_count == 0 && case_resent[n] == 1,
+                             $sformatf("port %0d: %0d resends, %0d frames again and %0d link-requests after packet-retry of the newest packet, expected 1, 1 and 0",
+                                       n, resume_count, case_resent[n], request_count));
+                    2: check(mid_count > 0 && resume_count == 1 && request_count == 0,
+                             $sformatf("port %0d: packet-retry inside a packet %0d, %0d resends and %0d link-requests",
+                                       n, mid_count, resume_count, request_count));
+                    3: begin
+                        check(resume_count >= 1 && request_count == 0,
+                              $sformatf("port %0d: %0d resends and %0d link-requests after packet-retry with 0 free buffers",
+                                        n, resume_count, request_count));
+                        $display("port %0d resent %0d packets while its partner reported 0 free buffers", n, partner[n].resends_while_full);
+                    end
+                    4: check(mid_count > 0 && request_count == 1 && resume_count == 1 && !partner[n].retry_next,
+                             $sformatf("port %0d: packet-not-accepted inside a packet %0d, %0d link-requests, %0d resends after the retry",
+                                       n, mid_count, request_count, resume_count));
+                    default: check(request_count == partner[n].rejects_sent - rejects[n],
+                                   $sformatf("port %0d sent %0d link-requests for %0d packet-not-accepted", n,
+                                             request_count, partner[n].rejects_sent - rejects[n]));
+                endcase
+            end
+        end
     endtask
 
     // Partner outputs, 2 to 10 ns after the rising edge. The partners drive at the falling
@@ -1388,6 +1585,7 @@ module vergennes_tb;
             "reset_port": test_reset_port();
             "reset_all":  test_reset_all();
             "random":     test_random();
+            "retry":      test_retry();
             default:      fail($sformatf("unknown run %s", test_name));
         endcase
 
