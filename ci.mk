@@ -1,10 +1,10 @@
-# Checks that run on every landing: the bench and its mutants, the flow through
-# placement with its constraint checks, the equivalence check of the placed
-# netlist, the early sign-off and the floorplan rules. Each step appends its
-# result, and the last line counts them.
+# Checks that run on every landing: the bench and its mutants, the ECO's bench
+# and clock-switch runs, the flow through placement with its constraint checks,
+# the equivalence check of the placed netlist, the early sign-off and the
+# floorplan rules. Each step appends its result, and the last line counts them.
 
 CI_RESULTS := $(BUILD)/ci-results.txt
-CI_STEPS   := ci-model ci-bench ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS   := ci-model ci-bench ci-eco1 ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad
 
 .PHONY: ci ci-reset $(CI_STEPS)
 
@@ -27,6 +27,12 @@ ci-model:
 # the bench on the RTL, with its coverage and mutants
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+
+# ECO 1: its bench on the patched sources, and the clock-switch runs on the
+# patched and the released RTL
+ci-eco1: eco1-src
+	signoff run signoff/vergennes_eco1.toml --only design,bench --out $(BUILD)/signoff-ci-eco1 -j $(THREADS)
+	$(MAKE) --no-print-directory eco1-hooks eco1-hooks-release
 
 # the flow through placement fails on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply

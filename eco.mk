@@ -55,3 +55,43 @@ eco1-paths:
 	        || { tail $(ECO1_FINAL)/timing/through_$$corner.rpt; exit 1; }; \
 	    echo "eco1-paths: $(ECO1_FINAL)/timing/through_$$corner.rpt"; \
 	done
+
+# The ECO's whole sign-off: the sign-off command on its configuration, the
+# hand-off views, and the own checks on the ECO's final layout, its netlist and
+# the patched sources. SIGNOFF_FLAGS may add --record.
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff/vergennes_eco1
+ECO1_HANDOFF     := $(BUILD)/handoff_eco1
+ECO1_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) HANDOFF=$(ECO1_HANDOFF) \
+    SIM_DIR=$(BUILD)/sim_eco1 DESIGN_FILE=$(ECO1_SRC)/design.json FLOORPLAN_DEF=$(ECO1_FINAL)/final.def
+ECO1_CHECKS := clock-report current-density check-floorplan sim eco1-hooks eco1-hooks-release
+
+.PHONY: eco1-signoff
+eco1-signoff: eco1-gds eco1-synth
+	@status=0; \
+	signoff run signoff/vergennes_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory handoff $(ECO1_VARS) || status=1; \
+	for check in $(ECO1_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO1_VARS) || { echo "eco1-signoff: $$check FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory xcheck $(ECO1_VARS) NETLIST=$(ECO1_HANDOFF)/$(TOP).v || { echo "eco1-signoff: xcheck FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory gate-bist $(ECO1_VARS) NETLIST=$(ECO1_HANDOFF)/$(TOP).v || { echo "eco1-signoff: gate-bist FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory scan-shift $(ECO1_VARS) SCAN_NETLIST=$(ECO1_HANDOFF)/$(TOP).v || { echo "eco1-signoff: scan-shift FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory eco1-hooks-gate || { echo "eco1-signoff: eco1-hooks-gate FAILED"; status=1; }; \
+	if [ $$status = 0 ]; then echo "eco1-signoff: every check passed"; else echo "eco1-signoff: FAILED"; fi; \
+	exit $$status
+
+# The BIST runs that hold or watch the clock switches, on the patched RTL and
+# on the ECO's final netlist, with the patched bench. On the released RTL the
+# late switch-back must fail: the fabric is released while one switch is
+# still off port_clk.
+.PHONY: eco1-hooks eco1-hooks-gate eco1-hooks-release
+eco1-hooks: eco1-src
+	$(MAKE) --no-print-directory bist-hook-rtl $(ECO1_VARS) LATE_ACK_RTL="$(ECO1_RTL)"
+
+eco1-hooks-gate: eco1-src
+	$(MAKE) --no-print-directory bist-hook-gate $(ECO1_VARS) NETLIST=$(ECO1_HANDOFF)/$(TOP).v
+
+eco1-hooks-release: eco1-src
+	! $(MAKE) --no-print-directory bist-late-ack-rtl $(ECO1_VARS) LATE_ACK_RTL="$(RTL_FILES)"
+	tail -n 1 $(BUILD)/sim_eco1/late_ack/rtl/bist_late_ack.log | grep -q -x 'BENCH FAIL'
+	grep -m 1 'CHECK FAILED.*fabric hold fell at' $(BUILD)/sim_eco1/late_ack/rtl/bist_late_ack.log

@@ -91,6 +91,71 @@ gate-bist-bad:
 	    --run +test=bist --period $(CORE_PERIOD))
 	@$(call failed_by_bench,$(call GATE_OUT,$(GATE_BAD_NETLIST))/bist.log)
 
+# BIST runs that hold or watch the clock switches by their hierarchical names, so the bench
+# is built with a define for the RTL or for the flat netlist, and the runs stay out of
+# design.json. LATE_ACK_RTL lists the RTL files, such as those of a patched copy under build/.
+LATE_ACK_RTL      ?= $(SIM_RTL)
+LATE_ACK_RTL_OUT   = $(SIM_DIR)/late_ack/$(subst /,_,$(patsubst %/,%,$(dir $(firstword $(LATE_ACK_RTL)))))
+LATE_ACK_GATE_OUT  = $(SIM_DIR)/late_ack/gate/$(basename $(notdir $(NETLIST)))
+
+# one switch late back to port_clk (memory 6, memory 0) or late to core_clk
+LATE_ACK_RUNS := --run +test=bist_late_ack --run '+test=bist_late_ack +late_memory=0' \
+    --run '+test=bist_late_ack +late_memory=0 +late_ack_forward' --run '+test=bist_late_ack +late_ack_forward'
+PORT_CLOCK_STOP_RUNS := --run +test=bist_port_clock_stop
+PORT_RESET_RUNS      := --run '+test=bist_port_reset +port_reset_case=a' --run '+test=bist_port_reset +port_reset_case=b' \
+    --run '+test=bist_port_reset +port_reset_case=c'
+START_RELEASE_RUNS   := --run +test=bist_start_release
+HOOK_RUNS            := $(LATE_ACK_RUNS) $(PORT_CLOCK_STOP_RUNS) $(PORT_RESET_RUNS) $(START_RELEASE_RUNS)
+
+# $(call hook_rtl,RUNS) and $(call hook_gate,RUNS)
+define hook_rtl
+	$(call file_list,$(LATE_ACK_RTL_OUT)/files.f,$(KIT_VERILOG) $(LATE_ACK_RTL) $(BENCH_FILES))
+	echo +define+BIST_LATE_ACK_RTL >> $(LATE_ACK_RTL_OUT)/files.f
+	SIM_TIMEOUT=300 $(call bench_run,rtl,vergennes_tb,$(LATE_ACK_RTL_OUT)/files.f,$(LATE_ACK_RTL_OUT), \
+	    $(1) --period $(CORE_PERIOD))
+endef
+
+define hook_gate
+	$(call file_list,$(LATE_ACK_GATE_OUT)/files.f,$(KIT_VERILOG) $(NETLIST) $(BENCH_FILES))
+	echo +define+BIST_LATE_ACK_NETLIST >> $(LATE_ACK_GATE_OUT)/files.f
+	SIM_TIMEOUT=900 $(call bench_run,gate,vergennes_tb,$(LATE_ACK_GATE_OUT)/files.f,$(LATE_ACK_GATE_OUT), \
+	    $(1) --period $(CORE_PERIOD))
+endef
+
+.PHONY: bist-late-ack-rtl bist-late-ack-gate bist-port-clock-stop-rtl bist-port-clock-stop-gate
+.PHONY: bist-port-reset-rtl bist-port-reset-gate bist-start-release-rtl bist-start-release-gate bist-hook-rtl bist-hook-gate
+
+bist-late-ack-rtl:
+	$(call hook_rtl,$(LATE_ACK_RUNS))
+
+bist-late-ack-gate:
+	$(call hook_gate,$(LATE_ACK_RUNS))
+
+bist-port-clock-stop-rtl:
+	$(call hook_rtl,$(PORT_CLOCK_STOP_RUNS))
+
+bist-port-clock-stop-gate:
+	$(call hook_gate,$(PORT_CLOCK_STOP_RUNS))
+
+bist-port-reset-rtl:
+	$(call hook_rtl,$(PORT_RESET_RUNS))
+
+bist-port-reset-gate:
+	$(call hook_gate,$(PORT_RESET_RUNS))
+
+bist-start-release-rtl:
+	$(call hook_rtl,$(START_RELEASE_RUNS))
+
+bist-start-release-gate:
+	$(call hook_gate,$(START_RELEASE_RUNS))
+
+# all of them
+bist-hook-rtl:
+	$(call hook_rtl,$(HOOK_RUNS))
+
+bist-hook-gate:
+	$(call hook_gate,$(HOOK_RUNS))
+
 # Scan shift through every chain of CHAIN_LIST. The netlist is written from the
 # stitched layout unless SCAN_NETLIST names another, such as the routed one.
 SCAN_NETLIST ?= $(SIM_DIR)/scan/scan.v

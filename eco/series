@@ -1,1 +1,2 @@
 switch_back_ack.patch
+bist_hooks.patch
