@@ -131,3 +131,85 @@ at the crossbar handshake, the resets and the flow control after the first fixes
      - Every end repeats its free count at most 1,024 cycles apart, even when it is unchanged
        and the link is idle.
      - Murphi link model (progress check); ``flow`` with a dropped status
+
+ECO 1 and the release review
+----------------------------
+
+The plan of ECO 1 (the BIST controller's acknowledge follows its clock select, the AND of the
+eight switch acknowledges towards ``core_clk`` and their OR back towards ``port_clk``) was
+reviewed the same way, from the specification and the ECO plan alone. E1 to E7 are its
+findings. The review of release 1.0's layout gave V1, which is recorded and not fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - In RTL the eight switches are identical, so their AND and their OR are equal at every
+       edge of every bench run. A selection stuck at the AND (release 1.0), an inverted
+       selection or an OR built as an AND would all pass the testbench.
+     - medium
+     - Directed runs hold one switch's port side for 5 or 10 us, on the way back to
+       ``port_clk`` and on the way to ``core_clk``, for memory 6 and memory 0.
+     - ``bist_late_ack`` (four variants) on the patched RTL and the ECO's netlist; it fails on
+       the release 1.0 RTL
+   * - E2
+     - ``port_clk`` stops during a run. No switch can return, so the acknowledge never falls and
+       ``BUSY`` stays 1. The review also feared that a restart after ``CORE_RESET`` could clock
+       a memory from both branches.
+     - medium
+     - The interface specification now says that ``port_clk`` must run during a run and that
+       ``CORE_RESET`` abandons it. No RTL change: the select rises only after the fabric hold
+       is acknowledged, which needs the port side, and a switch raises its stop request only
+       after it has seen its port side running.
+     - ``bist_port_clock_stop``, with an assertion that no switch opens both branches
+   * - E3
+     - ``PORT_RESET`` during a run, or a start while it is held, had no stated outcome, nor
+       did the reset of the clock switches.
+     - low
+     - The specification states that only ``rst_n`` resets the switches. The interface
+       specification's table of simultaneous requests gives both outcomes.
+     - ``bist_port_reset`` (asserted before the start, in the March and in the switch-back)
+   * - E4
+     - The plan placed gates in free sites of a filled layout and named no extraction,
+       timing, DRC, LVS or equivalence with the patched RTL.
+     - low
+     - The ECO script takes out only the fillers under the new gates and fills the sites they
+       leave. The ECO has its own sign-off configuration with a frozen table, and equivalence
+       and the RTL check compare with the patched RTL.
+     - ``make eco1-signoff``; ``make eco1-paths``
+   * - E5
+     - Leaving test mode without ``rst_n`` leaves the switches and the controller in their
+       scanned state.
+     - low
+     - The specification requires ``rst_n`` after test mode.
+     - not simulated
+   * - E6
+     - The specification's switch-back text and margins no longer describe the design.
+     - low
+     - The specification and the integration notes describe release 1.1 and keep the margin
+       for release 1.0 parts.
+     - ``bist_late_ack``
+   * - E7
+     - A start written so that it reaches the controller in the cycle of the fabric release
+       had no stated outcome.
+     - low
+     - A start up to and including the release cycle is ignored, and one after it starts a
+       run.
+     - ``bist_start_release`` (core cycles -3 to +3 around the release)
+   * - V1
+     - The fabric reset from ``fabric_core_rst_q`` reaches port 2's egress writer through 22
+       repair buffers in series (21 buf_2, 1 buf_4), 6.30 ns of the 8.474 ns cycle, with
+       1.604 ns of recovery slack at the slow corner in func and bist. The core-register reset
+       reaches port 3's ingress collar through 26 buffers, 13 of them in a row, with 2.846 ns.
+       A later repair that adds about six buffers to the fabric chain would use up its margin.
+     - minor
+     - None in the released layout, because recovery and removal are met at both corners and
+       the layout is frozen. A later layout should build both reset nets as trees before timing
+       repair and keep the repair from stringing them.
+     - ``make reset-chains``; run record "Reset nets of the released layout"

@@ -11,6 +11,35 @@ Figures on this page name the run that made them. signoff-1 and signoff-2 are wh
 runs on the same routed layout, recorded in the run records "Closing the open sign-off items"
 and "Closure". signoff-2 ran on the GDS with the final Metal2 fill and the BIST run's power.
 
+Releases
+--------
+
+Release 1.1 is release 1.0 with one functional ECO, made on the routed layout of release 1.0.
+Four gates were added in free sites, and no other cell moved: pads,
+pins, outline, supplies, clock trees, scan chains and the register map are those of release
+1.0. ``make handoff`` writes the views of release 1.0 and ``make eco1-signoff`` those of release
+1.1 into ``build/handoff_eco1/``. Both parts read the same ``ID`` register, so they can only be
+told apart by their marking.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - for the board
+     - for test
+   * - 1.0
+     - first release
+     -
+     -
+   * - 1.1
+     - The BIST controller releases the fabric 17 core cycles after the last of the eight
+       clock switches is back on ``port_clk``, where release 1.0 counted from the first.
+     - none, and a slow ``port_clk`` no longer shortens a margin
+     - ``BUSY`` can last up to a port and a core period (28.5 ns) longer. The scan chains are unchanged, but four
+       gates in the BIST controller's state logic are new, so scan capture patterns must be
+       generated again from the release 1.1 netlist.
+
 Pads
 ----
 
@@ -227,7 +256,7 @@ Memory BIST
 -----------
 
 The BIST tests all eight SRAMs at once at core speed in normal operation, with ``test_mode``
-and ``scan_en`` low. It needs no test pins:
+and ``scan_en`` low, and with ``port_clk`` running. It needs no test pins:
 
 1. Write 1 to ``BIST_CONTROL`` (0x0004) bit 0. The write is ignored while a run is in
    progress.
@@ -325,16 +354,20 @@ of the cell's own rail (0.44 um). The worst ratio of each layer is in the hand-o
 Known limitations
 -----------------
 
-BIST clock switch-back
-~~~~~~~~~~~~~~~~~~~~~~
+BIST clock switch-back (release 1.0 parts)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The BIST controller sees only the AND of the eight clock-switch acknowledges. It drops the
-fabric hold 17 core cycles after the first of them falls, instead of waiting for the last. The
-eight switches can differ by at most one late cycle in each of their two synchronizers, a port
-and a core period (28.5 ns). The margin is therefore 16 core periods less one port period,
-115.6 ns at 118 MHz and 50 MHz, and it would vanish only for a port clock below 7.4 MHz. The
-testbench covers the reachable end with partners that send a packet as soon as the link comes
-back after BIST. It passes.
+In release 1.0 the BIST controller sees only the AND of the eight clock-switch acknowledges. It
+drops the fabric hold 17 core cycles after the first of them falls, instead of waiting for the
+last. The eight switches can differ by at most one late cycle in each of their two
+synchronizers, a port and a core period (28.5 ns). The margin is therefore 16 core periods less
+one port period, 115.6 ns at 118 MHz and 50 MHz, and it would vanish only for a port clock below
+7.4 MHz. The testbench covers the reachable end with partners that send a packet as soon as the
+link comes back after BIST. It passes. Release 1.1 waits for the last acknowledge, and a run of
+the ECO's testbench that holds one switch 10 us late passes on it and fails on release 1.0.
+
+A BIST run of either release needs ``port_clk`` from the start write until ``BUSY`` clears. With
+``port_clk`` stopped the run does not end, and ``CORE_RESET`` abandons it.
 
 Register bridge
 ~~~~~~~~~~~~~~~

@@ -261,11 +261,13 @@ and BIST, and is set to 0 only by ``rst_n``, so ``rst_n`` needs the partner's li
 Flow control
 ~~~~~~~~~~~~
 
-A packet of priority p is sent to a partner only while the partner's last reported free-buffer
+A packet of priority p is granted to a link only while the partner's last reported free-buffer
 count, less the packets already granted to that link and not yet acknowledged, exceeds the
-threshold of p (register ``THRESHOLDS``; 3, 2, 1 and 0 after reset for priorities 0 to 3). The
-free count in a control symbol already includes every packet that the same symbol
-acknowledges, and the two take effect together.
+threshold of p (register ``THRESHOLDS``; 3, 2, 1 and 0 after reset for priorities 0 to 3). A
+packet that is sent again after packet-retry or link-response was granted before and is not held
+back by this rule, even while the partner reports no free buffer. The free count in a control
+symbol already includes every packet that the same symbol acknowledges, and the two take effect
+together.
 
 The switch itself answers packet-retry only when it has no free ingress slot.
 
@@ -369,8 +371,8 @@ descriptor becomes visible at the head of its priority queue to the edge at whic
 word is written into the egress buffer. ``NODE_BUSY`` and ``NODE_PACKETS`` together give the
 crossing time per packet.
 
-All counters wrap. Port counters: ``RX_ACCEPTED`` counts packet-accepted answers for stored packets,
-``RX_DROPPED`` packets accepted and dropped for an invalid route, ``RX_ERRORS``
+All counters wrap. Port counters: ``RX_ACCEPTED`` counts packet-accepted answers for stored
+packets, ``RX_DROPPED`` packets accepted and dropped for an invalid route, ``RX_ERRORS``
 packet-not-accepted answers, ``RX_RETRIES`` packet-retry answers, ``TX_PACKETS`` packets sent
 for the first time, ``TX_RETRANSMITS`` packets sent again, and ``SYMBOL_ERRORS`` control symbols
 that were discarded or ignored.
@@ -432,6 +434,10 @@ and the ``FAIL`` bits then hold the result until the next start or reset. A run 
 11,500 core cycles (0.1 ms). Links are idle during the run and start with link-request after
 it, as after a reset.
 
+``port_clk`` must run from the start write until ``BUSY`` clears, because both clock switches
+of every buffer need it. With ``port_clk`` stopped the run does not end. ``CORE_RESET`` then
+abandons it with ``DONE`` at 0, and ``FABRIC_IN_RESET`` stays 1 until ``port_clk`` runs again.
+
 Simultaneous requests
 ---------------------
 
@@ -450,6 +456,8 @@ Simultaneous requests
        last one granted (port 0 first after a reset)
    * - a packet-not-accepted arrives while the link is sending a packet
      - the packet is completed; link-request follows
+   * - a packet-retry(a) arrives while the link is sending a packet
+     - the packet is completed; sending resumes with packet a
    * - a link-request arrives while a packet is being received
      - link-response is sent after the packet's answer (if any), and the receiver returns to
        normal
@@ -458,8 +466,14 @@ Simultaneous requests
        completes otherwise
    * - BIST start while packets are moving
      - buffered packets are discarded; the links resume after the run with link-request
-   * - BIST start while a run is in progress
+   * - BIST start while a run is in progress, up to the core cycle in which it releases the
+       fabric
      - ignored
+   * - BIST start while ``PORT_RESET`` is held
+     - the run starts
+   * - ``PORT_RESET`` during a BIST run
+     - the run completes with its result; the fabric stays in reset until ``PORT_RESET`` is
+       released
    * - ``CORE_RESET`` during a BIST run
      - the run is abandoned; ``DONE`` stays 0
    * - ``rst_n`` during anything

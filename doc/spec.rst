@@ -341,6 +341,12 @@ one write frame, 2.45 us at 20 MHz, so in practice the request, not the handshak
 length. ``PORT_IN_RESET`` and ``FABRIC_IN_RESET`` in ``STATUS`` clear only once the release
 has been seen on the core side.
 
+The clock switches and their acknowledges are reset by ``rst_n`` alone, because a BIST run
+holds the fabric while it switches them. ``CORE_RESET`` resets the BIST controller, so it
+abandons a run: the select falls and each switch returns to ``port_clk`` as soon as the port
+clock runs. ``PORT_RESET`` touches neither the controller nor the switches, so a run ends with
+its result while the fabric stays in reset until ``PORT_RESET`` is released.
+
 Memory BIST
 -----------
 
@@ -365,9 +371,17 @@ write-only element; a read-then-write element writes the complement), ``port_b``
 read is compared three cycles after its address leaves the collar. The LFSR state is the data
 word itself (bit i is element n + i), stepped once per pseudo-random write and once per
 compare. A collar's fail flag is sticky while ``bist_en`` is high, so ``FAIL`` bits can be set
-while ``BUSY`` is still 1. The controller waits 15 cycles after the clock switches report the
-port clock again before it releases the fabric, because it sees only the AND of their
-acknowledges.
+while ``BUSY`` is still 1.
+
+Each clock switch reports its state with an acknowledge in the core domain. It rises once the
+switch's core gate is open and falls only after the port side has reported its own gate open
+again. The acknowledge that the controller sees follows its clock select. While the select asks
+for ``core_clk`` it is the AND of the eight, so the first element starts only once every
+memory runs on the core clock. While the select asks for ``port_clk`` it is their OR, so the
+controller waits for the last switch to be back. It then waits 15 more core cycles and
+releases the fabric, 17 core cycles after the last acknowledge falls. This is release 1.1 (ECO
+1). Parts of release 1.0 see the AND in both directions and release the fabric 17 core cycles
+after the first switch is back, which rests on a margin (see "Known limitations").
 
 March C- is {either(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); either(r0)}, 10
 operations a word, with all-zero and all-one words.
@@ -375,22 +389,22 @@ operations a word, with all-zero and all-one words.
 Pseudo-random pass
 ~~~~~~~~~~~~~~~~~~
 
-Every collar runs the same maximal-length LFSR of degree 32, with the primitive polynomial
-x^32 + x^22 + x^2 + x + 1 (L = 2^32 - 1), advanced 32 steps per cycle, so that each data word
-holds 32 consecutive elements of its stream, the earliest in bit 0. Take the reference sequence
-s in its characteristic phase, in which s(2t) = s(t). Memory j (0 to 3: ingress buffers of
-ports 0 to 3; 4 to 7: egress buffers) sees the stream u_j(k) = s(j + 8k), the decimation of s
-by 8 starting at element j, so that the eight memories interleaved see consecutive elements of
-one sequence. Because 8 is a power of two, decimation keeps the polynomial: u_j is s itself,
-shifted to the phase j · (1/8 mod L) (equations (5) to (7) in section III of "Вычисление
-фазовых сдвигов М-последовательности" by Morozov and Murashko; the same property serves the
-generators of several rates in "Генератор псевдослучайных последовательностей по модулю три с
-различной частотой формирования" by Rysovany and Gogotov). Here 1/8 mod L = 2^29. So every
-collar has the same next-state logic and differs only in its seed, its LFSR state at that
-phase. The reference model computes the seeds, writes them into the RTL package, and gives
-the expected words. The seeds of memories 0 to 7 are 0x80000000, 0x7CA4A020, 0x46800400,
-0x70F88440, 0x82108000, 0x8A731800, 0xC8929080 and 0xB459A988. The pass writes words 0 to 511 through port A and reads them back through
-port B against the stream that the collar regenerates from its seed.
+Every collar runs the same maximal-length LFSR of degree 32, with the primitive polynomial x^32
++ x^22 + x^2 + x + 1 (L = 2^32 - 1), advanced 32 steps per cycle, so that each data word holds
+32 consecutive elements of its stream, the earliest in bit 0. Take the reference sequence s in
+its characteristic phase, in which s(2t) = s(t). Memory j (0 to 3: ingress buffers of ports 0 to
+3; 4 to 7: egress buffers) sees the stream u_j(k) = s(j + 8k), the decimation of s by 8 starting
+at element j, so that the eight memories interleaved see consecutive elements of one sequence.
+Because 8 is a power of two, decimation keeps the polynomial: u_j is s itself, shifted to the
+phase j · (1/8 mod L) (equations (5) to (7) in section III of "Вычисление фазовых сдвигов
+М-последовательности" by Morozov and Murashko; the same property serves the generators of
+several rates in "Генератор псевдослучайных последовательностей по модулю три с различной
+частотой формирования" by Rysovany and Gogotov). Here 1/8 mod L = 2^29. So every collar has the
+same next-state logic and differs only in its seed, its LFSR state at that phase. The reference
+model computes the seeds, writes them into the RTL package, and gives the expected words. The
+seeds of memories 0 to 7 are 0x80000000, 0x7CA4A020, 0x46800400, 0x70F88440, 0x82108000,
+0x8A731800, 0xC8929080 and 0xB459A988. The pass writes words 0 to 511 through port A and reads
+them back through port B against the stream that the collar regenerates from its seed.
 
 Test mode
 ---------
@@ -399,6 +413,10 @@ With ``test_mode`` at 1, a clock mux at the root of the core and SPI trees selec
 ``port_clk`` pad, the reset synchronizers are bypassed from ``rst_n``, the port-side clock
 switches hold ``port_clk``, memory enables are held off, and ``scan_en`` opens every clock
 gate. Shift runs at 25 MHz (``scan_clk``, 40 ns) on the ``port_clk`` pad.
+
+Test mode leaves every register with the contents that scan shifted in, the clock switches
+and the BIST controller included, so ``rst_n`` must be asserted after ``test_mode`` returns to 0
+and before normal operation.
 
 Scan data enter on the 16 ``pn_rx_data`` pins and leave on the 16 ``pn_tx_data`` pins, one
 chain for each pin pair, so there are exactly 16 chains. Chain 4n + b enters at
@@ -447,10 +465,10 @@ lockup latches included, so its length field is one or two above the register co
 Floorplan
 ---------
 
-The core is square and sized at 52% utilization, counting cells and macros. With about
-0.95 mm2 of cells after scan, repair and the clock trees and 1.21 mm2 of macros (eight times
-685.49 x 219.77 um), that is about 2.04 mm on a side. The pad ring, the 70 um bond pads outside it and the seal
-ring make the die 2.767 mm on a side.
+The core is square and sized at 52% utilization, counting cells and macros. With about 0.95 mm2
+of cells after scan, repair and the clock trees and 1.21 mm2 of macros (eight times 685.49 x
+219.77 um), that is about 2.04 mm on a side. The pad ring, the 70 um bond pads outside it and
+the seal ring make the die 2.767 mm on a side.
 
 Utilization is given at two stages. The detailed placer reported 52.9% after global and
 detailed placement with timing repair (run place-3). The ECO on the routed layout recovers
@@ -507,6 +525,17 @@ trunk and 0.8 ns in the leaf levels, against the 3.5 ns insertion limit, with a 
 the middle, then out to the four channels and the centre logic. Trunks from each pad to the
 last level above the leaves are routed at double width and double spacing.
 
+Timing
+------
+
+The core clock's worst path is the read of an egress SRAM through port B in BIST mode, where the
+port side runs on ``core_clk``. At the slow corner the macro takes 6.98 ns from ``B_CLK`` to
+``B_DOUT``, and the path from the clock through the macro to the read-back register leaves 0.843
+ns of the 8.474 ns period (signoff-4, port 2's egress buffer). In normal operation the same read
+is timed against ``port_clk`` and has 12.0 ns of slack (``make timing-final``). The macro's
+access time alone is 82% of the period, so this path bounds any faster grade of the core clock,
+and the logic paths, whose worst slack is 1.129 ns in mode func, would follow it.
+
 Power
 -----
 
@@ -527,23 +556,26 @@ buffer, and the worst drop at the peak load is 1.169% on VDD.
 Known limitations
 -----------------
 
-Two parts of the frozen RTL rest on a timing margin instead of a handshake, and two mutants
-that act only in test mode survive the testbench. The margins below are counted in cycles of
+In release 1.0 two parts of the RTL rest on a timing margin instead of a handshake. Release 1.1
+(ECO 1) replaces the first, the BIST clock switch-back, with a handshake, and keeps the second,
+the register bridge. Two mutants that act only in test mode survive the testbench in both. A
+BIST run of either release needs a running ``port_clk`` to end (interface specification,
+"Memory BIST"). The margins below are counted in cycles of
 the stated clocks, core 118 MHz (Tc = 8.474 ns) and port 50 MHz (Tp = 20 ns), which the
 interface specification gives without a range, and SPI at up to 20 MHz (Ts = 50 ns at the
 fastest). The corner enters only through clock skew, at most 0.6 ns, and through a
 synchronizer that resolves one cycle late, which we count as one extra cycle at every
 synchronizer.
 
-BIST clock switch-back
-~~~~~~~~~~~~~~~~~~~~~~
+BIST clock switch-back (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``mbist_ctrl`` sees only the AND of the eight clock-switch acknowledges, so its fall shows the
-first switch to be back on ``port_clk``, not the last. The controller waits a fixed 15 cycles
-instead and drops the fabric hold 17 core cycles after that first fall. All eight switches
-take the request at the same core edge and are built alike, so they can differ only by one
-late cycle in each of their two synchronizers: the stop request into the port side and the
-port's stopped flag back into the core.
+In release 1.0 ``mbist_ctrl`` sees only the AND of the eight clock-switch acknowledges, so its
+fall shows the first switch to be back on ``port_clk``, not the last. The controller waits a
+fixed 15 cycles instead and drops the fabric hold 17 core cycles after that first fall. All
+eight switches take the request at the same core edge and are built alike, so they can differ
+only by one late cycle in each of their two synchronizers: the stop request into the port side
+and the port's stopped flag back into the core.
 
 .. list-table::
    :header-rows: 1
@@ -561,16 +593,22 @@ port's stopped flag back into the core.
      - 16 Tc - Tp
      - 115.6 ns
 
-The margin would vanish only for a port clock below 1/16 of the core clock (7.4 MHz). The
-real slack is larger, because the port-side fabric reset ends at least Tc + 2Tp (48.5 ns)
-after the hold, and a packet needs 12 more port cycles for its header before its first SRAM
-write. The testbench cannot make the switches disagree, because in RTL they are identical and
-no synchronizer resolves late. It covers the reachable end instead. In the last BIST run of
-``+test=bist_fault`` each partner holds a 16-word packet until the chip's link-request after
-the run, so all eight buffers are written and read as early as the link allows. Each packet
-ended 2.97 us after the link-request and arrived intact. A copy of the RTL in which one switch
-returns to ``port_clk`` 100 port cycles late fails this case with a corrupted frame from
-port 3, while ``+test=bist`` still passes on it.
+The margin would vanish only for a port clock below 1/16 of the core clock (7.4 MHz). The real
+slack is larger, because the port-side fabric reset ends at least Tc + 2Tp (48.5 ns) after the
+hold, and a packet needs 12 more port cycles for its header before its first SRAM write. The
+testbench's own runs cannot make the switches disagree, because in RTL they are identical and no
+synchronizer resolves late. They cover the reachable end instead. In the last BIST run of
+``+test=bist_fault`` each partner holds a 16-word packet until the chip's link-request after the
+run, so all eight buffers are written and read as early as the link allows. Each packet ended
+2.97 us after the link-request and arrived intact. A copy of the RTL in which one switch returns
+to ``port_clk`` 100 port cycles late fails this case with a corrupted frame from port 3, while
+``+test=bist`` still passes on it.
+
+Release 1.1 removes the margin. The ECO's directed run ``bist_late_ack`` holds one switch's
+port side stopped for 10 us after the select falls. On the release 1.0 RTL the fabric hold
+falls 237 ns after the select, 9.9 us before that switch is back, and port 2 then sends a
+frame from a buffer whose read port has no clock. With the ECO the hold falls 17 core cycles
+after the late switch's acknowledge and every held packet arrives intact.
 
 Register bridge
 ~~~~~~~~~~~~~~~
