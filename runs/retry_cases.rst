@@ -61,9 +61,9 @@ Some lines from the log:
 No case failed on the released RTL. Three deliberate faults in the bench showed that the new
 checks can fail: expecting one frame more than TX_RETRANSMITS counted (28 failures, for example
 ``port 0 TX_RETRANSMITS counted 5, its partner got 6 frames again``), expecting the resend under
-the next ackID (`port 0 started packet 0 as ackID 0 15 cycles after packet-retry(0), not the
+the next ackID (``port 0 started packet 0 as ackID 0 15 cycles after packet-retry(0), not the
 retried packet``), and recording a wrong packet for an ackID (``port 0 sent packet 0 as ackID 0,
-which carried packet 1 and was not yet taken`). Each was removed afterwards.
+which carried packet 1 and was not yet taken``). Each was removed afterwards.
 
 .. list-table::
    :header-rows: 1
