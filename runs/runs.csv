@@ -34,3 +34,9 @@ signoff-2,full,whole sign-off with --record,all,0.843,0.000,0.092,0,0,904754,328
 ci-clean,full,.ci/run from a fresh clone,,,,,,,,,,closure.rst
 signoff-3,full,make signoff from a fresh clone,all,0.843,0.000,0.092,0,0,904754,32880,50.6,closure.rst
 signoff-4,full,make signoff from a fresh clone (release 1.0),all,0.843,0.000,0.092,0,0,904754,32880,50.6,closure.rst
+bench-retry,full,bench with partner packet-retry and packet-not-accepted,,,,,,,,,,retry_cases.rst
+switch-cases,eco1,clock-switch runs on the patched and the released RTL,,,,,,,,,,bist_switch_cases.rst
+reset-chains,full,reset net survey of the final layout,all,,,,,,,,,reset_chains.rst
+eco1-layout,eco1,ECO on the routed database,all,0.836,0.000,0.092,,0,,,50.6,eco1.rst
+eco1-1,eco1,make eco1-signoff from a fresh clone with --record,all,0.843,0.000,0.092,0,0,904801,32780,50.6,release_1_1.rst
+ci-clean-3,full,.ci/run from a fresh clone,,,,,,,,,,release_1_1.rst

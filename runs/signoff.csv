@@ -16,3 +16,20 @@ vergennes,setup_slack_ns,0.84296
 vergennes,synth_cells,34381
 vergennes,timed_endpoints,84022
 vergennes,wire_length_um,2.95068e+06
+vergennes_eco1,bench_bist_busy_from_ns,60702
+vergennes_eco1,bench_bist_busy_to_ns,154152
+vergennes_eco1,bench_crossing_cycles,68
+vergennes_eco1,bench_header_cycles,5
+vergennes_eco1,cell_area_um2,904801
+vergennes_eco1,core_area_um2,4.16601e+06
+vergennes_eco1,die_area_um2,7.65607e+06
+vergennes_eco1,excepted_endpoints,51492
+vergennes_eco1,exceptions,34
+vergennes_eco1,hold_slack_ns,0.09209
+vergennes_eco1,max_delays_ns,28.474
+vergennes_eco1,period_ns,8.474
+vergennes_eco1,power_mw,115.915
+vergennes_eco1,setup_slack_ns,0.84296
+vergennes_eco1,synth_cells,34286
+vergennes_eco1,timed_endpoints,84022
+vergennes_eco1,wire_length_um,2.95101e+06

@@ -10,105 +10,179 @@ filled GDS.
 
 ![routed chip](runs/routed.png)
 
-**Release 1.0.** `make signoff` from a fresh clone with an empty `build/` (run signoff-4, at
-commit `c91c307`) ended SIGNOFF PASS and every project check passed. `signoff/pending` is
-empty. The run is recorded in `runs/closure.rst`. Its lock check had nothing to compare in
-the clone, while the same sign-off run from the project's own folder (signoff-2) passed it. CI
-(`.ci/run` from a fresh clone of the same commit with an empty `HOME`) passed 7 of 7 steps in
-4.9 minutes.
+The picture is the routed chip of release 1.0. Release 1.1 differs from it by four gates, which
+do not show at this scale.
 
-## Targets and results
+## Releases
 
-Figures come from signoff-4 unless the last column names another run. The RTL is frozen at
-`f510c65`, and the layout of signoff-4 is the same, to the byte, as that of the earlier runs
-signoff-1 to signoff-3. Power, drop and current density rest on an upper bound for the SRAMs'
-BIST power and are estimates.
+| release | what it is | sign-off run | commit | verdict |
+|---|---|---|---|---|
+| 1.1 | release 1.0 with ECO 1, the BIST switch-back handshake, made on release 1.0's routed database | eco1-1, `make eco1-signoff` | «C» | SIGNOFF PASS, every own check passed |
+| 1.0 | the first release | signoff-4 (`c91c307`), run again as signoff-5 with the new bench | «C» | SIGNOFF PASS, every own check passed |
+
+**Release 1.1.** ECO 1 makes the acknowledge that the BIST controller sees follow its clock
+select: the AND of the eight clock-switch acknowledges on the way to `core_clk`, their OR on the
+way back. The fabric is then released 17 core cycles after the last switch is back on
+`port_clk`, where release 1.0 counted from the first (the specification's Memory BIST section).
+The released RTL and layout scripts are unchanged. The RTL and test changes are patches in
+`eco/` that `make` applies to a copy, and `flow/eco1.tcl` makes the netlist change on the routed
+database of release 1.0: four gates in filler sites, 16 nets routed again, no cell moved or
+resized (run record `runs/eco1.rst`). `make eco1-signoff` from a fresh clone with an empty
+`build/` and an empty `HOME` (run eco1-1, at commit «C») rebuilt release 1.0 from its RTL,
+made the ECO, and ended SIGNOFF PASS with 30 checks, `[frozen]` and the lock among them, and
+every own check passed on the ECO's layout and netlist. The figure record was written by this
+run (`--record`), so it was not compared. The records are `runs/eco1.rst` and
+`runs/release_1_1.rst`.
+
+**Release 1.0.** signoff-4 (commit `c91c307`) ended SIGNOFF PASS. In the same clone as eco1-1,
+`make signoff` (run signoff-5) then signed off release 1.0 again on the same final DEF (sha256
+`37497472eff7...`, equal in every build of this session) with the bench that now holds the
+packet-retry and packet-not-accepted cases: SIGNOFF PASS «n» checks, every own check passed.
+No case of the new bench failed on release 1.0, so it has no listed miss. `signoff/pending` is
+empty. CI (`.ci/run` from a fresh clone with an empty `HOME`) passed «8 of 8» steps in «6.8»
+minutes.
+
+## Targets and results, release 1.1
+
+Figures come from eco1-1 unless the last column names another run. Power, drop and current
+density rest on an upper bound for the SRAMs' BIST power and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 8.474 ns, 0.25 ns uncertainty | met, worst slack 0.843 ns (bist), 1.129 ns (func) | signoff-4 |
-| port clock | 20 ns | met in func, bist and shift | signoff-4 |
-| SPI clock | 50 ns | met | signoff-4 |
-| scan shift | 40 ns on the port-clock pad | met, worst slack 10.82 ns (recovery), 17.15 ns setup | signoff-4 |
-| hold, every mode and corner | 0 | worst 0.092 ns (fast corner) | signoff-4 |
-| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | signoff-4 |
-| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.507 / 0.407 ns | `make clock-report`, signoff-4 |
-| header latency | at most 6 core cycles | 5 | signoff-4, bench `+test=traffic` |
-| crossing time | at most 72 core cycles | 68 | signoff-4, bench `+test=traffic` |
-| cells | about 32,000 | 32,880 logic cells (`ROUTE_DEPTH` = 128) | signoff-4 |
-| utilization | 52% | 52.9% placed (place-3), 50.6% final | place-3, signoff-4 |
-| die area | at most 7.66 mm2 | 7.656 mm2 (2.767 mm a side) | signoff-4 |
-| power of the BIST run | | 115.9 mW, SRAMs 89.1 mW | signoff-4 |
-| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.169% (12.62 mV), VSS 0.991% | `make peak-load`, signoff-4 |
-| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.668 of half the limit, VSS Metal1 cell rail at (2398.56, 771.12) um | `make current-density`, signoff-4 |
-| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um | signoff-4 |
-| DRC with density, LVS | clean | DRC 0 markers, LVS 24 of 24 | signoff-4 |
+| core clock, setup at slow 1.08 V 125 C | 8.474 ns, 0.25 ns uncertainty | met, worst slack 0.843 ns (bist), 1.129 ns (func) | eco1-1 |
+| port clock | 20 ns | met in func, bist and shift | eco1-1 |
+| SPI clock | 50 ns | met | eco1-1 |
+| scan shift | 40 ns on the port-clock pad | met, worst slack 10.82 ns (recovery) | eco1-1 |
+| hold, every mode and corner | 0 | worst 0.092 ns (fast corner) | eco1-1 |
+| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | eco1-1 |
+| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.507 / 0.407 ns | `make clock-report`, eco1-1 |
+| header latency | at most 6 core cycles | 5 | eco1-1, bench `+test=traffic` |
+| crossing time | at most 72 core cycles | 68 | eco1-1, bench `+test=traffic` |
+| cells | about 32,000 | 32,880 logic cells in release 1.0's synthesis (`ROUTE_DEPTH` = 128), and 4 more from the ECO. The patched RTL's own synthesis, the reference for equivalence, has 32,780. | signoff-4, eco1-1 |
+| utilization | 52% | 52.9% placed (place-3), 50.6% final | place-3, eco1-1 |
+| die area | at most 7.66 mm2 | 7.656 mm2 (2.767 mm a side) | eco1-1 |
+| power of the BIST run | | 115.9 mW, SRAMs 89.1 mW | eco1-1 |
+| static IR drop at 1.25 x BIST | at most 2% per rail | «IR» | `make peak-load`, «E2» |
+| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.668 of half the limit, VSS Metal1 cell rail at (2396.64, 771.12) um | `make current-density`, eco1-1 |
+| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um | eco1-1 |
+| DRC with density, LVS | clean | DRC 0 markers, LVS 24 of 24 | eco1-1 |
+| BIST switch-back | the fabric released after every clock switch is back | 17 core cycles after the last acknowledge falls, with one switch held 10 us late | `make eco1-hooks`, eco1-1 |
+| ECO size | the ECO's own goals | 4 cells added, 0 removed, resized or moved, 16 nets routed again | eco1-1 |
 
 The sign-off's routing check takes TopMetal2 as the top layer, because the die's ports are its
 bond pads and the kit's pad cells draw them up to TopMetal2. Two goals then hold the routed wire
 length on TopMetal1 and TopMetal2 at zero, which keeps every signal and clock wire on Metal5 or
-below.
+below. The ECO's own goals hold it to 4 added cells, none removed, resized or moved, and 16 nets
+routed again; they were set in its configuration, with the reason, before eco1-1.
 
 ## Status
 
-Closed in signoff-4: the bench (eleven runs, 16 s of the 40 s time-out when run alone, 31 s
-inside the whole run, where other checks share the machine), coverage (97.8% of
-lines, 97.6% of branches), mutants (28 of 30, and 20 of 20 in control logic), gate-level
-simulation from random starts, equivalence of the final netlist, structure, clock-domain
-crossings, placement, macros, grid, routing, antennas, power and IR drop of the BIST run, every
-timing check in the modes func, shift and bist at the slow, typical and fast corners, electrical
-rules, the SDC and its exceptions, DRC with density, LVS, the goals and the figure record. The
-project's own checks pass on the final layout and netlist: the port-clock report, current
-density at the peak load, the floorplan and scan rules, the bench on the RTL, the four-state
-reset check, the BIST run and the scan shift through all 16 chains, both zero-delay and with
-the fast and slow corners' delays. Each own check was seen to fail on a bad input
-(`clock-report-bad`, `current-density-bad`, `check-floorplan-bad`, `xcheck-bad`,
-`gate-bist-bad`, `scan-shift-bad`, `timed-bad`).
+### Release 1.1
 
-What was settled on the way to this release, each with its record in `runs/`:
+Closed in eco1-1: the lock, the bench on the patched sources (twelve runs, 37 s of the 80 s
+that `patience = 2` allows), coverage (98.1% of lines, 97.9% of branches), mutants (28 of 30,
+and 20 of 20 in control logic), gate-level simulation from random starts, equivalence of the
+final netlist with the patched RTL's synthesis and with the patched RTL, `[frozen]` (ports,
+pins, pin order, outline, clock tree and placement unchanged since release 1.0), structure,
+crossings, placement, macros, grid, routing, antennas, power and IR drop of the BIST run, every
+timing check in func, shift and bist at the slow, typical and fast corners, electrical rules,
+the SDC and its exceptions, DRC with density, LVS and the goals. The own checks passed on the
+ECO's layout and netlist: the port-clock report, current density at the peak load, the
+floorplan and scan rules, the bench on the patched RTL, the BIST run, and the nine clock-switch
+runs on the patched RTL and the ECO's netlist, with the late switch-back failing on the release
+1.0 RTL as it must. In eco1-1 the four-state reset check, the scan shift and the rest of the
+hand-off failed to build for want of the SRAM model (a fault of `sim.mk`, fixed in 3a4b4b4).
+«E2STATUS»
+
+Open: nothing in `signoff/pending`.
+
+### Release 1.0
+
+Closed in signoff-4 and again in signoff-5, on the same final DEF: every check of the
+sign-off and every own check, as listed in `runs/closure.rst`. signoff-5 ran the bench with
+the new `retry` run and the partners' random refusals, and every case passed on the release 1.0
+RTL, so the release has no listed miss from them. «S5STATUS» The BIST switch-back of release
+1.0 parts rests on a margin of 115.6 ns at 50 MHz, which the specification's known limitations
+derive, and the ECO's late switch-back run fails on it.
+
+Open: nothing in `signoff/pending`.
+
+### Records of this work
 
 | item | record |
 |---|---|
-| Metal2 density in the centre window, 24.907% to 25.363% | `m2fil_window.rst` |
-| the flow's final timing against the sign-off's, now within 0.8% | `timing_sessions.rst` |
-| current density with the cell rails judged, at the BIST run's power | `current_density_rails.rst` |
-| scan chains: 16 in the floorplan check, the bench and the specification | `scan_chain_count.rst` |
-| bench time, 38 s to 16 s | `bench_time.rst` |
-| the `link_tx` slot-hold mutant killed by a stale link-response case | `closure.rst` |
-| hand-off simulations with delays | `handoff_sims.rst` |
+| ECO 1: the netlist change, the frozen and equivalence checks, timing before and after | `eco1.rst` |
+| eco1-1, signoff-5 and eco1-2 | `release_1_1.rst` |
+| partners that send packet-retry and packet-not-accepted, and the bench's time | `retry_cases.rst` |
+| the late clock switch and the review's other cases, on both RTLs | `bist_switch_cases.rst` |
+| reset nets built as chains of repair buffers | `reset_chains.rst` |
+| release 1.0 and its earlier items | `closure.rst` and the records it names |
 
-Known weaknesses, none of them a failing check:
+### Known weaknesses
+
+None of them is a failing check.
 
 - The SRAMs' BIST power is an upper bound added by hand (8.27 mW each), because their Liberty
   gives no energy for the BIST pins. The Liberty's own figure for the functional pins comes on
   top, so the power, drop and current figures are high.
-- Two mutants survive. Both act only with `test_mode` at 1 (a clock gate's and a reset
-  bypass's test enable), which the scan shift simulation covers. The case that kills the
-  `link_tx` slot-hold mutant runs on port 1 only, and its stale link-response comes from a
-  partner hook, since a partner within the round-trip bound cannot send one.
+- Two mutants survive in both releases. Both act only with `test_mode` at 1 (a clock gate's
+  and a reset bypass's test enable), which the scan shift simulation covers. The case that kills
+  the `link_tx` slot-hold mutant runs on port 1 only, with a stale link-response from a partner
+  hook.
+- The clock-switch runs hook internal names, so the sign-off's bench, its netlist runs and its
+  mutants cannot run them, and they run as own checks. In RTL the eight switches are identical,
+  so a fault in the new selection would survive the sign-off's mutant runs if it were drawn;
+  the own runs catch it. They hold memories 0 and 6 only, for one length each, at 50 MHz and
+  without delays.
+- The fabric reset and the core-register reset reach their farthest pins through chains of 22
+  and 26 repair buffers rather than trees. Both meet recovery (1.604 ns and 2.846 ns at the
+  slow corner) and removal. A later layout should build them as trees (design review V1).
 - The equivalence checks prove the netlists with `test_mode` and `scan_en` at 0, and scan
-  capture is timed but not simulated.
-- The ECO stage repairs on the router's own extraction, which reads vias at a tenth of the
-  LEF's resistance and 6.6% more wire capacitance than the sign-off's. The sign-off passed its
-  result. `make timing-final` now extracts as the sign-off does.
-- The bench check's margin to its 40 s time-out shrinks on a loaded machine: 16 s alone, 26 s
-  in signoff-2 and 31 s in signoff-4. The top level's patience is left at its default.
-- The BIST controller's fixed wait after the clock switches (115.6 ns margin) and the register
-  bridge's reliance on SPI spacing (about 730 ns margin) are margins, not handshakes. Both are
-  in the specification's known limitations and in the integration notes.
+  capture is timed but not simulated. Release 1.1's capture patterns must be generated again,
+  because four gates in the BIST controller's state logic are new.
+- The release flow's ECO stage repairs on the router's own extraction, which reads vias at a
+  tenth of the LEF's resistance. ECO 1 needed no repair (its new paths keep 4.9 ns of setup and
+  0.48 ns of hold), so its script has no repair step. An ECO that needs one must add it on the
+  OpenROAD extraction that `make timing-final` uses.
+- The router drew two untouched neighbours again (`net271`, `net714`), so 16 nets were routed
+  again for 14 touched ones.
+- The bench check's time is mostly its compile: 27 s alone, 37 s in eco1-1 against the 80 s
+  that `patience = 2` allows.
+- The register bridge relies on SPI spacing (about 730 ns of margin) in both releases, and the
+  BIST switch-back of release 1.0 parts on 115.6 ns. Both are in the specification's known
+  limitations and in the integration notes. A BIST run of either release needs a running
+  `port_clk` to end.
+- Both releases read the same `ID` register, so parts can only be told apart by marking.
+- The bench lets a frame start within 12 port cycles of a refusal, a figure of its own, since
+  the interface specification gives none. A packet-retry right after the chip's own time-out
+  link-request was not run.
+- The rule that a partner's first frame comes at least 10 port cycles after `rst_n` rises is
+  the project's and wants the customer's confirmation.
+- `runs/signoff_closing.rst` and `runs/clock_tree.rst` are kept as history and carry figures of
+  earlier layouts.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls): the reference model's tests, the bench
-with its coverage and mutants under the sign-off command, the flow through scan stitching with
-its constraint checks, the equivalence check of the placed netlist, the early sign-off and the
-floorplan rules with a broken-chain case. `make sim` runs every bench run in the simulator,
-`make model` runs the Murphi models of the link (outside CI), `make timing-final` times the
-final layout at each corner, and `make signoff` rebuilds the chip from a clean checkout to GDS
-and runs the whole sign-off, the hand-off and the project's own checks. `make handoff` writes
-the hand-off package into `build/handoff/`: the signed-off GDS, the LEF abstract, the netlist
-with and without physical cells, the SDC of each mode, the Liberty, SPEF and SDF of each
-corner, the peak-load reports, the simulation logs and a manifest with checksums.
+with its coverage and mutants under the sign-off command, the ECO's bench and its clock-switch
+runs, the flow through scan stitching with its constraint checks, the equivalence check of the
+placed netlist, the early sign-off and the floorplan rules with a broken-chain case. `make sim`
+runs every bench run in the simulator, `make model` runs the Murphi models of the link
+(outside CI), `make timing-final` times the final layout at each corner, `make reset-chains`
+surveys the reset nets, and `make signoff` rebuilds release 1.0 from a clean checkout to GDS and
+runs the whole sign-off, the hand-off and the project's own checks. `make handoff` writes the
+hand-off package into `build/handoff/`: the signed-off GDS, the LEF abstract, the netlist with
+and without physical cells, the SDC of each mode, the Liberty, SPEF and SDF of each corner, the
+peak-load reports, the simulation logs and a manifest with checksums.
+
+ECO 1 has targets of its own, because `eco` is the release flow's timing ECO stage:
+`make eco1-src` applies `eco/series` to a copy of `rtl/` and `tb/`, `make eco1-synth`
+synthesizes it as the reference for equivalence, `make eco1` makes the change on
+`build/final/final.odb`, `make eco1-gds` seals and fills it, `make eco1-paths` times the new
+gates, `make eco1-hooks` and `eco1-hooks-release` run the clock-switch runs, and
+`make eco1-signoff` runs the ECO's whole sign-off (`signoff/vergennes_eco1.toml`), its hand-off
+into `build/handoff_eco1/` and the own checks on its layout and netlist. Every ECO layout
+target builds release 1.0 first when it is missing.
 
 The build needs the machine's `signoff` command, which is the project's sign-off, the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, OpenROAD,
@@ -119,12 +193,13 @@ at that count.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL of release 1.0, one module per file |
+| `eco/` | the patches of ECO 1 to the RTL and the testbench, in the order of `eco/series` |
 | `tb/` | the self-checking top-level testbench and the project's SRAM model |
 | `model/`, `formal/`, `tests/` | the reference model, the Murphi models, the model's tests and the checks' bad inputs |
 | `doc/` | the specification, the interface, the integration notes, the design review |
 | `constraints/` | the SDC of each mode |
-| `flow/`, `scripts/` | the layout stages and the project's own checks |
+| `flow/`, `scripts/` | the layout stages, the ECO script and the project's own checks |
 | `tools/` | everything that names the flow's tools |
-| `signoff/` | the sign-off configuration, the locked limits, the open items |
+| `signoff/` | the sign-off configurations of both releases, the locked limits, the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
