@@ -56,6 +56,36 @@ the same netlist the reset check then passed and the scan shift passed through a
 (``scan: 16 of 16 chains shift correctly``), run by hand from the working folder. eco1-2 runs
 the whole target again.
 
+signoff-5
+---------
+
+Right after eco1-1, ``make signoff`` in the same clone signed off release 1.0 again. Its layout
+stages were skipped with their inputs unchanged, so it ran on the same final DEF (sha256
+``37497472eff7...``), with the bench that now holds the ``retry`` run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 35 s
+   PASS  slack        63 of 63 items passed, 155 s
+   PASS  mutants      2 of 2 items passed, 580 s
+   PASS  lvs          24 of 24 items passed, 823 s
+   PASS  drc          3 of 3 items passed, 3390 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vergennes: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   port_clk     5571     0.000     2.100     2.507     0.407  within 3.5 and 0.6
+   current density: worst ratio 0.668 (estimate) on Metal1 cell rails, VSS, at (2398.56, 771.12) in hold10636
+   peak IR: VDD       0.1160       10.10    12.62   1.169  met
+   peak IR: VSS       0.1160        8.56    10.70   0.991  met
+   floorplan check: passed (0 faults)
+   signoff: every check passed
+
+The record check compared its 19 figures with the ``vergennes`` rows of ``runs/signoff.csv``,
+written by signoff-2, and found them within 2%. The hand-off's timed BIST and scan-shift runs
+at the fast and slow corners passed. The whole target took 59 minutes. Release 1.0 has no
+miss from the new bench cases.
+
 CI
 --
 

@@ -18,7 +18,7 @@ do not show at this scale.
 | release | what it is | sign-off run | commit | verdict |
 |---|---|---|---|---|
 | 1.1 | release 1.0 with ECO 1, the BIST switch-back handshake, made on release 1.0's routed database | eco1-1, `make eco1-signoff` | «C» | SIGNOFF PASS, every own check passed |
-| 1.0 | the first release | signoff-4 (`c91c307`), run again as signoff-5 with the new bench | «C» | SIGNOFF PASS, every own check passed |
+| 1.0 | the first release | signoff-4, and signoff-5 with the new bench | `c91c307`, `add4d9c` | SIGNOFF PASS, every own check passed |
 
 **Release 1.1.** ECO 1 makes the acknowledge that the BIST controller sees follow its clock
 select: the AND of the eight clock-switch acknowledges on the way to `core_clk`, their OR on the
@@ -35,12 +35,12 @@ run (`--record`), so it was not compared. The records are `runs/eco1.rst` and
 `runs/release_1_1.rst`.
 
 **Release 1.0.** signoff-4 (commit `c91c307`) ended SIGNOFF PASS. In the same clone as eco1-1,
-`make signoff` (run signoff-5) then signed off release 1.0 again on the same final DEF (sha256
-`37497472eff7...`, equal in every build of this session) with the bench that now holds the
-packet-retry and packet-not-accepted cases: SIGNOFF PASS «n» checks, every own check passed.
-No case of the new bench failed on release 1.0, so it has no listed miss. `signoff/pending` is
-empty. CI (`.ci/run` from a fresh clone with an empty `HOME`) passed «8 of 8» steps in «6.8»
-minutes.
+at commit `add4d9c`, `make signoff` (run signoff-5) signed off release 1.0 again on the same
+final DEF (sha256 `37497472eff7...`, equal in every build of it so far) with the bench that now
+holds the packet-retry and packet-not-accepted cases. It ended SIGNOFF PASS with 30 checks, the
+lock and the figure record (19 of 19) among them, and every own check passed. No case of the new
+bench failed on release 1.0, so it has no listed miss. `signoff/pending` is empty. CI (`.ci/run`
+from a fresh clone of `8732372` with an empty `HOME`) passed 8 of 8 steps in 6.8 minutes.
 
 ## Targets and results, release 1.1
 
@@ -101,7 +101,8 @@ Open: nothing in `signoff/pending`.
 Closed in signoff-4 and again in signoff-5, on the same final DEF: every check of the
 sign-off and every own check, as listed in `runs/closure.rst`. signoff-5 ran the bench with
 the new `retry` run and the partners' random refusals, and every case passed on the release 1.0
-RTL, so the release has no listed miss from them. «S5STATUS» The BIST switch-back of release
+RTL, so the release has no listed miss from them. The bench check took 35 s of 80 s. The BIST
+switch-back of release
 1.0 parts rests on a margin of 115.6 ns at 50 MHz, which the specification's known limitations
 derive, and the ECO's late switch-back run fails on it.
 
