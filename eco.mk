@@ -44,9 +44,10 @@ eco1-gds: eco1
 	        --keep-out-cells $(FILL_KEEP_OUT))
 
 # the worst paths through the new gates, at each corner, on the extraction of
-# timing-final
+# timing-final, which runs first
 ECO1_PINS := eco1_ack_select/A0 eco1_ack_select/A1 eco1_ack_select/S
-eco1-paths:
+eco1-paths: eco1
+	$(MAKE) --no-print-directory timing-final FINAL_DIR=$(ECO1_FINAL)
 	@for corner in $(CORNERS); do \
 	    case $$corner in slow*) libs="$(SLOW_LIBS)";; fast*) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
 	    START_DB=$(ECO1_FINAL)/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
