@@ -86,6 +86,40 @@ written by signoff-2, and found them within 2%. The hand-off's timed BIST and sc
 at the fast and slow corners passed. The whole target took 59 minutes. Release 1.0 has no
 miss from the new bench cases.
 
+eco1-2
+------
+
+With signoff-5 done, the clone was brought to commit 49110e8 (the SRAM model fix and the
+records) and ``make eco1-signoff`` ran again without ``--record``. Every layout and synthesis
+stage was skipped with its inputs unchanged, so it judged the same ECO layout as eco1-1:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 43 s
+   PASS  slack        63 of 63 items passed, 158 s
+   PASS  frozen       6 of 6 items passed, 206 s
+   PASS  mutants      2 of 2 items passed, 576 s
+   PASS  lvs          24 of 24 items passed, 939 s
+   PASS  drc          3 of 3 items passed, 3029 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vergennes_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   port_clk     5571     0.000     2.100     2.507     0.407  within 3.5 and 0.6
+   current density: worst ratio 0.668 (estimate) on Metal1 cell rails, VSS, at (2396.64, 771.12) in u_core.g_port[2].u_egress_buffer.a_dout_q[31]$_DFF_P_
+   peak IR: VDD       0.1160       10.10    12.62   1.169  met
+   peak IR: VSS       0.1160        8.56    10.70   0.991  met
+   floorplan check: passed (0 faults)
+   manifest: 41 files, 437.7 MB, commit 49110e86ac2b
+   eco1-signoff: every check passed
+
+The record check compared the figures with the rows that eco1-1 wrote. This time the hand-off
+ran through: the timed BIST and scan-shift runs at the fast and slow corners, the peak-load
+reports and the manifest. The four-state reset check and the scan shift through all 16 chains
+passed on the ECO's netlist, the bench passed 12 of 12 runs on the patched RTL, the nine
+clock-switch runs passed on the patched RTL and on the ECO's netlist, and the late switch-back
+failed on the release 1.0 RTL as it must. The whole target took 53 minutes.
+
 CI
 --
 

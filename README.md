@@ -17,7 +17,7 @@ do not show at this scale.
 
 | release | what it is | sign-off run | commit | verdict |
 |---|---|---|---|---|
-| 1.1 | release 1.0 with ECO 1, the BIST switch-back handshake, made on release 1.0's routed database | eco1-1, `make eco1-signoff` | «C» | SIGNOFF PASS, every own check passed |
+| 1.1 | release 1.0 with ECO 1, the BIST switch-back handshake, made on release 1.0's routed database | eco1-1 from an empty build, eco1-2 | `add4d9c`, `49110e8` | SIGNOFF PASS; every own check passed in eco1-2 |
 | 1.0 | the first release | signoff-4, and signoff-5 with the new bench | `c91c307`, `add4d9c` | SIGNOFF PASS, every own check passed |
 
 **Release 1.1.** ECO 1 makes the acknowledge that the BIST controller sees follow its clock
@@ -27,12 +27,14 @@ way back. The fabric is then released 17 core cycles after the last switch is ba
 The released RTL and layout scripts are unchanged. The RTL and test changes are patches in
 `eco/` that `make` applies to a copy, and `flow/eco1.tcl` makes the netlist change on the routed
 database of release 1.0: four gates in filler sites, 16 nets routed again, no cell moved or
-resized (run record `runs/eco1.rst`). `make eco1-signoff` from a fresh clone with an empty
-`build/` and an empty `HOME` (run eco1-1, at commit «C») rebuilt release 1.0 from its RTL,
-made the ECO, and ended SIGNOFF PASS with 30 checks, `[frozen]` and the lock among them, and
-every own check passed on the ECO's layout and netlist. The figure record was written by this
-run (`--record`), so it was not compared. The records are `runs/eco1.rst` and
-`runs/release_1_1.rst`.
+resized (run record `runs/eco1.rst`). `make eco1-signoff SIGNOFF_FLAGS=--record` from a fresh
+clone at commit `add4d9c`, with an empty `build/` and an empty `HOME` (run eco1-1), rebuilt
+release 1.0 from its RTL, made the ECO and ended SIGNOFF PASS with 30 checks, `[frozen]` and the
+lock among them, writing the figure record. Three of its own checks failed to build for want of
+the SRAM model (a fault of `sim.mk`, fixed in `3a4b4b4`). In the same clone at `49110e8`, `make
+eco1-signoff` (run eco1-2) judged the same layout again: SIGNOFF PASS with 31 checks, the record
+(19 of 19) among them, and every own check passed on the ECO's layout and netlist, with its
+hand-off and manifest. The runs are recorded in `runs/release_1_1.rst`.
 
 **Release 1.0.** signoff-4 (commit `c91c307`) ended SIGNOFF PASS. In the same clone as eco1-1,
 at commit `add4d9c`, `make signoff` (run signoff-5) signed off release 1.0 again on the same
@@ -44,30 +46,30 @@ from a fresh clone of `8732372` with an empty `HOME`) passed 8 of 8 steps in 6.8
 
 ## Targets and results, release 1.1
 
-Figures come from eco1-1 unless the last column names another run. Power, drop and current
-density rest on an upper bound for the SRAMs' BIST power and are estimates.
+Figures come from eco1-2, which equal eco1-1's, unless the last column names another run. Power,
+drop and current density rest on an upper bound for the SRAMs' BIST power and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 8.474 ns, 0.25 ns uncertainty | met, worst slack 0.843 ns (bist), 1.129 ns (func) | eco1-1 |
-| port clock | 20 ns | met in func, bist and shift | eco1-1 |
-| SPI clock | 50 ns | met | eco1-1 |
-| scan shift | 40 ns on the port-clock pad | met, worst slack 10.82 ns (recovery) | eco1-1 |
-| hold, every mode and corner | 0 | worst 0.092 ns (fast corner) | eco1-1 |
-| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | eco1-1 |
-| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.507 / 0.407 ns | `make clock-report`, eco1-1 |
-| header latency | at most 6 core cycles | 5 | eco1-1, bench `+test=traffic` |
-| crossing time | at most 72 core cycles | 68 | eco1-1, bench `+test=traffic` |
-| cells | about 32,000 | 32,880 logic cells in release 1.0's synthesis (`ROUTE_DEPTH` = 128), and 4 more from the ECO. The patched RTL's own synthesis, the reference for equivalence, has 32,780. | signoff-4, eco1-1 |
-| utilization | 52% | 52.9% placed (place-3), 50.6% final | place-3, eco1-1 |
-| die area | at most 7.66 mm2 | 7.656 mm2 (2.767 mm a side) | eco1-1 |
-| power of the BIST run | | 115.9 mW, SRAMs 89.1 mW | eco1-1 |
-| static IR drop at 1.25 x BIST | at most 2% per rail | «IR» | `make peak-load`, «E2» |
-| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.668 of half the limit, VSS Metal1 cell rail at (2396.64, 771.12) um | `make current-density`, eco1-1 |
-| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um | eco1-1 |
-| DRC with density, LVS | clean | DRC 0 markers, LVS 24 of 24 | eco1-1 |
-| BIST switch-back | the fabric released after every clock switch is back | 17 core cycles after the last acknowledge falls, with one switch held 10 us late | `make eco1-hooks`, eco1-1 |
-| ECO size | the ECO's own goals | 4 cells added, 0 removed, resized or moved, 16 nets routed again | eco1-1 |
+| core clock, setup at slow 1.08 V 125 C | 8.474 ns, 0.25 ns uncertainty | met, worst slack 0.843 ns (bist), 1.129 ns (func) | eco1-2 |
+| port clock | 20 ns | met in func, bist and shift | eco1-2 |
+| SPI clock | 50 ns | met | eco1-2 |
+| scan shift | 40 ns on the port-clock pad | met, worst slack 10.82 ns (recovery) | eco1-2 |
+| hold, every mode and corner | 0 | worst 0.092 ns (fast corner) | eco1-2 |
+| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | eco1-2 |
+| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.507 / 0.407 ns | `make clock-report`, eco1-2 |
+| header latency | at most 6 core cycles | 5 | eco1-2, bench `+test=traffic` |
+| crossing time | at most 72 core cycles | 68 | eco1-2, bench `+test=traffic` |
+| cells | about 32,000 | 32,880 logic cells in release 1.0's synthesis (`ROUTE_DEPTH` = 128), and 4 more from the ECO. The patched RTL's own synthesis, the reference for equivalence, has 32,780. | signoff-4, eco1-2 |
+| utilization | 52% | 52.9% placed (place-3), 50.6% final | place-3, eco1-2 |
+| die area | at most 7.66 mm2 | 7.656 mm2 (2.767 mm a side) | eco1-2 |
+| power of the BIST run | | 115.9 mW, SRAMs 89.1 mW | eco1-2 |
+| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.169% (12.62 mV), VSS 0.991% | `make peak-load`, eco1-2 |
+| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.668 of half the limit, VSS Metal1 cell rail at (2396.64, 771.12) um | `make current-density`, eco1-2 |
+| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um | eco1-2 |
+| DRC with density, LVS | clean | DRC 0 markers, LVS 24 of 24 | eco1-2 |
+| BIST switch-back | the fabric released after every clock switch is back | 17 core cycles after the last acknowledge falls, with one switch held 10 us late | `make eco1-hooks`, eco1-2 |
+| ECO size | the ECO's own goals | 4 cells added, 0 removed, resized or moved, 16 nets routed again | eco1-2 |
 
 The sign-off's routing check takes TopMetal2 as the top layer, because the die's ports are its
 bond pads and the kit's pad cells draw them up to TopMetal2. Two goals then hold the routed wire
@@ -79,20 +81,20 @@ routed again; they were set in its configuration, with the reason, before eco1-1
 
 ### Release 1.1
 
-Closed in eco1-1: the lock, the bench on the patched sources (twelve runs, 37 s of the 80 s
-that `patience = 2` allows), coverage (98.1% of lines, 97.9% of branches), mutants (28 of 30,
-and 20 of 20 in control logic), gate-level simulation from random starts, equivalence of the
-final netlist with the patched RTL's synthesis and with the patched RTL, `[frozen]` (ports,
-pins, pin order, outline, clock tree and placement unchanged since release 1.0), structure,
-crossings, placement, macros, grid, routing, antennas, power and IR drop of the BIST run, every
-timing check in func, shift and bist at the slow, typical and fast corners, electrical rules,
-the SDC and its exceptions, DRC with density, LVS and the goals. The own checks passed on the
-ECO's layout and netlist: the port-clock report, current density at the peak load, the
-floorplan and scan rules, the bench on the patched RTL, the BIST run, and the nine clock-switch
-runs on the patched RTL and the ECO's netlist, with the late switch-back failing on the release
-1.0 RTL as it must. In eco1-1 the four-state reset check, the scan shift and the rest of the
-hand-off failed to build for want of the SRAM model (a fault of `sim.mk`, fixed in 3a4b4b4).
-«E2STATUS»
+Closed in eco1-2: the lock, the bench on the patched sources (twelve runs, 43 s of the 80 s that
+`patience = 2` allows), coverage (98.1% of lines, 97.9% of branches), mutants (28 of 30, and 20
+of 20 in control logic), gate-level simulation from random starts, equivalence of the final
+netlist with the patched RTL's synthesis and with the patched RTL, `[frozen]` (ports, pins, pin
+order, outline, clock tree and placement unchanged since release 1.0), structure, crossings,
+placement, macros, grid, routing, antennas, power and IR drop of the BIST run, every timing
+check in func, shift and bist at the slow, typical and fast corners, electrical rules, the SDC
+and its exceptions, DRC with density, LVS, the goals and the figure record. The own checks
+passed on the ECO's layout and netlist: the port-clock report, current density and drop at the
+peak load, the floorplan and scan rules, the bench on the patched RTL, the four-state reset
+check, the BIST run and the scan shift through all 16 chains, zero-delay and with the fast and
+slow corners' delays, and the nine clock-switch runs on the patched RTL and the ECO's netlist,
+with the late switch-back failing on the release 1.0 RTL as it must. eco1-1 gave the same
+sign-off from an empty build, with the record written and not compared.
 
 Open: nothing in `signoff/pending`.
 
@@ -113,7 +115,7 @@ Open: nothing in `signoff/pending`.
 | item | record |
 |---|---|
 | ECO 1: the netlist change, the frozen and equivalence checks, timing before and after | `eco1.rst` |
-| eco1-1, signoff-5 and eco1-2 | `release_1_1.rst` |
+| eco1-1, signoff-5, eco1-2 and CI | `release_1_1.rst` |
 | partners that send packet-retry and packet-not-accepted, and the bench's time | `retry_cases.rst` |
 | the late clock switch and the review's other cases, on both RTLs | `bist_switch_cases.rst` |
 | reset nets built as chains of repair buffers | `reset_chains.rst` |
@@ -147,8 +149,8 @@ None of them is a failing check.
   OpenROAD extraction that `make timing-final` uses.
 - The router drew two untouched neighbours again (`net271`, `net714`), so 16 nets were routed
   again for 14 touched ones.
-- The bench check's time is mostly its compile: 27 s alone, 37 s in eco1-1 against the 80 s
-  that `patience = 2` allows.
+- The bench check's time is mostly its compile: 27 s alone, 35 to 43 s inside the whole runs,
+  against the 80 s that `patience = 2` allows. Without it the 40 s time-out would be at risk.
 - The register bridge relies on SPI spacing (about 730 ns of margin) in both releases, and the
   BIST switch-back of release 1.0 parts on 115.6 ns. Both are in the specification's known
   limitations and in the integration notes. A BIST run of either release needs a running
