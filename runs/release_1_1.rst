@@ -137,3 +137,6 @@ eco1-1 was running, passed every step in 406 s:
    PASS ci-floorplan
    PASS ci-floorplan-bad
    8 passed, 0 failed
+
+Again at commit b01886f, with ``THREADS=8`` and no other run on the machine, in a fresh clone
+with an empty ``HOME``: 8 passed, 0 failed in 293 s.

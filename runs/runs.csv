@@ -42,3 +42,4 @@ eco1-1,eco1,make eco1-signoff from a fresh clone with --record,all,0.843,0.000,0
 ci-clean-3,full,.ci/run from a fresh clone,,,,,,,,,,release_1_1.rst
 signoff-5,full,make signoff of release 1.0 after eco1-1 in the same clone,all,0.843,0.000,0.092,0,0,904754,32880,50.6,release_1_1.rst
 eco1-2,eco1,make eco1-signoff after signoff-5 in the same clone,all,0.843,0.000,0.092,0,0,904801,32780,50.6,release_1_1.rst
+ci-clean-4,full,.ci/run from a fresh clone,,,,,,,,,,release_1_1.rst

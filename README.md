@@ -42,7 +42,8 @@ final DEF (sha256 `37497472eff7...`, equal in every build of it so far) with the
 holds the packet-retry and packet-not-accepted cases. It ended SIGNOFF PASS with 30 checks, the
 lock and the figure record (19 of 19) among them, and every own check passed. No case of the new
 bench failed on release 1.0, so it has no listed miss. `signoff/pending` is empty. CI (`.ci/run`
-from a fresh clone of `8732372` with an empty `HOME`) passed 8 of 8 steps in 6.8 minutes.
+from a fresh clone with an empty `HOME`) passed 8 of 8 steps in 6.8 minutes at `8732372` and in
+4.9 minutes at `b01886f`.
 
 ## Targets and results, release 1.1
 
