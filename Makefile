@@ -3,7 +3,7 @@
 
 SHELL   := /bin/bash
 TOP     := vergennes
-BUILD   := build
+BUILD   ?= build
 THREADS ?= 8
 
 include flow/config.mk
@@ -25,14 +25,17 @@ TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LEF_FILES := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
              $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_SRAM)/lef/$(SRAM).lef
 
-SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+# Constraints of each mode. A speed grade keeps its own mode files in a
+# folder of its own, which read the release's.
+SDC_DIR   ?= constraints
+SDC_FILES := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc)) /opt/signoff/sdc.tcl
 NETLIST   := $(BUILD)/synth/$(TOP).v
 # the final layout that the own checks and the hand-off read
 FINAL_DIR ?= $(BUILD)/final
 PYTHON_EXE ?= python3
 
 export PROJECT_ROOT := $(CURDIR)
-export THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
+export SDC_DIR RESET_TREE_SOURCES MACRO_CLOCK_LEAD THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
 
 # stage NAME, INPUT FILES, SETTINGS, COMMAND
 # The stage is skipped when its inputs and settings hash to the value stored
@@ -59,12 +62,12 @@ all: gds clock-report check-floorplan
 # synthesis
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SLOW_LIBS),$(RTL_FILES) $(ROUTE_DEPTH), \
-	    SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=constraints/func.sdc $(SYNTH_COMMAND) && \
+	    SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=$(SDC_DIR)/func.sdc $(SYNTH_COMMAND) && \
 	    $(call count_logic_cells,$(NETLIST),$(BUILD)/synth/cell_count.txt) && \
 	    cat $(BUILD)/synth/cell_count.txt)
 
 # layout stages, each from the database of the one before
-LAYOUT_ENV = NETLIST=$(NETLIST) MODE_SDC=constraints/func.sdc STAGE_OUT=$(BUILD)/$(1)
+LAYOUT_ENV = NETLIST=$(NETLIST) MODE_SDC=$(SDC_DIR)/func.sdc STAGE_OUT=$(BUILD)/$(1)
 
 floorplan: synth
 	$(call stage,floorplan,$(NETLIST) $(SDC_FILES) flow/config.mk flow/load.tcl flow/floorplan.tcl \
@@ -78,7 +81,7 @@ grid: floorplan
 
 place: grid
 	$(call stage,place,$(BUILD)/grid/grid.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/place.tcl \
-	    flow/checks.tcl,, \
+	    flow/reset_trees.tcl flow/checks.tcl,$(RESET_TREE_SOURCES), \
 	    $(call LAYOUT_ENV,place) START_DB=$(BUILD)/grid/grid.odb $(LAYOUT_COMMAND) flow/place.tcl)
 
 # scan chains by placement; the chain list is left in build/scan/chains.txt
@@ -90,7 +93,7 @@ scan: place
 # clock trees, then setup and hold repair with the trees' latencies
 cts: scan
 	$(call stage,cts,$(BUILD)/scan/scan.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/clock_tree.tcl \
-	    flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl,, \
+	    flow/macro_clocks.tcl flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl,$(MACRO_CLOCK_LEAD), \
 	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/scan/scan.odb $(LAYOUT_COMMAND) flow/clock_tree.tcl && \
 	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/cts/tree.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/repair_timing.tcl)
 
@@ -100,21 +103,29 @@ route: cts
 	    flow/checks.tcl,, \
 	    $(call LAYOUT_ENV,route) START_DB=$(BUILD)/cts/cts.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/route.tcl)
 
-# timing ECO on the routed database, the final layout
+# Timing ECO on the routed database, the final layout. ECO_EXTRACTED=1 times
+# the repair on OpenROAD's extraction of the routed DEF instead of the
+# router's own.
+ECO_EXTRACTED ?=
+ECO_SCRIPT    := $(if $(ECO_EXTRACTED),flow/eco_extracted.tcl,flow/eco.tcl)
+ECO_EXTRACT    = $(if $(ECO_EXTRACTED),EXTRACT_DEF=$(BUILD)/route/routed.def EXTRACT_SPEF=$(BUILD)/final/routed.spef \
+                     openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl && ,)
+
 eco: route
-	$(call stage,final,$(BUILD)/route/routed.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/scenes.tcl flow/eco.tcl \
-	    flow/checks.tcl,, \
-	    $(call LAYOUT_ENV,final) START_DB=$(BUILD)/route/routed.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/eco.tcl)
+	$(call stage,final,$(BUILD)/route/routed.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/scenes.tcl $(ECO_SCRIPT) \
+	    flow/checks.tcl,$(ECO_EXTRACTED), \
+	    $(ECO_EXTRACT) $(call LAYOUT_ENV,final) START_DB=$(BUILD)/route/routed.odb CLOCK_TREE_BUILT=1 \
+	    EXTRACTED_SPEF=$(BUILD)/final/routed.spef $(LAYOUT_COMMAND) $(ECO_SCRIPT))
 
 # port_clk insertion and skew on the final layout, and a limit it can't meet
 clock-report: eco
 	CLOCK_LIMITS="port_clk:$(PORT_CLOCK_INSERTION):$(PORT_CLOCK_SKEW)" START_DB=$(FINAL_DIR)/final.odb \
-	    MODE_SDC=constraints/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.txt 2>&1; \
+	    MODE_SDC=$(SDC_DIR)/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.txt 2>&1; \
 	    status=$$?; grep -v '^\[\|^read \|generated-by' $(FINAL_DIR)/clock_report.txt; exit $$status
 
 clock-report-bad: eco
 	! CLOCK_LIMITS="$$(cat tests/cases/clock_limits_unmet.txt)" START_DB=$(FINAL_DIR)/final.odb \
-	    MODE_SDC=constraints/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report_bad.txt 2>&1
+	    MODE_SDC=$(SDC_DIR)/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report_bad.txt 2>&1
 	@tail -1 $(FINAL_DIR)/clock_report_bad.txt
 
 # GDS: the final DEF streamed with the kit's layouts, the seal ring and fill
@@ -136,6 +147,7 @@ gds: eco
 
 # Supply current density and IR drop at the peak load, from the sign-off's IR
 # analysis, which must have run at the power of the BIST run.
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
 PEAK_WORKLOAD := test=bist
 CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -185,7 +197,7 @@ current-density-bad:
 timing: place
 	@for mode in $(MODES); do \
 	    mkdir -p $(BUILD)/timing; \
-	    MODE=$$mode MODE_SDC=constraints/$$mode.sdc START_DB=$(BUILD)/place/placed.odb \
+	    MODE=$$mode MODE_SDC=$(SDC_DIR)/$$mode.sdc START_DB=$(BUILD)/place/placed.odb \
 	        $(LAYOUT_COMMAND) flow/report_timing.tcl > $(BUILD)/timing/$$mode.rpt 2>&1 || { tail $(BUILD)/timing/$$mode.rpt; exit 1; }; \
 	    echo "timing: $(BUILD)/timing/$$mode.rpt"; \
 	done
@@ -200,7 +212,7 @@ timing-final: eco
 	    || { tail $(FINAL_DIR)/timing/extract.log; exit 1; }
 	@for corner in $(CORNERS); do \
 	    case $$corner in slow*) libs="$(SLOW_LIBS)";; fast*) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
-	    START_DB=$(FINAL_DIR)/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
+	    START_DB=$(FINAL_DIR)/final.odb MODE_SDC=$(SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
 	        TIMING_CORNER=$$corner TIMING_OUT=$(FINAL_DIR)/timing EXTRACTED_SPEF=$(FINAL_DIR)/timing/nominal.spef \
 	        $(LAYOUT_COMMAND) flow/report_final.tcl > $(FINAL_DIR)/timing/$$corner.rpt 2>&1 \
 	        || { tail $(FINAL_DIR)/timing/$$corner.rpt; exit 1; }; \
@@ -214,6 +226,7 @@ RESET_SOURCES ?= u_rst_n_pad u_core.u_core_rst_sync.stage2 u_core.u_port_rst_syn
                  u_core.u_resets.fabric_core_rst_q u_core.u_resets.fabric_port_rst_q u_core.u_mbist.hold_req_q \
                  scan_lockup_*_tie
 RESET_OUT = $(FINAL_DIR)/reset_chains
+RESET_CHAINS_REQUIRE_TREES ?=
 
 reset-chains:
 	@mkdir -p $(RESET_OUT)
@@ -222,9 +235,9 @@ reset-chains:
 	    || { tail $(RESET_OUT)/extract.log; exit 1; }
 	@for corner in $(firstword $(CORNERS)) $(lastword $(CORNERS)); do \
 	    case $$corner in slow*) libs="$(SLOW_LIBS)";; *) libs="$(FAST_LIBS)";; esac; \
-	    START_DB=$(FINAL_DIR)/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
+	    START_DB=$(FINAL_DIR)/final.odb MODE_SDC=$(SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
 	        TIMING_CORNER=$$corner TIMING_OUT=$(RESET_OUT) EXTRACTED_SPEF=$(RESET_OUT)/nominal.spef \
-	        RESET_SOURCES='$(RESET_SOURCES)' \
+	        RESET_SOURCES='$(RESET_SOURCES)' RESET_CHAINS_REQUIRE_TREES=$(RESET_CHAINS_REQUIRE_TREES) \
 	        $(LAYOUT_COMMAND) scripts/reset_chains.tcl > $(RESET_OUT)/$$corner.rpt 2>&1 \
 	        || { tail $(RESET_OUT)/$$corner.rpt; exit 1; }; \
 	    sed -n '/^source /,/^deepest sink/p' $(RESET_OUT)/$$corner.rpt | grep -v '^deepest sink'; \
@@ -288,7 +301,7 @@ handoff: gds
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/sim $(HANDOFF)/peak_load
 	cp $(FINAL_DIR)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	@for mode in $(MODES); do \
-	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode MODE_SDC=$(SDC_DIR)/$$mode.sdc \
 	        $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF)/logs/$$mode.log 2>&1 || { tail $(HANDOFF)/logs/$$mode.log; exit 1; }; \
 	    echo "handoff: $(HANDOFF)/$(TOP)_$$mode.sdc"; \
 	done
@@ -310,7 +323,7 @@ handoff: gds
 	    cp $$spef $(HANDOFF)/$(TOP)_$$corner.spef; \
 	    case $$corner in slow*) libs="$(SLOW_LIBS)";; fast*) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
 	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef \
-	        SLOW_LIBS="$$libs" MODE_SDC=constraints/func.sdc \
+	        SLOW_LIBS="$$libs" MODE_SDC=$(SDC_DIR)/func.sdc \
 	        $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF)/logs/$$corner.log 2>&1 || { tail $(HANDOFF)/logs/$$corner.log; exit 1; }; \
 	    echo "handoff: $(HANDOFF)/$(TOP)_$$corner.lib, $(TOP)_$$corner.sdf"; \
 	done
@@ -336,6 +349,9 @@ handoff: gds
 	python3 scripts/manifest.py $(HANDOFF) --top $(TOP) --out $(HANDOFF)/MANIFEST.txt \
 	    --signoff-report $(SIGNOFF_OUT)/report.json --signed $(TOP).gds=$(FINAL_DIR)/$(TOP).gds
 
+# own checks that a layout adds to the whole sign-off, on its final netlist
+SIGNOFF_EXTRA_CHECKS ?=
+
 # The whole sign-off from a clean checkout: the chip to GDS, the sign-off
 # command, the hand-off views, and the project's own checks on the final
 # layout and netlist. Every check runs even after a failure, and any failure
@@ -343,7 +359,7 @@ handoff: gds
 # starts the sign-off command.
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in clock-report current-density check-floorplan sim; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
@@ -351,6 +367,9 @@ signoff: gds
 	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || { echo "signoff: xcheck FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory gate-bist NETLIST=$(FINAL_NETLIST) || { echo "signoff: gate-bist FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || { echo "signoff: scan-shift FAILED"; status=1; }; \
+	for check in $(SIGNOFF_EXTRA_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
 	if [ $$status = 0 ]; then echo "signoff: every check passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
 
@@ -358,3 +377,4 @@ signoff: gds
 include sim.mk
 include ci.mk
 include eco.mk
+include grade.mk

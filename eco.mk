@@ -21,7 +21,7 @@ eco1-src:
 # synthesis of the patched RTL, the reference for equivalence
 eco1-synth: eco1-src
 	$(call stage,eco1_synth,$(ECO1_RTL) $(SDC_FILES) tools/synth.tcl $(SLOW_LIBS),$(ROUTE_DEPTH), \
-	    RTL_FILES="$(ECO1_RTL)" SYNTH_OUT=$(BUILD)/eco1_synth SYNTH_SDC=constraints/func.sdc $(SYNTH_COMMAND) && \
+	    RTL_FILES="$(ECO1_RTL)" SYNTH_OUT=$(BUILD)/eco1_synth SYNTH_SDC=$(SDC_DIR)/func.sdc $(SYNTH_COMMAND) && \
 	    $(call count_logic_cells,$(ECO1_NETLIST),$(BUILD)/eco1_synth/cell_count.txt) && \
 	    cat $(BUILD)/eco1_synth/cell_count.txt)
 
@@ -50,7 +50,7 @@ eco1-paths: eco1
 	$(MAKE) --no-print-directory timing-final FINAL_DIR=$(ECO1_FINAL)
 	@for corner in $(CORNERS); do \
 	    case $$corner in slow*) libs="$(SLOW_LIBS)";; fast*) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
-	    START_DB=$(ECO1_FINAL)/final.odb MODE_SDC=constraints/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
+	    START_DB=$(ECO1_FINAL)/final.odb MODE_SDC=$(SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
 	        TIMING_CORNER=$$corner TIMING_OUT=$(ECO1_FINAL)/timing THROUGH_PINS="$(ECO1_PINS)" \
 	        $(LAYOUT_COMMAND) flow/report_through.tcl > $(ECO1_FINAL)/timing/through_$$corner.rpt 2>&1 \
 	        || { tail $(ECO1_FINAL)/timing/through_$$corner.rpt; exit 1; }; \

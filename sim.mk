@@ -1,10 +1,10 @@
 # Simulation: bench runs on RTL and netlists, the four-state reset check and the scan shift
 
 SIM         := tools/sim.sh
-SIM_DIR     ?= build/sim
-NETLIST     ?= build/synth/vergennes.v
-CHAIN_LIST  ?= build/scan/chains.txt
-SCAN_DB     ?= build/scan/scan.odb
+SIM_DIR     ?= $(BUILD)/sim
+NETLIST     ?= $(BUILD)/synth/vergennes.v
+CHAIN_LIST  ?= $(BUILD)/scan/chains.txt
+SCAN_DB     ?= $(BUILD)/scan/scan.odb
 
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -66,7 +66,7 @@ XCHECK_BAD_FLOP    := u_core.g_port[0].u_link_tx.phase[0]$$_DFFE_PP0P_
 
 xcheck-bad:
 	@mkdir -p $(SIM_DIR)/bad
-	python3 scripts/tie_pin.py build/synth/vergennes.v $(XCHECK_BAD_NETLIST) \
+	python3 scripts/tie_pin.py $(BUILD)/synth/vergennes.v $(XCHECK_BAD_NETLIST) \
 	    --instance '$(XCHECK_BAD_FLOP)' --pin RESET_B --value 1
 	$(call file_list,$(call XCHECK_OUT,$(XCHECK_BAD_NETLIST))/files.f,$(call XCHECK_FILES,$(XCHECK_BAD_NETLIST)))
 	! SIM_TIMEOUT=300 $(call bench_run,gate,reset_xcheck_tb,$(call XCHECK_OUT,$(XCHECK_BAD_NETLIST))/files.f,$(call XCHECK_OUT,$(XCHECK_BAD_NETLIST)))
@@ -84,7 +84,7 @@ GATE_BAD_FLOP    := u_core.u_mbist.fail_q[3]$$_DFF_PP0_
 
 gate-bist-bad:
 	@mkdir -p $(SIM_DIR)/bad
-	python3 scripts/tie_pin.py build/synth/vergennes.v $(GATE_BAD_NETLIST) \
+	python3 scripts/tie_pin.py $(BUILD)/synth/vergennes.v $(GATE_BAD_NETLIST) \
 	    --instance '$(GATE_BAD_FLOP)' --pin D --value 1
 	$(call file_list,$(call GATE_OUT,$(GATE_BAD_NETLIST))/files.f,$(KIT_VERILOG) $(GATE_BAD_NETLIST) $(BENCH_FILES))
 	! SIM_TIMEOUT=900 $(call bench_run,gate,vergennes_tb,$(call GATE_OUT,$(GATE_BAD_NETLIST))/files.f,$(call GATE_OUT,$(GATE_BAD_NETLIST)), \

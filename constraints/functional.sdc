@@ -1,7 +1,12 @@
 # Clocks, pin budgets and clock crossings of the func and bist modes
 
 # clocks, mutually asynchronous
-create_clock -name core_clk -period 8.474 [get_ports core_clk]
+# The core clock's period is the release's 118 MHz, unless a speed grade's own
+# mode files have set theirs before reading this one.
+if {![info exists core_clk_period]} {
+    set core_clk_period 8.474
+}
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 
@@ -47,7 +52,7 @@ set_output_delay {*}$spi_clock_arrival -min 0.0  [get_ports spi_miso]
 # Clock crossings are bounded by one core period, the shortest clock, with the
 # clock trees left out. Hold is not checked on them because every receiving
 # register waits for a synchronizer.
-set crossing_bound 8.474
+set crossing_bound $core_clk_period
 
 # rst_n asserts asynchronously and is released through a synchronizer per domain.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]

@@ -361,6 +361,12 @@ dict for {group latest} $group_latest {
 }
 detailed_placement
 
+# SRAM clock lead, where the layout asks for one
+if {[info exists ::env(MACRO_CLOCK_LEAD)] && $::env(MACRO_CLOCK_LEAD) ne ""} {
+    source [file join [file dirname [info script]] macro_clocks.tcl]
+    detailed_placement
+}
+
 # Trunks run at double width and spacing from the pads down to the last
 # level above the registers: every clock net that drives no register or macro.
 create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}

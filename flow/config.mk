@@ -52,3 +52,9 @@ export ROUTE_ADJUST_UPPER  = 0.15
 export ANTENNA_CELL        = sg13g2_antennanp
 export ANTENNA_MARGIN      = 30
 export FILL_CELLS          = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# reset trees, where a layout asks for them
+export RESET_TREE_FANOUT = 8
+export RESET_LEAF_CELL   = sg13g2_buf_4
+export RESET_BRANCH_CELL = sg13g2_buf_8
+export RESET_TRUNK_CELL  = sg13g2_buf_16

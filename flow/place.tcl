@@ -13,9 +13,16 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(
 write_db  $::env(STAGE_OUT)/global.odb
 write_def $::env(STAGE_OUT)/global.def
 
-# Electrical repair before legalizing. This also builds the scan_en and reset trees.
+# Electrical repair before legalizing. This also builds the scan_en tree, and
+# the reset trees where the layout has none of its own.
 estimate_parasitics -placement
 repair_design
+
+# Reset trees of a layout that asks for them
+if {[info exists ::env(RESET_TREE_SOURCES)] && $::env(RESET_TREE_SOURCES) ne ""} {
+    source [file join [file dirname [info script]] reset_trees.tcl]
+    hold_reset_trees
+}
 detailed_placement
 check_placement -verbose
 

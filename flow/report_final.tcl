@@ -29,7 +29,7 @@ read_spef -name $corner $out/$corner.spef
 # group of their own, so that each clock's worst register path shows too.
 foreach mode {func shift bist} {
     set_mode $mode
-    with_output_to_variable sdc_log { read_sdc -mode $mode constraints/$mode.sdc }
+    with_output_to_variable sdc_log { read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc }
     check_constraints $sdc_log
     set_propagated_clock [all_clocks]
     group_path -name outputs -to [all_outputs]
@@ -68,3 +68,53 @@ foreach mode {func shift bist} {
     report_checks -scene $mode -path_delay min -group_path_count 1 -format end -digits 3
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Worst slack by path class in every mode: SRAM reads start at a macro,
+# SRAM inputs end at one, reset paths are recovery and removal checks, port
+# paths start or end at a port, and logic is every other register path.
+proc path_class {path} {
+    set role [$path check_role]
+    if {$role in {recovery removal}} {
+        return reset
+    }
+    set start [$path startpoint]
+    set end [$path endpoint]
+    if {[sta::Pin_is_top_level_port $start] || [sta::Pin_is_top_level_port $end]} {
+        return port
+    }
+    if {[string match *u_sram/* [get_full_name $start]]} {
+        return sram_read
+    }
+    if {[string match *u_sram/* [get_full_name $end]]} {
+        return sram_input
+    }
+    return logic
+}
+set classes {sram_read sram_input logic reset port}
+puts [format "%-16s %-6s %-4s %11s %11s %11s %11s %11s" class_slack mode kind {*}$classes]
+set worst_paths {}
+foreach mode {func shift bist} {
+    foreach {kind delay} {max max min min} {
+        set worst [dict create]
+        foreach path [sta::find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max 2.0 -scene $mode] {
+            set class [path_class $path]
+            set slack [expr {[$path slack] * 1e9}]
+            if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+                dict set worst $class [list $slack [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+            }
+        }
+        set row [format "%-16s %-6s %-4s" $corner $mode $kind]
+        foreach class $classes {
+            if {[dict exists $worst $class]} {
+                append row [format " %11.3f" [lindex [dict get $worst $class] 0]]
+                lappend worst_paths [format "%-6s %-4s %-10s %8.3f  %s -> %s" $mode $kind $class {*}[dict get $worst $class]]
+            } else {
+                append row [format " %11s" ">2.0"]
+            }
+        }
+        puts $row
+    }
+}
+puts "worst path of each class"
+puts [join $worst_paths "\n"]

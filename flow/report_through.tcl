@@ -7,7 +7,7 @@ read_spef -name $corner $::env(TIMING_OUT)/$corner.spef
 
 foreach mode {func shift bist} {
     set_mode $mode
-    with_output_to_variable sdc_log { read_sdc -mode $mode constraints/$mode.sdc }
+    with_output_to_variable sdc_log { read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc }
     check_constraints $sdc_log
     set_propagated_clock [all_clocks]
 }

@@ -9,7 +9,7 @@ foreach lib $::env(FAST_LIBS) {
 # port budgets did not ask for the mean arrival.
 foreach mode {func shift bist} {
     set_mode $mode
-    with_output_to_variable sdc_log { read_sdc -mode $mode constraints/$mode.sdc }
+    with_output_to_variable sdc_log { read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc }
     check_constraints $sdc_log
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]

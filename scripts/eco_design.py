@@ -10,6 +10,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("--source", required=True, help="folder that holds the patched rtl/ and tb/")
+parser.add_argument("--core-period", type=float, help="period of core_clk in ns, for a speed grade")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -26,6 +27,12 @@ def patched(path):
 
 design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
+if args.core_period is not None:
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
+    if len(clocks) != 1:
+        sys.exit("eco_design: the design file has no single core_clk")
+    clocks[0]["period_ns"] = args.core_period
+    clocks[0]["target_ns"] = args.core_period
 
 with open(args.out, "w") as file:
     json.dump(design, file, indent=2)

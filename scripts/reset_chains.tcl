@@ -50,7 +50,7 @@ read_spef -name $corner $out/reset_chains_$corner.spef
 # Modes
 foreach mode {func shift bist} {
     set_mode $mode
-    with_output_to_variable sdc_log { read_sdc -mode $mode constraints/$mode.sdc }
+    with_output_to_variable sdc_log { read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc }
     check_constraints $sdc_log
     set_propagated_clock [all_clocks]
 }
@@ -280,4 +280,19 @@ foreach row $rows {
     foreach mode {func bist} {
         report_checks -to [sta::find_pin $deepest] -path_delay max -scene $mode -format full -digits 3
     }
+}
+
+# A layout built with reset trees must show no chain and no deep tree.
+if {[info exists ::env(RESET_CHAINS_REQUIRE_TREES)] && $::env(RESET_CHAINS_REQUIRE_TREES)} {
+    set flagged {}
+    foreach row $rows {
+        lassign $row pattern totals
+        if {[dict get $totals shape] in {chain deep}} {
+            lappend flagged "$pattern ([dict get $totals shape])"
+        }
+    }
+    if {[llength $flagged]} {
+        error "reset chains: [join $flagged {, }]"
+    }
+    puts "reset chains: no chain and no deep tree"
 }
