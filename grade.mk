@@ -25,7 +25,7 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) SDC_DIR=constraints/grade_133 RTL_FILES="$(GRA
 g133-src:
 	$(MAKE) --no-print-directory eco1-src BUILD=$(GRADE_BUILD)
 	python3 scripts/eco_design.py design.json --source $(GRADE_BUILD)/eco1_src --core-period $(GRADE_PERIOD) \
-	    --out $(GRADE_BUILD)/design.json
+	    --sdc constraints/grade_133/func.sdc --out $(GRADE_BUILD)/design.json
 
 g133-%: g133-src
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("--source", required=True, help="folder that holds the patched rtl/ and tb/")
 parser.add_argument("--core-period", type=float, help="period of core_clk in ns, for a speed grade")
+parser.add_argument("--sdc", help="the speed grade's functional-mode SDC")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -33,6 +34,8 @@ if args.core_period is not None:
         sys.exit("eco_design: the design file has no single core_clk")
     clocks[0]["period_ns"] = args.core_period
     clocks[0]["target_ns"] = args.core_period
+if args.sdc is not None:
+    design["flow"]["sdc"] = [args.sdc]
 
 with open(args.out, "w") as file:
     json.dump(design, file, indent=2)
