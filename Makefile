@@ -55,7 +55,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final reset-chains picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
+.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final sram-budget reset-chains picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
 
 all: gds clock-report check-floorplan
 
@@ -219,6 +219,18 @@ timing-final: eco
 	    grep -E "^(corner|$$corner) " $(FINAL_DIR)/timing/$$corner.rpt | tail -n +$$([ $$corner = $(firstword $(CORNERS)) ] && echo 1 || echo 2); \
 	done
 
+# SRAM timing budget of a final layout at the slow and fast corners, on the
+# extraction of timing-final, which runs first
+sram-budget: timing-final
+	@for corner in $(firstword $(CORNERS)) $(lastword $(CORNERS)); do \
+	    case $$corner in slow*) libs="$(SLOW_LIBS)";; *) libs="$(FAST_LIBS)";; esac; \
+	    START_DB=$(FINAL_DIR)/final.odb MODE_SDC=$(SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
+	        TIMING_CORNER=$$corner TIMING_OUT=$(FINAL_DIR)/timing EXTRACTED_SPEF=$(FINAL_DIR)/timing/nominal.spef \
+	        $(LAYOUT_COMMAND) scripts/sram_budget.tcl > $(FINAL_DIR)/timing/sram_budget_$$corner.rpt 2>&1 \
+	        || { tail $(FINAL_DIR)/timing/sram_budget_$$corner.rpt; exit 1; }; \
+	    sed -n '/^corner_mode/,$$p' $(FINAL_DIR)/timing/sram_budget_$$corner.rpt; \
+	done
+
 # reset net trees of a final layout: buffer depth, and recovery and removal
 # slack at the slow and fast corners
 RESET_SOURCES ?= u_rst_n_pad u_core.u_core_rst_sync.stage2 u_core.u_port_rst_sync.stage2 \
@@ -267,8 +279,9 @@ picture: place
 	    > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
 # layout picture of the routed chip
+ROUTED_PICTURE ?= runs/routed.png
 picture-routed: eco
-	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD)/final/final.def PICTURE_PNG=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl \
 	    > $(BUILD)/final/picture.log 2>&1 || { tail $(BUILD)/final/picture.log; exit 1; }
 

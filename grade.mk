@@ -17,7 +17,7 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) SDC_DIR=constraints/grade_133 RTL_FILES="$(GRA
     DESIGN_FILE=$(GRADE_BUILD)/design.json SIGNOFF_CONFIG=signoff/vergennes_133.toml \
     SIGNOFF_OUT=$(GRADE_BUILD)/signoff/vergennes_133 \
     RESET_TREE_SOURCES="$(GRADE_RESET_SOURCES)" MACRO_CLOCK_LEAD=0.4 ECO_EXTRACTED=1 \
-    RESET_CHAINS_REQUIRE_TREES=1 SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate"
+    RESET_CHAINS_REQUIRE_TREES=1 ROUTED_PICTURE=runs/routed_133.png SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate"
 
 .PHONY: g133-src
 

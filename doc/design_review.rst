@@ -213,3 +213,73 @@ findings. The review of release 1.0's layout gave V1, which is recorded and not 
        the layout is frozen. A later layout should build both reset nets as trees before timing
        repair and keep the repair from stringing them.
      - ``make reset-chains``; run record "Reset nets of the released layout"
+
+The plan of the 133 MHz grade (release 2.0: the release 1.1 function laid out again with the
+core clock at 7.5 ns, the SRAM clock pins scheduled 0.4 ns ahead of their read-back
+registers, every reset built as a tree) was reviewed from the specification and the plan
+alone. G1 to G6 are its findings, with the figures of the first grade layout (g133-1) and of
+its sign-off run (g133-signoff-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The lead sits below each clock switch, so in func the port-side macro pins are also
+       0.4 ns ahead on ``port_clk``, where their reads have 12 ns of slack. An edge pad
+       register at 3.1 ns against an early ingress ``A_CLK`` at 2.7 ns, with 5% OCV on 1.8 ns
+       of unshared tree, would come within 0.03 ns of the 0.6 ns skew limit.
+     - serious
+     - None in the plan: no place below the switch keeps the lead in bist and drops it in
+       func. On the layout the macro pins are the earliest ``port_clk`` sinks and the skew
+       is 0.388 ns, insertion 2.271 ns.
+     - ``make g133-clock-report``; sign-off ``clocks`` at the ports
+   * - G2
+     - The plan's budget terms give 0.14 ns on the SRAM reads, not 0.27 ns, and the 0.4 ns
+       lead is a placement estimate. A routed lead under about 0.13 ns would fail all 16
+       BIST reads at the slow corner.
+     - medium
+     - The routed lead is reported for every macro port, and the timer's slack is the
+       budget. On the layout the leads are 0.31 to 0.51 ns and the worst read keeps
+       0.274 ns.
+     - ``make g133-sram-budget``; sign-off ``slack``; gate-level BIST with slow and fast SDF
+       at 7.5 ns in the hand-off
+   * - G3
+     - With no RTL change, release 1.0's worst func logic path (1.129 ns at 8.474 ns) keeps
+       only 0.155 ns at 7.5 ns, not 0.7 ns, and paths in bist that the lead does not help
+       (collar compare, the LFSR) could miss.
+     - medium
+     - Release 1.0's layout was timed at 7.5 ns first: its worst logic path keeps 0.730 ns
+       (0.154 ns was an SRAM read). The grade is synthesized and repaired at 7.5 ns, and its
+       worst logic path keeps 0.705 ns in func and bist.
+     - before-and-after table of the grade's run record; sign-off ``slack``
+   * - G4
+     - Hold at the read-back registers is launched by the macro clock, so it loses the lead,
+       and a hold buffer on a ``DOUT`` net would land on the 6.98 ns read.
+     - low
+     - None needed: the macro's fastest access leaves 2.058 ns of hold at the read-back
+       registers at the fast corner, and the repair put no cell on a ``DOUT`` net (access
+       6.91 to 6.97 ns pin to pin).
+     - ``make g133-sram-budget`` (hold column); sign-off ``slack``
+   * - G5
+     - If the bench kept the 118 MHz period, the BIST activity behind power, drop and current
+       density would be 11.5% low at 133.3 MHz.
+     - low
+     - The grade's design file sets ``core_clk`` to 7.5 ns and the bench takes it; the
+       BUSY window of the power analysis is 77.0 us against 93.5 us at 118 MHz, and the
+       SRAMs' hand figure is 9.35 mW each.
+     - sign-off ``bench``, ``power``, ``ir``; current density at the peak load
+   * - G6
+     - Figures of the specification stay at 8.474 ns: the clock tables, the known
+       limitations and the BIST run length, which has about 7 port periods of
+       synchronization and so grows by a few core cycles at 7.5 ns.
+     - minor
+     - The specification, interface specification and integration notes give the grade's
+       figures beside the release's. The BIST run length is stated as about 86 us; no
+       check counts its cycles exactly.
+     - review of the documents

@@ -21,6 +21,10 @@ pins, outline, supplies, clock trees, scan chains and the register map are those
 1.1 into ``build/handoff_eco1/``. Both parts read the same ``ID`` register, so they can only be
 told apart by their marking.
 
+Release 2.0 is the 133 MHz grade: the release 1.1 function, laid out again from synthesis in
+the same die, pad ring and pin order, with the core clock at 7.5 ns. ``make g133-signoff``
+writes its views into ``build/g133/handoff/``. It reads the same ``ID`` register too.
+
 .. list-table::
    :header-rows: 1
 
@@ -39,6 +43,14 @@ told apart by their marking.
      - ``BUSY`` can last up to a port and a core period (28.5 ns) longer. The scan chains are unchanged, but four
        gates in the BIST controller's state logic are new, so scan capture patterns must be
        generated again from the release 1.1 netlist.
+   * - 2.0
+     - The release 1.1 function at a 133.3 MHz core clock, from a new layout.
+     - ``core_clk`` may run at up to 133.3 MHz (7.5 ns), with the same setup and hold
+       uncertainty. ``port_clk``, SPI and every pin budget are unchanged.
+     - A BIST run takes about 86 us at 133.3 MHz (11,444 core cycles at 118 MHz, a few
+       more at 133.3 MHz, because its port-clock handshakes last the same time). The netlist, its scan chains
+       and their order are new (still 16 chains on the same pins), so scan capture patterns
+       must be generated from the release 2.0 netlist.
 
 Pads
 ----
@@ -159,7 +171,7 @@ The three clocks are asynchronous to each other, and each has its own pad.
      - setup / hold uncertainty
    * - ``core_clk``
      - north 7, at the centre
-     - 118 MHz (8.474 ns)
+     - 118 MHz (8.474 ns), 133.3 MHz (7.5 ns) for release 2.0
      - 0.25 / 0.05 ns
    * - ``port_clk``
      - south 7, at the centre
@@ -261,7 +273,7 @@ and ``scan_en`` low, and with ``port_clk`` running. It needs no test pins:
 1. Write 1 to ``BIST_CONTROL`` (0x0004) bit 0. The write is ignored while a run is in
    progress.
 2. Poll ``BIST_STATUS`` (0x0005) until ``DONE`` (bit 1) is 1. ``BUSY`` (bit 0) is 1 from the
-   start until the fabric is released. A run takes 11,444 core cycles, 97 us at 118 MHz.
+   start until the fabric is released. A run takes 11,444 core cycles, 97 us at 118 MHz, and about 86 us at 133.3 MHz.
 3. A good chip reads 0x00000006: ``DONE`` and ``PASS`` (bit 2) set, and every ``FAIL`` bit
    (bits 15:8) clear. ``FAIL`` bit 8 + j marks memory j: 0 to 3 are the ingress buffers of
    ports 0 to 3, and 4 to 7 their egress buffers.

@@ -38,7 +38,7 @@ All signal pins are 3.3 V pads. Inputs go through ``sg13g2_IOPadIn``, outputs th
    * - ``core_clk``
      - in
      - n/a
-     - core clock, 118 MHz (8.474 ns)
+     - core clock, 118 MHz (8.474 ns), or 133.3 MHz (7.5 ns) in the grade of release 2.0
    * - ``port_clk``
      - in
      - n/a

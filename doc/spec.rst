@@ -5,7 +5,7 @@ Vergennes-SW is a four-port packet switch for rugged embedded multiprocessor boa
 one flat chip in IHP SG13G2 with a 61-pad ring. Each port is a 4-bit link with a frame strobe
 in each direction, clocked by the board's 50 MHz processor clock. A packet is received and
 checked on the port clock, stored in a two-port SRAM, moved across a crossbar on the 118 MHz
-core clock into a second two-port SRAM, and sent out again with a fresh CRC and link-level
+core clock (133.3 MHz in the grade of release 2.0) into a second two-port SRAM, and sent out again with a fresh CRC and link-level
 retry. An SPI slave loads the route tables and reads the counters, and a memory BIST tests all
 eight SRAMs.
 
@@ -29,7 +29,7 @@ Clocks and domains
      - drives
    * - ``core_clk``
      - north centre
-     - 8.474 ns
+     - 8.474 ns, 7.5 ns in the grade of release 2.0
      - 0.25 / 0.05 ns
      - readers, nodes, egress writers, registers, BIST, core side of every buffer
    * - ``port_clk``
@@ -336,7 +336,7 @@ The core sees that through two flip-flops and drops its request at most 2Tc + Tc
 is under one port period, and the port side sees the drop two edges later, so the port-side
 reset lasts at least (ceil(2Tc/Tp) + 2)Tp = 3Tp = 60 ns. The core side asserts first, waits
 about 2Tp for the port side to assert, at least 3Tp while it is held, and 2Tc + Tc to see its
-release, about 5Tp + 2Tc = 117 ns or 14 core cycles. A request made over SPI lasts at least
+release, about 5Tp + 2Tc = 117 ns or 14 core cycles (115 ns or 16 core cycles at 7.5 ns). A request made over SPI lasts at least
 one write frame, 2.45 us at 20 MHz, so in practice the request, not the handshake, sets the
 length. ``PORT_IN_RESET`` and ``FABRIC_IN_RESET`` in ``STATUS`` clear only once the release
 has been seen on the core side.
@@ -528,13 +528,127 @@ last level above the leaves are routed at double width and double spacing.
 Timing
 ------
 
-The core clock's worst path is the read of an egress SRAM through port B in BIST mode, where the
-port side runs on ``core_clk``. At the slow corner the macro takes 6.98 ns from ``B_CLK`` to
-``B_DOUT``, and the path from the clock through the macro to the read-back register leaves 0.843
-ns of the 8.474 ns period (signoff-4, port 2's egress buffer). In normal operation the same read
-is timed against ``port_clk`` and has 12.0 ns of slack (``make timing-final``). The macro's
-access time alone is 82% of the period, so this path bounds any faster grade of the core clock,
-and the logic paths, whose worst slack is 1.129 ns in mode func, would follow it.
+Every SRAM read on the core clock is bound by the macro's access. At the slow corner the macro
+takes 6.98 ns from ``A_CLK`` or ``B_CLK`` to its ``DOUT`` pins, and the read-back register
+behind it needs about 0.33 ns of setup. In releases 1.0 and 1.1 (118 MHz) the macro pins and
+their read-back registers hang at the same depth of the clock tree, and the worst read, port B
+of port 2's egress SRAM in mode ``bist``, leaves 0.843 ns of the 8.474 ns period (signoff-4).
+In normal operation the port-side reads are timed against ``port_clk`` and have 12.0 ns of
+slack.
+
+The 133 MHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 is the release 1.1 function laid out again with ``core_clk`` at 7.5 ns. Timed at
+7.5 ns, release 1.0's layout misses by 0.138 ns on the same egress read in ``bist``, and its
+func reads keep 0.154 ns. The grade therefore schedules the SRAM clocks. Each macro clock pin
+pair (``X_CLK`` with its ``X_BIST_CLK``) is fed 0.4 ns ahead of the earliest of its 32
+read-back registers, as estimated at placement. The pins move up their own tree to the nearest
+net of the same polarity that is early enough, and ``sram_clock_lead_*`` delay buffers make up
+the rest. The move never crosses a clock gate, OR or mux, so a switched port stays below its
+clock switch, and the lead is the same on both branches of the switch and in every mode. The
+registers keep their place in the tree, so nothing changes for the logic after them or for
+scan shift through them.
+
+The table gives the budget of the macro port with the worst read of each kind at the slow
+corner, on the first grade layout (``make g133-sram-budget``). Arrivals are late arrivals from the
+``core_clk`` pad with the 5% on-chip derate, and the slack is the timer's, which also takes
+the clock uncertainty (0.25 ns), the register's setup and the early arrival of the capturing
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro port
+     - mode
+     - clock at macro
+     - clock at registers
+     - lead
+     - access
+     - read slack
+     - input setup slack
+   * - ingress B, port 0
+     - func, bist
+     - 2.663 ns
+     - 3.002 ns
+     - 0.340 ns
+     - 6.914 ns
+     - 0.289 ns
+     - 1.567 ns
+   * - egress A, port 1
+     - func, bist
+     - 2.503 ns
+     - 2.818 ns
+     - 0.315 ns
+     - 6.917 ns
+     - 0.274 ns
+     - 4.846 ns
+   * - egress B, port 2 (switched)
+     - bist
+     - 2.818 ns
+     - 3.311 ns
+     - 0.493 ns
+     - 6.968 ns
+     - 0.320 ns
+     - 5.445 ns
+   * - ingress A, port 3 (switched)
+     - bist
+     - 2.824 ns
+     - 3.332 ns
+     - 0.508 ns
+     - 6.960 ns
+     - 0.427 ns
+     - 5.486 ns
+
+The lead costs the macro inputs the same amount of setup. The tightest are port 2's ingress port B
+address pins, which come from the descriptor queues' read pointers and keep 1.320 ns. The lead
+helps hold into the macro, whose hold times are long: the worst input hold at the fast corner
+is 0.127 ns, where release 1.0 had 0.092 ns. On the port side in func the switched ports are
+clocked from ``port_clk`` and their reads keep 12.5 ns, but the early macro pins are now the
+earliest ``port_clk`` sinks, so they set the port clock's skew (0.388 ns of the 0.6 ns limit,
+``make g133-clock-report``). In mode ``shift`` the read-back registers shift with 17.7 ns of
+setup and 0.149 ns of hold at the fast corner.
+
+The other path classes at 7.5 ns, first grade layout against release 1.0's layout timed at the
+same period (``make timing-final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - corner
+     - release 1.0 layout at 7.5 ns
+     - grade layout
+   * - SRAM read (func / bist)
+     - slow
+     - 0.154 / -0.138 ns
+     - 0.274 / 0.274 ns
+   * - SRAM inputs, setup
+     - slow
+     - 1.211 ns
+     - 1.320 ns
+   * - logic, register to register
+     - slow
+     - 0.730 ns
+     - 0.705 ns
+   * - reset recovery
+     - slow
+     - 0.630 ns
+     - 3.923 ns
+   * - hold
+     - fast
+     - 0.092 ns
+     - 0.123 ns
+   * - reset removal
+     - fast
+     - 0.189 ns
+     - 0.235 ns
+
+Every reset of the grade is a balanced buffer tree of fan-out 8, built after placement's
+electrical repair and held from every later repair, because synthesis and repair had strung
+the released fabric reset through 22 buffers (design review V1). The fabric core reset reaches
+its 1,176 pins through four levels and keeps 3.923 ns of recovery, and no reset net is deeper
+than six buffers (``make g133-reset-chains``).
 
 Power
 -----
@@ -561,9 +675,9 @@ In release 1.0 two parts of the RTL rest on a timing margin instead of a handsha
 the register bridge. Two mutants that act only in test mode survive the testbench in both. A
 BIST run of either release needs a running ``port_clk`` to end (interface specification,
 "Memory BIST"). The margins below are counted in cycles of
-the stated clocks, core 118 MHz (Tc = 8.474 ns) and port 50 MHz (Tp = 20 ns), which the
-interface specification gives without a range, and SPI at up to 20 MHz (Ts = 50 ns at the
-fastest). The corner enters only through clock skew, at most 0.6 ns, and through a
+the stated clocks, core 118 MHz (Tc = 8.474 ns) or 133.3 MHz in the grade of release 2.0
+(Tc = 7.5 ns), port 50 MHz (Tp = 20 ns), which the interface specification gives without a
+range, and SPI at up to 20 MHz (Ts = 50 ns at the fastest). The corner enters only through clock skew, at most 0.6 ns, and through a
 synchronizer that resolves one cycle late, which we count as one extra cycle at every
 synchronizer.
 
@@ -593,7 +707,9 @@ and the port's stopped flag back into the core.
      - 16 Tc - Tp
      - 115.6 ns
 
-The margin would vanish only for a port clock below 1/16 of the core clock (7.4 MHz). The real
+The margin would vanish only for a port clock below 1/16 of the core clock (7.4 MHz). The
+grade of release 2.0 carries the release 1.1 function, so this margin does not apply to it.
+At its 7.5 ns core clock the same count would give 16 Tc - Tp = 100 ns. The real
 slack is larger, because the port-side fabric reset ends at least Tc + 2Tp (48.5 ns) after the
 hold, and a packet needs 12 more port cycles for its header before its first SRAM write. The
 testbench's own runs cannot make the switches disagree, because in RTL they are identical and no
@@ -625,21 +741,28 @@ followed by a read. Their requests are 16 Ts plus the 50 ns of ``spi_cs_n`` high
 
    * - quantity
      - in cycles
-     - at 20 MHz SPI
+     - 118 MHz core
+     - 133.3 MHz core
    * - least spacing of two requests
      - 16 Ts + 50 ns
+     - 850 ns
      - 850 ns
    * - request handshake busy, worst
      - 4 Tp + 3 Tc
      - 105.4 ns
+     - 102.5 ns
    * - read data handshake busy, worst
      - 4 Tc + 3 Tp
      - 93.9 ns
+     - 90.0 ns
    * - margin, less one core cycle of skew between the requests and one cycle to push
      - 16 Ts + 50 ns - 4 Tp - 5 Tc
      - 728 ns
+     - 733 ns
 
-A slower SPI clock only adds to the margin, which would vanish only above about 220 MHz. The
+The SPI clock is 20 MHz in both columns. A faster core clock shortens the handshakes, so the
+grade's margin is a little larger. A slower SPI clock only adds to the margin, which would vanish
+only above about 220 MHz at 118 MHz and 237 MHz at 133.3 MHz. The
 holding register in ``spi_slave`` rests on the same spacing. ``+test=spi`` runs both closest
 pairs (a route write and its read-back, and a counter read cut after 16 clocks and a route
 read) over one port clock period in eight 2.5 ns steps, and passes. A copy of the RTL whose
