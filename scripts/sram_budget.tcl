@@ -65,7 +65,7 @@ foreach macro [lsort $macros] {
         set inputs [get_pins [list "$macro/${port}_ADDR*" "$macro/${port}_DIN*" "$macro/${port}_MEN" "$macro/${port}_WEN" \
             "$macro/${port}_REN" "$macro/${port}_BIST_*"]]
         set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] *_BIST_CLK]
-        foreach mode {func bist} {
+        foreach mode {func shift bist} {
             lassign [arrival "$macro/${port}_CLK" $mode late] clock macro_clk
             set regs_clk [tcl::mathfunc::min {*}[lmap pin $registers { lindex [arrival $pin $mode late] 1 }]]
             set access 0.0
