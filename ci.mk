@@ -4,7 +4,7 @@
 # floorplan rules. Each step appends its result, and the last line counts them.
 
 CI_RESULTS := $(BUILD)/ci-results.txt
-CI_STEPS   := ci-model ci-bench ci-eco1 ci-g133 ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS   := ci-model ci-bench ci-eco1 ci-g133 ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-violations-bad
 
 .PHONY: ci ci-reset $(CI_STEPS)
 
@@ -47,6 +47,10 @@ ci-early: early
 ci-floorplan: check-floorplan
 
 ci-floorplan-bad: check-floorplan-bad
+
+ci-violations-bad:
+	@mkdir -p $(SIM_DIR)
+	$(MAKE) --no-print-directory timed-violations-bad
 
 # Murphi models of the link, outside CI (Debian package rumur)
 .PHONY: model

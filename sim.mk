@@ -201,6 +201,13 @@ BENCH_RESET_END_NS := 202
 
 # BIST with live links: scan inputs fed across clock trees and the first flops
 # of synchronizers may see violations, because the clocks are asynchronous.
+# So may the ingress reader's stream address and its SRAM's read port, which
+# follow the head of an empty descriptor queue while the port side writes it.
+# The macro is not enabled then (MEN follows the head's valid flag), and the
+# address register is loaded again once a head is valid, two core cycles after
+# its entry was written. Their hold checks stay judged.
+QUEUE_HEAD_SAMPLERS := 'u_ingress_reader\.stream_addr_q' 'u_ingress_buffer\.u_sram$$'
+
 define timed_bist
 	$(call file_list,$(call TIMED_OUT,$(2))/bist.f,$(KIT_VERILOG) $(TIMED_NETLIST) $(BENCH_FILES))
 	detached=$$(python3 scripts/sdf_detached.py --sdf $(1) --netlist $(TIMED_NETLIST) \
@@ -209,7 +216,7 @@ define timed_bist
 	    SIM_TIMEOUT=900 $(call bench_run,gate,vergennes_tb,$(call TIMED_OUT,$(2))/bist.f,$(call TIMED_OUT,$(2)), \
 	    --run +test=bist --period $(CORE_PERIOD))
 	python3 scripts/check_violations.py $(call TIMED_OUT,$(2))/bist.log.violations --after-ns $(BENCH_RESET_END_NS) \
-	    --allow-synchronizers --allow-lockup-loads $(CHAIN_LIST)
+	    --allow-synchronizers --allow-lockup-loads $(CHAIN_LIST) --allow-queue-head-setup $(QUEUE_HEAD_SAMPLERS)
 endef
 
 # Scan shift in one clock tree: no violation at all.
@@ -224,7 +231,16 @@ define timed_scan
 	python3 scripts/check_violations.py $(call TIMED_OUT,$(2))/scan_shift_tb.log.violations
 endef
 
-.PHONY: gate-bist-timed scan-shift-timed timed-bad
+.PHONY: gate-bist-timed scan-shift-timed timed-bad timed-violations-bad
+
+# The queue-head class takes only the setup checks of its two samplers: a
+# hold on the ingress macro, a setup on the egress macro and another reader
+# register must stay unexpected.
+timed-violations-bad:
+	! python3 scripts/check_violations.py tests/cases/queue_head_violations.txt \
+	    --allow-queue-head-setup $(QUEUE_HEAD_SAMPLERS) > $(SIM_DIR)/queue_head_violations.txt
+	@cat $(SIM_DIR)/queue_head_violations.txt
+	grep -q '^3 violations outside the expected classes$$' $(SIM_DIR)/queue_head_violations.txt
 
 gate-bist-timed: $(addprefix gate-bist-timed-,$(TIMED_CORNERS))
 scan-shift-timed: $(addprefix scan-shift-timed-,$(TIMED_CORNERS))

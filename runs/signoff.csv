@@ -16,6 +16,23 @@ vergennes,setup_slack_ns,0.84296
 vergennes,synth_cells,34381
 vergennes,timed_endpoints,84022
 vergennes,wire_length_um,2.95068e+06
+vergennes_133,bench_bist_busy_from_ns,60702
+vergennes_133,bench_bist_busy_to_ns,137752
+vergennes_133,bench_crossing_cycles,68
+vergennes_133,bench_header_cycles,5
+vergennes_133,cell_area_um2,903577
+vergennes_133,core_area_um2,4.16601e+06
+vergennes_133,die_area_um2,7.65607e+06
+vergennes_133,excepted_endpoints,51480
+vergennes_133,exceptions,34
+vergennes_133,hold_slack_ns,0.122768
+vergennes_133,max_delays_ns,27.5
+vergennes_133,period_ns,7.5
+vergennes_133,power_mw,131.606
+vergennes_133,setup_slack_ns,0.274397
+vergennes_133,synth_cells,34196
+vergennes_133,timed_endpoints,84019
+vergennes_133,wire_length_um,3.02525e+06
 vergennes_eco1,bench_bist_busy_from_ns,60702
 vergennes_eco1,bench_bist_busy_to_ns,154152
 vergennes_eco1,bench_crossing_cycles,68

@@ -33,6 +33,9 @@ def main():
     parser.add_argument("--allow-synchronizers", action="store_true", help="first flops of synchronizers may violate")
     parser.add_argument("--allow-lockup-loads", metavar="CHAINS",
                         help="chain list; flops fed by a lockup latch may violate, since scan_en is low")
+    parser.add_argument("--allow-queue-head-setup", metavar="PATTERN", nargs="+", default=[],
+                        help="instances that sample a descriptor queue's head while it is written; "
+                             "only their setup checks may fail")
     args = parser.parse_args()
 
     loads = lockup_loads(args.allow_lockup_loads) if args.allow_lockup_loads else set()
@@ -47,6 +50,8 @@ def main():
                 classes["synchronizer first flop"] += 1
             elif instance in loads:
                 classes["scan input fed by a lockup latch"] += 1
+            elif check == "setup" and any(re.search(pattern, instance) for pattern in args.allow_queue_head_setup):
+                classes["setup where a queue's head is sampled while written"] += 1
             else:
                 classes["unexpected"] += 1
                 unexpected.append(f"{int(time_ps) / 1000:.3f} ns {check} {instance}")
