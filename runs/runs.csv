@@ -43,3 +43,8 @@ ci-clean-3,full,.ci/run from a fresh clone,,,,,,,,,,release_1_1.rst
 signoff-5,full,make signoff of release 1.0 after eco1-1 in the same clone,all,0.843,0.000,0.092,0,0,904754,32880,50.6,release_1_1.rst
 eco1-2,eco1,make eco1-signoff after signoff-5 in the same clone,all,0.843,0.000,0.092,0,0,904801,32780,50.6,release_1_1.rst
 ci-clean-4,full,.ci/run from a fresh clone,,,,,,,,,,release_1_1.rst
+g133-before,eco1,make timing-final at 7.5 ns on release 1.0's final layout,all,-0.138,,0.092,,,,,,grade_133.rst
+g133-0,eco1,grade layout with the reset trees built before placement's electrical repair,all,0.304,0.000,0.121,0,0,,32665,51,grade_133.rst
+g133-1,eco1,grade layout with the reset trees after the electrical repair (make g133-eco),all,0.274,0.000,0.123,0,0,903577,32665,51,grade_133.rst
+g133-signoff-1,eco1,make g133-signoff from a fresh clone with --record,all,0.274,0.000,0.123,0,0,903577,32665,51,grade_133.rst
+ci-clean-5,,.ci/run from a fresh clone,,,,,,,,,,grade_133.rst

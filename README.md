@@ -3,22 +3,41 @@
 Vergennes-SW is a four-port packet switch chip for rugged embedded multiprocessor boards, in
 IHP SG13G2. Each port is a 4-bit link with a frame strobe in each direction on the board's
 50 MHz clock, carrying packets with four priorities, a CRC-16 and link-level retry. Packets
-cross a 118 MHz crossbar between eight 512x32 two-port SRAMs (an ingress and an egress buffer
+cross a 118 MHz crossbar (133.3 MHz in release 2.0) between eight 512x32 two-port SRAMs (an ingress and an egress buffer
 per port). An SPI slave loads the route tables and reads the counters, and a memory BIST tests
 all eight SRAMs. The chip is one flat level, `vergennes`, with a 61-pad ring, taken to a sealed,
 filled GDS.
 
-![routed chip](runs/routed.png)
+![routed chip, release 2.0](runs/routed_133.png)
 
-The picture is the routed chip of release 1.0. Release 1.1 differs from it by four gates, which
-do not show at this scale.
+The picture is the routed chip of release 2.0, the 133 MHz grade (run g133-1). Release 1.0's is
+`runs/routed.png`, and release 1.1 differs from it by four gates, which do not show at that
+scale.
 
 ## Releases
 
 | release | what it is | sign-off run | commit | verdict |
 |---|---|---|---|---|
+| 2.0 | the 133 MHz grade: the release 1.1 function laid out again from synthesis with `core_clk` at 7.5 ns | g133-signoff-1 from an empty build | `3b4a59b` | RESULT20 |
 | 1.1 | release 1.0 with ECO 1, the BIST switch-back handshake, made on release 1.0's routed database | eco1-1 from an empty build, eco1-2 | `add4d9c`, `49110e8` | SIGNOFF PASS; every own check passed in eco1-2 |
 | 1.0 | the first release | signoff-4, and signoff-5 with the new bench | `c91c307`, `add4d9c` | SIGNOFF PASS, every own check passed |
+
+**Release 2.0.** The 133 MHz grade is the release 1.1 function (`rtl/` with `eco/series`
+applied) laid out again from synthesis in the same outline, pad ring, pin order, floorplan and
+grid, with `core_clk` at 7.5 ns. `make g133-TARGET` runs any target of the release on it in
+`build/g133`, with the grade's mode files (`constraints/grade_133`) and design file. Three flow
+changes apply to the grade alone: every reset net is rebuilt as a balanced tree after placement
+and held from later repair (design review V1), each SRAM clock pin pair is fed 0.4 ns ahead of
+its read-back registers, because the macro's access takes 93% of the cycle, and the repair
+after routing times on OpenROAD's extraction with the LEF's via resistance. The first layout
+met 7.5 ns (run record `runs/grade_133.rst`). `make g133-signoff SIGNOFF_FLAGS=--record` in a
+fresh clone at `3b4a59b`, with an empty `build/` and `HOME` (run g133-signoff-1), ended SIGNOFF
+PASS with 29 checks, the lock among them, and wrote the figure record. Its hand-off stopped at
+the timed BIST runs, on setup checks where the ingress reader samples the head of an empty
+descriptor queue while the port side writes it. These are classed, with their reason, since
+`c0a6ef3`. RUN2TEXT In the same clone, release 1.0's and 1.1's final DEFs rebuild
+byte-identical to the released ones (sha256 `37497472eff7...` and `f0bbfb719ca5...`), at
+`3b4a59b` and again at `c0a6ef3`.
 
 **Release 1.1.** ECO 1 makes the acknowledge that the BIST controller sees follow its clock
 select: the AND of the eight clock-switch acknowledges on the way to `core_clk`, their OR on the
@@ -44,6 +63,28 @@ lock and the figure record (19 of 19) among them, and every own check passed. No
 bench failed on release 1.0, so it has no listed miss. `signoff/pending` is empty. CI (`.ci/run`
 from a fresh clone with an empty `HOME`) passed 8 of 8 steps in 6.8 minutes at `8732372` and in
 4.9 minutes at `b01886f`.
+
+## Targets and results, release 2.0
+
+Figures come from g133-signoff-1, the grade's whole sign-off from a fresh clone, unless the last
+column names another run. The layout is g133-1, whose final DEF is the same in the working build
+and in that clone. Power, drop and current density rest on an upper bound for the SRAMs' BIST
+power and are estimates.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock, setup at slow 1.08 V 125 C | 7.5 ns, 0.25 ns uncertainty | met, worst slack 0.274 ns (an SRAM read, func and bist), logic 0.705 ns | g133-signoff-1, `make g133-timing-final` |
+| SRAM clock lead | designed 0.4 ns ahead of the read-back registers | 0.31 to 0.51 ns routed, at slow | `make g133-sram-budget` |
+| port clock | 20 ns | met in func, bist and shift | g133-signoff-1 |
+| SPI clock | 50 ns | met | g133-signoff-1 |
+| scan shift | 40 ns on the port-clock pad | met | g133-signoff-1 |
+| hold, every mode and corner | 0 | worst 0.123 ns (fast corner) | g133-signoff-1 |
+| reset recovery / removal | 0 | worst 3.923 ns at slow / 0.235 ns at fast, every reset a tree of at most 6 buffers | `make g133-reset-chains` |
+| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | g133-signoff-1 |
+| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.271 / 0.388 ns | `make g133-clock-report`, g133-signoff-1 |
+| header latency | at most 6 core cycles | 5 | g133-signoff-1, bench `+test=traffic` at 7.5 ns |
+| crossing time | at most 72 core cycles | 68 | g133-signoff-1, bench `+test=traffic` at 7.5 ns |
+TABLE20
 
 ## Targets and results, release 1.1
 
@@ -79,6 +120,10 @@ below. The ECO's own goals hold it to 4 added cells, none removed, resized or mo
 routed again; they were set in its configuration, with the reason, before eco1-1.
 
 ## Status
+
+### Release 2.0
+
+STATUS20
 
 ### Release 1.1
 
@@ -116,6 +161,7 @@ Open: nothing in `signoff/pending`.
 | item | record |
 |---|---|
 | ECO 1: the netlist change, the frozen and equivalence checks, timing before and after | `eco1.rst` |
+| the 133 MHz grade: budget, reset trees, SRAM clock lead, before and after, its sign-off runs | `grade_133.rst` |
 | eco1-1, signoff-5, eco1-2 and CI | `release_1_1.rst` |
 | partners that send packet-retry and packet-not-accepted, and the bench's time | `retry_cases.rst` |
 | the late clock switch and the review's other cases, on both RTLs | `bist_switch_cases.rst` |
@@ -126,7 +172,7 @@ Open: nothing in `signoff/pending`.
 
 None of them is a failing check.
 
-- The SRAMs' BIST power is an upper bound added by hand (8.27 mW each), because their Liberty
+- The SRAMs' BIST power is an upper bound added by hand (8.27 mW each, 9.35 mW at 133.3 MHz), because their Liberty
   gives no energy for the BIST pins. The Liberty's own figure for the functional pins comes on
   top, so the power, drop and current figures are high.
 - Two mutants survive in both releases. Both act only with `test_mode` at 1 (a clock gate's
@@ -138,9 +184,23 @@ None of them is a failing check.
   so a fault in the new selection would survive the sign-off's mutant runs if it were drawn;
   the own runs catch it. They hold memories 0 and 6 only, for one length each, at 50 MHz and
   without delays.
-- The fabric reset and the core-register reset reach their farthest pins through chains of 22
-  and 26 repair buffers rather than trees. Both meet recovery (1.604 ns and 2.846 ns at the
-  slow corner) and removal. A later layout should build them as trees (design review V1).
+- In releases 1.0 and 1.1 the fabric reset and the core-register reset reach their farthest
+  pins through chains of 22 and 26 repair buffers rather than trees. Both meet recovery
+  (1.604 ns and 2.846 ns at the slow corner) and removal. Release 2.0 builds every reset as a
+  tree (design review V1).
+- In release 2.0 the SRAM clock lead sits below each clock switch, so in func the port-side
+  macro pins are the earliest `port_clk` sinks, where the lead gains nothing. The port clock's
+  skew is 0.388 ns of the 0.6 ns limit (design review G1).
+- The timed BIST check of every release lets setup checks fail on the ingress reader's stream
+  address and on the ingress SRAMs, where the reader follows the head of an empty descriptor
+  queue while the port side writes it. The class takes every setup check of those macros, so a
+  real setup fault on them in a timed run would be classed too. Their hold checks stay judged,
+  and static timing covers both.
+- The grade's repair after routing inserted 1,581 hold buffers. It timed on OpenROAD's
+  extraction of the routed layout, where the nets it changed have no wires until the next
+  extraction, so it can over-repair. The final timing is judged on a fresh extraction.
+- Scan capture patterns of release 2.0 must be generated from its own netlist. The scan
+  chains keep their 16 pins but not their order.
 - The equivalence checks prove the netlists with `test_mode` and `scan_en` at 0, and scan
   capture is timed but not simulated. Release 1.1's capture patterns must be generated again,
   because four gates in the BIST controller's state logic are new.
@@ -152,11 +212,11 @@ None of them is a failing check.
   again for 14 touched ones.
 - The bench check's time is mostly its compile: 27 s alone, 35 to 43 s inside the whole runs,
   against the 80 s that `patience = 2` allows. Without it the 40 s time-out would be at risk.
-- The register bridge relies on SPI spacing (about 730 ns of margin) in both releases, and the
+- The register bridge relies on SPI spacing (about 730 ns of margin) in every release, and the
   BIST switch-back of release 1.0 parts on 115.6 ns. Both are in the specification's known
   limitations and in the integration notes. A BIST run of either release needs a running
   `port_clk` to end.
-- Both releases read the same `ID` register, so parts can only be told apart by marking.
+- All three releases read the same `ID` register, so parts can only be told apart by marking.
 - The bench lets a frame start within 12 port cycles of a refusal, a figure of its own, since
   the interface specification gives none. A packet-retry right after the chip's own time-out
   link-request was not run.
@@ -169,8 +229,10 @@ None of them is a failing check.
 
 The test command is `make ci` (what `.ci/run` calls): the reference model's tests, the bench
 with its coverage and mutants under the sign-off command, the ECO's bench and its clock-switch
-runs, the flow through scan stitching with its constraint checks, the equivalence check of the
-placed netlist, the early sign-off and the floorplan rules with a broken-chain case. `make sim`
+runs, the bench at the 133 MHz grade's period, the flow through scan stitching with its
+constraint checks, the equivalence check of the placed netlist, the early sign-off, the
+floorplan rules with a broken-chain case, and the timed-simulation violation classes with a bad
+input. `make sim`
 runs every bench run in the simulator, `make model` runs the Murphi models of the link
 (outside CI), `make timing-final` times the final layout at each corner, `make reset-chains`
 surveys the reset nets, and `make signoff` rebuilds release 1.0 from a clean checkout to GDS and
@@ -188,6 +250,13 @@ gates, `make eco1-hooks` and `eco1-hooks-release` run the clock-switch runs, and
 into `build/handoff_eco1/` and the own checks on its layout and netlist. Every ECO layout
 target builds release 1.0 first when it is missing.
 
+The 133 MHz grade has targets of its own in `grade.mk`: `make g133-TARGET` runs TARGET on the
+grade in `build/g133` (for example `g133-place`, `g133-timing-final`, `g133-sram-budget`,
+`g133-reset-chains`, `g133-clock-report`), and `make g133-signoff` runs its whole sign-off
+(`signoff/vergennes_133.toml`), its hand-off into `build/g133/handoff/` and the own checks,
+with the reset survey and the clock-switch runs on its netlist. CI runs the released bench at
+the grade's period too.
+
 The build needs the machine's `signoff` command, which is the project's sign-off, the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, OpenROAD,
 KLayout, rumur for `make model`, and the flow's own tools, which `tools/README.rst` lists with
@@ -202,8 +271,8 @@ at that count.
 | `tb/` | the self-checking top-level testbench and the project's SRAM model |
 | `model/`, `formal/`, `tests/` | the reference model, the Murphi models, the model's tests and the checks' bad inputs |
 | `doc/` | the specification, the interface, the integration notes, the design review |
-| `constraints/` | the SDC of each mode |
+| `constraints/` | the SDC of each mode, and in `grade_133/` the 133 MHz grade's |
 | `flow/`, `scripts/` | the layout stages, the ECO script and the project's own checks |
 | `tools/` | everything that names the flow's tools |
-| `signoff/` | the sign-off configurations of both releases, the locked limits, the open items |
+| `signoff/` | the sign-off configurations of the three releases, the locked limits, the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
