@@ -18,7 +18,7 @@ scale.
 
 | release | what it is | sign-off run | commit | verdict |
 |---|---|---|---|---|
-| 2.0 | the 133 MHz grade: the release 1.1 function laid out again from synthesis with `core_clk` at 7.5 ns | g133-signoff-1 from an empty build | `3b4a59b` | RESULT20 |
+| 2.0 | the 133 MHz grade: the release 1.1 function laid out again from synthesis with `core_clk` at 7.5 ns | g133-signoff-1 from an empty build, g133-signoff-2 | `3b4a59b`, `c0a6ef3` | SIGNOFF PASS in g133-signoff-1; its hand-off failed (see below), run again in g133-signoff-2 |
 | 1.1 | release 1.0 with ECO 1, the BIST switch-back handshake, made on release 1.0's routed database | eco1-1 from an empty build, eco1-2 | `add4d9c`, `49110e8` | SIGNOFF PASS; every own check passed in eco1-2 |
 | 1.0 | the first release | signoff-4, and signoff-5 with the new bench | `c91c307`, `add4d9c` | SIGNOFF PASS, every own check passed |
 
@@ -35,7 +35,7 @@ fresh clone at `3b4a59b`, with an empty `build/` and `HOME` (run g133-signoff-1)
 PASS with 29 checks, the lock among them, and wrote the figure record. Its hand-off stopped at
 the timed BIST runs, on setup checks where the ingress reader samples the head of an empty
 descriptor queue while the port side writes it. These are classed, with their reason, since
-`c0a6ef3`. RUN2TEXT In the same clone, release 1.0's and 1.1's final DEFs rebuild
+`c0a6ef3`. g133-signoff-2 runs the whole target again at `c0a6ef3`. In the same clone, release 1.0's and 1.1's final DEFs rebuild
 byte-identical to the released ones (sha256 `37497472eff7...` and `f0bbfb719ca5...`), at
 `3b4a59b` and again at `c0a6ef3`.
 
@@ -84,7 +84,13 @@ power and are estimates.
 | port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.271 / 0.388 ns | `make g133-clock-report`, g133-signoff-1 |
 | header latency | at most 6 core cycles | 5 | g133-signoff-1, bench `+test=traffic` at 7.5 ns |
 | crossing time | at most 72 core cycles | 68 | g133-signoff-1, bench `+test=traffic` at 7.5 ns |
-TABLE20
+| cells | about 32,000 | 32,665 logic cells in the grade's synthesis; the sign-off counts 34,196 with buffers | g133-1, g133-signoff-1 |
+| utilization | 52% | 49% placed, 51% final | g133-1 |
+| die area | at most 7.66 mm2 | 7.656 mm2, the release's outline | g133-signoff-1 |
+| power of the BIST run at 133.3 MHz | | 131.6 mW | g133-signoff-1 |
+| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.778 of half the limit, VSS Metal1 cell rail at (2399.52, 771.12) um | `make current-density`, g133-signoff-1 |
+| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um (goals) | g133-signoff-1 |
+| DRC with density, LVS | clean | DRC passed, LVS 24 of 24 | g133-signoff-1 |
 
 ## Targets and results, release 1.1
 
@@ -123,7 +129,13 @@ routed again; they were set in its configuration, with the reason, before eco1-1
 
 ### Release 2.0
 
-STATUS20
+Closed in g133-signoff-1: every check of the sign-off command (29 passed, the lock among them,
+the record written and not compared), and every own check but the hand-off, whose timed BIST
+runs stopped on setup checks that are now a class of their own (run record). `signoff/pending`
+is empty.
+
+Open until g133-signoff-2 ends: the hand-off with its peak-load reports and manifest, and the
+figure record compared.
 
 ### Release 1.1
 
