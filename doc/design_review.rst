@@ -211,8 +211,10 @@ findings. The review of release 1.0's layout gave V1, which is recorded and not 
      - minor
      - None in the released layout, because recovery and removal are met at both corners and
        the layout is frozen. A later layout should build both reset nets as trees before timing
-       repair and keep the repair from stringing them.
-     - ``make reset-chains``; run record "Reset nets of the released layout"
+       repair and keep the repair from stringing them. The 133 MHz grade does, for every reset
+       net.
+     - ``make reset-chains``; run record "Reset nets of the released layout";
+       ``make g133-reset-chains``
 
 The plan of the 133 MHz grade (release 2.0: the release 1.1 function laid out again with the
 core clock at 7.5 ns, the SRAM clock pins scheduled 0.4 ns ahead of their read-back

@@ -217,7 +217,7 @@ None of them is a failing check.
   capture is timed but not simulated. Release 1.1's capture patterns must be generated again,
   because four gates in the BIST controller's state logic are new.
 - The release flow's ECO stage repairs on the router's own extraction, which reads vias at a
-  tenth of the LEF's resistance. ECO 1 needed no repair (its new paths keep 4.9 ns of setup and
+  tenth of the LEF's resistance. The grade's repairs on OpenROAD's extraction instead. ECO 1 needed no repair (its new paths keep 4.9 ns of setup and
   0.48 ns of hold), so its script has no repair step. An ECO that needs one must add it on the
   OpenROAD extraction that `make timing-final` uses.
 - The router drew two untouched neighbours again (`net271`, `net714`), so 16 nets were routed
