@@ -644,11 +644,8 @@ same period (``make timing-final``):
      - 0.189 ns
      - 0.235 ns
 
-The worst logic path runs from an egress writer's accept flag to its node's latency counter
-(0.705 ns in func and bist). Its registers sit in one tap's tree, so the clock skew between
-them is small and the logic has the cycle less uncertainty and setup. The resets are timed
-from their registers in the reset controller, whose clock arrives with the other core
-registers'.
+The worst logic path runs from port 1's egress writer's accept flag to its node's latency
+counter and keeps 0.705 ns in func and bist.
 
 Every reset of the grade is a balanced buffer tree of fan-out 8, built after placement's
 electrical repair and held from every later repair, because synthesis and repair had strung
