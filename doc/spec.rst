@@ -671,10 +671,10 @@ inside every cell included, at the width of the cell's own rail (0.44 um). In th
 buffer, and the worst drop at the peak load is 1.169% on VDD.
 
 The grade of release 2.0 has the same grid and pads. Its BIST run at 133.3 MHz takes 131.6 mW
-(g133-signoff-1), with each SRAM's hand figure scaled with the clock to 2 x 35.05 pJ x 133.3 MHz
+(g133-signoff-2), with each SRAM's hand figure scaled with the clock to 2 x 35.05 pJ x 133.3 MHz
 = 9.35 mW. At 1.25 times that load the worst current ratio is 0.778 of half the limit, again on
 a VSS cell rail by port 2's egress buffer, near the 0.75 that scaling release 1.0's figure
-predicts, and the sign-off's drop check at the BIST run's own power passed.
+predicts, and the worst drop at the peak load is 1.312% on VDD.
 
 Known limitations
 -----------------

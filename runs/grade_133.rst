@@ -178,3 +178,46 @@ CI
 ``.ci/run`` from a fresh clone of ``12dacec`` with an empty ``HOME`` (ci-clean-5), at 4 threads
 while g133-signoff-1 ran: 9 of 9 steps passed in 510 s, the new ``ci-g133`` step (the
 released bench at 7.5 ns) among them.
+
+g133-signoff-2
+--------------
+
+``make g133-signoff`` in the same clone at ``c0a6ef3``. ``make eco1`` first found every release
+stage unchanged, with the same final DEFs (``37497472eff7...``, ``f0bbfb719ca5...``), and the
+grade's layout stages were unchanged too (``3847a365845e...``). The sign-off compared the record:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 44 s
+   PASS  slack        63 of 63 items passed, 174 s
+   PASS  coverage     3 of 3 items passed, 253 s
+   PASS  ir           2 of 2 items passed, 536 s
+   PASS  mutants      2 of 2 items passed, 727 s
+   PASS  lvs          24 of 24 items passed, 1001 s
+   PASS  drc          3 of 3 items passed, 3514 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vergennes_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   ir drop/VDD pass 1.0498 % (at most 1.6), 11.3 mV at core_clk_h_north_east_3 (2073.56, 2060.55)
+   ir drop/VSS pass 0.87083 % (at most 1.6), 9.4 mV at _42423_ (2041.04, 2064.21)
+
+The DRC counts no marker. Its 701 uncounted markers lie inside the kit's pad cells, where a
+bond pad meets its I/O cell, as in the releases. Every own check passed (``signoff: every check
+passed``). The timed BIST runs now read:
+
+.. code-block:: text
+
+   136 timing-check violations, 133 before the first reset ends, 3 setup where a queue's head is sampled while written   (slow)
+   5 timing-check violations, 5 setup where a queue's head is sampled while written                                        (fast)
+
+and the scan shift runs at both corners had none. At the peak load (1.25 x 131.6 mW) the drop
+is 1.312% on VDD and 1.089% on VSS, and the worst current is 0.778 of half the LEF limit on a
+VSS Metal1 cell rail by port 2's egress buffer, at (2399.52, 771.12) um. The hand-off in
+``build/g133/handoff`` carries its manifest (commit ``c0a6ef3``, clean, sign-off verdict PASS).
+
+Not run
+-------
+
+Scan capture is timed but not simulated, and the grade's capture patterns are not generated.
+The typical corner's SDF is written but not simulated. The BIST run's exact cycle count at
+7.5 ns is not checked against a figure.

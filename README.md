@@ -18,7 +18,7 @@ scale.
 
 | release | what it is | sign-off run | commit | verdict |
 |---|---|---|---|---|
-| 2.0 | the 133 MHz grade: the release 1.1 function laid out again from synthesis with `core_clk` at 7.5 ns | g133-signoff-1 from an empty build, g133-signoff-2 | `3b4a59b`, `c0a6ef3` | SIGNOFF PASS in g133-signoff-1; its hand-off failed (see below), run again in g133-signoff-2 |
+| 2.0 | the 133 MHz grade: the release 1.1 function laid out again from synthesis with `core_clk` at 7.5 ns | g133-signoff-1 from an empty build, g133-signoff-2 | `3b4a59b`, `c0a6ef3` | SIGNOFF PASS in both; every own check passed in g133-signoff-2 |
 | 1.1 | release 1.0 with ECO 1, the BIST switch-back handshake, made on release 1.0's routed database | eco1-1 from an empty build, eco1-2 | `add4d9c`, `49110e8` | SIGNOFF PASS; every own check passed in eco1-2 |
 | 1.0 | the first release | signoff-4, and signoff-5 with the new bench | `c91c307`, `add4d9c` | SIGNOFF PASS, every own check passed |
 
@@ -35,7 +35,9 @@ fresh clone at `3b4a59b`, with an empty `build/` and `HOME` (run g133-signoff-1)
 PASS with 29 checks, the lock among them, and wrote the figure record. Its hand-off stopped at
 the timed BIST runs, on setup checks where the ingress reader samples the head of an empty
 descriptor queue while the port side writes it. These are classed, with their reason, since
-`c0a6ef3`. g133-signoff-2 runs the whole target again at `c0a6ef3`. In the same clone, release 1.0's and 1.1's final DEFs rebuild
+`c0a6ef3`. In the same clone at `c0a6ef3`, `make g133-signoff` (run g133-signoff-2) judged the same layout
+again: SIGNOFF PASS with 30 checks, the record (19 of 19) among them, and every own check passed,
+with the hand-off and its manifest. In the same clone, release 1.0's and 1.1's final DEFs rebuild
 byte-identical to the released ones (sha256 `37497472eff7...` and `f0bbfb719ca5...`), at
 `3b4a59b` and again at `c0a6ef3`.
 
@@ -66,31 +68,32 @@ from a fresh clone with an empty `HOME`) passed 8 of 8 steps in 6.8 minutes at `
 
 ## Targets and results, release 2.0
 
-Figures come from g133-signoff-1, the grade's whole sign-off from a fresh clone, unless the last
-column names another run. The layout is g133-1, whose final DEF is the same in the working build
-and in that clone. Power, drop and current density rest on an upper bound for the SRAMs' BIST
+Figures come from g133-signoff-2, which equal g133-signoff-1's, unless the last column names
+another run. The layout is g133-1, whose final DEF (sha256 `3847a365845e...`) is the same in the
+working build and in the clone of both runs. Power, drop and current density rest on an upper bound for the SRAMs' BIST
 power and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, setup at slow 1.08 V 125 C | 7.5 ns, 0.25 ns uncertainty | met, worst slack 0.274 ns (an SRAM read, func and bist), logic 0.705 ns | g133-signoff-1, `make g133-timing-final` |
 | SRAM clock lead | designed 0.4 ns ahead of the read-back registers | 0.31 to 0.51 ns routed, at slow | `make g133-sram-budget` |
-| port clock | 20 ns | met in func, bist and shift | g133-signoff-1 |
-| SPI clock | 50 ns | met | g133-signoff-1 |
-| scan shift | 40 ns on the port-clock pad | met | g133-signoff-1 |
-| hold, every mode and corner | 0 | worst 0.123 ns (fast corner) | g133-signoff-1 |
+| port clock | 20 ns | met in func, bist and shift | g133-signoff-2 |
+| SPI clock | 50 ns | met | g133-signoff-2 |
+| scan shift | 40 ns on the port-clock pad | met | g133-signoff-2 |
+| hold, every mode and corner | 0 | worst 0.123 ns (fast corner) | g133-signoff-2 |
 | reset recovery / removal | 0 | worst 3.923 ns at slow / 0.235 ns at fast, every reset a tree of at most 6 buffers | `make g133-reset-chains` |
-| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | g133-signoff-1 |
-| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.271 / 0.388 ns | `make g133-clock-report`, g133-signoff-1 |
+| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | g133-signoff-2 |
+| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.271 / 0.388 ns | `make g133-clock-report`, g133-signoff-2 |
 | header latency | at most 6 core cycles | 5 | g133-signoff-1, bench `+test=traffic` at 7.5 ns |
 | crossing time | at most 72 core cycles | 68 | g133-signoff-1, bench `+test=traffic` at 7.5 ns |
-| cells | about 32,000 | 32,665 logic cells in the grade's synthesis; the sign-off counts 34,196 with buffers | g133-1, g133-signoff-1 |
+| cells | about 32,000 | 32,665 logic cells in the grade's synthesis, buffers and ties aside (34,196 with them) | g133-signoff-2 |
 | utilization | 52% | 49% placed, 51% final | g133-1 |
-| die area | at most 7.66 mm2 | 7.656 mm2, the release's outline | g133-signoff-1 |
-| power of the BIST run at 133.3 MHz | | 131.6 mW | g133-signoff-1 |
-| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.778 of half the limit, VSS Metal1 cell rail at (2399.52, 771.12) um | `make current-density`, g133-signoff-1 |
-| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um (goals) | g133-signoff-1 |
-| DRC with density, LVS | clean | DRC passed, LVS 24 of 24 | g133-signoff-1 |
+| die area | at most 7.66 mm2 | 7.656 mm2, the release's outline | g133-signoff-2 |
+| power of the BIST run at 133.3 MHz | | 131.6 mW | g133-signoff-2 |
+| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.312% (14.17 mV), VSS 1.089% | `make peak-load`, g133-signoff-2 |
+| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.778 of half the limit, VSS Metal1 cell rail at (2399.52, 771.12) um | `make current-density`, g133-signoff-2 |
+| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um (goals) | g133-signoff-2 |
+| DRC with density, LVS | clean | DRC passed, its 701 markers all inside the kit's pad cells where a bond pad meets its I/O cell, which the sign-off does not count; LVS 24 of 24 | g133-signoff-2 |
 
 ## Targets and results, release 1.1
 
@@ -129,13 +132,21 @@ routed again; they were set in its configuration, with the reason, before eco1-1
 
 ### Release 2.0
 
-Closed in g133-signoff-1: every check of the sign-off command (29 passed, the lock among them,
-the record written and not compared), and every own check but the hand-off, whose timed BIST
-runs stopped on setup checks that are now a class of their own (run record). `signoff/pending`
-is empty.
+Closed in g133-signoff-2: the lock, the bench at 7.5 ns on the patched sources (44 s of 80 s),
+coverage (98.1% of lines, 97.9% of branches), mutants (28 of 30, and 20 of 20 in control
+logic), gate-level simulation, equivalence of the final netlist with the grade's synthesis and
+of that synthesis with the patched RTL, structure, crossings, placement, macros, grid, routing,
+antennas, power and IR drop of the BIST run at 133.3 MHz, every timing check in func, shift and
+bist at the slow, typical and fast corners, electrical rules, the SDC and its exceptions, DRC
+with density, LVS, the goals and the figure record. The own checks passed on the grade's layout
+and netlist: the port-clock report, current density and drop at the peak load, the floorplan
+and scan rules, the bench on the patched RTL at 7.5 ns, the four-state reset check, the BIST
+run and the scan shift through all 16 chains, zero-delay and with the fast and slow corners'
+delays at 7.5 ns, the reset survey (every reset a tree) and the nine clock-switch runs on the
+final netlist, with the hand-off and its manifest. g133-signoff-1 gave the same sign-off from
+an empty build, with the record written and not compared.
 
-Open until g133-signoff-2 ends: the hand-off with its peak-load reports and manifest, and the
-figure record compared.
+Open: nothing in `signoff/pending`.
 
 ### Release 1.1
 
