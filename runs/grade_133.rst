@@ -221,3 +221,9 @@ Not run
 Scan capture is timed but not simulated, and the grade's capture patterns are not generated.
 The typical corner's SDF is written but not simulated. The BIST run's exact cycle count at
 7.5 ns is not checked against a figure.
+
+CI again
+--------
+
+``.ci/run`` from a fresh clone of ``d2c8457`` with an empty ``HOME`` (ci-clean-6), after the
+violation class and its bad input joined CI: 10 of 10 steps passed in 385 s.

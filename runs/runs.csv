@@ -49,3 +49,4 @@ g133-1,eco1,grade layout with the reset trees after the electrical repair (make 
 g133-signoff-1,eco1,make g133-signoff from a fresh clone with --record,all,0.274,0.000,0.123,0,0,903577,32665,51,grade_133.rst
 ci-clean-5,,.ci/run from a fresh clone,,,,,,,,,,grade_133.rst
 g133-signoff-2,eco1,make g133-signoff after g133-signoff-1 in the same clone,all,0.274,0.000,0.123,0,0,903577,32665,51,grade_133.rst
+ci-clean-6,,.ci/run from a fresh clone,,,,,,,,,,grade_133.rst

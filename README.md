@@ -39,7 +39,8 @@ descriptor queue while the port side writes it. These are classed, with their re
 again: SIGNOFF PASS with 30 checks, the record (19 of 19) among them, and every own check passed,
 with the hand-off and its manifest. In the same clone, release 1.0's and 1.1's final DEFs rebuild
 byte-identical to the released ones (sha256 `37497472eff7...` and `f0bbfb719ca5...`), at
-`3b4a59b` and again at `c0a6ef3`.
+`3b4a59b` and again at `c0a6ef3`. CI (`.ci/run` from a fresh clone with an empty `HOME`) passed
+10 of 10 steps in 6.4 minutes at `d2c8457`, whose code is that of the last commit.
 
 **Release 1.1.** ECO 1 makes the acknowledge that the BIST controller sees follow its clock
 select: the AND of the eight clock-switch acknowledges on the way to `core_clk`, their OR on the
