@@ -391,3 +391,4 @@ include sim.mk
 include ci.mk
 include eco.mk
 include grade.mk
+include lp.mk

@@ -12,6 +12,8 @@ parser.add_argument("design")
 parser.add_argument("--source", required=True, help="folder that holds the patched rtl/ and tb/")
 parser.add_argument("--core-period", type=float, help="period of core_clk in ns, for a speed grade")
 parser.add_argument("--sdc", help="the speed grade's functional-mode SDC")
+parser.add_argument("--extra", action="append", default=[],
+                    help="a source file that the patches add, compiled ahead of the released ones")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -26,7 +28,7 @@ def patched(path):
     return copy
 
 
-design["files"] = [patched(path) for path in design["files"]]
+design["files"] = [patched(path) for path in args.extra + design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
 if args.core_period is not None:
     clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]

@@ -1,0 +1,37 @@
+# Release 2.1: the 133 MHz grade with its power and area recovered. The release
+# 2.0 function (rtl/ with eco/series) with the patches of lp/series on top,
+# applied to a copy, laid out again from synthesis in a build folder of its
+# own. Every layout target of the release runs on it as lp-TARGET, for example
+# lp-place or lp-timing-final.
+
+LP_BUILD   := $(BUILD)/g133lp
+LP_SRC     := $(LP_BUILD)/lp_src
+LP_PATCHES := $(addprefix lp/,$(shell cat lp/series 2>/dev/null))
+LP_EXTRA   := $(shell cat lp/files 2>/dev/null)
+LP_RTL     := $(addprefix $(LP_SRC)/,$(LP_EXTRA) $(RTL_FILES))
+
+LP_VARS = BUILD=$(LP_BUILD) SDC_DIR=constraints/grade_133 RTL_FILES="$(LP_RTL)" \
+    DESIGN_FILE=$(LP_BUILD)/design.json SIGNOFF_CONFIG=signoff/vergennes_133_lp.toml \
+    SIGNOFF_OUT=$(LP_BUILD)/signoff/vergennes_133_lp \
+    RESET_TREE_SOURCES="$(GRADE_RESET_SOURCES)" MACRO_CLOCK_LEAD=0.4 ECO_EXTRACTED=1 \
+    RESET_CHAINS_REQUIRE_TREES=1 ROUTED_PICTURE=runs/routed_133_lp.png \
+    SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate"
+
+.PHONY: lp-src lp-src-copy
+
+# the release 1.1 copy, then the release's own patches on a copy of it
+lp-src:
+	$(MAKE) --no-print-directory eco1-src BUILD=$(LP_BUILD)
+	$(MAKE) --no-print-directory lp-src-copy BUILD=$(LP_BUILD)
+	python3 scripts/eco_design.py design.json --source $(LP_SRC) $(addprefix --extra ,$(LP_EXTRA)) \
+	    --core-period $(GRADE_PERIOD) --sdc constraints/grade_133/func.sdc --out $(LP_BUILD)/design.json
+
+# run with BUILD set to the release's folder
+lp-src-copy:
+	$(call stage,lp_src,$(wildcard $(BUILD)/eco1_src/rtl/*.sv) $(wildcard $(BUILD)/eco1_src/tb/*.sv) \
+	    lp/series $(wildcard lp/files) $(LP_PATCHES),, \
+	    rm -rf $(BUILD)/lp_src/rtl $(BUILD)/lp_src/tb && cp -r $(BUILD)/eco1_src/rtl $(BUILD)/eco1_src/tb $(BUILD)/lp_src/ && \
+	    for patch in $(LP_PATCHES); do patch -d $(BUILD)/lp_src -p1 --no-backup-if-mismatch < $$patch || exit 1; done)
+
+lp-%: lp-src
+	$(MAKE) --no-print-directory $* $(LP_VARS)
