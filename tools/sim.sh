@@ -5,6 +5,10 @@
 # A gate run is timed when SIM_SDF names an SDF file, annotated at the instance
 # SIM_SDF_INSTANCE with its min or max values (SIM_SDF_DELAYS). SIM_SDF_DETACHED
 # is the number of its wire delays that end on cells the netlist leaves out.
+# A run writes SAIF activity when SIM_ACTIVITY names the file: the nets below
+# SIM_ACTIVITY_SCOPE from SIM_ACTIVITY_FROM_PS on, and the run stops at
+# SIM_STOP_PS without the bench's verdict. SIM_EXTRA_TOP names a module that
+# runs as a second top beside the bench, such as an observer of its pins.
 set -uo pipefail
 
 # netlist of a layout database, without the cells that have no model
@@ -35,6 +39,7 @@ shift 4
 
 # One thread for the build and one for the run, because make runs four at once.
 options=(-f "$file_list" --top "$top" --threads 1 --build-threads 1)
+[ -z "${SIM_EXTRA_TOP:-}" ] || options+=(--top "$SIM_EXTRA_TOP")
 case $mode in
     rtl)  ;;
     # Cell models run without their specify blocks, so a netlist starts from X
@@ -56,6 +61,19 @@ if [ "$mode" = gate ] && [ -n "${SIM_SDF:-}" ]; then
     options+=(-sdf "$SIM_SDF_DELAYS:$SIM_SDF_INSTANCE=$SIM_SDF" -tchk_report "$log.tchk")
 fi
 
+# The simulator counts time in ticks of the finest precision, 1 ps here; the
+# SAIF header is checked for that unit after the run.
+windowed=0
+if [ -n "${SIM_ACTIVITY:-}" ]; then
+    for name in SIM_ACTIVITY_SCOPE SIM_ACTIVITY_FROM_PS SIM_STOP_PS; do
+        [ -n "${!name:-}" ] || { echo "sim.sh: $name is not set for an activity run" >&2; exit 2; }
+    done
+    windowed=1
+    rm -f "$SIM_ACTIVITY" "$log.status"
+    options+=(--activity "$SIM_ACTIVITY" --activity-scope "$SIM_ACTIVITY_SCOPE" --activity-from "$SIM_ACTIVITY_FROM_PS"
+              -timeout "$SIM_STOP_PS" --status "$log.status" --status-ended)
+fi
+
 mkdir -p "$(dirname "$log")"
 echo "poppy sim ${options[*]} $*" > "$log.cmd"
 rm -f "$log.tchk" "$log.annotation" "$log.violations"
@@ -71,6 +89,20 @@ fi
 if [ $status -eq 124 ]; then
     echo "sim.sh: $log: timed out after ${SIM_TIMEOUT:-600} s" >&2
     exit 1
+fi
+# An activity run must end at its stop time and nowhere else.
+if [ $windowed = 1 ]; then
+    ended=$(sed -n 2p "$log.status" 2>/dev/null)
+    if [ "$ended" != "timeout $SIM_STOP_PS" ]; then
+        echo "sim.sh: $log: the run ended with '${ended:-no status}', not at $SIM_STOP_PS ps" >&2
+        exit 1
+    fi
+    status=0
+    if ! grep -q '^(TIMESCALE 1 ps)$' "$SIM_ACTIVITY" ||
+       ! grep -q "^(DURATION $((SIM_STOP_PS - SIM_ACTIVITY_FROM_PS)))\$" "$SIM_ACTIVITY"; then
+        echo "sim.sh: $SIM_ACTIVITY: not 1 ps ticks over $((SIM_STOP_PS - SIM_ACTIVITY_FROM_PS)) ps" >&2
+        exit 1
+    fi
 fi
 if [ $status -ne 0 ]; then
     echo "sim.sh: $log: simulator exited with $status" >&2
