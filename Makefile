@@ -392,3 +392,4 @@ include ci.mk
 include eco.mk
 include grade.mk
 include lp.mk
+include power.mk

@@ -35,3 +35,19 @@ lp-src-copy:
 
 lp-%: lp-src
 	$(MAKE) --no-print-directory $* $(LP_VARS)
+
+# Releases 1.0, 1.1 and 2.0 rebuilt from this checkout, with their final DEFs
+# compared against the released ones. A wrong hash must fail the comparison.
+RELEASE_DEFS := runs/release_defs.sha256
+
+.PHONY: releases releases-bad
+releases:
+	$(MAKE) --no-print-directory eco1
+	$(MAKE) --no-print-directory g133-eco
+	sha256sum --check --strict $(RELEASE_DEFS)
+
+releases-bad:
+	@mkdir -p $(BUILD)
+	sed '1s/^3749/0000/' $(RELEASE_DEFS) > $(BUILD)/release_defs_bad.sha256
+	! sha256sum --check --strict $(BUILD)/release_defs_bad.sha256 > $(BUILD)/release_defs_bad.txt 2>&1
+	grep -x 'build/final/final.def: FAILED' $(BUILD)/release_defs_bad.txt

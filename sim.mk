@@ -205,8 +205,10 @@ BENCH_RESET_END_NS := 202
 # follow the head of an empty descriptor queue while the port side writes it.
 # The macro is not enabled then (MEN follows the head's valid flag), and the
 # address register is loaded again once a head is valid, two core cycles after
-# its entry was written. Their hold checks stay judged.
-QUEUE_HEAD_SAMPLERS := 'u_ingress_reader\.stream_addr_q' 'u_ingress_buffer\.u_sram$$'
+# its entry was written. Their hold checks stay judged. Release 2.1's reader
+# holds its address while no head is valid, so its runs set no such class.
+QUEUE_HEAD_RELEASED := 'u_ingress_reader\.stream_addr_q' 'u_ingress_buffer\.u_sram$$'
+QUEUE_HEAD_SAMPLERS ?= $(QUEUE_HEAD_RELEASED)
 
 define timed_bist
 	$(call file_list,$(call TIMED_OUT,$(2))/bist.f,$(KIT_VERILOG) $(TIMED_NETLIST) $(BENCH_FILES))
@@ -216,7 +218,8 @@ define timed_bist
 	    SIM_TIMEOUT=900 $(call bench_run,gate,vergennes_tb,$(call TIMED_OUT,$(2))/bist.f,$(call TIMED_OUT,$(2)), \
 	    --run +test=bist --period $(CORE_PERIOD))
 	python3 scripts/check_violations.py $(call TIMED_OUT,$(2))/bist.log.violations --after-ns $(BENCH_RESET_END_NS) \
-	    --allow-synchronizers --allow-lockup-loads $(CHAIN_LIST) --allow-queue-head-setup $(QUEUE_HEAD_SAMPLERS)
+	    --allow-synchronizers --allow-lockup-loads $(CHAIN_LIST) \
+	    $(if $(QUEUE_HEAD_SAMPLERS),--allow-queue-head-setup $(QUEUE_HEAD_SAMPLERS))
 endef
 
 # Scan shift in one clock tree: no violation at all.
@@ -238,7 +241,7 @@ endef
 # register must stay unexpected.
 timed-violations-bad:
 	! python3 scripts/check_violations.py tests/cases/queue_head_violations.txt \
-	    --allow-queue-head-setup $(QUEUE_HEAD_SAMPLERS) > $(SIM_DIR)/queue_head_violations.txt
+	    --allow-queue-head-setup $(QUEUE_HEAD_RELEASED) > $(SIM_DIR)/queue_head_violations.txt
 	@cat $(SIM_DIR)/queue_head_violations.txt
 	grep -q '^3 violations outside the expected classes$$' $(SIM_DIR)/queue_head_violations.txt
 
