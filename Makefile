@@ -35,7 +35,7 @@ FINAL_DIR ?= $(BUILD)/final
 PYTHON_EXE ?= python3
 
 export PROJECT_ROOT := $(CURDIR)
-export SDC_DIR RESET_TREE_SOURCES MACRO_CLOCK_LEAD THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
+export SDC_DIR RESET_TREE_SOURCES RESET_TREE_PACKED PLACE_AREA_RECOVERY REPAIR_AREA_RECOVERY MACRO_CLOCK_FANOUT CORE_TAP_BALANCE CLOCK_GATES_BY_SINKS MACRO_CLOCK_LEAD THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
 
 # stage NAME, INPUT FILES, SETTINGS, COMMAND
 # The stage is skipped when its inputs and settings hash to the value stored
@@ -55,7 +55,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final sram-budget reset-chains picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
+.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final hold-paths sram-budget reset-chains picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
 
 all: gds clock-report check-floorplan
 
@@ -79,9 +79,14 @@ grid: floorplan
 	    flow/checks.tcl,, \
 	    $(call LAYOUT_ENV,grid) START_DB=$(BUILD)/floorplan/floorplan.odb $(LAYOUT_COMMAND) flow/pdn.tcl)
 
+# PLACE_AREA_RECOVERY=1 shares tie cells among up to eight loads and takes
+# the buffers off constant nets. Release 2.1 sets it; the earlier releases
+# leave it unset and place exactly as before.
+PLACE_AREA_RECOVERY ?=
+
 place: grid
 	$(call stage,place,$(BUILD)/grid/grid.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/place.tcl \
-	    flow/reset_trees.tcl flow/checks.tcl,$(RESET_TREE_SOURCES), \
+	    flow/reset_trees.tcl flow/checks.tcl$(if $(PLACE_AREA_RECOVERY), flow/share_ties.tcl),$(RESET_TREE_SOURCES)$(if $(RESET_TREE_PACKED), packed)$(if $(PLACE_AREA_RECOVERY), ties), \
 	    $(call LAYOUT_ENV,place) START_DB=$(BUILD)/grid/grid.odb $(LAYOUT_COMMAND) flow/place.tcl)
 
 # scan chains by placement; the chain list is left in build/scan/chains.txt
@@ -91,9 +96,15 @@ scan: place
 	    $(call LAYOUT_ENV,scan) START_DB=$(BUILD)/place/placed.odb $(LAYOUT_COMMAND) flow/scan_stitch.tcl)
 
 # clock trees, then setup and hold repair with the trees' latencies
+# CORE_TAP_BALANCE=1 levels the core clock's taps as the port clock's are,
+# and CLOCK_GATES_BY_SINKS=1 moves the register groups' clock gates to their
+# registers and balances through them.
+CORE_TAP_BALANCE     ?=
+CLOCK_GATES_BY_SINKS ?=
+CTS_OPTIONS = $(if $(CORE_TAP_BALANCE), core-taps)$(if $(CLOCK_GATES_BY_SINKS), gates)$(if $(MACRO_CLOCK_FANOUT), lead-fanout)$(if $(REPAIR_AREA_RECOVERY), recover-$(REPAIR_AREA_RECOVERY))
 cts: scan
 	$(call stage,cts,$(BUILD)/scan/scan.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/clock_tree.tcl \
-	    flow/macro_clocks.tcl flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl,$(MACRO_CLOCK_LEAD), \
+	    flow/macro_clocks.tcl flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl$(if $(CLOCK_GATES_BY_SINKS), flow/gate_levels.tcl),$(MACRO_CLOCK_LEAD)$(CTS_OPTIONS), \
 	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/scan/scan.odb $(LAYOUT_COMMAND) flow/clock_tree.tcl && \
 	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/cts/tree.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/repair_timing.tcl)
 
@@ -111,11 +122,19 @@ ECO_SCRIPT    := $(if $(ECO_EXTRACTED),flow/eco_extracted.tcl,flow/eco.tcl)
 ECO_EXTRACT    = $(if $(ECO_EXTRACTED),EXTRACT_DEF=$(BUILD)/route/routed.def EXTRACT_SPEF=$(BUILD)/final/routed.spef \
                      openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl && ,)
 
+# HOLD_TRIM=1 then removes the hold buffers that a fresh extraction of the
+# repaired layout shows to be spare (flow/hold_trim.tcl).
+HOLD_TRIM ?=
+HOLD_TRIM_STEP = $(if $(HOLD_TRIM), && EXTRACT_DEF=$(BUILD)/final/final.def EXTRACT_SPEF=$(BUILD)/final/repaired.spef \
+                     openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl && \
+                     $(call LAYOUT_ENV,final) START_DB=$(BUILD)/final/final.odb CLOCK_TREE_BUILT=1 \
+                     EXTRACTED_SPEF=$(BUILD)/final/repaired.spef $(LAYOUT_COMMAND) flow/hold_trim.tcl)
+
 eco: route
 	$(call stage,final,$(BUILD)/route/routed.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/scenes.tcl $(ECO_SCRIPT) \
-	    flow/checks.tcl,$(ECO_EXTRACTED), \
+	    flow/checks.tcl$(if $(HOLD_TRIM), flow/hold_trim.tcl),$(ECO_EXTRACTED)$(if $(HOLD_TRIM), trim), \
 	    $(ECO_EXTRACT) $(call LAYOUT_ENV,final) START_DB=$(BUILD)/route/routed.odb CLOCK_TREE_BUILT=1 \
-	    EXTRACTED_SPEF=$(BUILD)/final/routed.spef $(LAYOUT_COMMAND) $(ECO_SCRIPT))
+	    EXTRACTED_SPEF=$(BUILD)/final/routed.spef $(LAYOUT_COMMAND) $(ECO_SCRIPT) $(HOLD_TRIM_STEP))
 
 # port_clk insertion and skew on the final layout, and a limit it can't meet
 clock-report: eco
@@ -254,6 +273,23 @@ reset-chains:
 	        || { tail $(RESET_OUT)/$$corner.rpt; exit 1; }; \
 	    sed -n '/^source /,/^deepest sink/p' $(RESET_OUT)/$$corner.rpt | grep -v '^deepest sink'; \
 	done
+
+# Hold of a final layout on a fresh extraction: the failing ends by path
+# class, and the hold buffers by the class of the ends they feed
+HOLD_OUT = $(FINAL_DIR)/hold
+HOLD_ENV = START_DB=$(FINAL_DIR)/final.odb MODE_SDC=$(SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 \
+           EXTRACTED_SPEF=$(HOLD_OUT)/nominal.spef
+hold-paths:
+	@mkdir -p $(HOLD_OUT)
+	EXTRACT_DEF=$(FINAL_DIR)/final.def EXTRACT_SPEF=$(HOLD_OUT)/nominal.spef \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(HOLD_OUT)/extract.log 2>&1 \
+	    || { tail $(HOLD_OUT)/extract.log; exit 1; }
+	$(HOLD_ENV) HOLD_OUT=$(HOLD_OUT)/failing.tsv $(LAYOUT_COMMAND) scripts/hold_paths.tcl > $(HOLD_OUT)/failing.log 2>&1 \
+	    || { tail $(HOLD_OUT)/failing.log; exit 1; }
+	$(HOLD_ENV) HOLD_OUT=$(HOLD_OUT)/cell_ends.tsv HOLD_CELLS_OUT=$(HOLD_OUT)/cells.tsv \
+	    $(LAYOUT_COMMAND) scripts/hold_paths.tcl > $(HOLD_OUT)/cell_ends.log 2>&1 || { tail $(HOLD_OUT)/cell_ends.log; exit 1; }
+	python3 scripts/hold_classes.py --paths $(HOLD_OUT)/failing.tsv --cell-paths $(HOLD_OUT)/cell_ends.tsv \
+	    --cells $(HOLD_OUT)/cells.tsv | tee $(HOLD_OUT)/classes.txt
 
 # the sign-off command's constraint checks on the placed layout
 early: place

@@ -14,8 +14,10 @@ LP_VARS = BUILD=$(LP_BUILD) SDC_DIR=constraints/grade_133 RTL_FILES="$(LP_RTL)" 
     DESIGN_FILE=$(LP_BUILD)/design.json SIGNOFF_CONFIG=signoff/vergennes_133_lp.toml \
     SIGNOFF_OUT=$(LP_BUILD)/signoff/vergennes_133_lp \
     RESET_TREE_SOURCES="$(GRADE_RESET_SOURCES)" MACRO_CLOCK_LEAD=0.4 ECO_EXTRACTED=1 \
-    RESET_CHAINS_REQUIRE_TREES=1 ROUTED_PICTURE=runs/routed_133_lp.png \
-    SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate"
+    RESET_CHAINS_REQUIRE_TREES=1 ROUTED_PICTURE=runs/routed_133_lp.png QUEUE_HEAD_SAMPLERS= \
+    SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate sram-budget power-report release-targets" \
+    RESET_TREE_PACKED=1 CORE_TAP_BALANCE=1 CLOCK_GATES_BY_SINKS=1 HOLD_TRIM=1 \
+    PLACE_AREA_RECOVERY=1 REPAIR_AREA_RECOVERY=0.3 MACRO_CLOCK_FANOUT=8
 
 .PHONY: lp-src lp-src-copy
 
@@ -51,3 +53,30 @@ releases-bad:
 	sed '1s/^3749/0000/' $(RELEASE_DEFS) > $(BUILD)/release_defs_bad.sha256
 	! sha256sum --check --strict $(BUILD)/release_defs_bad.sha256 > $(BUILD)/release_defs_bad.txt 2>&1
 	grep -x 'build/final/final.def: FAILED' $(BUILD)/release_defs_bad.txt
+
+# Release 2.1's own targets against release 2.0, each by the same power
+# report: idle power at least a quarter lower, sustained-traffic power not
+# higher, at most 697 reset-tree buffers (half of release 2.0's 1,395), and
+# the BIST run still the largest load. Release 2.0's report comes first
+# (make g133-power-report); run as lp-release-targets.
+TARGETS_BASELINE := build/g133/final/power
+RELEASE_TARGETS  := --idle-ratio-max 0.75 --traffic-ratio-max 1.0 --reset-buffers-max 697
+CORNER_SLOW      := slow_1p08V_125C
+
+.PHONY: release-targets release-targets-bad
+release-targets:
+	python3 scripts/release_targets.py --before $(TARGETS_BASELINE) --after $(FINAL_DIR)/power \
+	    --reset-chains $(FINAL_DIR)/reset_chains/$(CORNER_SLOW).rpt $(RELEASE_TARGETS)
+
+# release 2.0 against itself misses the idle and reset-buffer targets
+release-targets-bad:
+	! python3 scripts/release_targets.py --before $(TARGETS_BASELINE) --after $(TARGETS_BASELINE) \
+	    --reset-chains build/g133/final/reset_chains/$(CORNER_SLOW).rpt $(RELEASE_TARGETS) > $(BUILD)/release_targets_bad.txt
+	@cat $(BUILD)/release_targets_bad.txt
+	grep -q '^release targets: FAILED, 2 of 4 missed$$' $(BUILD)/release_targets_bad.txt
+
+# In CI: the bench at 7.5 ns on the release's patched RTL, with its coverage
+# and mutants
+.PHONY: ci-lp
+ci-lp: lp-src
+	signoff run signoff/vergennes_133_lp.toml --only design,bench,coverage,mutants --out $(LP_BUILD)/signoff-ci -j $(THREADS)

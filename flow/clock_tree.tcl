@@ -228,6 +228,7 @@ set spi_taps [dict create spi $spi_output]
 # for every eight sinks along the macro's pin edge, so the switched
 # registers and the macro pins all sit at one depth.
 set switch_roots {}
+set switch_leaf_nets {}
 set switch_index 0
 foreach inst [$block getInsts] {
     if {![string match *_clk_mux.u_clock_or [$inst getName]]} {
@@ -252,6 +253,7 @@ foreach inst [$block getInsts] {
         }
         set leaf_net [trunk_buffer port_clk_switch_${switch_index}_leaf_$group \
             [expr {$sum_x / [llength $members] / double($dbu)}] [expr {$sum_y / [llength $members] / double($dbu)}] $root_net]
+        lappend switch_leaf_nets $leaf_net
         foreach member $members {
             set iterm [lindex $member 2]
             $iterm disconnect
@@ -261,6 +263,34 @@ foreach inst [$block getInsts] {
     incr switch_index
 }
 puts "clock: $switch_index clock switches with their own leaf buffers"
+
+# Clock gates of register groups go to the middle of their registers, so
+# that the gated branch is short and the tap's tree reaches the gate itself.
+# The clock switches' gates have their place in the tiles already.
+set gates_by_sinks [expr {[info exists ::env(CLOCK_GATES_BY_SINKS)] && $::env(CLOCK_GATES_BY_SINKS) ne ""}]
+if {$gates_by_sinks} {
+    set moved_gates 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match *_clk_mux.u_*_gate.u_gate [$inst getName]]} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL" || ![llength [set loads [loads_of $gated]]]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $inst setPlacementStatus PLACED
+        incr moved_gates
+    }
+    puts "clock: $moved_gates clock gates moved to their registers"
+}
 
 global_connect
 
@@ -276,6 +306,10 @@ foreach inst $trunk_cells {
 # builder counts the gate's delay into its sink and balances it.
 set leaf_nets [concat [dict values $port_taps] [dict values $core_taps] [dict values $spi_taps]]
 set pending [concat $leaf_nets $trunk_nets]
+# A gate below a clock switch hangs on one of the switch's leaf nets.
+if {$gates_by_sinks} {
+    lappend pending {*}$switch_leaf_nets
+}
 set seen {}
 while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -304,18 +338,25 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets { $net getName }] \
 # The taps' trees differ in size, so their latencies are evened out.
 repair_clock_tree -max_skew $::env(CTS_MAX_SKEW) -judge_by skew
 
+# Large gated branches, levelled with their taps' free registers
+if {$gates_by_sinks} {
+    source [file join [file dirname [info script]] gate_levels.tcl]
+}
+
 # The taps' trees come out of different depths, because the tiles hold
 # different numbers of registers, and the switches sit higher up. Each early
 # tap or switch gets delay buffers ahead of it until its latest sink is
 # level with the latest of all.
 estimate_parasitics -placement
 proc tree_sinks {net} {
+    global gates_by_sinks
     set sinks {}
     foreach iterm [loads_of $net] {
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master] || ($gates_by_sinks && [string match sg13g2_slgcp* $master])} {
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     set sinks [concat $sinks [tree_sinks [$output getNet]]]
                 }
             }
@@ -325,11 +366,11 @@ proc tree_sinks {net} {
     }
     return $sinks
 }
-proc latest_arrival {pins} {
+proc latest_arrival {pins {clock port_clk}} {
     set latest 0.0
     foreach name $pins {
         with_output_to_variable text { report_arrival -digits 4 [get_pins $name] }
-        if {[regexp {\(port_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
             set latest [expr {max($latest, $late)}]
         }
     }
@@ -358,6 +399,35 @@ dict for {group latest} $group_latest {
     }
     set_dont_touch [get_cells [$root getName]]
     puts [format "clock: port_clk %s latest %.3f ns, %d delay buffers" $group $latest $steps]
+}
+
+# The core taps come out of different depths too, and the centre tap sits
+# one buffer below the root, about a nanosecond ahead of the tiles at the
+# slow corner. Left so, that skew is repaired with hold buffers, whose delay
+# comes out shorter once they are routed, and hold fails again at the slow
+# corner.
+if {[info exists ::env(CORE_TAP_BALANCE)] && $::env(CORE_TAP_BALANCE) ne ""} {
+    set core_latest {}
+    dict for {tap net} $core_taps {
+        set root [[driver_of $net] getInst]
+        dict set core_latest $tap [list $root [latest_arrival [tree_sinks $net] core_clk]]
+    }
+    set core_target [tcl::mathfunc::max {*}[lmap entry [dict values $core_latest] { lindex $entry 1 }]]
+    dict for {tap entry} $core_latest {
+        lassign $entry root latest
+        set steps [expr {int(round(($core_target - $latest) / $::env(CLOCK_DELAY_STEP)))}]
+        set root_pin "[$root getName]/A"
+        lassign [$root getLocation] x y
+        unset_dont_touch [get_cells [$root getName]]
+        for {set i 0} {$i < $steps} {incr i} {
+            set delay [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $root_pin] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 5 * ($i + 1)}]] \
+                -buffer_name core_clk_delay_$tap -net_name core_clk_delay_$tap]
+            set_dont_touch $delay
+        }
+        set_dont_touch [get_cells [$root getName]]
+        puts [format "clock: core_clk %s latest %.3f ns, %d delay buffers" $tap $latest $steps]
+    }
 }
 detailed_placement
 

@@ -58,3 +58,16 @@ export RESET_TREE_FANOUT = 8
 export RESET_LEAF_CELL   = sg13g2_buf_4
 export RESET_BRANCH_CELL = sg13g2_buf_8
 export RESET_TRUNK_CELL  = sg13g2_buf_16
+# packed trees size each buffer from this list for a slew of at most
+# RESET_TREE_SLEW (ns, slow corner) at its loads
+export RESET_BUFFER_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export RESET_TREE_SLEW    = 0.8
+
+# hold trim after the routed repair
+# An end keeps this much hold slack at every corner once its buffers are gone,
+# and a load that a removed buffer drove sees at most this slew at the slow
+# corner (the SRAM pins allow 0.595 ns at the slow corner and 0.476 at the
+# typical one).
+export HOLD_TRIM_MARGIN = 0.03
+export HOLD_TRIM_SLEW   = 0.45
+export MAX_FANOUT       = 8

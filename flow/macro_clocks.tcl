@@ -93,6 +93,12 @@ foreach macro [$block getInsts] {
         set target [expr {$register_arrival - $lead}]
 
         set ancestors [same_polarity_ancestors $net]
+        # With a fan-out limit, a net with no room for the two pins is passed over.
+        if {[info exists ::env(MACRO_CLOCK_FANOUT)] && $::env(MACRO_CLOCK_FANOUT) ne ""} {
+            set ancestors [concat [lrange $ancestors 0 0] [lmap ancestor [lrange $ancestors 1 end] {
+                expr {[llength [loads_of [lindex $ancestor 0]]] + 2 <= $::env(MACRO_CLOCK_FANOUT) ? $ancestor : [continue]}
+            }]]
+        }
         set level [expr {[llength $ancestors] - 1}]
         foreach ancestor $ancestors {
             if {[lindex $ancestor 1] <= $target} {

@@ -18,6 +18,14 @@ write_def $::env(STAGE_OUT)/global.def
 estimate_parasitics -placement
 repair_design
 
+# Tie cells shared by up to eight loads, with no buffers on constant nets.
+# A group spans at most 200 um of half perimeter, which keeps each tie net
+# below about 0.1 pF, a third of the library's capacitance limit.
+if {[info exists ::env(PLACE_AREA_RECOVERY)] && $::env(PLACE_AREA_RECOVERY) eq "1"} {
+    source [file join [file dirname [info script]] share_ties.tcl]
+    share_ties 8 200
+}
+
 # Reset trees of a layout that asks for them
 if {[info exists ::env(RESET_TREE_SOURCES)] && $::env(RESET_TREE_SOURCES) ne ""} {
     source [file join [file dirname [info script]] reset_trees.tcl]

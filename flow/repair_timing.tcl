@@ -17,6 +17,12 @@ scene_slacks
 # and the router adds little delay on these short nets.
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Cells on paths with slack to spare go down in size, where the layout asks
+# for it. The worst paths keep their slack.
+if {[info exists ::env(REPAIR_AREA_RECOVERY)] && $::env(REPAIR_AREA_RECOVERY) ne ""} {
+    repair_timing -recover_power 100 -setup_margin $::env(REPAIR_AREA_RECOVERY)
+}
 detailed_placement
 check_placement -verbose
 

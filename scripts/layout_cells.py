@@ -6,10 +6,11 @@ import re
 # that matches no rule and carries no hierarchy came from an unknown step.
 NAME_CLASSES = [
     (r"^hold\d+$", "hold buffer"),
+    (r"^hold_trim_repeater\d*$", "hold buffer"),
     (r"^reset_tree_\d+_\d+_\d+$", "reset tree buffer"),
     (r"^sram_clock_lead_\w+_[AB]_\d+$", "SRAM clock lead buffer"),
     (r"^(core|port)_clk_(trunk|h|root|tap|switch)\w*$", "clock trunk buffer"),
-    (r"^port_clk_delay_\w+$", "clock delay buffer"),
+    (r"^(core|port)_clk_delay_\w+$", "clock delay buffer"),
     (r"^clkbuf_\w+$", "clock tree buffer"),
     (r"^clkload\d+$", "clock tree buffer"),
     (r"^(fanout|load_slew|max_cap|max_length|wire|split)\d+$", "electrical repair buffer"),
