@@ -285,3 +285,85 @@ its sign-off run (g133-signoff-1).
        figures beside the release's. The BIST run length is stated as about 86 us; no
        check counts its cycles exactly.
      - review of the documents
+
+The plan of release 2.1 (clock gates on eight register groups, the reset taken off registers
+that are never read before they are written, the ingress reader's idle address) was reviewed
+from the specification and the plan alone. L1 to L10 are its findings, with what the patches
+and the layout did about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The plan says every group is closed while the fabric reset holds, but the read-data
+       registers must load at every BIST read, with the fabric held in reset for the whole run.
+       An enable register reset by the fabric reset would fail all eight memories.
+     - medium
+     - The read-data enables take ``rst_n`` alone, and the specification says so.
+     - ``+test=bist`` and ``+test=bist_fault`` on the RTL, gate-level BIST on the final netlist
+       at zero delay and with fast and slow SDF
+   * - L2
+     - The first list of removals took the reset off registers that drive SRAM address and
+       data pins (ingress write address, slot base, header fields, the transmitter's fetch
+       address), which the plan itself excludes.
+     - medium
+     - Those registers keep their reset in the patches; ``link_tx`` is not touched.
+     - four-state check on the RTL and on the final netlist
+   * - L3
+     - The plan gave no idle baseline, and against the BIST run less its SRAMs the estimated
+       idle saving is 23%, short of a quarter.
+     - medium
+     - Release 2.0's idle power was measured first on its final layout (``make
+       g133-power-report``, 21.5 mW), and release 2.1 is measured the same way.
+     - ``make lp-release-targets``
+   * - L4
+     - The port-side read-data enable samples the BIST pins, which come from the core domain,
+       on a register that runs on ``port_clk`` outside BIST.
+     - low
+     - The BIST pins change only while the switch selects ``core_clk`` and the port-side
+       fabric is held; the sign-off's crossing check judges the path.
+     - sign-off ``crossings``
+   * - L5
+     - "About 4,900 pins" needs at least 700 buffers at fan-out 8, over the 697 goal, and the
+       goal rests on the route table's removal alone.
+     - low
+     - The patches leave 4,580 pins; the reset survey counts buffers per tree and in total.
+     - ``make lp-reset-chains``, ``make lp-release-targets``
+   * - L6
+     - The read-data gate below each clock switch adds its delay to the deepest ``port_clk``
+       sinks, and skew has 0.212 ns left (0.6 - 0.388).
+     - low
+     - Large gated branches are levelled with their tap's free registers by moving the
+       gate up its tree before the taps are balanced; the clock report gives the figure.
+     - ``make lp-clock-report``; sign-off ``clocks``
+   * - L7
+     - At fan-out 8 a gate drives at most 64 flops through one buffer level, so large groups
+       take two or three levels below the gate and the enable loses more than 0.3 ns.
+     - low
+     - The gates move up their trees by the depth of their own branch, so the enables lose that
+       depth; every enable is timed as a clock-gating check.
+     - sign-off ``slack`` (gating checks) in every mode at both corners
+   * - L8
+     - "C4/P5 stay closed in capture" is false: their enables are scan flops, so in about half
+       the capture patterns the read-data registers load the macro's output.
+     - minor
+     - The specification now says so; capture patterns must take those registers as unknown,
+       as in release 2.0.
+     - review of the documents
+   * - L9
+     - New registers change the scan chain table.
+     - minor
+     - The chains are stitched again by the flow and counted by the floorplan check.
+     - ``make lp-check-floorplan``; scan shift through every chain
+   * - L10
+     - If the transmitter's shift word lost its reset, ``pn_tx_data`` would be unknown after
+       ``rst_n``.
+     - low
+     - ``link_tx`` keeps every reset in release 2.1.
+     - four-state check

@@ -653,6 +653,183 @@ the released fabric reset through 22 buffers (design review V1). The fabric core
 its 1,176 pins through four levels and keeps 3.923 ns of recovery, and no reset net is deeper
 than six buffers (``make g133-reset-chains``).
 
+Clock gating and reset pins (release 2.1)
+-----------------------------------------
+
+Release 2.1 is the function of release 2.0 laid out again at 7.5 ns with its power and area
+recovered. The RTL changes stand as patches in ``lp/`` (listed in ``lp/series``), applied after
+ECO 1's to a copy of ``rtl/``. Each rests on the power report of release 2.0's layout
+(``make g133-power-report``): during the BIST run, which sets the peak load, the fabric is held
+in reset with its clocks running, and every register but the route table's took its clock in
+every cycle. Flip-flop clock pins and the leaf buffers of the clock trees were most of the
+logic's share, and in idle (links up, no packets) the clock trees and the registers' clock
+pins were 21.2 of 21.5 mW.
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+Each group is clocked through the ``clock_gate`` wrapper (``sg13g2_slgcp_1``, a latch-based
+gate with a test enable). The enable is an OR of register outputs of the group's own clock
+domain, with at most a 4-bit compare or a state compare in front, so no enable crosses a clock.
+Flop counts are from the synthesized netlist of the patched copy: 3,666 flops sit behind the
+27 new gates and 1,536 route-table entries behind their own gates, and the rest stay ungated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 8 42
+
+   * - group
+     - registers
+     - clock
+     - flops
+     - enable
+   * - reader (x4)
+     - the ingress reader but its accept flags, and the four queues' read pointers
+     - core
+     - 604
+     - state not SELECT, or a queue not empty
+   * - node (x4)
+     - the crossbar node
+     - core
+     - 444
+     - a reader active, or the node's request, grant, busy, header or output valid
+   * - egress write (x4)
+     - the egress writer's write register, ring address and commit count
+     - core
+     - 268
+     - the node's output valid, the write enable or the last-word flag
+   * - read data, core side (x8)
+     - ingress port B and egress port A read-data registers
+     - core
+     - 256
+     - the macro read registered (``men`` and ``ren`` of the functional or BIST pins)
+   * - core registers
+     - ``u_regs``
+     - core
+     - 291
+     - a request or response of either register port, a BIST start, a node event
+   * - register front end
+     - ``u_front``
+     - core
+     - 94
+     - a request, access, pending read or response
+   * - ingress write (x4)
+     - the ingress writer, the four queues' storage and write pointers
+     - port
+     - 1,188
+     - a header valid, an open slot, a pending lookup or push, a write, a slot release
+   * - port registers
+     - ``u_port_regs``
+     - port
+     - 521
+     - a request, access, pending route access or response, or one of the 28 counter events
+
+A closed gate skips only edges at which its registers would load their own value, with three
+exceptions that nothing reads: the node's latency counter, its request priority and age
+registers, and its output data register hold while the node is idle, and each is reloaded
+before it is read again. Every gate is also open while the pin reset of its domain holds.
+In silicon an asynchronous reset needs no clock, but a two-state simulation that starts
+registers at random values sees no falling edge on a reset that starts low, and registers
+behind a closed gate would then never reset. The term costs nothing in BIST or idle, where the
+pin resets are high.
+
+What stays ungated:
+
+- the synchronizers, the clock switches and the reset controller, which must sample every cycle;
+- the BIST controller and collars, which run the BIST;
+- the readers' accept flags and the egress writers' credit and accept registers, which follow
+  other units every cycle;
+- ``link_rx`` and ``link_tx``, whose start conditions hold during reset (the next candidates,
+  about 1.4 mW in BIST);
+- ``spi_slave``, whose clock runs only during a frame.
+
+The route table keeps its gate per entry.
+
+Test, placement and timing of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate takes ``scan_en`` as its test enable, so in shift every flop sees the scan clock and
+the chains are those of release 2.0 with the gated flops in place. In capture the functional
+enables apply. The core-side read-data gates' enables are scan flops too, so in capture a
+read-data register may load the macro's output (about half the patterns), which capture
+patterns must take as unknown, as they had to in release 2.0, where those registers loaded
+every cycle.
+
+The gates are placed by their registers, and each large gated branch is levelled with its
+tap: before the taps are balanced, the gate's clock pin moves up its own tree to the net whose
+arrival brings the mean of its registers level with the tap's free registers. The move never
+passes the designed trunk, so a gate stays below its tap's delay buffers. On the port tree there
+are five new gates: one ingress-write gate in each tile and the port-register gate in the west
+arm. The port-side read-data registers stay ungated. A gate below a clock switch put its
+registers after the rest of the port clock's, and with the SRAM clock lead the ``port_clk``
+skew went to 0.8 ns in the first layouts. The SRAM clock lead never crosses a gate, so the macro
+pins stay the earliest ``port_clk`` sinks. The trunks above the gates keep their double width,
+and the ``port_clk`` limits (insertion 3.5 ns, skew 0.6 ns) apply to the gated leaves as to the
+rest.
+
+The gate's latch takes its clock one or two buffer levels above its registers, so an enable
+has one 7.5 ns cycle less that difference and the latch's setup. The longest enables are the
+node's, whose four reader terms travel from the tiles to the centre, and the egress writer's,
+whose output valid comes over the bus that the node's data take in one cycle. Both are timed as
+clock-gating checks in every mode at both corners. The port-side enables have 20 ns.
+
+After a reset every gated group opens in time for an access in its first cycle. The reader
+opens when a descriptor becomes visible and acts at the next edge, as before. The node opens
+with its reader's term, which is high in every cycle in which the reader drives a request. The
+egress writer opens with the node's output valid, the ingress writer with its header valid or a
+slot release, the register groups with the valid of their handshake, and the read-data
+registers at the edge after the read. During the BIST run the fabric groups are closed, and the
+read-data gates open at each BIST read, because their enable registers have no reset.
+
+Reset pins
+~~~~~~~~~~
+
+The Liberty fan-out limit of 8 holds for reset nets too, so a tree of B buffers reaches at most
+about 7B plus 8 for each source. Release 2.0 had 6,673 reset pins. Release 2.1 takes the
+asynchronous reset off registers whose value is never used before it is written, 4,580 pins
+remaining, which need about 645 buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - registers
+     - pins
+     - why no reset is needed
+   * - route-table entries
+     - 1,536
+     - cleared through their own gates while the port reset holds: a register of the table holds
+       every gate open and the write data at 0, and the port reset needs two ``port_clk`` edges
+       to release, so every entry reads 0 after ``rst_n``
+   * - route-table read index
+     - 32
+     - loaded with its pending flag, used only while it is set
+   * - node request priority and age, latency counters
+     - 224
+     - used only with the request valid, or reloaded at each grant
+   * - ingress writer slot, base, address, beat count, priority, egress, descriptor
+     - 148
+     - loaded at the slot's start, used only while the slot is open or the route is valid
+   * - reader offer priority, slot and word-1 address
+     - 56
+     - loaded at the offer, used only while it stands
+   * - register address and data holding registers
+     - 101
+     - used only with their request's valid
+
+Registers that drive SRAM address or data pins, the BIST collars and controller, the
+synchronizers and every register that a register read can show keep their reset.
+
+The ingress reader
+~~~~~~~~~~~~~~~~~~
+
+In state SELECT the reader of releases 1.0 to 2.0 loaded its stream address and drove the
+macro's port B address from the head of the offered queue, or of queue 0 when no head was
+valid, in every cycle. An empty queue's head is the slot that the port side writes next, so a
+core register sampled changing data and the address pins toggled with nothing to read. The
+reader of release 2.1 updates the address only when it has a candidate, and otherwise drives the
+address of its last read, with the memory enable low as before. Every read is unchanged.
+
 Power
 -----
 

@@ -15,6 +15,7 @@ NAME_CLASSES = [
     (r"^clkload\d+$", "clock tree buffer"),
     (r"^(fanout|load_slew|max_cap|max_length|wire|split)\d+$", "electrical repair buffer"),
     (r"^(rebuffer|gate_clone|clone)\d+$", "timing repair buffer"),
+    (r"^remap\d+$", "timing repair remap"),
     (r"^scan_lockup_\d+_\d+(_tie)?$", "scan lockup"),
     (r"^scan_out_mux_\d+$", "scan output mux"),
     (r"^_\d+_$", "synthesis logic"),
@@ -22,7 +23,8 @@ NAME_CLASSES = [
 
 # classes whose cells the flow inserted after synthesis
 INSERTED = ["hold buffer", "reset tree buffer", "clock trunk buffer", "clock delay buffer", "clock tree buffer",
-            "SRAM clock lead buffer", "electrical repair buffer", "timing repair buffer", "timing repair resize",
+            "SRAM clock lead buffer", "electrical repair buffer", "timing repair buffer", "timing repair remap",
+            "timing repair resize",
             "scan lockup", "scan output mux", "tie cell", "antenna", "filler"]
 
 # classes outside the standard-cell area

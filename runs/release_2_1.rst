@@ -1,0 +1,125 @@
+Release 2.1, power and area recovery on the 133 MHz grade
+=========================================================
+
+Release 2.1 is the function of release 2.0 (``rtl/`` with ``eco/series``) with the patches of
+``lp/series`` on top, laid out again from synthesis at 7.5 ns in release 2.0's outline, pad
+ring, pin order, floorplan and grid. ``make lp-TARGET`` runs any target of the release in
+``build/g133lp``. Its sign-off configuration is ``signoff/vergennes_133_lp.toml``, which
+includes the locked limits of the grade with two goals of its own: the BIST run's power at
+most 122 mW and the cell area at most 880,000 um2.
+
+Targets
+-------
+
+These were set before the release's whole run. The last three are the project's own and are
+measured against release 2.0 by the same report (``make g133-power-report`` and ``make
+lp-power-report``) and the reset survey; ``make lp-release-targets`` judges them, and ``make
+release-targets-bad`` shows it failing release 2.0 against itself.
+
+=====================================  ==============================  =====================
+target                                 bound                           kind
+=====================================  ==============================  =====================
+every limit of the 133 MHz grade       as in the grade                 locked
+``power_mw``, the BIST run             at most 122 mW                  locked goal
+``cell_area_um2``                      at most 880,000 um2             locked goal
+idle power                             at most 0.75 x release 2.0's    own
+sustained-traffic power                at most release 2.0's           own
+reset-tree buffers                     at most 697                     own
+=====================================  ==============================  =====================
+
+Measured first
+--------------
+
+``make g133-power-report`` measures a final layout at the slow corner in three windows of the
+bench on the final netlist (zero delay): the BIST run between the first and the last status
+read that saw BUSY (60.7 to 137.8 us), idle links after reset and the route-table load (the
+traffic run while the counters are cleared over SPI, 47.0 to 142.6 us, with no packet frame on
+any link), and the line-rate part of the traffic run (220.1 to 272.5 us, every link busy for at
+least 97% of it). Each window is found from an RTL run of the same bench with an observer of
+the pins, and the gate run must agree with it event for event. The BIST figure adds the
+sign-off's 9.35 mW per SRAM. The same report classes every cell of the layout by the step that
+put it there. On release 2.0's layout:
+
+=============================  ========  ========  =========
+mW, release 2.0                BIST      idle      traffic
+=============================  ========  ========  =========
+clock network                  11.748    11.147    11.115
+registers                      7.688     10.014    10.939
+combinational                  0.490     0.094     0.586
+SRAMs, their Liberty           27.244    0.015     0.352
+pads                           0.059     0.235     20.151
+SRAMs, hand figure             74.800    -         -
+total                          122.029   21.505    43.142
+=============================  ========  ========  =========
+
+Idle was almost all clock: the trees and the registers' clock pins took 21.2 of 21.5 mW. This
+method reads 9.6 mW less in the BIST run than the sign-off's (131.6 mW), all of it in the
+cells other than the SRAMs, so each release is compared with the other by one method, never
+one method's figure with the other's limit.
+
+Plan and review
+---------------
+
+The specification's section "Clock gating and reset pins (release 2.1)" is the plan. A review
+from the specification and the plan alone found L1 to L10 (design review), three of them
+medium: the read-data gates must open during BIST although the fabric is held (L1), registers
+that drive SRAM pins must keep their reset (L2), and the idle goal needed a measured baseline
+(L3). The patches follow the fixed plan.
+
+Layouts
+-------
+
+=======  ==============================================================  =======  =======  ======  ======  ========
+run      change                                                          area,    hold     setup,  hold,   port_clk
+                                                                         um2      buffers  ns      ns      skew, ns
+=======  ==============================================================  =======  =======  ======  ======  ========
+lp-0     the patches on release 2.0's flow                               944,032  4,914    -0.104  0.110   -
+lp-1     core taps and gated branches levelled, packed reset trees,      -        -        0.009   -       0.815
+         hold trim
+lp-2     gated branches stop at the designed trunk, shared tie cells     -        -        -0.178  -       0.897
+lp-3     port-side read-data registers ungated                           880,158  1,185    0.322   0.023   0.484
+lp-4     area recovery in the repair after the trees                     877,847  1,175    0.317   0.028   0.484
+=======  ==============================================================  =======  =======  ======  ======  ========
+
+Setup and hold are ``make lp-timing-final`` at the slow and the fast corner; a dash is a figure
+that was not taken for a layout that was not kept. lp-0 met the BIST goal at once (117.5 mW by
+the sign-off's method) but added 4,914 hold buffers: every gate with more registers than a
+leaf cluster got a tree of its own, which the tree builder does not balance against the tap's
+free registers, so the gated registers came 0.5 to 0.9 ns late. Its hold repair also hid a
+crossing that the constraints did not cover: the port-side read-data gates' enable registers
+sample the BIST pins, which come from ``core_clk`` (review L4), and lp-2 showed it as a setup
+miss of 0.178 ns on a ``port_clk`` path. lp-1 and lp-2 levelled the gated branches, but a gate below a clock switch
+still put its registers after the rest of the port clock's, and the SRAM lead then took the
+``port_clk`` skew over its budget. lp-3 leaves the port-side read-data registers ungated, which
+removes both the crossing and the late branch.
+
+Hold at its cause
+-----------------
+
+Release 2.0's hold missed after routing at the slow corner, which points at clock skew. The
+``core_clk`` taps had never been levelled (only ``port_clk``'s were): the centre tap, which
+drives 1,456 sinks from one buffer below the root, arrived at 2.03 ns at placement against
+2.62 to 3.26 ns for the H taps. The repair after the trees filled that skew with hold buffers,
+whose delay came out 0.18 to 0.48 ns shorter once routed, and every end that failed hold after
+routing was launched from the centre tap. The release's flow levels the core taps with delay
+buffers, as the port taps were, levels each large gated branch with its tap, repairs on a fresh
+extraction of the routed layout, and then removes every hold buffer whose removal keeps every
+end at 0.03 ns or more in all six scenes (``flow/hold_trim.tcl``). On release 2.0's netlist
+alone this took the final layout from 3,045 to 727 hold buffers.
+
+``make hold-paths`` classes each hold buffer by the end it serves:
+
+================  ===========  ===========
+class             release 2.0  release 2.1
+================  ===========  ===========
+SRAM inputs       1,541        751
+into logic        476          189
+scan shift        299          110
+across branches   617          83
+input ports       39           23
+same branch       23           19
+clock switches    50           0
+total             3,045        1,175
+================  ===========  ===========
+
+The SRAM inputs keep most: the macro's hold time is 0.88 ns at the slow corner.
