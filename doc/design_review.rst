@@ -305,7 +305,8 @@ and the layout did about each.
        registers must load at every BIST read, with the fabric held in reset for the whole run.
        An enable register reset by the fabric reset would fail all eight memories.
      - medium
-     - The read-data enables take ``rst_n`` alone, and the specification says so.
+     - The read-data enable registers have no reset, so BIST never holds them, and the
+       specification says so.
      - ``+test=bist`` and ``+test=bist_fault`` on the RTL, gate-level BIST on the final netlist
        at zero delay and with fast and slow SDF
    * - L2
@@ -320,27 +321,31 @@ and the layout did about each.
        idle saving is 23%, short of a quarter.
      - medium
      - Release 2.0's idle power was measured first on its final layout (``make
-       g133-power-report``, 21.5 mW), and release 2.1 is measured the same way.
+       g133-power-report``, 21.5 mW), and release 2.1 the same way: 10.5 mW (lp-4).
      - ``make lp-release-targets``
    * - L4
      - The port-side read-data enable samples the BIST pins, which come from the core domain,
        on a register that runs on ``port_clk`` outside BIST.
      - low
-     - The BIST pins change only while the switch selects ``core_clk`` and the port-side
-       fabric is held; the sign-off's crossing check judges the path.
-     - sign-off ``crossings``
+     - The first layouts showed the path as a 0.178 ns setup miss on ``port_clk`` that the
+       constraints did not cover. The port-side read-data registers stay ungated in the patches
+       (see L6), so no enable samples across clocks.
+     - sign-off ``crossings`` and ``slack``
    * - L5
      - "About 4,900 pins" needs at least 700 buffers at fan-out 8, over the 697 goal, and the
        goal rests on the route table's removal alone.
      - low
-     - The patches leave 4,580 pins; the reset survey counts buffers per tree and in total.
+     - The patches leave 4,580 pins, and the packed trees take 694 buffers (lp-4); the reset
+       survey counts buffers per tree and in total.
      - ``make lp-reset-chains``, ``make lp-release-targets``
    * - L6
      - The read-data gate below each clock switch adds its delay to the deepest ``port_clk``
        sinks, and skew has 0.212 ns left (0.6 - 0.388).
      - low
-     - Large gated branches are levelled with their tap's free registers by moving the
-       gate up its tree before the taps are balanced; the clock report gives the figure.
+     - Confirmed on the layout: with a gate below each switch the skew was 0.815 to 0.897 ns.
+       The port-side read-data registers stay ungated, and large gated branches elsewhere are
+       levelled with their tap's free registers by moving the gate up its tree; the skew is
+       0.484 ns and the insertion 2.398 ns (lp-4).
      - ``make lp-clock-report``; sign-off ``clocks``
    * - L7
      - At fan-out 8 a gate drives at most 64 flops through one buffer level, so large groups

@@ -25,6 +25,13 @@ Release 2.0 is the 133 MHz grade: the release 1.1 function, laid out again from 
 the same die, pad ring and pin order, with the core clock at 7.5 ns. ``make g133-signoff``
 writes its views into ``build/g133/handoff/``. It reads the same ``ID`` register too.
 
+Release 2.1 is release 2.0 with its power and area recovered: clock gates on eight register
+groups, no reset on registers that are never read before they are written, and the ingress
+reader's address held while it has nothing to read. It is laid out again from synthesis in the
+same die, pad ring and pin order, at the same clocks, and behaves the same at every pin and
+register. ``make lp-signoff`` writes its views into ``build/g133lp/handoff/``. It reads the
+same ``ID`` register as well.
+
 .. list-table::
    :header-rows: 1
 
@@ -51,6 +58,19 @@ writes its views into ``build/g133/handoff/``. It reads the same ``ID`` register
        more at 133.3 MHz, because its port-clock handshakes last the same time). The netlist, its scan chains
        and their order are new (still 16 chains on the same pins), so scan capture patterns
        must be generated from the release 2.0 netlist.
+   * - 2.1
+     - The release 2.0 function with clock gates, fewer reset pins and the reader's idle
+       address held, from a new layout.
+     - none: pins, clocks, budgets and registers as in release 2.0; less power (see
+       "Power")
+     - The netlist and its scan chains are new (still 16 chains on the same pins), so capture
+       patterns must be generated from the release 2.1 netlist. Every clock gate takes
+       ``scan_en`` as its test enable, so shift is unchanged; in capture the gates follow their
+       functional enables, and the core-side read-data registers load only where their
+       scanned enable is 1. Route-table entries have no asynchronous reset: they are cleared
+       through their clock gates while ``rst_n`` is low and ``port_clk`` runs, so a test that
+       checks the table after reset must give ``rst_n`` at least two ``port_clk`` edges, as
+       the reset section asks anyway. The BIST run is unchanged.
 
 Pads
 ----
@@ -362,6 +382,42 @@ pads of their four pads each. The IOVDD and IOVSS pads feed neither net. The cur
 figure covers every supply wire and via and the Metal1 rail inside every cell, with the width
 of the cell's own rail (0.44 um). The worst ratio of each layer is in the hand-off's
 ``peak_load/current_density.rpt``.
+
+Power
+-----
+
+Power at the slow corner (1.08 V, 125 C) from the bench's activity on the final netlist, by the
+project's power report on release 2.0's layout (g133-1) and release 2.1's (lp-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - release 2.0
+     - release 2.1
+   * - idle: links up, route tables loaded, no packets
+     - 21.5 mW
+     - 10.5 mW
+   * - sustained traffic: all four links at line rate, 256-byte payloads
+     - 43.1 mW
+     - 34.3 mW
+   * - all-memory BIST run, report's method
+     - 122.0 mW
+     - 113.1 mW
+   * - all-memory BIST run, sign-off's method
+     - 131.6 mW
+     - 117.0 mW
+   * - peak load, 1.25 times the BIST run (sign-off's method)
+     - 164.5 mW
+     - 146.3 mW
+
+The traffic figures include 20.2 mW of output pad power into the 10 pF board load that the
+constraints assume on every output. Both BIST figures charge each SRAM a write on both ports
+in every core cycle (9.35 mW), because the SRAM's Liberty gives no energy for its BIST pins, so
+they are upper estimates. The two methods differ by 9.6 mW (release 2.0) and 3.9 mW (release
+2.1) in the BIST run, all of it in the cells other than the SRAMs, so releases are compared by
+one method at a time. Release 2.1's supply figures
+at the peak load are in the specification's power section.
 
 Known limitations
 -----------------

@@ -853,6 +853,40 @@ The grade of release 2.0 has the same grid and pads. Its BIST run at 133.3 MHz t
 a VSS cell rail by port 2's egress buffer, near the 0.75 that scaling release 1.0's figure
 predicts, and the worst drop at the peak load is 1.312% on VDD.
 
+Release 2.1 has the same grid and pads. Its BIST run takes 117.0 mW by the sign-off's method,
+with the same 9.35 mW per SRAM, against 131.6 mW in release 2.0, and the cell area is
+877,847 um2 against 903,577 um2. The power report (``make lp-power-report``, the slow corner,
+the bench's activity on the final netlist) gives each workload by the same method in both
+releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - window
+     - release 2.0
+     - release 2.1
+   * - BIST run, SRAMs at 9.35 mW each
+     - first to last status read that saw BUSY
+     - 122.0 mW
+     - 113.1 mW
+   * - idle links after reset and the route-table load
+     - the counter clear of the traffic run
+     - 21.5 mW
+     - 10.5 mW
+   * - sustained traffic, all four links at line rate
+     - the line-rate part of the traffic run
+     - 43.1 mW
+     - 34.3 mW
+
+The idle and traffic figures use the SRAMs' own Liberty energies. The BIST run still draws the
+most, so the peak load stays 1.25 times the BIST run, now 146.3 mW by the sign-off's figure. At
+that load the worst static drop is 1.181% on VDD and 0.990% on VSS, and the worst current is
+0.657 of half the limit, on a TopMetal1 VDD strap by the east VDD pad at (2479.94, 1001.50) um;
+the worst cell rail is 0.643, a VSS rail by port 2's egress buffer (``make peak-load`` on the
+sign-off's IR analysis of the final layout). Every reset of release 2.1 is still a balanced tree,
+now packed to the fan-out limit of 8: 694 buffers for 4,580 reset pins, against 1,395 for 6,673.
+
 Known limitations
 -----------------
 

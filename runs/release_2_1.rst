@@ -123,3 +123,103 @@ total             3,045        1,175
 ================  ===========  ===========
 
 The SRAM inputs keep most: the macro's hold time is 0.88 ns at the slow corner.
+
+Before and after
+----------------
+
+Release 2.0 is its final layout (g133-1, the one that g133-signoff-1 and -2 signed off) and
+release 2.1 is lp-4, the layout of lp-signoff-1. Power is the power report's, at the slow
+corner:
+
+=======================  =================  =================  =================
+mW, 2.0 -> 2.1           BIST               idle               traffic
+=======================  =================  =================  =================
+clock network            11.748 -> 6.887    11.147 -> 6.059    11.115 -> 7.073
+registers                7.688 -> 3.694     10.014 -> 4.128    10.939 -> 6.183
+combinational            0.490 -> 0.430     0.094 -> 0.075     0.586 -> 0.559
+SRAMs, their Liberty     27.244 -> 27.244   0.015 -> 0.015     0.352 -> 0.352
+pads                     0.059 -> 0.067     0.235 -> 0.243     20.151 -> 20.159
+SRAMs, hand figure       74.800 -> 74.800   -                  -
+total                    122.029 -> 113.122 21.505 -> 10.519   43.142 -> 34.325
+=======================  =================  =================  =================
+
+The gates took the clock trees' leaves and the registers' clock pins out of the BIST run and of
+idle: by unit, the tree buffers fell from 9.85 to 4.91 mW in the BIST run, and the queues,
+readers, nodes and register files from 2.7 mW to under 0.3 mW. The link units and the collars,
+which stay ungated, are unchanged. By the sign-off's method the BIST run went from 131.6 to
+117.0 mW.
+
+Cells of the final layout by class (``census.rpt`` of each power report):
+
+==========================  ===============  ===============
+class                       2.0 cells, um2   2.1 cells, um2
+==========================  ===============  ===============
+hold buffer                 3,045   33,790   1,175   17,133
+timing repair buffer        5,193   35,776   4,886   32,808
+timing repair resize        325     10,603   295     5,775
+timing repair remap         0       0        26      243
+clock tree buffer           1,399   27,641   1,531   29,765
+clock trunk and delay       142     2,914    144     2,943
+SRAM clock lead buffer      5       73       4       58
+reset tree buffer           1,376   12,619   597     4,781
+electrical repair buffer    427     3,631    356     3,317
+tie cell                    1,331   9,660    734     5,327
+clock gate (RTL)            528     16,286   555     17,119
+synthesis logic             23,379  218,795  23,666  220,508
+synthesis register          8,358   530,766  8,457   537,053
+standard cells              45,570  903,577  42,491  877,847
+==========================  ===============  ===============
+
+The census counts 597 cells named by the reset-tree builder; the reset survey counts 694
+buffers on the reset nets, repair buffers on them included, and that is the figure that the
+target judges (1,395 in release 2.0). The gates' enables and the route table's clear cost about
+1.7k um2 of logic and 6.3k um2 of registers; the hold buffers (16.7k um2), the tie cells (4.3k,
+shared by up to eight loads with no buffer on a constant net), the reset trees (7.8k) and the
+area recovery after the trees (2.4k at that stage) more than pay for it.
+
+Timing by path class, ``make g133-timing-final`` against ``make lp-timing-final`` (worst slack in
+ns over func and bist, shift where it is lower):
+
+=============================  ======  ===========  ===========
+path class                     corner  2.0          2.1
+=============================  ======  ===========  ===========
+SRAM read, setup               slow    0.274        0.317
+SRAM inputs, setup             slow    1.320        1.171
+logic, register to register    slow    0.705        0.527
+output setup (link pins)       slow    >2.0         1.701
+SRAM inputs, hold              fast    0.127        0.039
+logic, hold                    fast    0.123        0.028 (shift)
+reset recovery                 slow    3.923        4.019
+reset removal                  fast    0.235        0.431
+=============================  ======  ===========  ===========
+
+Hold now keeps what the trim leaves (0.03 ns at every end on its own extraction); the sign-off's
+hold with 5% OCV is 0.026 ns. The SRAM clock lead is 0.404 to 0.517 ns routed at the slow corner
+(``make lp-sram-budget``), the worst read keeps 0.317 ns, and hold into the macros 0.039 ns at
+the fast corner. ``port_clk`` insertion is 2.398 ns and its skew 0.484 ns (``make
+lp-clock-report``), against 2.271 and 0.388 ns in release 2.0: the gated port-side groups come
+level with their taps, and the SRAM pins stay the earliest sinks.
+
+Reset trees (``make lp-reset-chains``, recovery at the slow corner and removal at the fast one):
+
+=================================  =====  =======  =====  ======  ========  =========
+source                             reset  buffers  depth  serial  recovery  removal
+                                   pins                           slow, ns  fast, ns
+=================================  =====  =======  =====  ======  ========  =========
+``u_rst_n_pad``                    6      2        1      0       7.029     none
+``u_core_rst_sync.stage2``         128    23       2      0       6.388     0.431
+``u_port_rst_sync.stage2``         172    28       2      0       18.380    0.546
+``u_spi_rst_sync.stage2``          32     5        2      0       19.281    0.442
+``u_resets.core_regs_rst_q``       802    119      3      0       6.070     0.558
+``u_resets.counters_rst_q``        448    85       8      2       18.046    0.433
+``u_resets.fabric_core_rst_q``     896    131      4      1       6.115     0.539
+``u_resets.fabric_port_rst_q``     2096   300      3      0       17.882    0.786
+``u_mbist.hold_req_q``             0      1        0      0       none      none
+=================================  =====  =======  =====  ======  ========  =========
+
+Every reset is a tree (``reset chains: no chain and no deep tree``). The counters' deepest path
+passes eight buffers: two electrical-repair buffers between ``counters_rst_q`` and the port
+registers' bypass mux, and five placement buffers in a row behind that mux. The tree builder
+finds a bypass mux only on its source's own net, so with the repair buffers in between it left
+that branch as placement had buffered it. Recovery there is 18.0 ns, and the branch stays a
+listed weakness of the builder.

@@ -50,3 +50,11 @@ g133-signoff-1,eco1,make g133-signoff from a fresh clone with --record,all,0.274
 ci-clean-5,,.ci/run from a fresh clone,,,,,,,,,,grade_133.rst
 g133-signoff-2,eco1,make g133-signoff after g133-signoff-1 in the same clone,all,0.274,0.000,0.123,0,0,903577,32665,51,grade_133.rst
 ci-clean-6,,.ci/run from a fresh clone,,,,,,,,,,grade_133.rst
+g133-power,eco1,power report and cell census of release 2.0's final layout (make g133-power-report),all,,,,,,903577,,,release_2_1.rst
+lp-0,lp,the release 2.1 patches on release 2.0's flow (make lp-eco),all,-0.104,,0.110,,0,944032,33104,,release_2_1.rst
+lp-1,lp,"core taps and gated branches levelled, packed reset trees, hold trim",all,0.009,,,,,,33104,,release_2_1.rst
+lp-2,lp,"gated branches below the designed trunk only, shared tie cells",all,-0.178,,,,,,33104,,release_2_1.rst
+lp-3,lp,port-side read-data registers ungated,all,0.322,0.000,0.023,0,0,880158,33110,,release_2_1.rst
+lp-4,lp,area recovery in the repair after the trees (make lp-eco at 8 threads),all,0.317,0.000,0.028,0,0,877847,33110,,release_2_1.rst
+lp-record,lp,partial sign-off of lp-4 with --record (every check but coverage mutants drc lvs),all,0.318,0.000,0.026,0,0,877847,33110,,release_2_1.rst
+releases-main,,make releases in the working build with the release 2.1 scripts,all,,,,,,,,,release_2_1.rst
