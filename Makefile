@@ -29,7 +29,11 @@ LEF_FILES := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/
 # folder of its own, which read the release's.
 SDC_DIR   ?= constraints
 SDC_FILES := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc)) /opt/signoff/sdc.tcl
-NETLIST   := $(BUILD)/synth/$(TOP).v
+# The layout always starts from synthesis. The own checks set NETLIST to the
+# final netlist, which must not reach the layout stages' inputs, or a check
+# that needs the final timing would lay the chip out again from it.
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+NETLIST   := $(SYNTH_NETLIST)
 # the final layout that the own checks and the hand-off read
 FINAL_DIR ?= $(BUILD)/final
 PYTHON_EXE ?= python3
@@ -63,14 +67,14 @@ all: gds clock-report check-floorplan
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SLOW_LIBS),$(RTL_FILES) $(ROUTE_DEPTH), \
 	    SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=$(SDC_DIR)/func.sdc $(SYNTH_COMMAND) && \
-	    $(call count_logic_cells,$(NETLIST),$(BUILD)/synth/cell_count.txt) && \
+	    $(call count_logic_cells,$(SYNTH_NETLIST),$(BUILD)/synth/cell_count.txt) && \
 	    cat $(BUILD)/synth/cell_count.txt)
 
 # layout stages, each from the database of the one before
-LAYOUT_ENV = NETLIST=$(NETLIST) MODE_SDC=$(SDC_DIR)/func.sdc STAGE_OUT=$(BUILD)/$(1)
+LAYOUT_ENV = NETLIST=$(SYNTH_NETLIST) MODE_SDC=$(SDC_DIR)/func.sdc STAGE_OUT=$(BUILD)/$(1)
 
 floorplan: synth
-	$(call stage,floorplan,$(NETLIST) $(SDC_FILES) flow/config.mk flow/load.tcl flow/floorplan.tcl \
+	$(call stage,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/load.tcl flow/floorplan.tcl \
 	    flow/scan_replace.tcl flow/checks.tcl $(LEF_FILES),, \
 	    $(call LAYOUT_ENV,floorplan) START_DB= $(LAYOUT_COMMAND) flow/floorplan.tcl)
 
@@ -154,15 +158,19 @@ CELL_GDS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell
                $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(KIT_SRAM)/gds/$(SRAM).gds
 FILL_KEEP_OUT := sg13g2_IOPad sg13g2_Corner bondpad RM_IHPSG13
 
+# a release's own fill passes (scripts/fill_gds.py --passes); empty keeps the
+# defaults, and the stage's settings with them
+FILL_OPTIONS ?=
+
 gds: eco
-	$(call stage,gds,$(BUILD)/final/final.def scripts/merge_gds.py scripts/fill_gds.py $(CELL_GDS) $(LEF_FILES),, \
+	$(call stage,gds,$(BUILD)/final/final.def scripts/merge_gds.py scripts/fill_gds.py $(CELL_GDS) $(LEF_FILES),$(strip $(FILL_OPTIONS)), \
 	    die=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $(BUILD)/final/final.def) && \
 	    PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	        -rd width=$$die -rd height=$$die -rd output=$(BUILD)/gds/sealring.gds && \
 	    $(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/final.def --lef $(LEF_FILES) --gds $(CELL_GDS) \
 	        --map $(PLATFORM_DIR)/sg13g2.map --seal $(BUILD)/gds/sealring.gds --out $(BUILD)/gds/merged.gds && \
 	    $(PYTHON_EXE) scripts/fill_gds.py --gds $(BUILD)/gds/merged.gds --out $(BUILD)/final/$(TOP).gds \
-	        --keep-out-cells $(FILL_KEEP_OUT))
+	        --keep-out-cells $(FILL_KEEP_OUT) $(FILL_OPTIONS))
 
 # Supply current density and IR drop at the peak load, from the sign-off's IR
 # analysis, which must have run at the power of the BIST run.

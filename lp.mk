@@ -17,7 +17,14 @@ LP_VARS = BUILD=$(LP_BUILD) SDC_DIR=constraints/grade_133 RTL_FILES="$(LP_RTL)" 
     RESET_CHAINS_REQUIRE_TREES=1 ROUTED_PICTURE=runs/routed_133_lp.png QUEUE_HEAD_SAMPLERS= \
     SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate sram-budget power-report release-targets" \
     RESET_TREE_PACKED=1 CORE_TAP_BALANCE=1 CLOCK_GATES_BY_SINKS=1 HOLD_TRIM=1 \
-    PLACE_AREA_RECOVERY=1 REPAIR_AREA_RECOVERY=0.3 MACRO_CLOCK_FANOUT=8
+    PLACE_AREA_RECOVERY=1 REPAIR_AREA_RECOVERY=0.3 MACRO_CLOCK_FANOUT=8 FILL_OPTIONS="$(LP_FILL)"
+
+# Denser Metal2 and Metal3 fill: with the default passes the 800 um window at
+# the core's centre held 24.91% of Metal2 and 24.76% of Metal3, under the
+# kit's 25% (M2Fil.h, M3Fil.h, whole run lp-signoff-1). A last pass of 1 um
+# squares, and 0.42 um gaps in the small passes of Metal3, reach the narrow
+# spaces between the routed wires there (runs/release_2_1.rst, fill).
+LP_FILL := --passes Metal2=1.5:0.42,1.5:0.42,1.5:0.42,1.0:0.42 --passes Metal3=4.0:1.2,1.5:0.42,1.5:0.42,1.0:0.42
 
 .PHONY: lp-src lp-src-copy
 

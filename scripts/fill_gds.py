@@ -25,6 +25,10 @@ METALS = {
     "TopMetal1": (126, [(8.0, 4.0)], 3.5, 25.0, 70.0),
     "TopMetal2": (134, [(8.0, 4.0)], 3.5, 25.0, 70.0),
 }
+# the kit's Metal1 to Metal5 fill rules (MnFil.a1, a2, b): the least and the
+# largest side of a fill shape, and the least space between fill shapes
+METAL_FILL_SIDE = (1.0, 5.0)
+METAL_FILL_GAP = 0.42
 FILL_DATATYPE = 22
 ACTIV, GATPOLY, CONT, NWELL, NBULAY, TRANS = (1, 0), (5, 0), (6, 0), (31, 0), (32, 0), (26, 0)
 ACTIV_LIMITS = (35.0, 55.0)
@@ -123,13 +127,38 @@ def insert_squares(layout, top, name, layer, passes, squares):
             layout.delete_cell(cell.cell_index())
 
 
+def passes_option(text):
+    """LAYER=SIDE:GAP,SIDE:GAP,... in um: a layer's passes instead of its
+    default ones, each inside the kit's fill rules."""
+    name, _, value = text.partition("=")
+    if name not in METALS or name.startswith("TopMetal"):
+        raise argparse.ArgumentTypeError(f"no passes of Metal1 to Metal5 named {name!r}")
+    passes = []
+    for item in value.split(","):
+        try:
+            side, gap = (float(part) for part in item.split(":"))
+        except ValueError:
+            raise argparse.ArgumentTypeError(f"{text!r}: a pass is SIDE:GAP, not {item!r}") from None
+        if not METAL_FILL_SIDE[0] <= side <= METAL_FILL_SIDE[1] or gap < METAL_FILL_GAP:
+            raise argparse.ArgumentTypeError(
+                f"{text!r}: {side}:{gap} breaks the fill rules (side {METAL_FILL_SIDE[0]} to "
+                f"{METAL_FILL_SIDE[1]} um, space at least {METAL_FILL_GAP} um)")
+        passes.append((side, gap))
+    return name, passes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--keep-out-cells", nargs="*", default=[],
                         help="cells kept free of all fill (pads, macros, bond pads)")
+    parser.add_argument("--passes", type=passes_option, action="append", default=[],
+                        help="LAYER=SIDE:GAP,... : a metal layer's fill passes in um, instead of its defaults")
     args = parser.parse_args()
+    for name, passes in args.passes:
+        layer, _passes, keep, low, high = METALS[name]
+        METALS[name] = (layer, passes, keep, low, high)
 
     layout = LAYOUT
     layout.read(args.gds)
