@@ -313,7 +313,8 @@ bypassed from ``rst_n``, the memory enables are held off and ``scan_en`` opens e
 There are 16 chains. Chain 4n + b enters at ``pn_rx_data[b]`` and leaves at ``pn_tx_data[b]``.
 The chains hold 530 or 531 registers each, 8,487 in all, as tabled in the specification's
 Test mode section, and 18 lockup latches join them where they pass from one clock tree to the
-next. A lockup latch adds no shift cycle.
+next. In release 2.1 they hold 530 to 532 registers each, 8,499 in all, with 17 lockup latches.
+A lockup latch adds no shift cycle.
 
 To shift:
 

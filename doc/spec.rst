@@ -454,6 +454,11 @@ chain  scan in            scan out           trees, in shift order  registers  l
 15     ``p3_rx_data[3]``  ``p3_tx_data[3]``  port, core, SPI        531        2
 =====  =================  =================  =====================  =========  ==============
 
+The table is release 1.0's. Release 2.1 is stitched again on its own layout, with the same pins
+and rules: 8,499 registers form 1 chain of 530, 11 of 531 and 4 of 532 (chains 0, 6, 8 and
+15), with 17 lockup latches (one on each chain but chain 1, which stays on one tree, and two on
+chains 13 and 14), as ``make lp-check-floorplan`` reports on the layout lp-4.
+
 The floorplan check traces every chain in the stitched layout from its scan-in pad. It fails
 unless there are 16 chains, each leaving at the pad of its own port and bit, every scan
 register is on exactly one of them, a lockup latch sits wherever a chain changes tree, and every

@@ -223,3 +223,112 @@ registers' bypass mux, and five placement buffers in a row behind that mux. The 
 finds a bypass mux only on its source's own net, so with the repair buffers in between it left
 that branch as placement had buffered it. Recovery there is 18.0 ns, and the branch stays a
 listed weakness of the builder.
+
+Whole runs
+----------
+
+lp-signoff-1 was ``make lp-signoff`` in a fresh clone at ``ca7de1a``, with an empty build and
+``HOME``, beside ``make releases`` and ``make g133-power-report`` in the same clone. It rebuilt
+lp-4 (final DEF sha256 ``87a02aca1876...``) and ended SIGNOFF FAIL: 29 checks passed, the
+record 19 of 19 among them, LVS 24 of 24, and DRC failed on density alone:
+
+::
+
+    M2Fil.h  window at (1200, 1200) um   24.910%  (at least 25%)
+    M3Fil.h  window at (1200, 1200) um   24.756%
+    M3Fil.h  window at (1200, 1600) um   24.783%
+
+Its own check ``sram-budget`` failed too, for a fault of the make files and not of the layout:
+the own checks run with ``NETLIST`` set to the final netlist, the floorplan stage took
+``NETLIST`` as its input, so the SRAM budget, which needs the final timing, laid the chip out
+again from the final netlist, and scan stitching failed on it. The other own checks had passed
+by then. In the same clone the three older releases rebuilt to their final DEFs.
+
+Fill
+~~~~
+
+Release 2.1's core-centre window holds less drawn Metal2 and Metal3 than release 2.0's. The fill
+script takes a layer's passes from ``--passes`` (each checked against the kit's fill width of 1
+to 5 um and space of 0.42 um, so ``Metal3=1.5:0.3`` is refused), and the release sets its own in
+``lp.mk``. Three sets were tried on lp-4's merged GDS, each measured with KLayout as the merged
+area of drawing and fill in every 800 um window stepped by 400 um (the tightest window is the
+one at (800, 800) to (1600, 1600) um, which the deck names by its centre):
+
+=====  ===============================  ===============================  ========  ========  ==========
+set    Metal2 passes (side:gap, um)     Metal3 passes                    Metal2    Metal3    global
+                                                                         window %  window %  M2 / M3 %
+=====  ===============================  ===============================  ========  ========  ==========
+none   3 x 1.5:0.42                     4.0:1.2, 2 x 1.5:0.5             24.910    24.756    36.9 / 47.8
+A      3 x 1.5:0.42, 1.0:0.42           4.0:0.42, 2 x 1.5:0.42           27.648    25.197    37.6 / 52.6
+B      3 x 1.5:0.42, 1.0:0.42           4.0:1.2, 2 x 1.5:0.42, 1.0:0.42  27.648    26.989    37.6 / 48.5
+C      3 x 1.0:0.42                     2 x 1.5:0.42, 1.0:0.42           not run   27.718    34.0 / 49.5
+=====  ===============================  ===============================  ========  ========  ==========
+
+"none" reproduces the three figures of lp-signoff-1. C broke the kit's least global
+Metal2 density of 35%, which the fill script checks, and its windows were not measured. B is
+the release's: the last pass of 1 um squares reaches the gaps between the routed wires, while
+A's tighter large squares only added fill where there was room already. B's densest windows
+are 44.8% (Metal2) and 55.1% (Metal3), under the kit's 75%. Releases 1.0, 1.1 and 2.0 keep the
+default passes.
+
+The layout stages now read the synthesis netlist only (``SYNTH_NETLIST``), and ``make
+lp-sram-budget NETLIST=build/g133lp/handoff/vergennes.v`` reused every stage in the working
+build.
+
+lp-signoff-2
+~~~~~~~~~~~~
+
+``make lp-signoff THREADS=8`` in a fresh clone at ``a3839db``, with an empty build and ``HOME``,
+from 10:31 to 11:47 UTC, beside ``make releases THREADS=6`` and ``make g133-power-report
+THREADS=4`` in the same clone. It laid lp-4 out again from synthesis to the same final DEF
+(sha256 ``87a02aca1876...``), filled it with set B (final GDS sha256 ``14dee11a9362...``) and
+ended::
+
+    PASS  lock         3 of 3 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          24 of 24 items passed
+    PASS  drc          3 of 3 items passed, 3286 s
+    PASS  goals        7 of 7 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS vergennes_133_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The goals' lines: ``power_mw`` 117.03 (at most 122), ``cell_area_um2`` 8.7785e+05 (at most
+8.8e+05), die area 7.6561e+06 um2, header 5 and crossing 68 core cycles, no wire on TopMetal1 or
+TopMetal2. DRC ran the kit's 863 rules with density and counted no marker; its notes list 701
+markers inside the kit's pad cells, where a bond pad meets its I/O cell, which it does not
+count, as in release 2.0. Timing, worst of every mode and corner: setup 0.318 ns (bist, slow,
+port 2's egress SRAM read), hold 0.026 ns (shift, fast, the SPI read-data register into its
+shift register). Drop at the BIST run's 117 mW: VDD 0.945%, VSS 0.792%. Coverage 98.1% of lines
+and 98.0% of branches; mutants 27 of 30 (90%) and 19 of 20 in control logic, with survivors 9
+(a crossbar grant event), 18 and 24 (test-mode enables of a clock gate and a reset bypass) and
+92 (the route table's read-index load). The bench's twelve runs took 19.9 s of simulation
+against the bench's 40 s; the check took 93 s of wall time while the rebuilds of the older
+releases shared the machine (42 s in lp-signoff-1).
+
+Every own check passed (``signoff: every check passed``): the hand-off (41 files, 437.3 MB,
+manifest at commit ``a3839db4e344``), the port-clock report (insertion 2.398 ns, skew 0.484 ns),
+current density at the peak load (worst 0.657 of half the limit, TopMetal1 VDD at (2479.94,
+1001.50) um; cell rails 0.643), drop at the peak load (VDD 1.181%, VSS 0.990%), the floorplan
+and scan rules (16 chains of 530 to 532, 8,499 flops, 17 lockup latches), the bench on the
+patched RTL, the four-state reset check, the BIST run and the scan shift zero-delay and with
+the fast and slow corners' delays (no class on the ingress macros), the reset survey, the
+clock-switch runs, the SRAM budget (lead 0.404 to 0.517 ns at slow), the power report and the
+release's targets::
+
+    target                           measured  bound
+    idle power                      10.519 mW  at most 0.75 x 21.505 mW  met
+    sustained-traffic power         34.325 mW  at most 1.00 x 43.142 mW  met
+    reset-tree buffers                    694  at most 697  met
+    BIST run the largest load      113.122 mW  above idle 10.519 and traffic 34.325 mW  met
+    release targets: all 4 met
+
+Beside it, in the same clone, the three older releases rebuilt to their final DEFs::
+
+    build/final/final.def: OK          (release 1.0, 37497472eff7...)
+    build/eco1_final/final.def: OK     (release 1.1, f0bbfb719ca5...)
+    build/g133/final/final.def: OK     (release 2.0, 3847a365845e...)
+
+The working build on this machine gave the same three at ``9f8a50c``. CI (``.ci/run`` in a fresh clone at ``a3839db``
+with an empty ``HOME``, ``THREADS=4``) passed all 11 steps in 1,116 s (ci-clean-8).

@@ -58,3 +58,11 @@ lp-3,lp,port-side read-data registers ungated,all,0.322,0.000,0.023,0,0,880158,3
 lp-4,lp,area recovery in the repair after the trees (make lp-eco at 8 threads),all,0.317,0.000,0.028,0,0,877847,33110,,release_2_1.rst
 lp-record,lp,partial sign-off of lp-4 with --record (every check but coverage mutants drc lvs),all,0.318,0.000,0.026,0,0,877847,33110,,release_2_1.rst
 releases-main,,make releases in the working build with the release 2.1 scripts,all,,,,,,,,,release_2_1.rst
+lp-signoff-1,lp,make lp-signoff from a fresh clone at ca7de1a (SIGNOFF FAIL: three density windows; own check sram-budget re-laid the chip),all,0.318,0.000,0.026,0,3,877847,33110,,release_2_1.rst
+ci-clean-7,,.ci/run from a fresh clone at 9f8a50c (11 of 11 steps in 1219 s),,,,,,,,,,release_2_1.rst
+fill-A,lp,fill passes A on lp-4's merged GDS (Metal2 27.648% / Metal3 25.197% in the centre window),,,,,,,,,,release_2_1.rst
+fill-B,lp,fill passes B on lp-4's merged GDS (Metal2 27.648% / Metal3 26.989% in the centre window),,,,,,,,,,release_2_1.rst
+fill-C,lp,fill passes C on lp-4's merged GDS (global Metal2 34.0% under the kit's 35%),,,,,,,,,,release_2_1.rst
+lp-signoff-2,lp,make lp-signoff from a fresh clone at a3839db (SIGNOFF PASS 30 checks; every own check passed),all,0.318,0.000,0.026,0,0,877847,33110,,release_2_1.rst
+releases-2,,make releases in the clone of lp-signoff-2 (three final DEFs OK),all,,,,,,,,,release_2_1.rst
+ci-clean-8,,.ci/run from a fresh clone at a3839db (11 of 11 steps in 1116 s),,,,,,,,,,release_2_1.rst

@@ -3,24 +3,52 @@
 Vergennes-SW is a four-port packet switch chip for rugged embedded multiprocessor boards, in
 IHP SG13G2. Each port is a 4-bit link with a frame strobe in each direction on the board's
 50 MHz clock, carrying packets with four priorities, a CRC-16 and link-level retry. Packets
-cross a 118 MHz crossbar (133.3 MHz in release 2.0) between eight 512x32 two-port SRAMs (an ingress and an egress buffer
+cross a 118 MHz crossbar (133.3 MHz in releases 2.0 and 2.1) between eight 512x32 two-port SRAMs (an ingress and an egress buffer
 per port). An SPI slave loads the route tables and reads the counters, and a memory BIST tests
 all eight SRAMs. The chip is one flat level, `vergennes`, with a 61-pad ring, taken to a sealed,
 filled GDS.
 
-![routed chip, release 2.0](runs/routed_133.png)
+![routed chip, release 2.1](runs/routed_133_lp.png)
 
-The picture is the routed chip of release 2.0, the 133 MHz grade (run g133-1). Release 1.0's is
-`runs/routed.png`, and release 1.1 differs from it by four gates, which do not show at that
-scale.
+The picture is the routed chip of release 2.1 (run lp-4, the layout of lp-signoff-1 and lp-signoff-2). Release
+2.0's is `runs/routed_133.png` and release 1.0's `runs/routed.png`; release 1.1 differs from
+1.0 by four gates, which do not show at that scale.
 
 ## Releases
 
 | release | what it is | sign-off run | commit | verdict |
 |---|---|---|---|---|
+| 2.1 | release 2.0 with its power and area recovered: clock gates on eight register groups, fewer reset pins, the ingress reader's idle address held, laid out again | lp-signoff-2 from an empty build (lp-signoff-1, at `ca7de1a`, failed DRC on fill density) | `a3839db` | SIGNOFF PASS; every own check passed in lp-signoff-2 |
 | 2.0 | the 133 MHz grade: the release 1.1 function laid out again from synthesis with `core_clk` at 7.5 ns | g133-signoff-1 from an empty build, g133-signoff-2 | `3b4a59b`, `c0a6ef3` | SIGNOFF PASS in both; every own check passed in g133-signoff-2 |
 | 1.1 | release 1.0 with ECO 1, the BIST switch-back handshake, made on release 1.0's routed database | eco1-1 from an empty build, eco1-2 | `add4d9c`, `49110e8` | SIGNOFF PASS; every own check passed in eco1-2 |
 | 1.0 | the first release | signoff-4, and signoff-5 with the new bench | `c91c307`, `add4d9c` | SIGNOFF PASS, every own check passed |
+
+**Release 2.1.** The function of release 2.0 with its power and area recovered, laid out again
+from synthesis in the same outline, pad ring, pin order, floorplan and grid at the same clocks.
+The RTL changes are the patches of `lp/series`, which `make` applies to a copy after ECO 1's,
+each with its reason from the power report of release 2.0's layout (`make g133-power-report`):
+clock gates through the `clock_gate` wrapper on eight register groups (3,666 flops, with
+`scan_en` as the test enable), no asynchronous reset on registers that are never read before
+they are written (6,673 reset pins down to 4,580), and the ingress reader's port B address held
+while it has nothing to read. The flow levels the core clock's taps (the cause of release 2.0's
+hold misses after routing) and each large gated branch, builds the reset trees packed to the
+fan-out limit, shares tie cells, recovers area on paths with spare slack, and removes every
+hold buffer that a fresh extraction shows to be spare. Each flow change is switched on by the
+release's own variables, so releases 1.0, 1.1 and 2.0 still rebuild to their final DEFs (`make
+releases`). `make lp-TARGET` runs any target on it in `build/g133lp` (run record
+`runs/release_2_1.rst`). The first whole run, `make lp-signoff` in a fresh clone at `ca7de1a`
+with an empty build and `HOME` (lp-signoff-1), ended SIGNOFF FAIL on DRC density alone: the 800
+um window at the core's centre held 24.91% of Metal2 and 24.76% of Metal3, against the kit's
+25%. Its SRAM budget check failed as well, because the own checks' final netlist reached the
+floorplan stage's inputs and the check laid the chip out again. Since `a3839db` the release
+fills Metal2 and Metal3 more densely (27.65% and 26.99% in that window) and the layout stages
+read the synthesis netlist only. The same run in a fresh clone at `a3839db` (lp-signoff-2)
+ended SIGNOFF PASS with 30 checks, the lock and the record (19 of 19) among them, and every own
+check passed, with the hand-off and its manifest. Beside it, in the same clone, the final DEFs
+of releases 1.0, 1.1 and 2.0 rebuilt byte-identical (sha256 `37497472eff7...`,
+`f0bbfb719ca5...`, `3847a365845e...`). CI (`.ci/run` in a fresh clone at `a3839db` with an
+empty `HOME`) passed 11 of 11 steps in 18.6 minutes; the commits after it change only records
+and documents.
 
 **Release 2.0.** The 133 MHz grade is the release 1.1 function (`rtl/` with `eco/series`
 applied) laid out again from synthesis in the same outline, pad ring, pin order, floorplan and
@@ -66,6 +94,36 @@ lock and the figure record (19 of 19) among them, and every own check passed. No
 bench failed on release 1.0, so it has no listed miss. `signoff/pending` is empty. CI (`.ci/run`
 from a fresh clone with an empty `HOME`) passed 8 of 8 steps in 6.8 minutes at `8732372` and in
 4.9 minutes at `b01886f`.
+
+## Targets and results, release 2.1
+
+Figures come from lp-signoff-2 (a whole run from an empty build at `a3839db`) unless the last
+column names another run. Its layout is lp-4, whose final DEF (sha256 `87a02aca1876...`) is the
+same in the working build and in the clones of lp-signoff-1 and lp-signoff-2. The project's own
+targets were set in the run record before the whole runs. Power, drop and current density rest on an upper bound for the SRAMs'
+BIST power and are estimates.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| power of the BIST run (sign-off's method) | at most 122 mW (release 2.0: 131.6 mW) | 117.03 mW (goal met) | lp-signoff-2 |
+| cell area | at most 880,000 um2 (release 2.0: 903,577 um2) | 877,847 um2 (goal met) | lp-signoff-2 |
+| idle power (power report) | at most 0.75 x release 2.0's 21.505 mW | 10.519 mW (-51%) | `make lp-release-targets`, lp-signoff-2 |
+| sustained-traffic power (power report) | at most release 2.0's 43.142 mW | 34.325 mW | `make lp-release-targets`, lp-signoff-2 |
+| BIST run the largest load | the peak load is 1.25 x the BIST run | 113.1 mW against 10.5 (idle) and 34.3 mW (traffic) by the power report | `make lp-release-targets` |
+| reset-tree buffers | at most 697 (release 2.0: 1,395) | 694 for 4,580 reset pins, every reset a tree | `make lp-reset-chains` |
+| core clock, setup at slow 1.08 V 125 C | 7.5 ns, 0.25 ns uncertainty | met, worst slack 0.318 ns (an SRAM read, bist), 0.359 ns in func | lp-signoff-2, `make lp-timing-final` |
+| hold, every mode and corner | 0 | worst 0.026 ns (shift, fast corner), 0.030 ns in func and bist | lp-signoff-2 |
+| SRAM clock lead | designed 0.4 ns ahead of the read-back registers | 0.404 to 0.517 ns routed, at slow | `make lp-sram-budget` |
+| port clock, SPI clock, scan shift | 20, 50 and 40 ns | met in func, bist and shift | lp-signoff-2 |
+| port budgets and port skew | the specification's pin budgets | met (sdc and clocks checks) | lp-signoff-2 |
+| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.398 / 0.484 ns | `make lp-clock-report` |
+| header latency / crossing time | at most 6 / 72 core cycles | 5 / 68 | lp-signoff-2, bench `+test=traffic` at 7.5 ns |
+| cells | about 32,000, ceiling 64,000 | 33,110 logic cells in the release's synthesis, buffers and ties aside (34,764 with them) | lp-signoff-2 |
+| die area | at most 7.66 mm2 | 7.656 mm2, the release's outline | lp-signoff-2 |
+| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.181% (12.76 mV), VSS 0.990% | `make peak-load` on lp-4's IR analysis, lp-signoff-2 |
+| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.657 of half the limit, TopMetal1 VDD at (2479.94, 1001.50) um; cell rails 0.643 | `make current-density` on lp-4's IR analysis, lp-signoff-2 |
+| signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um (goals) | lp-signoff-2 |
+| DRC with density, LVS | clean | DRC passed (863 rules with density; 701 markers inside the kit's pad cells, which the sign-off does not count), LVS 24 of 24 | lp-signoff-2 |
 
 ## Targets and results, release 2.0
 
@@ -131,6 +189,26 @@ routed again; they were set in its configuration, with the reason, before eco1-1
 
 ## Status
 
+### Release 2.1
+
+Closed in lp-signoff-2: the lock, the locked goals (`power_mw` 117.03 of 122 mW, `cell_area_um2`
+877,847 of 880,000 um2) with every limit of the grade, the bench at 7.5 ns on the patched
+sources (19.9 s of simulation against its 40 s), coverage (98.1% of lines, 98.0% of branches),
+mutants (27 of 30, and 19 of 20 in control logic), gate-level simulation, equivalence of the
+final netlist with the release's synthesis and of that synthesis with the patched RTL,
+structure, crossings, placement, macros, grid, routing, antennas, power and IR drop of the BIST
+run, every timing check in func, shift and bist at the slow, typical and fast corners,
+electrical rules, the SDC and its exceptions, DRC with density, LVS, the goals and the figure
+record. The own checks passed on the release's layout and netlist: the port-clock report,
+current density and drop at the peak load, the floorplan and scan rules, the four-state reset
+check, the BIST run and the scan shift through all 16 chains zero-delay and with the fast and
+slow corners' delays (no timing class on the ingress macros), the clock-switch runs, the reset
+survey (every reset a tree, 694 buffers), the SRAM budget, the power report with the release's
+four targets met, and the hand-off with its manifest. lp-signoff-1 is kept as the failed run
+that it was (`runs/release_2_1.rst`).
+
+Open: nothing in `signoff/pending`.
+
 ### Release 2.0
 
 Closed in g133-signoff-2: the lock, the bench at 7.5 ns on the patched sources (44 s of 80 s),
@@ -185,6 +263,7 @@ Open: nothing in `signoff/pending`.
 | item | record |
 |---|---|
 | ECO 1: the netlist change, the frozen and equivalence checks, timing before and after | `eco1.rst` |
+| release 2.1: the power report, the layouts, hold at its cause, before and after, its sign-off run | `release_2_1.rst` |
 | the 133 MHz grade: budget, reset trees, SRAM clock lead, before and after, its sign-off runs | `grade_133.rst` |
 | eco1-1, signoff-5, eco1-2 and CI | `release_1_1.rst` |
 | partners that send packet-retry and packet-not-accepted, and the bench's time | `retry_cases.rst` |
@@ -212,19 +291,38 @@ None of them is a failing check.
   pins through chains of 22 and 26 repair buffers rather than trees. Both meet recovery
   (1.604 ns and 2.846 ns at the slow corner) and removal. Release 2.0 builds every reset as a
   tree (design review V1).
-- In release 2.0 the SRAM clock lead sits below each clock switch, so in func the port-side
-  macro pins are the earliest `port_clk` sinks, where the lead gains nothing. The port clock's
-  skew is 0.388 ns of the 0.6 ns limit (design review G1).
-- The timed BIST check of every release lets setup checks fail on the ingress reader's stream
-  address and on the ingress SRAMs, where the reader follows the head of an empty descriptor
-  queue while the port side writes it. The class takes every setup check of those macros, so a
-  real setup fault on them in a timed run would be classed too. Their hold checks stay judged,
-  and static timing covers both.
-- The grade's repair after routing inserted 1,581 hold buffers. It timed on OpenROAD's
-  extraction of the routed layout, where the nets it changed have no wires until the next
-  extraction, so it can over-repair. The final timing is judged on a fresh extraction.
-- Scan capture patterns of release 2.0 must be generated from its own netlist. The scan
-  chains keep their 16 pins but not their order.
+- In releases 2.0 and 2.1 the SRAM clock lead sits below each clock switch, so in func the
+  port-side macro pins are the earliest `port_clk` sinks, where the lead gains nothing. The port
+  clock's skew is 0.388 ns (2.0) and 0.484 ns (2.1) of the 0.6 ns limit (design review G1, L6).
+- The timed BIST check of releases 1.0 to 2.0 lets setup checks fail on the ingress reader's
+  stream address and on the ingress SRAMs, where the reader follows the head of an empty
+  descriptor queue while the port side writes it. The class takes every setup check of those
+  macros, so a real setup fault on them in a timed run would be classed too. Their hold checks
+  stay judged, and static timing covers both. Release 2.1's reader holds its address with no
+  head, and its timed runs take no such class.
+- Release 2.0's repair after routing inserted 1,581 hold buffers on top of 1,464 from the
+  repair after the trees, because the core clock's taps were never levelled. Release 2.1 levels
+  them and removes the spare hold buffers after routing; it keeps 1,175, most of them on SRAM
+  inputs, and its hold is 0.026 ns with the sign-off's 5% OCV, which leaves little for a later
+  ECO.
+- Release 2.1's reset-tree builder finds a test-mode bypass mux only on its source's own net.
+  Behind the counters' source two repair buffers sit ahead of the port registers' bypass mux,
+  so that branch keeps five placement buffers in a row (recovery 18.0 ns at the slow corner).
+  Every reset is still a tree by the survey's rule, and the count (694) includes them.
+- Release 2.1 leaves the link units, the BIST collars and the readers' accept flags ungated
+  (about 1.4 mW in the BIST run and 2 mW in idle by the plan's estimate), and the port-side
+  read-data registers too, because a gate below a clock switch took the port clock's skew over
+  its budget.
+- The project's power report and the sign-off's power check differ by 9.6 mW (release 2.0) and
+  3.9 mW (release 2.1) in the BIST run, all in the cells other than the SRAMs; the cause is not
+  known, and the scripts of the sign-off are not read. Releases are compared by one method at
+  a time.
+- In release 2.1 a mutant that inverts the route table's read-index load condition survives:
+  the bench reads back only the entry it has just written, and the bench is locked. It is
+  inside the bar (the release's mutants pass), and stays a listed miss.
+- Scan capture patterns of releases 2.0 and 2.1 must be generated from their own netlists. The
+  scan chains keep their 16 pins but not their order. In release 2.1 the core-side read-data
+  registers load in capture only where their scanned enable is 1.
 - The equivalence checks prove the netlists with `test_mode` and `scan_en` at 0, and scan
   capture is timed but not simulated. Release 1.1's capture patterns must be generated again,
   because four gates in the BIST controller's state logic are new.
@@ -234,13 +332,16 @@ None of them is a failing check.
   OpenROAD extraction that `make timing-final` uses.
 - The router drew two untouched neighbours again (`net271`, `net714`), so 16 nets were routed
   again for 14 touched ones.
-- The bench check's time is mostly its compile: 27 s alone, 35 to 43 s inside the whole runs,
-  against the 80 s that `patience = 2` allows. Without it the 40 s time-out would be at risk.
+- The bench check's time is mostly its compile: 27 s alone and 35 to 43 s inside the earlier
+  whole runs; in lp-signoff-2, which shared the machine with the rebuilds of the older
+  releases, it took 93 s of wall time, while its runs took 19.9 s of simulation against the
+  bench's 40 s (`patience = 2` doubles every time-out). A more heavily loaded machine could
+  still time it out.
 - The register bridge relies on SPI spacing (about 730 ns of margin) in every release, and the
   BIST switch-back of release 1.0 parts on 115.6 ns. Both are in the specification's known
   limitations and in the integration notes. A BIST run of either release needs a running
   `port_clk` to end.
-- All three releases read the same `ID` register, so parts can only be told apart by marking.
+- All four releases read the same `ID` register, so parts can only be told apart by marking.
 - The bench lets a frame start within 12 port cycles of a refusal, a figure of its own, since
   the interface specification gives none. A packet-retry right after the chip's own time-out
   link-request was not run.
@@ -253,7 +354,8 @@ None of them is a failing check.
 
 The test command is `make ci` (what `.ci/run` calls): the reference model's tests, the bench
 with its coverage and mutants under the sign-off command, the ECO's bench and its clock-switch
-runs, the bench at the 133 MHz grade's period, the flow through scan stitching with its
+runs, the bench at the 133 MHz grade's period, release 2.1's bench with its coverage and
+mutants on the patched RTL, the flow through scan stitching with its
 constraint checks, the equivalence check of the placed netlist, the early sign-off, the
 floorplan rules with a broken-chain case, and the timed-simulation violation classes with a bad
 input. `make sim`
@@ -281,6 +383,16 @@ grade in `build/g133` (for example `g133-place`, `g133-timing-final`, `g133-sram
 with the reset survey and the clock-switch runs on its netlist. CI runs the released bench at
 the grade's period too.
 
+Release 2.1 has its own in `lp.mk`: `make lp-TARGET` runs TARGET on it in `build/g133lp` (for
+example `lp-eco`, `lp-timing-final`, `lp-clock-report`, `lp-reset-chains`, `lp-power-report`),
+and `make lp-signoff` runs its whole sign-off (`signoff/vergennes_133_lp.toml`), its hand-off
+into `build/g133lp/handoff/` and the own checks, among them the SRAM budget, the power report
+and `lp-release-targets`, which needs release 2.0's report first (`make g133-power-report`).
+`make releases` rebuilds releases 1.0, 1.1 and 2.0 and compares their final DEFs with
+`runs/release_defs.sha256`, and `make power-report` measures any release's final layout in the
+BIST, idle and traffic windows with a census of its cells. CI runs the release's bench, coverage
+and mutants too.
+
 The build needs the machine's `signoff` command, which is the project's sign-off, the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, OpenROAD,
 KLayout, rumur for `make model`, and the flow's own tools, which `tools/README.rst` lists with
@@ -292,11 +404,12 @@ at that count.
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file |
 | `eco/` | the patches of ECO 1 to the RTL and the testbench, in the order of `eco/series` |
+| `lp/` | release 2.1's patches to the RTL, applied after ECO 1's in the order of `lp/series` |
 | `tb/` | the self-checking top-level testbench and the project's SRAM model |
 | `model/`, `formal/`, `tests/` | the reference model, the Murphi models, the model's tests and the checks' bad inputs |
 | `doc/` | the specification, the interface, the integration notes, the design review |
-| `constraints/` | the SDC of each mode, and in `grade_133/` the 133 MHz grade's |
+| `constraints/` | the SDC of each mode, and in `grade_133/` the 133 MHz grade's, which release 2.1 uses too |
 | `flow/`, `scripts/` | the layout stages, the ECO script and the project's own checks |
 | `tools/` | everything that names the flow's tools |
-| `signoff/` | the sign-off configurations of the three releases, the locked limits, the open items |
+| `signoff/` | the sign-off configurations of the four releases, the locked limits, the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
