@@ -436,4 +436,5 @@ include ci.mk
 include eco.mk
 include grade.mk
 include lp.mk
+include deep.mk
 include power.mk
