@@ -8,6 +8,7 @@ DEEP_BUILD   := $(BUILD)/deep
 DEEP_SRC     := $(DEEP_BUILD)/deep_src
 DEEP_PATCHES := $(addprefix deep/,$(shell cat deep/series 2>/dev/null))
 DEEP_EXTRA   := $(shell cat deep/files 2>/dev/null)
+DEEP_BENCH_EXTRA := $(shell cat deep/bench_files 2>/dev/null)
 DEEP_RTL     := $(addprefix $(DEEP_SRC)/,$(DEEP_EXTRA) $(RTL_FILES))
 
 # the derivative's own layout settings, added by its floorplan and flow
@@ -25,12 +26,12 @@ deep-src:
 	$(MAKE) --no-print-directory lp-src-copy BUILD=$(DEEP_BUILD)
 	$(MAKE) --no-print-directory deep-src-copy BUILD=$(DEEP_BUILD)
 	python3 scripts/eco_design.py design.json --source $(DEEP_SRC) $(addprefix --extra ,$(DEEP_EXTRA)) \
-	    --sdc constraints/func.sdc --out $(DEEP_BUILD)/design.json
+	    $(addprefix --bench-extra ,$(DEEP_BENCH_EXTRA)) --sdc constraints/func.sdc --out $(DEEP_BUILD)/design.json
 
 # run with BUILD set to the derivative's folder
 deep-src-copy:
 	$(call stage,deep_src,$(wildcard $(BUILD)/lp_src/rtl/*.sv) $(wildcard $(BUILD)/lp_src/tb/*.sv) \
-	    deep/series $(wildcard deep/files) $(DEEP_PATCHES),, \
+	    deep/series $(wildcard deep/files deep/bench_files) $(DEEP_PATCHES),, \
 	    rm -rf $(BUILD)/deep_src/rtl $(BUILD)/deep_src/tb && cp -r $(BUILD)/lp_src/rtl $(BUILD)/lp_src/tb $(BUILD)/deep_src/ && \
 	    for patch in $(DEEP_PATCHES); do patch -d $(BUILD)/deep_src -p1 --no-backup-if-mismatch < $$patch || exit 1; done)
 

@@ -12,7 +12,7 @@ KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 DESIGN_FILE ?= design.json
 SIM_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
-SRAM_MODEL  := $(filter %/sram_fault_pkg.sv %/sram_model.sv,$(BENCH_FILES))
+SRAM_MODEL  := $(filter %/sram_fault_pkg.sv %/sram_model.sv %/sram_model_1024.sv,$(BENCH_FILES))
 CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
 # file list LIST of FILES; a missing file, such as a netlist not yet built, fails here

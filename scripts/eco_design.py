@@ -14,6 +14,8 @@ parser.add_argument("--core-period", type=float, help="period of core_clk in ns,
 parser.add_argument("--sdc", help="the speed grade's functional-mode SDC")
 parser.add_argument("--extra", action="append", default=[],
                     help="a source file that the patches add, compiled ahead of the released ones")
+parser.add_argument("--bench-extra", action="append", default=[],
+                    help="a bench file that the patches add, compiled ahead of the released ones")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -29,7 +31,12 @@ def patched(path):
 
 
 design["files"] = [patched(path) for path in args.extra + design["files"]]
-design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
+# added bench files follow the released SRAM model, whose package they use
+bench = list(design["bench"]["files"])
+models = [index for index, path in enumerate(bench) if path.endswith("sram_model.sv")]
+position = models[0] + 1 if models else 0
+bench[position:position] = args.bench_extra
+design["bench"]["files"] = [patched(path) for path in bench]
 if args.core_period is not None:
     clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
     if len(clocks) != 1:
