@@ -892,6 +892,176 @@ the worst cell rail is 0.643, a VSS rail by port 2's egress buffer (``make peak-
 sign-off's IR analysis of the final layout). Every reset of release 2.1 is still a balanced tree,
 now packed to the fan-out limit of 8: 694 buffers for 4,580 reset pins, against 1,395 for 6,673.
 
+Deep-buffer derivative (release 3.0)
+------------------------------------
+
+Release 3.0 is a second part for boards whose traffic converges on one port in bursts. Its
+ingress buffers hold twice the packets. Everything else is the function of release 2.1 (clock
+gating, reset pins, the ECO 1 switch-back), at the base core clock of 118 MHz, so a link
+partner sees a compliant port with the same frame formats, ackID rules and thresholds. The
+derivative's RTL changes are the patches of ``deep/series``, applied by make to a copy of
+release 2.1's sources, and its targets are ``make deep-TARGET`` in ``build/deep``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - ingress buffer
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 7 slots
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (685.49 x 385.37 um), 14 slots
+   * - egress buffer
+     - 512x32, 7 slots
+     - unchanged
+   * - free mask, release toggles and their synchronizers
+     - 7
+     - 14
+   * - descriptor queue, each priority and port
+     - Gray FIFO, 8 entries of 5 bits
+     - Gray FIFO, 16 entries of 6 bits
+   * - free count in a control symbol
+     - free slots, 0 to 7
+     - the smaller of the free slots and 7
+   * - ``core_clk``
+     - 7.5 ns
+     - 8.474 ns
+   * - ``ID`` register
+     - 0x56530001
+     - 0x56530002
+
+The egress buffers keep 512 words because they cannot use more. The 3-bit ackID window holds at
+most seven packets, and an egress slot is freed only by the partner's acknowledge, so an eighth
+slot would never be filled.
+
+Ingress buffer and queues
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024-word buffer is divided into 14 slots of 73 words. Slot s starts at word 73s, and words
+1022 and 1023 are never used. A slot's layout (switch header, packet header, payload) is the
+one in "Buffer layout", and the ingress writer still takes the lowest free slot. The free mask
+and the release toggles are 14 bits wide, and each toggle has its own two-stage synchronizer
+into ``port_clk``, as before. The slot number in a descriptor takes 4 bits, so a descriptor is
+{egress port, slot}, 6 bits.
+
+Each port keeps one Gray FIFO per priority. With 14 slots a single priority can hold every
+stored packet of its port, so each FIFO needs 14 entries and gets 16, the next power of two
+that a Gray pointer allows. A queue therefore never fills, which the writer's assertion still
+checks. Other structures were weighed: one shared queue of 14 with a priority scan would save
+storage, but it would lose the property that the head of every priority is visible without a
+further queue read, on which the header schedule rests. The FIFOs cost, over all four ports,
+16 x 16 x 6 = 1,536 storage registers against 640, about 900 more, and one more pointer bit on
+each side and in each pointer synchronizer, about 130 registers. With their read multiplexers
+and the wider slot state we planned about 2,000 cells above release 2.1, so about 35,000.
+
+Free count
+~~~~~~~~~~
+
+The writer counts its free slots from 0 to 14. ``link_tx`` sends the smaller of that count and 7
+in every control symbol, since the field has 3 bits, and a status symbol is due whenever that
+sent value changes. With 8 to 14 slots free the partner therefore sees 7, and sees the count
+fall only from 6 down. A partner that keeps to the free count never sends more packets than
+there are free slots, because the sent value never exceeds the true one, so the receiver rules,
+the out-of-buffers answer included, are those of the interface specification. The protocol
+models in ``formal/`` represent the receiver by a free count that is reported exactly. The
+derivative reports a value that is never above the true count, which can only hold a sender back,
+so nothing that the models check is changed. They were not run with a saturated count.
+
+Memory BIST over two depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every collar gets the depth of its own memory: 1024 words for memories 0 to 3 (the ingress
+buffers) and 512 for memories 4 to 7. The controller already waits in each element until every
+collar reports done, so the ingress collars set the pace and the egress collars wait at the end
+of each element. March C- covers each memory's own words, and a descending element starts at
+the memory's top word.
+
+The pseudo-random pass keeps the sequence, the decimation and the seeds of "Pseudo-random pass".
+Memory j still sees u_j(k) = s(j + 8k), with k the word address. The egress memories stop at
+k = 511, as before. The ingress memories go on with their own streams for words 512 to 1023
+(k = 512 to 1023), so the upper half of an ingress memory holds the next 512 words of the same
+sequence at the same phase. Every memory still sees one maximal-length sequence at its own
+phase, and the eight streams interleaved are still consecutive elements of s for k up to 511.
+
+The run takes 2 x 10 x 1024 = 20,480 March operations, 2 x 1024 = 2,048 pseudo-random ones and
+the 180 cycles of the fabric hold and the clock switches, so 22,708 core cycles, 192.4 us at
+118 MHz (release 2.1: 11,444 cycles). A fault beyond word 511 of an ingress memory is found by
+both March C- and the pseudo-random pass, and sets that memory's ``FAIL`` bit.
+
+Resets
+~~~~~~
+
+No reset gets longer. The minimum lengths in "Resets" follow from the synchronizer chains of the
+handshake, and none of them changes. The deeper FIFOs reset their pointers and their pointer
+synchronizers asynchronously with the fabric reset, the 14 release synchronizers are two-stage
+chains like the 7 before, and every pipeline keeps its depth. The BIST run, which holds the
+fabric for its whole length, takes 192.4 us instead of 97.0 us.
+
+Timing
+~~~~~~
+
+The 1024-word macro takes 7.30 to 7.71 ns from ``A_CLK`` or ``B_CLK`` to ``DOUT`` at the slow
+corner, against 6.45 to 6.86 ns for the 512-word one (the Liberty's tables). With 0.25 ns of
+setup uncertainty and about 0.33 ns of setup in the read-back register, a read needs about
+8.3 ns with no wire and no skew, so the derivative keeps the core clock at 8.474 ns and needs the
+SRAM clock lead of release 2.0 ("The 133 MHz grade"): each macro clock pin leads its read-back
+registers by 0.4 ns. In normal operation the ingress buffer is read on port B at core speed, and
+in a BIST run both of its ports are.
+
+The header schedule keeps its five edges. Its one unregistered wire, the request from a reader
+to a node at the die centre, is about as long as in release 1.0. The taller ingress macro moves
+the channel 165 um towards the centre and the larger core moves the tile's inner end 90 um away
+from it, so a reader in the middle of its channel is about 1.4 mm of Manhattan distance from the
+centre. The crossing time (68 cycles for a 66-word packet) does not depend on the wires.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a square core at 52% utilization, counting cells and the eight SRAMs as the
+floorplan check counts them on the stitched placement, inside the same 61-pad ring in the same
+order. The SRAMs take 4 x 685.49 x (219.77 + 385.37) um = 1.659 mm2, against 1.205 mm2. The cells
+of release 2.1 take 0.831 mm2 at that stage, and the deeper queues and wider slot state add about
+0.07 mm2, so (0.90 + 1.659) mm2 / 0.52 = 4.92 mm2, 2.22 mm a side. The core margin, the pad ring,
+the bond pads and the seal ring add 0.726 mm, so the die is about 2.95 mm a side.
+
+The floorplan keeps the four port tiles in the corners (port 0 north-west, 1 north-east,
+2 south-east, 3 south-west). A tile holds its ingress macro on the die-edge side and its egress
+macro inside, pin edges facing a horizontal channel of 200 um, so a tile is 685 x 805 um. On a
+2.22 mm core the cross between the tiles has a vertical arm of about 850 um and a horizontal arm
+of about 610 um. The nodes and the BIST controller sit at its centre, and the SPI slave and
+registers in the west arm. Each channel's inner end opens onto the cross, so the word buses
+run from tile to centre and back without passing over a macro. They are routed on Metal2 to
+Metal5. Metal5 runs horizontally, and the grid's Metal5 straps lie over the macros alone, so in
+the channels and the cross Metal5 carries signals only.
+
+``port_clk`` runs from its pad at the south centre up the south arm and divides into an H whose
+four branches end in the tile channels, with trunks at double width and double spacing. The H
+is about 9% longer than in release 1.0. The tree must reach the port side of all eight buffers
+and the pad-side registers at all four edges within 3.5 ns of insertion and 0.6 ns of skew
+(release 2.1: 2.398 ns and 0.484 ns). ``core_clk`` enters at the north centre as before.
+
+Supply grid
+~~~~~~~~~~~
+
+The same eight core pads feed a larger die and larger memories. The grid keeps its design (core
+ring, TopMetal1 and TopMetal2 mesh, Metal5 straps over each macro) and its pitch, over the larger
+core. The 1024-word macro's BIST figure is derived from its Liberty as the 512-word one's: its
+largest access energy for a write at the slow corner is 46.03 pJ, so 2 x 46.03 pJ x 118.0 MHz =
+10.86 mW on both ports in every core cycle. The 512-word macro's is 2 x 35.05 pJ x 118.0 MHz =
+8.27 mW. The egress macros are idle in the second half of every element, so their figure
+is an upper bound.
+
+The BIST run still draws the most. Release 2.1's logic took about 42 mW of its 117 mW at
+133.3 MHz, which scales to about 38 mW at 118 MHz. With 4 x 8.27 + 4 x 10.86 = 76.5 mW of SRAM
+figures the BIST run comes to about 115 mW, against about 34 mW for sustained traffic at line rate
+in release 2.1. The peak load is 1.25 times the BIST run, about 144 mW, close to release 2.1's
+146.3 mW, and it enters through the same eight pads. Release 2.1 dropped 1.181% at its peak load
+with a worst current of 0.657 of half the LEF limit. On a die 7% wider the straps from the pads
+to the centre are 7% longer, so we expect about 1.3% and 0.7, within the 2% and the half limit.
+The sign-off checks the drop at the BIST run's own power against 1.6%, and the project's
+peak-load check scales it by 1.25 and reports the current of every supply wire and via, the
+cell rails included, per rail and layer.
+
 Known limitations
 -----------------
 
