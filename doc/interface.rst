@@ -478,3 +478,43 @@ Simultaneous requests
      - the run is abandoned; ``DONE`` stays 0
    * - ``rst_n`` during anything
      - everything is reset at once
+
+Deep-buffer derivative (release 3.0)
+------------------------------------
+
+The deep-buffer part has the pins, pad order, link timing, frame formats, ackID rules,
+thresholds, SPI frame, registers and resets of the releases above. A link partner sees a
+compliant port, which differs only in how many packets it can hold. The differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 2.1
+     - release 3.0
+   * - ``ID``
+     - 0x56530001
+     - 0x56530002
+   * - ingress slots of each port
+     - 7
+     - 14
+   * - free-buffer count in every control symbol
+     - the free ingress slots, 0 to 7
+     - the smaller of the free ingress slots (0 to 14) and 7
+   * - BIST run
+     - about 11,500 core cycles (0.1 ms)
+     - 22,708 core cycles (0.19 ms at 118 MHz)
+   * - ``core_clk``
+     - 118 MHz (133.3 MHz in releases 2.0 and 2.1)
+     - 118 MHz
+
+The receiver's free-buffer count is the number of free slots in the port's ingress buffer,
+held at 7 while 7 or more are free, since the field has 3 bits. A status symbol is due when that
+sent value differs from the value in the last control symbol sent, so a port with 8 to 14 free
+slots sends no status for a change among them. The switch answers packet-retry only when all 14
+ingress slots are taken. The thresholds apply to the reported count as before, so a partner
+that holds back priority p while the count is at or below its threshold is held back only
+while 7 or fewer slots are free.
+
+Memory BIST tests the 1024-word ingress memories over all their words. ``FAIL`` bits 0 to 3
+still name the ingress memories of ports 0 to 3 and bits 4 to 7 the egress memories.
