@@ -516,5 +516,5 @@ ingress slots are taken. The thresholds apply to the reported count as before, s
 that holds back priority p while the count is at or below its threshold is held back only
 while 7 or fewer slots are free.
 
-Memory BIST tests the 1024-word ingress memories over all their words. ``FAIL`` bits 0 to 3
-still name the ingress memories of ports 0 to 3 and bits 4 to 7 the egress memories.
+Memory BIST tests the 1024-word ingress memories over all their words. ``FAIL`` bit 8 + j still
+belongs to memory j, with memories 0 to 3 the ingress buffers of ports 0 to 3.
