@@ -9,6 +9,8 @@ DEEP_SRC     := $(DEEP_BUILD)/deep_src
 DEEP_PATCHES := $(addprefix deep/,$(shell cat deep/series 2>/dev/null))
 DEEP_EXTRA   := $(shell cat deep/files 2>/dev/null)
 DEEP_BENCH_EXTRA := $(shell cat deep/bench_files 2>/dev/null)
+DEEP_BENCH_RUNS  := $(shell cat deep/bench_runs 2>/dev/null)
+DEEP_SRAM        := RM_IHPSG13_2P_1024x32_c2_bm_bist
 DEEP_RTL     := $(addprefix $(DEEP_SRC)/,$(DEEP_EXTRA) $(RTL_FILES))
 
 # the derivative's own layout settings, added by its floorplan and flow
@@ -26,7 +28,9 @@ deep-src:
 	$(MAKE) --no-print-directory lp-src-copy BUILD=$(DEEP_BUILD)
 	$(MAKE) --no-print-directory deep-src-copy BUILD=$(DEEP_BUILD)
 	python3 scripts/eco_design.py design.json --source $(DEEP_SRC) $(addprefix --extra ,$(DEEP_EXTRA)) \
-	    $(addprefix --bench-extra ,$(DEEP_BENCH_EXTRA)) --sdc constraints/func.sdc --out $(DEEP_BUILD)/design.json
+	    $(addprefix --bench-extra ,$(DEEP_BENCH_EXTRA)) $(addprefix --bench-run ,$(DEEP_BENCH_RUNS)) \
+	    --macro $(DEEP_SRAM) --bench-data tests/cases/bist_image_deep.hex \
+	    --sdc constraints/func.sdc --out $(DEEP_BUILD)/design.json
 
 # run with BUILD set to the derivative's folder
 deep-src-copy:
