@@ -512,9 +512,9 @@ The receiver's free-buffer count is the number of free slots in the port's ingre
 held at 7 while 7 or more are free, since the field has 3 bits. A status symbol is due when that
 sent value differs from the value in the last control symbol sent, so a port with 8 to 14 free
 slots sends no status for a change among them. The switch answers packet-retry only when all 14
-ingress slots are taken. The thresholds apply to the reported count as before, so a partner
-that holds back priority p while the count is at or below its threshold is held back only
-while 7 or fewer slots are free.
+ingress slots are taken. A partner applies its thresholds to the reported count less its own
+packets in flight, as before, so the cap holds it to what 7 free slots would allow. The deeper
+buffer raises how many packets the chip can hold, not how many a partner may have in flight.
 
 Memory BIST tests the 1024-word ingress memories over all their words. ``FAIL`` bit 8 + j still
 belongs to memory j, with memories 0 to 3 the ingress buffers of ports 0 to 3.

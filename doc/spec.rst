@@ -177,7 +177,9 @@ Flow control and credit
 Each egress writer keeps two numbers for its link: ``in_flight``, the packets granted and not
 yet acknowledged by the partner, and ``partner_free``, the free-buffer count in the partner's
 last control symbol. Priority p is accepted while ``partner_free - in_flight`` exceeds the
-threshold of p and ``in_flight`` is below 7. ``in_flight`` also counts the egress slots in use,
+threshold of p and ``in_flight`` is below 7. The difference is signed (-7 to 7): an acknowledge's
+free count already leaves out packets that the partner has stored and not yet acknowledged, so
+it can fall below zero, and it then closes every priority. ``in_flight`` also counts the egress slots in use,
 because a slot is freed only by its acknowledge.
 
 A packet counts against the partner from its grant until an acknowledge arrives whose symbol
@@ -930,6 +932,12 @@ release 2.1's sources, and its targets are ``make deep-TARGET`` in ``build/deep`
      - 0x56530001
      - 0x56530002
 
+The derivative departs from the released chip in three ways that the customer's description
+fixes for releases 1.0 to 2.1: its ingress SRAMs are 1024x32 instead of 512x32, it has about
+35,000 cells instead of about 32,000, and its die is larger inside the same 61-pad ring. All
+three follow from the deeper buffers. It has its own limits and sign-off configuration, with the
+released chip's supply, timing and pin limits.
+
 The egress buffers keep 512 words because they cannot use more. The 3-bit ackID window holds at
 most seven packets, and an egress slot is freed only by the partner's acknowledge, so an eighth
 slot would never be filled.
@@ -977,16 +985,29 @@ of each element. March C- covers each memory's own words, and a descending eleme
 the memory's top word.
 
 The pseudo-random pass keeps the sequence, the decimation and the seeds of "Pseudo-random pass".
-Memory j still sees u_j(k) = s(j + 8k), with k the word address. The egress memories stop at
-k = 511, as before. The ingress memories go on with their own streams for words 512 to 1023
-(k = 512 to 1023), so the upper half of an ingress memory holds the next 512 words of the same
+Memory j still sees u_j(k) = s(j + 8k), where k counts elements of its stream, so word w holds
+u_j(32w) to u_j(32w + 31). The egress memories stop at word 511 (element 16,383), as before. The
+ingress memories go on with their own streams for words 512 to 1023 (elements 16,384 to
+32,767), so the upper half of an ingress memory holds the next 16,384 elements of the same
 sequence at the same phase. Every memory still sees one maximal-length sequence at its own
-phase, and the eight streams interleaved are still consecutive elements of s for k up to 511.
+phase, and the eight streams interleaved are still consecutive elements of s up to s(131,071).
+As examples, word 512 of memory 0 is 0xB996B30A, its word 1023 is 0x996B78D4 and word 512 of
+memory 3 is 0x9DBF5C21. The reference model writes the expected image of a whole run for the
+testbench.
 
 The run takes 2 x 10 x 1024 = 20,480 March operations, 2 x 1024 = 2,048 pseudo-random ones and
-the 180 cycles of the fabric hold and the clock switches, so 22,708 core cycles, 192.4 us at
-118 MHz (release 2.1: 11,444 cycles). A fault beyond word 511 of an ingress memory is found by
+about 180 cycles for the fabric hold and the clock switches, whose handshakes run partly on
+``port_clk`` and so vary by a few cycles with its phase. That makes about 22,700 core cycles,
+0.19 ms at 118 MHz (11,444 cycles, 97.0 us, in releases 1.0 and 1.1 at the same clock). A fault beyond word 511 of an ingress memory is found by
 both March C- and the pseudo-random pass, and sets that memory's ``FAIL`` bit.
+
+Scan
+~~~~
+
+The chains keep their pins and rules ("Test mode"). The deeper queues add about 1,100 registers
+to the 8,499 of release 2.1, so each of the 16 chains holds about 600. The chain table of the
+derivative comes from its own stitching, and the floorplan check and the scan shift simulation
+report it.
 
 Resets
 ~~~~~~
@@ -995,18 +1016,23 @@ No reset gets longer. The minimum lengths in "Resets" follow from the synchroniz
 handshake, and none of them changes. The deeper FIFOs reset their pointers and their pointer
 synchronizers asynchronously with the fabric reset, the 14 release synchronizers are two-stage
 chains like the 7 before, and every pipeline keeps its depth. The BIST run, which holds the
-fabric for its whole length, takes 192.4 us instead of 97.0 us.
+fabric for its whole length, takes about 0.19 ms instead of 0.1 ms.
 
 Timing
 ~~~~~~
 
 The 1024-word macro takes 7.30 to 7.71 ns from ``A_CLK`` or ``B_CLK`` to ``DOUT`` at the slow
-corner, against 6.45 to 6.86 ns for the 512-word one (the Liberty's tables). With 0.25 ns of
-setup uncertainty and about 0.33 ns of setup in the read-back register, a read needs about
-8.3 ns with no wire and no skew, so the derivative keeps the core clock at 8.474 ns and needs the
-SRAM clock lead of release 2.0 ("The 133 MHz grade"): each macro clock pin leads its read-back
-registers by 0.4 ns. In normal operation the ingress buffer is read on port B at core speed, and
-in a BIST run both of its ports are.
+corner, against 6.45 to 6.86 ns for the 512-word one (the Liberty's tables). With the sign-off's
+5% derate on cell delays the slowest entry becomes 8.10 ns, and with 0.25 ns of setup uncertainty
+and about 0.33 ns of setup in the read-back register a read needs about 8.7 ns with no wire and
+no skew, more than the period. Calibrated on the 512-word reads of release 1.0, which left
+0.843 ns at this period, the 1024-word macro is about 0.91 ns slower at the same slew and load,
+so an ingress read would keep only about 0.02 ns. The derivative therefore keeps the core clock
+at 8.474 ns and the SRAM clock lead of release 2.0 ("The 133 MHz grade"): each macro clock pin
+leads its read-back registers by 0.4 ns, which brings the ingress reads to about 0.4 ns of
+slack. In normal operation the ingress buffer is read on port B at core speed, and in a BIST
+run both of its ports are. The egress macros keep their 512-word reads and about 0.8 ns without
+a lead, and take the same lead to keep one rule for all eight.
 
 The header schedule keeps its five edges. Its one unregistered wire, the request from a reader
 to a node at the die centre, is about as long as in release 1.0. The taller ingress macro moves
@@ -1018,8 +1044,10 @@ Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The outline is a square core at 52% utilization, counting cells and the eight SRAMs as the
-floorplan check counts them on the stitched placement, inside the same 61-pad ring in the same
-order. The SRAMs take 4 x 685.49 x (219.77 + 385.37) um = 1.659 mm2, against 1.205 mm2. The cells
+floorplan check counts them on the stitched placement, before the clock trees and the hold
+repair, inside the same 61-pad ring in the same order. Release 1.0 sized its 52% on the cell
+area after the trees and the repair instead, so its check reads 49%. The derivative's basis is
+the placement, so its layout after the trees reads a point or two above 52%. The SRAMs take 4 x 685.49 x (219.77 + 385.37) um = 1.659 mm2, against 1.205 mm2. The cells
 of release 2.1 take 0.831 mm2 at that stage, and the deeper queues and wider slot state add about
 0.07 mm2, so (0.90 + 1.659) mm2 / 0.52 = 4.92 mm2, 2.22 mm a side. The core margin, the pad ring,
 the bond pads and the seal ring add 0.726 mm, so the die is about 2.95 mm a side.
@@ -1056,8 +1084,14 @@ The BIST run still draws the most. Release 2.1's logic took about 42 mW of its 1
 figures the BIST run comes to about 115 mW, against about 34 mW for sustained traffic at line rate
 in release 2.1. The peak load is 1.25 times the BIST run, about 144 mW, close to release 2.1's
 146.3 mW, and it enters through the same eight pads. Release 2.1 dropped 1.181% at its peak load
-with a worst current of 0.657 of half the LEF limit. On a die 7% wider the straps from the pads
-to the centre are 7% longer, so we expect about 1.3% and 0.7, within the 2% and the half limit.
+with a worst current of 0.657 of half the LEF limit. The drop grows with the length of the
+straps from the pads, which the 8.8% wider core makes longer, so we expect about 1.2 to 1.3%.
+Current density follows the current in each conductor, not its length. The pad straps carry
+the total current, which is about the same, so they stay near 0.65. The straps and rails over
+an ingress macro carry its own current, 10.86 mW against 9.35 mW in release 2.1, so they reach at
+most 0.657 x 1.16 = 0.76. Both are within the 2% and the half limit. The figure of 2 x 46.03 pJ
+takes a write on both ports. The largest entry of the Liberty (49.31 pJ) needs the write and
+read enables together, which BIST never asserts.
 The sign-off checks the drop at the BIST run's own power against 1.6%, and the project's
 peak-load check scales it by 1.25 and reports the current of every supply wire and via, the
 cell rails included, per rail and layer.

@@ -13,6 +13,10 @@ const
   RESETS: 1;
   PATTERNS: 8;
 
+  -- Largest free count that a control symbol carries. The deep-buffer derivative holds more
+  -- buffers than its 3-bit field can count, and run.sh also checks a copy with this below BUFFERS.
+  REPORTED_MAX: BUFFERS;
+
   -- A partner whose buffer is busy for reasons of its own may answer packet-retry at any time.
   PARTNER_RETRIES: true;
 
@@ -80,6 +84,14 @@ begin
   return BUFFERS - rx_used;
 end;
 
+function rx_report(): FreeCount;
+begin
+  if rx_free() > REPORTED_MAX then
+    return REPORTED_MAX;
+  end;
+  return rx_free();
+end;
+
 function first_held(): PacketCount;
 begin
   return tx_granted - tx_held;
@@ -129,9 +141,9 @@ begin
   undefine m;
   m.kind := k;
   m.ackid := a;
-  m.free := rx_free();
+  m.free := rx_report();
   push(backward, m);
-  rx_reported := rx_free();
+  rx_reported := rx_report();
 end;
 
 -- Free the n oldest held packets. Each one must have been accepted by the partner.
@@ -391,15 +403,15 @@ endrule;
 -- Status is due when the free count changed since the last control symbol. The 1,024-cycle
 -- repetition is taken only when the backward wire is empty, which is when the link is idle.
 rule "send status"
-  backward.count < WIRE_SLOTS & (rx_free() != rx_reported | backward.count = 0)
+  backward.count < WIRE_SLOTS & (rx_report() != rx_reported | backward.count = 0)
 ==>
 var m: Message;
 begin
   undefine m;
   m.kind := STATUS;
-  m.free := rx_free();
+  m.free := rx_report();
   push(backward, m);
-  rx_reported := rx_free();
+  rx_reported := rx_report();
 endrule;
 
 -- wires: any symbol may be lost; a corrupted control symbol is discarded, which is the same

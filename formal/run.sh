@@ -17,8 +17,9 @@ if [ -z "$models" ]; then
 fi
 
 status=0
-for model in $models; do
-    name=$(basename "$model" .m)
+check() {
+    name=$1
+    model=$2
     log="$out/$name.log"
 
     rumur --quiet --threads "$threads" --output "$out/$name.c" "$model"
@@ -39,6 +40,19 @@ for model in $models; do
     if [ "$result" = FAIL ]; then
         grep -v -e 'states explored in' -e 'liveness constraints proved' "$log" | sed -n '/error trace for/,/^Rule/p' | head -n 5
         echo "full log: $log"
+    fi
+}
+
+for model in $models; do
+    name=$(basename "$model" .m)
+    check "$name" "$model"
+
+    # the deep-buffer derivative's receiver, which reports at most 2 of its 3 free buffers
+    if [ "$name" = link_messages ]; then
+        capped="$out/link_messages_capped.m"
+        sed 's/^  REPORTED_MAX: BUFFERS;$/  REPORTED_MAX: 2;/' "$model" > "$capped"
+        grep -q '^  REPORTED_MAX: 2;$' "$capped" || { echo "link_messages_capped: no REPORTED_MAX to set" >&2; exit 1; }
+        check link_messages_capped "$capped"
     fi
 done
 exit "$status"
