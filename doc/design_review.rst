@@ -372,3 +372,89 @@ and the layout did about each.
      - low
      - ``link_tx`` keeps every reset in release 2.1.
      - four-state check
+
+The plan of release 3.0, the deep-buffer derivative (14 ingress slots in a 1024-word SRAM,
+16-entry queues, the free count held at 7, BIST over two depths, a larger outline), was
+reviewed from the specification and the plan alone, before its RTL. D1 to D10 are the findings,
+with what the plan, the patches and the bench did about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The plan took k in u_j(k) = s(j + 8k) for the word address, while it counts stream
+       elements, 32 to a word. A model written from that text expects 0xF0FE6C62 at word 512 of
+       memory 0 and fails a good chip, which holds 0xB996B30A.
+     - medium
+     - The specification states the pass in elements, with three reference words. The model's
+       self-check compares words 512 to 1023 of each ingress memory with s(j + 8k) element by
+       element, and a test holds the three words.
+     - ``make ci-model``; the bench's check of every memory's contents after ``+test=bist``
+   * - D2
+     - ``partner_free - in_flight`` can fall to -7 when an acknowledge's count leaves out
+       stored packets. Taken unsigned, (2 - 4) mod 8 = 6 would open every priority.
+     - medium
+     - The RTL of every release takes the difference as a signed 5-bit value, and the
+       specification now says it is signed. No RTL change.
+     - ``+test=flow``, ``+test=random``
+   * - D3
+     - The derivative departs from the customer's 512x32 ingress SRAM, its size of about 32,000
+       cells and its die, and the plan named no configuration of its own.
+     - medium
+     - The specification lists the three departures and their reason. The derivative has its
+       own locked limits and sign-off configuration.
+     - ``signoff lock``; the derivative's whole sign-off
+   * - D4
+     - About 1,030 added registers of 63.5 um2 after scan, with their hold muxes, come to about
+       0.10 mm2, not 0.07, and the plan did not say at which stage its 52% is counted.
+     - minor
+     - The basis is stated (the floorplan check on the stitched placement). The outline is set
+       again from the trial synthesis and placement.
+     - the derivative's trial synthesis and ``make deep-check-floorplan``
+   * - D5
+     - The read budget used the Liberty's raw access time. With the 5% derate the slowest entry
+       is 8.10 ns, and a read needs 8.7 ns without a lead.
+     - minor
+     - The specification gives the derated budget, and the derivative keeps the 0.4 ns SRAM
+       clock lead for all eight macros.
+     - ``make deep-sram-budget``; sign-off ``slack`` in ``func`` and ``bist``
+   * - D6
+     - The supply estimate scaled current density with strap length instead of the current in
+       each conductor.
+     - minor
+     - The estimate is given per conductor class: about 0.65 on the pad straps and at most 0.76
+       over an ingress macro. No failing case.
+     - ``make deep-peak-load``, per rail and layer
+   * - D7
+     - The interface said a partner is held back only while 7 or fewer slots are free. A partner
+       subtracts its packets in flight from the capped count, so with 14 free and 4 in flight at
+       priority 0 it holds back.
+     - minor
+     - The interface now says the cap holds a partner to what 7 free slots allow.
+     - review of the documents; the bench's saturation case
+   * - D8
+     - The run length was stated to the cycle, though the fabric hold and the clock switches
+       run partly on ``port_clk``, and release 2.1's run was given at the wrong clock.
+     - minor
+     - The documents give about 22,700 cycles (0.19 ms), and the bench checks the BUSY time
+       within a bound.
+     - ``+test=bist``
+   * - D9
+     - The protocol models were not run with a capped count.
+     - minor
+     - ``make model`` also checks the link model with a receiver that reports at most 2 of its
+       3 free buffers. It passes, and a copy that reports 2 with none free fails with "flow-control
+       reserve entered".
+     - ``make model``
+   * - D10
+     - The plan had no scan chain table for the derivative.
+     - minor
+     - The specification says that the table comes from the derivative's own stitching, about
+       600 registers a chain.
+     - ``make deep-check-floorplan``; scan shift through every chain

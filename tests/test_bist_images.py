@@ -24,3 +24,10 @@ def test_deep_image_holds_each_memory_at_its_own_depth():
 
 def test_model_self_check():
     assert bist.self_check()
+
+
+def test_deep_words_beyond_511():
+    # values worked out independently of the model, from s(j + 8k) element by element
+    memory_0 = bist.expected_words(0, 1024)
+    memory_3 = bist.expected_words(3, 1024)
+    assert (memory_0[512], memory_0[1023], memory_3[512]) == (0xB996B30A, 0x996B78D4, 0x9DBF5C21)
