@@ -962,12 +962,23 @@ further queue read, on which the header schedule rests. The FIFOs cost, over all
 each side and in each pointer synchronizer, about 130 registers. With their read multiplexers
 and the wider slot state we planned about 2,000 cells above release 2.1, so about 35,000.
 
+The first synthesis of the derivative gave 38,208 logic cells and 9,703 registers, against
+33,110 and 8,499 for release 2.1. The 1,204 added registers are as planned (896 of queue
+storage, 128 of pointers and their synchronizers, 56 of release synchronizers and 124 of slot
+state). The plan left out one cell for each storage register: the library has no flip-flop
+with an enable, so each of the 1,536 storage registers takes a two-input multiplexer (or an
+AND-OR), and the 16-to-1 head multiplexers grow as well. The count stays well under the
+derivative's ceiling of 70,000. The 1024-word macro sits behind a wrapper of its own
+(``sram_buffer_deep``), since a depth parameter that chose between the two macros would put the
+instance under a generate block and change the name that the constraints and the layout
+scripts find it by.
+
 Free count
 ~~~~~~~~~~
 
-The writer counts its free slots from 0 to 14. ``link_tx`` sends the smaller of that count and 7
-in every control symbol, since the field has 3 bits, and a status symbol is due whenever that
-sent value changes. With 8 to 14 slots free the partner therefore sees 7, and sees the count
+The writer counts its free slots from 0 to 14. The core hands ``link_tx`` the smaller of that
+count and 7, since the field has 3 bits, so ``link_tx`` itself is unchanged. It sends that value
+in every control symbol, and a status symbol is due whenever it changes. With 8 to 14 slots free the partner therefore sees 7, and sees the count
 fall only from 6 down. A partner that keeps to the free count never sends more packets than
 there are free slots, because the sent value never exceeds the true one, so the receiver rules,
 the out-of-buffers answer included, are those of the interface specification. The protocol
