@@ -13,17 +13,21 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 ROUTE_DEPTH ?=
 MODES       := func shift bist
 
+# SRAM masters; a layout with more than one kind lists them all in SRAMS
 KIT_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM      := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAMS     ?= $(SRAM)
+sram_views = $(foreach sram,$(SRAMS),$(KIT_SRAM)/$(1)/$(sram)$(2))
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-             $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
+             $(call sram_views,lib,_slow_1p08V_125C.lib)
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-             $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib
+             $(call sram_views,lib,_fast_1p32V_m55C.lib)
 TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SRAM_LEFS := $(call sram_views,lef,.lef)
 LEF_FILES := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
-             $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT_SRAM)/lef/$(SRAM).lef
+             $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAM_LEFS)
 
 # Constraints of each mode. A speed grade keeps its own mode files in a
 # folder of its own, which read the release's.
@@ -39,7 +43,7 @@ FINAL_DIR ?= $(BUILD)/final
 PYTHON_EXE ?= python3
 
 export PROJECT_ROOT := $(CURDIR)
-export SDC_DIR RESET_TREE_SOURCES RESET_TREE_PACKED PLACE_AREA_RECOVERY REPAIR_AREA_RECOVERY MACRO_CLOCK_FANOUT CORE_TAP_BALANCE CLOCK_GATES_BY_SINKS MACRO_CLOCK_LEAD THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
+export SDC_DIR RESET_TREE_SOURCES RESET_TREE_PACKED RESET_TREE_BYPASS_SEARCH PLACE_AREA_RECOVERY REPAIR_AREA_RECOVERY MACRO_CLOCK_FANOUT CORE_TAP_BALANCE CLOCK_GATES_BY_SINKS MACRO_CLOCK_LEAD THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
 
 # stage NAME, INPUT FILES, SETTINGS, COMMAND
 # The stage is skipped when its inputs and settings hash to the value stored
@@ -90,7 +94,7 @@ PLACE_AREA_RECOVERY ?=
 
 place: grid
 	$(call stage,place,$(BUILD)/grid/grid.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/place.tcl \
-	    flow/reset_trees.tcl flow/checks.tcl$(if $(PLACE_AREA_RECOVERY), flow/share_ties.tcl),$(RESET_TREE_SOURCES)$(if $(RESET_TREE_PACKED), packed)$(if $(PLACE_AREA_RECOVERY), ties), \
+	    flow/reset_trees.tcl flow/checks.tcl$(if $(PLACE_AREA_RECOVERY), flow/share_ties.tcl),$(RESET_TREE_SOURCES)$(if $(RESET_TREE_PACKED), packed)$(if $(RESET_TREE_BYPASS_SEARCH), bypass-search)$(if $(PLACE_AREA_RECOVERY), ties), \
 	    $(call LAYOUT_ENV,place) START_DB=$(BUILD)/grid/grid.odb $(LAYOUT_COMMAND) flow/place.tcl)
 
 # scan chains by placement; the chain list is left in build/scan/chains.txt
@@ -136,7 +140,7 @@ HOLD_TRIM_STEP = $(if $(HOLD_TRIM), && EXTRACT_DEF=$(BUILD)/final/final.def EXTR
 
 eco: route
 	$(call stage,final,$(BUILD)/route/routed.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/scenes.tcl $(ECO_SCRIPT) \
-	    flow/checks.tcl$(if $(HOLD_TRIM), flow/hold_trim.tcl),$(ECO_EXTRACTED)$(if $(HOLD_TRIM), trim), \
+	    flow/checks.tcl$(if $(HOLD_TRIM), flow/hold_trim.tcl),$(ECO_EXTRACTED)$(if $(HOLD_TRIM), trim)$(if $(filter-out 0.03,$(HOLD_TRIM_MARGIN)), margin-$(HOLD_TRIM_MARGIN)), \
 	    $(ECO_EXTRACT) $(call LAYOUT_ENV,final) START_DB=$(BUILD)/route/routed.odb CLOCK_TREE_BUILT=1 \
 	    EXTRACTED_SPEF=$(BUILD)/final/routed.spef $(LAYOUT_COMMAND) $(ECO_SCRIPT) $(HOLD_TRIM_STEP))
 
@@ -155,7 +159,7 @@ clock-report-bad: eco
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CELL_GDS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
-               $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(KIT_SRAM)/gds/$(SRAM).gds
+               $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(call sram_views,gds,.gds)
 FILL_KEEP_OUT := sg13g2_IOPad sg13g2_Corner bondpad RM_IHPSG13
 
 # a release's own fill passes (scripts/fill_gds.py --passes); empty keeps the
@@ -181,7 +185,7 @@ CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 PAD_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 CURRENT_DENSITY = python3 scripts/current_density.py \
     --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv --def $(FINAL_DIR)/final.def \
-    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(KIT_SRAM)/lef/$(SRAM).lef $(PAD_LEFS) \
+    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) $(PAD_LEFS) \
     --signoff-report $(SIGNOFF_OUT)/report.json --workload $(PEAK_WORKLOAD)
 PEAK_IR = python3 scripts/peak_ir.py --ir $(SIGNOFF_OUT)/ir --nets VDD VSS --def $(FINAL_DIR)/final.def \
     --pad-lef $(PAD_LEFS) --signoff-report $(SIGNOFF_OUT)/report.json --workload $(PEAK_WORKLOAD)
@@ -317,8 +321,9 @@ check-floorplan-bad: scan
 	grep -q "^FAIL 14 chains run from" $(BUILD)/scan/broken_chains.txt
 
 # layout picture of the placed chip
+PLACED_PICTURE ?= runs/placed.png
 picture: place
-	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$(PLACED_PICTURE) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash flow/picture.tcl \
 	    > $(BUILD)/place/picture.log 2>&1 || { tail $(BUILD)/place/picture.log; exit 1; }
 
@@ -341,7 +346,7 @@ HANDOFF   ?= $(BUILD)/handoff
 CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-             $(KIT_SRAM)/lib/$(SRAM)_typ_1p20V_25C.lib
+             $(call sram_views,lib,_typ_1p20V_25C.lib)
 
 # physical-only cells, left out of the logical netlist
 PHYSICAL_CELLS := bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* $(ANTENNA_CELL)

@@ -13,8 +13,26 @@ DEEP_BENCH_RUNS  := $(shell cat deep/bench_runs 2>/dev/null)
 DEEP_SRAM        := RM_IHPSG13_2P_1024x32_c2_bm_bist
 DEEP_RTL     := $(addprefix $(DEEP_SRC)/,$(DEEP_EXTRA) $(RTL_FILES))
 
-# the derivative's own layout settings, added by its floorplan and flow
-DEEP_LAYOUT_VARS ?=
+# Core side for 52% utilization at placement, as the floorplan check counts
+# it. The plan's estimate of 0.90 mm2 of cells gave 2220 um, and the first
+# placement at that side read 0.947 mm2 of cells and 1.659 mm2 of macros
+# (four 1024x32 ingress and four 512x32 egress buffers), 52.8%. Those
+# 2.606 mm2 at 52% need 5.01 mm2, 2238 um a side.
+DEEP_CORE_SIDE ?= 2238
+
+# Release 2.1's layout settings, both SRAM masters and the derivative's core.
+# The 1024-word read takes 7.8 ns at the slow corner with its derate, so the
+# SRAM clock pins lead their read-back registers by 0.4 ns as in release 2.1.
+# The reset trees look for a bypass mux behind the buffers on a source's own
+# net. The hold trim keeps 0.05 ns at every end: at its floor of 0.03 ns,
+# release 2.1 read 0.026 ns at sign-off, which leaves a later ECO nothing.
+DEEP_LAYOUT_VARS ?= SRAMS="$(SRAM) $(DEEP_SRAM)" CORE_SIDE=$(DEEP_CORE_SIDE) \
+    RESET_TREE_SOURCES="$(GRADE_RESET_SOURCES)" RESET_TREE_PACKED=1 RESET_CHAINS_REQUIRE_TREES=1 \
+    PLACE_AREA_RECOVERY=1 CORE_TAP_BALANCE=1 CLOCK_GATES_BY_SINKS=1 MACRO_CLOCK_LEAD=0.4 MACRO_CLOCK_FANOUT=8 \
+    REPAIR_AREA_RECOVERY=0.3 ECO_EXTRACTED=1 HOLD_TRIM=1 HOLD_TRIM_MARGIN=0.05 RESET_TREE_BYPASS_SEARCH=1 \
+    FILL_OPTIONS="$(LP_FILL)" QUEUE_HEAD_SAMPLERS= \
+    PLACED_PICTURE=runs/placed_deep.png ROUTED_PICTURE=runs/routed_deep.png \
+    SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate sram-budget power-report"
 
 DEEP_VARS = BUILD=$(DEEP_BUILD) SDC_DIR=constraints RTL_FILES="$(DEEP_RTL)" \
     DESIGN_FILE=$(DEEP_BUILD)/design.json SIGNOFF_CONFIG=signoff/vergennes_deep.toml \
@@ -41,3 +59,9 @@ deep-src-copy:
 
 deep-%: deep-src
 	$(MAKE) --no-print-directory $* $(DEEP_VARS)
+
+# In CI: the derivative's bench on its patched RTL, with its coverage and
+# mutants
+.PHONY: ci-deep
+ci-deep: deep-src
+	signoff run signoff/vergennes_deep.toml --only design,bench,coverage,mutants --out $(DEEP_BUILD)/signoff-ci -j $(THREADS)

@@ -10,7 +10,7 @@ POWER_NETLIST  = $(POWER_OUT)/netlist/$(TOP).v
 POWER_SCOPE   := vergennes_tb/dut
 POWER_BASELINE ?=
 POWER_SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
-CELL_AREA_LEFS = $(CELL_LEF) $(PAD_LEFS) $(KIT_SRAM)/lef/$(SRAM).lef
+CELL_AREA_LEFS = $(CELL_LEF) $(PAD_LEFS) $(SRAM_LEFS)
 
 # The SRAM's Liberty has no energy for its BIST pins, which drive the array
 # while BIST runs, so each SRAM gets this much on top of its Liberty power in

@@ -15,9 +15,16 @@ set core_north [expr {[$core yMax] / double($dbu)}]
 set core_west  [expr {[$core xMin] / double($dbu)}]
 
 # Channel centres, measured from the core centre: a tile is one macro wide,
-# and its channel lies one macro height and half a channel in from the edge.
-set macro_width  685.49
-set macro_height 219.77
+# and its channel lies one ingress macro height and half a channel in from
+# the edge. The first ingress macro found gives the sizes.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *u_ingress_buffer.u_sram [$inst getName]]} {
+        set ingress_master [$inst getMaster]
+        break
+    }
+}
+set macro_width  [expr {[$ingress_master getWidth] / double($dbu)}]
+set macro_height [expr {[$ingress_master getHeight] / double($dbu)}]
 set branch_x [expr {$centre_x - $core_west - $macro_width / 2.0}]
 set branch_y [expr {$centre_y - $core_south - $macro_height - $::env(TILE_CHANNEL) / 2.0}]
 

@@ -92,9 +92,9 @@ remove_io_rows
 # port tiles
 # Each corner holds one port's buffers, ingress on the die-edge side and egress
 # inside, with their pin edges facing a horizontal channel. Port n sits in the
-# corner named by tile_corner, and the macros are found by instance path.
-set macro_width   685.49
-set macro_height  219.77
+# corner named by tile_corner, and the macros are found by instance path. The
+# two buffers of a tile may be of different masters, so every size is read
+# from the macro's own master.
 set channel       $::env(TILE_CHANNEL)
 set tile_corner   {0 north_west 1 north_east 2 south_east 3 south_west}
 set buffer_pattern {u_core.g_port\\?\[([0-3])\\?\].u_(ingress|egress)_buffer.u_sram}
@@ -104,7 +104,8 @@ set core_west    [expr {[$core_area xMin] / double($dbu)}]
 set core_east    [expr {[$core_area xMax] / double($dbu)}]
 set core_south   [expr {[$core_area yMin] / double($dbu)}]
 set core_north   [expr {[$core_area yMax] / double($dbu)}]
-set macros_found 0
+
+set buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -112,19 +113,32 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp "^$buffer_pattern\$" [$inst getName] -> port kind]} {
         error "macro [$inst getName] belongs to no port tile"
     }
-    set corner [dict get $tile_corner $port]
-    # East macros keep a micron spare, because placement moves them onto the track grid.
-    set x [expr {[string match *west $corner] ? $core_west : $core_east - $macro_width - 1.0}]
-    set outer [expr {$kind eq "ingress"}]
-    if {[string match north* $corner]} {
-        set y [expr {$outer ? $core_north - $macro_height : $core_north - 2 * $macro_height - $channel}]
-        set orientation [expr {$outer ? "R0" : "MX"}]
-    } else {
-        set y [expr {$outer ? $core_south : $core_south + $macro_height + $channel}]
-        set orientation [expr {$outer ? "MX" : "R0"}]
+    dict set buffers $port $kind $inst
+}
+
+set macros_found 0
+dict for {port tile} $buffers {
+    if {[dict size $tile] != 2} {
+        error "port $port tile holds [dict keys $tile] only"
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    incr macros_found
+    set outer_height [expr {[[[dict get $tile ingress] getMaster] getHeight] / double($dbu)}]
+    set corner [dict get $tile_corner $port]
+    dict for {kind inst} $tile {
+        set width  [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+        # East macros keep a micron spare, because placement moves them onto the track grid.
+        set x [expr {[string match *west $corner] ? $core_west : $core_east - $width - 1.0}]
+        set outer [expr {$kind eq "ingress"}]
+        if {[string match north* $corner]} {
+            set y [expr {$outer ? $core_north - $height : $core_north - ($outer_height + $height) - $channel}]
+            set orientation [expr {$outer ? "R0" : "MX"}]
+        } else {
+            set y [expr {$outer ? $core_south : $core_south + $outer_height + $channel}]
+            set orientation [expr {$outer ? "MX" : "R0"}]
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        incr macros_found
+    }
 }
 if {$macros_found != 8} {
     error "found $macros_found buffer macros, expected 8"

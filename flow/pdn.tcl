@@ -39,7 +39,13 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # buffer grid
 # The macros bring VDD!, VDDARRAY! and VSS! up on vertical Metal4 stripes.
 # Horizontal Metal5 straps cross them and are tied up to TopMetal1.
-define_pdn_grid -name buffer_grid -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE \
+set buffer_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend buffer_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name buffer_grid -macro -cells [lsort -unique $buffer_masters] -voltage_domains CORE \
     -halo $::env(MACRO_HALO) -grid_over_boundary
 add_pdn_stripe -grid buffer_grid -layer Metal5 -width $::env(MACRO_STRAP_WIDTH) -pitch $::env(MACRO_STRAP_PITCH) \
     -offset $::env(MACRO_STRAP_OFFSET)

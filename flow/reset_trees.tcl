@@ -231,6 +231,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set net [$output getNet]
     lappend reset_roots [list $name $net]
+
+    # A bypass mux can sit behind buffers of synthesis or of the electrical
+    # repair, where it would keep a chain of them in front of its own tree, so
+    # the source's net is flattened before the mux is looked for.
+    if {[info exists ::env(RESET_TREE_BYPASS_SEARCH)] && $::env(RESET_TREE_BYPASS_SEARCH) ne ""} {
+        flatten_buffers $net
+    }
     foreach iterm [$net getITerms] {
         if {[string match *bypass.u_mux [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
             lappend reset_roots [list $name [[[$iterm getInst] findITerm X] getNet]]

@@ -3,12 +3,12 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
 TARGET_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 5.0
-SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"}
 PLAIN_FLOPS = {"sg13g2_dfrbp_1", "sg13g2_dfrbp_2", "sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -44,11 +44,12 @@ SUPPLY_SIDES = {
 
 
 def read_config(path):
+    """Settings of the config file, where make's environment gives none of its own."""
     settings = {}
     for line in open(path):
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = os.environ.get(match.group(1), match.group(2))
     return settings
 
 
@@ -172,7 +173,7 @@ def main():
     die_x0, die_y0, die_x1, die_y1 = (value / dbu for value in design["die"])
     unplaced = [name for name, component in components.items() if component["at"] is None]
     report.check(not unplaced, f"{len(unplaced)} instances unplaced, such as {unplaced[:3]}")
-    macros = {name: component for name, component in components.items() if component["master"] == SRAM}
+    macros = {name: component for name, component in components.items() if classes.get(component["master"]) == "BLOCK"}
     core_cells = {name: component for name, component in components.items()
                   if component["at"] and classes.get(component["master"], "").startswith("CORE")}
     core_side = math.ceil(float(settings["CORE_SIDE"]) / 3.78) * 3.78
