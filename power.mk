@@ -16,6 +16,10 @@ CELL_AREA_LEFS = $(CELL_LEF) $(PAD_LEFS) $(SRAM_LEFS)
 # while BIST runs, so each SRAM gets this much on top of its Liberty power in
 # the BIST run alone. The figure is the sign-off's own for the peak load.
 SRAM_BIST_POWER_MW := 9.35
+# A layout with SRAMs of two sizes gives each master its own figure
+# (MASTER=MW, as in its sign-off configuration).
+SRAM_BIST_POWER_BY ?=
+sram_extra = $(if $(SRAM_BIST_POWER_BY),$(addprefix --sram-extra-by ,$(SRAM_BIST_POWER_BY)),--sram-extra-mw $(SRAM_BIST_POWER_MW))
 
 power_test = $(if $(filter bist,$(1)),bist,traffic)
 
@@ -49,10 +53,10 @@ power-report:
 	        EXTRACTED_SPEF=$(POWER_OUT)/nominal.spef POWER_OUT=$(POWER_OUT)/$$run \
 	        POWER_SAIF=$(POWER_OUT)/gate/$$run.pins.saif POWER_SAIF_SCOPE=$(POWER_SCOPE) \
 	        $(LAYOUT_COMMAND) flow/power.tcl > $(POWER_OUT)/$$run.log 2>&1 || { tail $(POWER_OUT)/$$run.log; exit 1; }; \
-	    extra=0; [ $$run = bist ] && extra=$(SRAM_BIST_POWER_MW); \
+	    extra="--sram-extra-mw 0"; [ $$run = bist ] && extra="$(sram_extra)"; \
 	    python3 scripts/power_report.py report --run $$run --window "$$start ps to $$end ps" \
 	        --instances $(POWER_OUT)/$$run.instances --annotation $(POWER_OUT)/$$run.annotation \
-	        --def $(FINAL_DIR)/final.def --sram-extra-mw $$extra --out $(POWER_OUT)/$$run.rpt > /dev/null || exit 1; \
+	        --def $(FINAL_DIR)/final.def $$extra --out $(POWER_OUT)/$$run.rpt > /dev/null || exit 1; \
 	    sed -n '/^Total/,/^$$/p;/^By group/,/^$$/p' $(POWER_OUT)/$$run.rpt | sed "1s/^/$$run: /"; \
 	done
 
@@ -91,7 +95,7 @@ power-report-bad:
 	$(call power_session,cells) || { tail $(POWER_BAD)/cells.log; exit 1; }
 	! python3 scripts/power_report.py report --run bist --window misnamed --instances $(POWER_BAD)/cells.instances \
 	    --annotation $(POWER_BAD)/cells.annotation --def $(FINAL_DIR)/final.def \
-	    --sram-extra-mw $(SRAM_BIST_POWER_MW) --out $(POWER_BAD)/cells.rpt > $(POWER_BAD)/cells.txt 2>&1
+	    $(sram_extra) --out $(POWER_BAD)/cells.rpt > $(POWER_BAD)/cells.txt 2>&1
 	@cat $(POWER_BAD)/cells.txt
 	grep -q '^power report: activity annotation FAILED' $(POWER_BAD)/cells.txt
 

@@ -142,6 +142,18 @@ def report(args):
     units, waves, unreached = assign_units(rows, connections)
     sram_count = sum(1 for row in rows if row["kind"] == "macro")
     extra_w = args.sram_extra_mw * 1e-3 * sram_count
+    extra_text = f"{sram_count} x {args.sram_extra_mw} mW"
+    if args.sram_extra_by:
+        figures = {}
+        for item in args.sram_extra_by:
+            master, _, value = item.partition("=")
+            figures[master] = float(value)
+        masters = collections.Counter(row["master"] for row in rows if row["kind"] == "macro")
+        missing = sorted(set(masters) - set(figures))
+        if missing:
+            sys.exit(f"power report: no SRAM BIST figure for {', '.join(missing)}")
+        extra_w = sum(figures[master] * 1e-3 * count for master, count in masters.items())
+        extra_text = " + ".join(f"{count} x {figures[master]} mW" for master, count in sorted(masters.items()))
 
     sums = {"internal_w": 0.0, "switching_w": 0.0, "leakage_w": 0.0, "total_w": 0.0}
     by_group = collections.defaultdict(lambda: collections.Counter())
@@ -171,7 +183,7 @@ def report(args):
     summary = [["cells, by the analysis", milliwatts(sums["internal_w"]), milliwatts(sums["switching_w"]),
                 milliwatts(sums["leakage_w"]), milliwatts(sums["total_w"])]]
     if extra_w:
-        summary.append([f"SRAM BIST figure, {sram_count} x {args.sram_extra_mw} mW", "", "", "", milliwatts(extra_w)])
+        summary.append([f"SRAM BIST figure, {extra_text}", "", "", "", milliwatts(extra_w)])
     summary.append(["total", "", "", "", milliwatts(total)])
     lines += table("Total (mW)", ["part", "internal", "switching", "leakage", "total"], summary)
 
@@ -247,6 +259,8 @@ def main():
     one.add_argument("--annotation", required=True, help="activity annotation report of the power session")
     one.add_argument("--def", dest="def_file", required=True)
     one.add_argument("--sram-extra-mw", type=float, default=0.0, help="added power of each SRAM")
+    one.add_argument("--sram-extra-by", action="append", default=[], metavar="MASTER=MW",
+                     help="added power of each SRAM of one master, in place of --sram-extra-mw")
     one.add_argument("--out", required=True)
     two = commands.add_parser("compare")
     two.add_argument("--before", required=True, help="report folder")
