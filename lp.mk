@@ -45,14 +45,16 @@ lp-src-copy:
 lp-%: lp-src
 	$(MAKE) --no-print-directory $* $(LP_VARS)
 
-# Releases 1.0, 1.1 and 2.0 rebuilt from this checkout, with their final DEFs
-# compared against the released ones. A wrong hash must fail the comparison.
+# Releases 1.0, 1.1, 2.0 and 2.1 rebuilt from this checkout, with their final
+# DEFs compared against the released ones. A wrong hash must fail the
+# comparison.
 RELEASE_DEFS := runs/release_defs.sha256
 
 .PHONY: releases releases-bad
 releases:
 	$(MAKE) --no-print-directory eco1
 	$(MAKE) --no-print-directory g133-eco
+	$(MAKE) --no-print-directory lp-eco
 	sha256sum --check --strict $(RELEASE_DEFS)
 
 releases-bad:
