@@ -32,6 +32,12 @@ same die, pad ring and pin order, at the same clocks, and behaves the same at ev
 register. ``make lp-signoff`` writes its views into ``build/g133lp/handoff/``. It reads the
 same ``ID`` register as well.
 
+Release 3.0 is the deep-buffer derivative, a second part for boards whose traffic converges on
+one port in bursts: each ingress buffer holds 14 packets instead of 7. It keeps the pins, pad
+order, clocks, budgets and registers of release 2.1 at the 118 MHz core clock, in a die of its
+own. ``make deep-signoff`` writes its views into ``build/deep/handoff/``. It reads its own
+``ID``, 0x56530002.
+
 .. list-table::
    :header-rows: 1
 
@@ -71,6 +77,17 @@ same ``ID`` register as well.
        through their clock gates while ``rst_n`` is low and ``port_clk`` runs, so a test that
        checks the table after reset must give ``rst_n`` at least two ``port_clk`` edges, as
        the reset section asks anyway. The BIST run is unchanged.
+   * - 3.0
+     - The deep-buffer derivative: the release 2.1 function with 14 ingress slots in 1024x32
+       SRAMs, at the 118 MHz core clock, in a larger die (2,967.3 um a side) with the same pad
+       ring and pin order.
+     - ``ID`` reads 0x56530002. Control symbols carry at most 7 free buffers, so a partner
+       sees a compliant port (interface specification, "Deep-buffer derivative"). Bond pad
+       positions differ (table below). ``core_clk`` runs at 118 MHz, as in releases 1.0 and
+       1.1.
+     - A BIST run takes about 22,700 core cycles (0.19 ms at 118 MHz). 9,703 registers in 16
+       chains of 606 or 607, with 18 lockup latches, so capture patterns must be generated
+       from the release 3.0 netlist.
 
 Pads
 ----
@@ -154,6 +171,78 @@ west   19     ``spi_miso``       output       sg13g2_IOPadOut16mA  230.0, 2370.0
 =====  =====  =================  ===========  ===================  ===============  ====================
 
 That is 13 pads on the north side, 16 on the east, 13 on the south and 19 on the west.
+
+The deep-buffer derivative (release 3.0) keeps the pads and their order on a die of
+2,967.3 um, so every centre moves. Its table was written by ``scripts/pad_map.py`` in the same
+way from the final DEF of its layout deep-1:
+
+=====  =====  =================  ===========  ===================  ===============  ====================
+side   order  pad                kind         cell                 pad centre (um)  bond pad centre (um)
+=====  =====  =================  ===========  ===================  ===============  ====================
+north  1      ``p0_rx_data[0]``  input        sg13g2_IOPadIn       451.0, 2737.0    451.0, 2862.0
+north  2      ``p0_rx_data[1]``  input        sg13g2_IOPadIn       622.0, 2737.0    622.0, 2862.0
+north  3      ``p0_rx_data[2]``  input        sg13g2_IOPadIn       793.0, 2737.0    793.0, 2862.0
+north  4      ``p0_rx_data[3]``  input        sg13g2_IOPadIn       964.0, 2737.0    964.0, 2862.0
+north  5      ``p0_rx_frame``    input        sg13g2_IOPadIn       1135.0, 2737.0   1135.0, 2862.0
+north  6      ``VDD``            core supply  sg13g2_IOPadVdd      1306.0, 2737.0   1306.0, 2862.0
+north  7      ``core_clk``       input        sg13g2_IOPadIn       1477.0, 2737.0   1477.0, 2862.0
+north  8      ``VSS``            core ground  sg13g2_IOPadVss      1648.0, 2737.0   1648.0, 2862.0
+north  9      ``p0_tx_frame``    output       sg13g2_IOPadOut16mA  1819.0, 2737.0   1819.0, 2862.0
+north  10     ``p0_tx_data[3]``  output       sg13g2_IOPadOut16mA  1990.0, 2737.0   1990.0, 2862.0
+north  11     ``p0_tx_data[2]``  output       sg13g2_IOPadOut16mA  2161.0, 2737.0   2161.0, 2862.0
+north  12     ``p0_tx_data[1]``  output       sg13g2_IOPadOut16mA  2332.0, 2737.0   2332.0, 2862.0
+north  13     ``p0_tx_data[0]``  output       sg13g2_IOPadOut16mA  2503.0, 2737.0   2503.0, 2862.0
+east   1      ``p1_tx_data[0]``  output       sg13g2_IOPadOut16mA  2737.0, 2536.0   2862.0, 2536.0
+east   2      ``p1_tx_data[1]``  output       sg13g2_IOPadOut16mA  2737.0, 2395.0   2862.0, 2395.0
+east   3      ``p1_tx_data[2]``  output       sg13g2_IOPadOut16mA  2737.0, 2254.0   2862.0, 2254.0
+east   4      ``p1_tx_data[3]``  output       sg13g2_IOPadOut16mA  2737.0, 2113.0   2862.0, 2113.0
+east   5      ``p1_tx_frame``    output       sg13g2_IOPadOut16mA  2737.0, 1972.0   2862.0, 1972.0
+east   6      ``p1_rx_frame``    input        sg13g2_IOPadIn       2737.0, 1831.0   2862.0, 1831.0
+east   7      ``p1_rx_data[3]``  input        sg13g2_IOPadIn       2737.0, 1690.0   2862.0, 1690.0
+east   8      ``p1_rx_data[2]``  input        sg13g2_IOPadIn       2737.0, 1549.0   2862.0, 1549.0
+east   9      ``p1_rx_data[1]``  input        sg13g2_IOPadIn       2737.0, 1408.0   2862.0, 1408.0
+east   10     ``p1_rx_data[0]``  input        sg13g2_IOPadIn       2737.0, 1267.0   2862.0, 1267.0
+east   11     ``VDD``            core supply  sg13g2_IOPadVdd      2737.0, 1126.0   2862.0, 1126.0
+east   12     ``VSS``            core ground  sg13g2_IOPadVss      2737.0, 985.0    2862.0, 985.0
+east   13     ``IOVDD``          I/O supply   sg13g2_IOPadIOVdd    2737.0, 844.0    2862.0, 844.0
+east   14     ``IOVSS``          I/O ground   sg13g2_IOPadIOVss    2737.0, 703.0    2862.0, 703.0
+east   15     ``scan_en``        input        sg13g2_IOPadIn       2737.0, 562.0    2862.0, 562.0
+east   16     ``test_mode``      input        sg13g2_IOPadIn       2737.0, 421.0    2862.0, 421.0
+south  1      ``p2_tx_data[0]``  output       sg13g2_IOPadOut16mA  2503.0, 230.0    2503.0, 105.0
+south  2      ``p2_tx_data[1]``  output       sg13g2_IOPadOut16mA  2332.0, 230.0    2332.0, 105.0
+south  3      ``p2_tx_data[2]``  output       sg13g2_IOPadOut16mA  2161.0, 230.0    2161.0, 105.0
+south  4      ``p2_tx_data[3]``  output       sg13g2_IOPadOut16mA  1990.0, 230.0    1990.0, 105.0
+south  5      ``p2_tx_frame``    output       sg13g2_IOPadOut16mA  1819.0, 230.0    1819.0, 105.0
+south  6      ``VSS``            core ground  sg13g2_IOPadVss      1648.0, 230.0    1648.0, 105.0
+south  7      ``port_clk``       input        sg13g2_IOPadIn       1477.0, 230.0    1477.0, 105.0
+south  8      ``VDD``            core supply  sg13g2_IOPadVdd      1306.0, 230.0    1306.0, 105.0
+south  9      ``p2_rx_frame``    input        sg13g2_IOPadIn       1135.0, 230.0    1135.0, 105.0
+south  10     ``p2_rx_data[3]``  input        sg13g2_IOPadIn       964.0, 230.0     964.0, 105.0
+south  11     ``p2_rx_data[2]``  input        sg13g2_IOPadIn       793.0, 230.0     793.0, 105.0
+south  12     ``p2_rx_data[1]``  input        sg13g2_IOPadIn       622.0, 230.0     622.0, 105.0
+south  13     ``p2_rx_data[0]``  input        sg13g2_IOPadIn       451.0, 230.0     451.0, 105.0
+west   1      ``p3_rx_data[0]``  input        sg13g2_IOPadIn       230.0, 400.0     105.0, 400.0
+west   2      ``p3_rx_data[1]``  input        sg13g2_IOPadIn       230.0, 520.0     105.0, 520.0
+west   3      ``p3_rx_data[2]``  input        sg13g2_IOPadIn       230.0, 640.0     105.0, 640.0
+west   4      ``p3_rx_data[3]``  input        sg13g2_IOPadIn       230.0, 760.0     105.0, 760.0
+west   5      ``p3_rx_frame``    input        sg13g2_IOPadIn       230.0, 880.0     105.0, 880.0
+west   6      ``p3_tx_frame``    output       sg13g2_IOPadOut16mA  230.0, 1000.0    105.0, 1000.0
+west   7      ``p3_tx_data[3]``  output       sg13g2_IOPadOut16mA  230.0, 1120.0    105.0, 1120.0
+west   8      ``p3_tx_data[2]``  output       sg13g2_IOPadOut16mA  230.0, 1240.0    105.0, 1240.0
+west   9      ``p3_tx_data[1]``  output       sg13g2_IOPadOut16mA  230.0, 1360.0    105.0, 1360.0
+west   10     ``p3_tx_data[0]``  output       sg13g2_IOPadOut16mA  230.0, 1480.0    105.0, 1480.0
+west   11     ``VSS``            core ground  sg13g2_IOPadVss      230.0, 1600.0    105.0, 1600.0
+west   12     ``VDD``            core supply  sg13g2_IOPadVdd      230.0, 1720.0    105.0, 1720.0
+west   13     ``IOVSS``          I/O ground   sg13g2_IOPadIOVss    230.0, 1840.0    105.0, 1840.0
+west   14     ``IOVDD``          I/O supply   sg13g2_IOPadIOVdd    230.0, 1960.0    105.0, 1960.0
+west   15     ``rst_n``          input        sg13g2_IOPadIn       230.0, 2080.0    105.0, 2080.0
+west   16     ``spi_sclk``       input        sg13g2_IOPadIn       230.0, 2200.0    105.0, 2200.0
+west   17     ``spi_cs_n``       input        sg13g2_IOPadIn       230.0, 2320.0    105.0, 2320.0
+west   18     ``spi_mosi``       input        sg13g2_IOPadIn       230.0, 2440.0    105.0, 2440.0
+west   19     ``spi_miso``       output       sg13g2_IOPadOut16mA  230.0, 2560.0    105.0, 2560.0
+=====  =====  =================  ===========  ===================  ===============  ====================
+
+61 pads: north 13, east 16, south 13, west 19.
 
 Supplies and power-up
 ---------------------
