@@ -534,9 +534,11 @@ def main():
     layers = {}
     counts = {"segments": 0, "vias": 0, "cells": 0, "links": 0}
 
+    # the worst of each layer on each rail
     def keep(layer, ratio, milliamperes, size, net, place):
-        if layer not in layers or ratio > layers[layer][0]:
-            layers[layer] = (ratio, milliamperes, size, net, place)
+        key = (layer, net)
+        if key not in layers or ratio > layers[key][0]:
+            layers[key] = (ratio, milliamperes, size, net, place)
 
     try:
         workload = read_workload(args.signoff_report, args.workload)
@@ -666,8 +668,8 @@ def describe(place):
 
 
 def report_lines(args, workload, layers, counts, tech):
-    order = [name for name in tech if any(key.split()[0] == name for key in layers)]
-    keys = [key for name in order for key in sorted(layers) if key.split()[0] == name]
+    order = [name for name in tech if any(key[0].split()[0] == name for key in layers)]
+    keys = [key for name in order for key in sorted(layers) if key[0].split()[0] == name]
     worst_key = max(layers, key=lambda key: layers[key][0])
     worst = layers[worst_key]
     lines = [
@@ -682,12 +684,12 @@ def report_lines(args, workload, layers, counts, tech):
     ]
     for key in keys:
         ratio, milliamperes, size, net, place = layers[key]
-        lines.append(f"{key:<18} {ratio:6.3f} {milliamperes:8.4f} {size:>9}  {net:<4} {describe(place)}")
+        lines.append(f"{key[0]:<18} {ratio:6.3f} {milliamperes:8.4f} {size:>9}  {net:<4} {describe(place)}")
     lines += [
         "",
         f"judged: {counts['segments']} wire segments, {counts['vias']} vias and {counts['cells']} cell rails, "
         f"the last holding {counts['links']} links from rails to cell pins",
-        f"worst ratio {worst[0]:.3f} (estimate) on {worst_key}, {worst[3]}, at {describe(worst[4])}",
+        f"worst ratio {worst[0]:.3f} (estimate) on {worst_key[0]}, {worst[3]}, at {describe(worst[4])}",
         "FAIL, over half the limit" if worst[0] > 1.0 else "within half the limit",
     ]
     return lines
