@@ -211,6 +211,7 @@ proc build_packed_tree {net keep_free} {
 set reset_tree_cells {}
 set reset_tree_nets {}
 set reset_roots {}
+set reset_sources {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [lindex [split [$inst getName] \$] 0]
     set matched 0
@@ -229,7 +230,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$output eq "" || $output eq "NULL" || [$output getNet] eq "NULL"} {
         error "reset trees: [$inst getName] drives no net"
     }
-    set net [$output getNet]
+    lappend reset_sources [list $name [$output getNet]]
+}
+foreach source $reset_sources {
+    lassign $source name net
     lappend reset_roots [list $name $net]
 
     # A bypass mux can sit behind buffers of synthesis or of the electrical
