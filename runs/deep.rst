@@ -1,0 +1,151 @@
+Release 3.0, the deep-buffer derivative: RTL freeze and first whole sign-off
+==========================================================================
+
+The derivative is release 2.1's function with the patches of ``deep/series`` on top: 14 ingress
+slots in a 1024x32 SRAM, 16-entry descriptor queues, the free count held at 7 in control symbols,
+memory BIST over both depths and its own ID. It runs at the base core clock of 118 MHz in its own
+outline, inside the same 61-pad ring. ``make deep-TARGET`` runs any target on it in
+``build/deep``, and its sign-off configuration is ``signoff/vergennes_deep.toml``, which includes
+its locked limits. The specification's section "Deep-buffer derivative (release 3.0)" is the
+plan, and the design review's rows D1 to D10 are its review.
+
+Trial synthesis
+---------------
+
+The first synthesis of the patch series (run deep-synth-1, commit fc87b67):
+
+=========================  ============  ==========
+figure                     release 2.1   derivative
+=========================  ============  ==========
+logic cells                33,110        38,208
+registers                  8,499         9,703
+buffers and ties           --            1,691
+=========================  ============  ==========
+
+The plan estimated about 35,000. The 1,204 added registers are as planned. The rest is one
+two-input multiplexer or AND-OR for each of the 1,536 queue storage registers, because the
+library has no flip-flop with an enable, and the larger 16-to-1 head multiplexers. The count is
+within the derivative's ceiling of 70,000 cells, and the route-table depth stays at 128.
+
+Synthesis' own estimate put two paths below zero: ``u_node.latency_q`` (-1.33 ns, unchanged RTL,
+which release 1.0 showed at -0.32 ns and closed in layout) and the ingress reader's
+``stream_addr_q`` (-0.77 ns), which the deeper queues lengthen through the 16-to-1 head
+multiplexer, the 14-entry slot base table and the address adder. Two other structures of the
+address path (a table without the adder, a table per priority) synthesized worse (-1.22 and
+-1.89 ns) and were not kept. Both paths met timing at placement (below), so no RTL change
+was needed for them.
+
+The BIST run took 22,714 core cycles from the start to the release in ``+test=bist``, between
+22,712 and 22,716 over port-clock phases. The element phase alone is 22,665 cycles against
+11,401 in release 2.1, exactly 11,264 more (10,240 March and 1,024 pseudo-random operations).
+
+Outline
+-------
+
+The core is square and sized for 52% utilization of cells and the eight SRAMs, counted as the
+floorplan check counts them on the stitched placement. The plan's estimate (0.90 mm2 of cells)
+gave 2,220 um. The first placement at that side (deep-place-0) read 0.947 mm2 of cells and
+1.659 mm2 of macros, 52.8%. The side was set again from those figures: 2.606 mm2 at 52% needs
+5.01 mm2, 2,238 um a side, which the floorplan rounds to the row and site grid.
+
+=================================  ===========  ===========
+figure                             deep-place-0 deep-place-1
+=================================  ===========  ===========
+core side (um)                     2,222.64     2,241.54
+die side (um)                      2,948.4      2,967.3
+cells at placement (mm2)           0.947        0.947
+macros (mm2)                       1.659        1.659
+utilization, floorplan check       52.8%        51.9%
+scan chains                        --           16 of 606 to 607, 18 lockup latches
+=================================  ===========  ===========
+
+A tile is 685.49 um wide and 385.37 + 200 + 219.77 = 805.1 um tall, so the cross between the
+tiles has a vertical arm of about 870 um and a horizontal arm of about 630 um.
+
+Placed timing
+-------------
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in and ideal
+clocks (``make deep-timing``, worst setup slack in ns):
+
+======================================  ============  ============  ===========
+path class                              deep-place-0  deep-place-1  release 1.0
+======================================  ============  ============  ===========
+SRAM read, ``func``                     0.094         0.095         0.984
+SRAM read, ``bist``                     0.027         0.045         0.882
+``core_clk`` register to register       1.129         --            1.741
+into the SRAM pins                      1.786         --            1.449
+crossings (``set_max_delay``)           2.612         1.640         --
+``port_clk`` outputs                    4.755         5.255         --
+recovery                                3.385         3.350         --
+======================================  ============  ============  ===========
+
+Every class is positive. The SRAM reads are the 1024-word macro's 7.795 ns from ``B_CLK`` to
+``DOUT`` with its derate, which leaves 1.1% of the period before the SRAM clock lead of the clock
+tree stage. The crossings class at deep-place-1 is the ingress reader's ``stream_addr_q``.
+Global routing of the layout (deep-1) used 12.5% of the tracks, with 16.2% on Metal2 and 17.6%
+on Metal3, and ended with one track of overflow on one gcell edge, which detailed routing
+cleared. Its tightest area is 95% of what detailed routing can fill. The placed picture is
+``runs/placed_deep.png``.
+
+Routed timing
+-------------
+
+The layout deep-1 (commit 452ceea's flow, the outline of deep-place-1) went through scan
+stitching, the clock trees, routing with 0 DRC violations and 0 antenna violations, the repair
+on OpenROAD's extraction and the hold trim. ``make deep-timing-final`` times the final DEF on a
+fresh extraction, one session per corner (worst slack in ns by path class, ``func``; ``bist``
+differs only where noted):
+
+=====================  ==========  ===========  =======  =========  =======
+corner, check          SRAM read   SRAM inputs  logic    reset      port
+=====================  ==========  ===========  =======  =========  =======
+slow, setup            0.419       1.146        1.002    >2.0       >2.0
+slow, hold             >2.0        0.107        0.161    1.094      0.118
+fast, hold             >2.0        0.047        0.053    0.390      1.001
+fast, hold (``bist``)  >2.0        0.041        0.053    0.390      1.001
+=====================  ==========  ===========  =======  =========  =======
+
+The SRAM clock lead brought the reads from 0.095 ns at placement to 0.419 ns. Shift has 14.6 ns
+of setup and 0.052 ns of hold at the fast corner. The hold trim removed 1,697 of 2,889 hold
+buffers (52 were put back as repeaters), keeping 0.05 ns at every end by its own timing. The
+fresh extraction reads up to 9 ps less, so the worst hold is 0.041 ns (``bist``, fast, an SRAM
+input). At release 2.1's floor of 0.03 ns the same difference would have left about 0.02 ns.
+
+``make deep-clock-report``: ``port_clk`` reaches its 6,671 sinks with 2.398 ns of insertion and
+0.554 ns of skew, within 3.5 and 0.6 ns, from ``u_credit.held_data`` of port 0 (earliest) to the
+port-side read-data registers of port 3's ingress buffer (latest). ``core_clk`` has 2.400 ns and
+0.505 ns over 2,946 sinks. The skew has 0.046 ns left, against 0.116 ns in release 2.1: the
+lead puts the ingress macros' ``A_CLK`` pins, which hang below the clock switches, among the
+earliest ``port_clk`` sinks. A lead of 0.3 ns gave 0.478 ns of skew and 0.288 ns on the reads
+in a trial layout.
+
+Every reset of the derivative is a tree. The reset-tree builder now flattens each source's own
+net before it looks for the source's bypass mux, so it finds the mux behind synthesis buffers
+too. In release 2.1 the mux of ``counters_rst_q`` stood behind two buffers and was missed, and
+its 449 pins kept a chain of placement buffers (depth 8). In the derivative all seven muxes are
+found (``place.log``: a tree below each, 32 to 2,280 pins, at most 3 levels), and the trees take
+702 buffers.
+
+Power report and the sign-off's power
+--------------------------------------
+
+Release 2.1's power report read 3.9 mW less than the sign-off's power check in the BIST run.
+The cause is the power analysis of the layout tool, which ``flow/power.tcl`` runs. On release
+2.1's final layout, with the same netlist, the sign-off's SPEF and the report's own SAIF,
+OpenROAD's analysis (the sign-off's engine) gives 42.44 mW of cell and macro power against the
+layout tool's 38.32 mW, and with the sign-off's own activity annotation 42.22 mW, the sign-off's
+42.23 mW within 0.01 mW. The whole difference is internal power of the registers, 7.81 against
+3.69 mW. A register whose clock runs while its data and output stay still gets 0.865 uW more in
+OpenROAD (median of 2,712 such registers at 133.3 MHz), so the layout tool leaves out most of the
+clock pin's own internal power. Switching, leakage, clock gates, logic and the SRAMs agree.
+Each release is still compared with another by one method, and the sign-off's figure is the one
+held to the limits. The sessions and their figures are in the tools' notes.
+
+Link models with the saturated count
+------------------------------------
+
+``make model`` checks the link model twice: as released, and with a receiver of 3 buffers
+that reports at most 2 (``REPORTED_MAX``), which is the derivative's case of 14 slots and a
+field of 7 in small. Both pass (2,095,584 and 731,392 states). A copy that reports 2 whatever is
+free fails with "flow-control reserve entered", so the capped model sees an over-report.
