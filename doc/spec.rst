@@ -1079,6 +1079,28 @@ is about 9% longer than in release 1.0. The tree must reach the port side of all
 and the pad-side registers at all four edges within 3.5 ns of insertion and 0.6 ns of skew
 (release 2.1: 2.398 ns and 0.484 ns). ``core_clk`` enters at the north centre as before.
 
+Layout rules carried from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's flow keeps release 2.1's clock gating, packed reset trees, levelled taps and
+hold trim, with two changes that release 2.1's record called for:
+
+- The reset-tree builder flattens a source's own net before it looks for the source's bypass
+  mux, so a mux behind synthesis or repair buffers is found and its tree starts at the mux. In
+  release 2.1 the counters' mux stood behind two buffers and its branch kept a chain of
+  placement buffers.
+- The hold trim removes a hold buffer only where every end it serves keeps 0.05 ns of hold
+  slack at every corner by the trim's own timing. Release 2.1 trimmed to 0.03 ns and read
+  0.026 ns at sign-off, because the sign-off's extraction and OCV read a few picoseconds less
+  than the trim's timing. A later ECO on the routed layout moves cells and wires by a similar
+  amount, so the floor leaves it about 40 ps instead of nothing, at the cost of the hold buffers
+  that stay.
+
+The project's power report runs in the layout tool, whose power analysis leaves out most of a
+register's clock-pin internal power. That is why release 2.1's report read 3.9 mW below the
+sign-off's BIST figure, all of it in the registers. The sign-off's figure, from OpenROAD's
+analysis, is the one held to the limits, and reports are compared with each other by one method.
+
 Supply grid
 ~~~~~~~~~~~
 
