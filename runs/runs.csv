@@ -66,3 +66,12 @@ fill-C,lp,fill passes C on lp-4's merged GDS (global Metal2 34.0% under the kit'
 lp-signoff-2,lp,make lp-signoff from a fresh clone at a3839db (SIGNOFF PASS 30 checks; every own check passed),all,0.318,0.000,0.026,0,0,877847,33110,,release_2_1.rst
 releases-2,,make releases in the clone of lp-signoff-2 (three final DEFs OK),all,,,,,,,,,release_2_1.rst
 ci-clean-8,,.ci/run from a fresh clone at a3839db (11 of 11 steps in 1116 s),,,,,,,,,,release_2_1.rst
+deep-synth-1,deep,synthesis of the derivative at fc87b67,func,,,,,,,38208,,deep.rst
+deep-place-0,deep,trial placement at a core side of 2220 um (scratch build),all,0.027,0.000,,1,,,38208,52.8,deep.rst
+deep-place-1,deep,placement at 2238 um (core 2241.54 um),all,0.045,0.000,,,,,38208,51.9,deep.rst
+deep-1,deep,layout to GDS in the working build with the flow of 72fc005 (final DEF 4aa0b8730805...),all,0.419,0.000,0.041,1,0,997170,38208,51.9,deep.rst
+releases-3,,make releases in the working build after the derivative's flow changes (four final DEFs OK),all,,,,,,,,,deep.rst
+deep-preview-1,deep,signoff --only of 20 checks on deep-1 (19 passed; goals without the bench),all,0.419,0.000,0.040,,,997170,,,deep.rst
+deep-decks-1,deep,signoff --only drc and lvs on deep-1 (DRC with density passed in 4286 s; LVS 25 of 25),,,,,,0,,,,deep.rst
+deep-bench-1,deep,signoff --only design bench coverage mutants at f96b8dc (98.6/98.4%; mutants 26 of 30 and 20 of 20),,,,,,,,,,deep.rst
+deep-signoff-0,deep,make deep-signoff from a fresh clone at 452ceea (stopped at placement: the reset-tree fix was not committed),,,,,,,,,,deep.rst
