@@ -1079,6 +1079,42 @@ is about 9% longer than in release 1.0. The tree must reach the port side of all
 and the pad-side registers at all four edges within 3.5 ns of insertion and 0.6 ns of skew
 (release 2.1: 2.398 ns and 0.484 ns). ``core_clk`` enters at the north centre as before.
 
+Testbench and surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's bench is the released one with the patches of ``deep/series``. Its new cases sit
+inside the twelve released runs: all 14 slots filled behind a held egress port and drained in
+order (``+test=flow``), packet-retry at the 15th packet, the free count and its status symbols
+through a fill and a drain, 60 descriptors through one queue, BIST contents over each memory's
+depth with a stuck bit at word 1023 (``+test=bist``, ``+test=bist_fault``), each reset in
+mid-traffic followed by the first packet that the link allows, a converging burst from three
+ports into one (``+test=traffic``), route reads that follow accesses to other entries
+(``+test=spi``), and a full window of 7 packets after 16 soft resets stepped across a node's
+grants (``+test=reset_core``).
+
+Release 2.1's surviving mutant 92, which inverts the load condition of the route table's read
+index, returns the entry of the previous route access. The ``+test=spi`` reads catch it on a copy
+of the derivative's RTL with that change. Four mutants of the derivative's own draw survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the testbench does not catch it
+   * - a node's ``grant_event_q`` without reset
+     - During a reset the node's request and accept registers are reset, so the flip-flop loads
+       0 at the next gated edge, and the egress writer, which counts it, is held in reset for at
+       least 14 core cycles. No pin sequence shows it, and the sign-off's bounded proof stopped
+       undecided after 7 frames. The reset sweep of ``+test=reset_core`` catches a grant event
+       that keeps its value through the reset, which is the form that would lose a credit.
+   * - the ingress writer's clock-gate enable with ``!port_rst_n`` inverted
+     - In operation the gate then stays open, and every register behind it keeps its value when
+       the writer is idle anyway. During ``rst_n`` it closes, but every register that is read
+       later is cleared asynchronously by the fabric reset. Only the idle power shows it.
+   * - the test enables of a route-table clock gate and of a reset bypass stuck at 0
+     - As in releases 1.0 to 2.1, both act only with ``test_mode`` at 1, which the scan shift
+       simulation covers.
+
 Layout rules carried from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
