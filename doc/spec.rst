@@ -1079,6 +1079,28 @@ is about 9% longer than in release 1.0. The tree must reach the port side of all
 and the pad-side registers at all four edges within 3.5 ns of insertion and 0.6 ns of skew
 (release 2.1: 2.398 ns and 0.484 ns). ``core_clk`` enters at the north centre as before.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit fc87b67: the RTL patches of ``deep/series``
+(``sram_buffer_deep.patch`` to ``reg_front.patch``) on release 2.1's sources. Its first whole
+sign-off (deep-signoff-1) passed with that RTL and called for no change. A later change to
+those patches needs a reason from a sign-off report, a review or a failing test, and is recorded
+in the run records.
+
+The outline, for the derivative's outline goal:
+
+=====================================================  ===========
+figure                                                 value
+=====================================================  ===========
+core side                                              2,241.54 um
+die side                                               2,967.3 um
+core area                                              5.024 mm2
+die area                                               8.805 mm2
+cells and SRAMs at placement, by the floorplan check   0.947 + 1.659 mm2
+utilization at placement, by the floorplan check       51.9%
+=====================================================  ===========
+
 Testbench and surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
