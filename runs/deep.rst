@@ -149,3 +149,78 @@ Link models with the saturated count
 that reports at most 2 (``REPORTED_MAX``), which is the derivative's case of 14 slots and a
 field of 7 in small. Both pass (2,095,584 and 731,392 states). A copy that reports 2 whatever is
 free fails with "flow-control reserve entered", so the capped model sees an over-report.
+
+First whole sign-off
+--------------------
+
+``make deep-signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone at 72fc005 with an
+empty build and ``HOME`` (run deep-signoff-1, 6,199 s). It built the derivative from its RTL to
+the sealed, filled GDS, to the same final DEF as the working build (sha256 ``4aa0b8730805...``),
+and ended::
+
+    SIGNOFF PASS vergennes_deep: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff: every check passed
+
+No check failed, so there is no failing class to list, and the open-items row
+``vergennes_deep:*`` is dropped. The record check was not applicable because the run wrote the
+derivative's figure record (``runs/signoff.csv``), which is why the hand-off's manifest names the
+commit as dirty. An earlier attempt in a clone at 452ceea (deep-signoff-0) stopped at placement,
+because the fix to the reset-tree builder had not been committed.
+
+=======================================  ==========================================
+item                                     deep-signoff-1
+=======================================  ==========================================
+bench                                    12 runs, 80 s of wall time with its compile
+coverage                                 98.6% of lines, 98.4% of branches
+mutants                                  26 of 30 (3 proved equivalent), 20 of 20 in control logic
+gate-level simulation                    24 of 24, synthesized and final netlists
+setup, hold (every mode and corner)      0.419 ns (SRAM read), 0.040 ns (``bist``, fast)
+power of the BIST run                    109.95 mW
+static drop at that power                VDD 0.903%, VSS 0.752% (limit 1.6%)
+DRC with density, LVS                    passed (863 rules), 25 of 25
+goals                                    header 5, crossing 68 cycles, TopMetal1 and 2 wire 0 um
+logic cells (synthesis, buffers in)      39,948 (``synth_cells``, ceiling 70,000)
+=======================================  ==========================================
+
+The own checks on the derivative's layout and netlist all passed: the hand-off (41 files,
+491.4 MB, with its manifest), the port-clock report (insertion 2.398 ns, skew 0.554 ns), the
+floorplan and scan rules (51.9%, 16 chains of 606 to 607 registers, 18 lockup latches), the
+four-state reset check, the gate-level BIST run and the scan shift through every chain at zero
+delay and with the fast and slow corners' delays, the clock-switch runs on the final netlist, the
+reset survey (every reset a tree), the SRAM budget (lead 0.410 to 0.540 ns, worst read 0.419 ns on
+port 1's ingress buffer) and the power report.
+
+Peak load, 1.25 times the BIST run (``make deep-peak-load``, on deep-signoff-1's IR analysis),
+per rail, and the current of the worst conductor per rail on the layers that come nearest the
+limit:
+
+==========================  =====================  =====================
+figure                      VDD                    VSS
+==========================  =====================  =====================
+static drop                 1.129% (12.19 mV)      0.940% (10.15 mV)
+TopMetal1 straps            0.602 of half limit    0.830 of half limit
+Metal1 cell rails           0.703                  0.673
+==========================  =====================  =====================
+
+The worst current, 0.830 of half the LEF limit, is on a TopMetal1 VSS strap by the east VSS pad
+at (2660.94, 930.30) um, a segment 1.00 um wide that carries 6.22 mA at the peak load. Release
+2.1's worst was 0.657, on a 2.00 um TopMetal1 VDD segment by its east VDD pad. The plan expected
+about 0.65 on the pad straps, since the total current is about the same, so this segment takes a
+larger share of its pad's current than that estimate assumed. We have not traced why. It is
+within the limit, and the full table per layer and rail is in the hand-off's
+``peak_load/current_density.rpt``.
+
+The power report (``make deep-power-report``, the layout tool's analysis) gives the BIST run
+106.16 mW (29.64 mW of cells and macros by the analysis and 76.52 mW of SRAM figures), idle 10.34
+mW and sustained traffic 35.60 mW, so the BIST run is still the largest load. It reads 3.8 mW below
+the sign-off's 109.95 mW, the registers' clock-pin power of "Power report and the sign-off's
+power" above.
+
+In the same clone after the run, ``make releases`` rebuilt the final DEFs of releases 1.0, 1.1,
+2.0 and 2.1 byte-identical to ``runs/release_defs.sha256`` (releases-4, 532 s).
+
+The whole run's bench is that of 72fc005. The bench case of the stepped soft resets (the full
+window after a reset that meets a grant) came later, at 700cb77, and passed in CI with the
+derivative's coverage and mutants (ci-clean-9, ``.ci/run`` in a fresh clone with an empty
+``HOME``, 12 of 12 steps in 2,237 s with ``THREADS=4`` beside the whole run). The commits after
+72fc005 change the bench, the records and the documents, not the RTL or the flow.

@@ -75,3 +75,6 @@ deep-preview-1,deep,signoff --only of 20 checks on deep-1 (19 passed; goals with
 deep-decks-1,deep,signoff --only drc and lvs on deep-1 (DRC with density passed in 4286 s; LVS 25 of 25),,,,,,0,,,,deep.rst
 deep-bench-1,deep,signoff --only design bench coverage mutants at f96b8dc (98.6/98.4%; mutants 26 of 30 and 20 of 20),,,,,,,,,,deep.rst
 deep-signoff-0,deep,make deep-signoff from a fresh clone at 452ceea (stopped at placement: the reset-tree fix was not committed),,,,,,,,,,deep.rst
+deep-signoff-1,deep,make deep-signoff SIGNOFF_FLAGS=--record from a fresh clone at 72fc005 (SIGNOFF PASS 29 checks; every own check passed),all,0.419,0.000,0.040,,0,997165,38208,51.9,deep.rst
+releases-4,,make releases in the clone of deep-signoff-1 (four final DEFs OK),all,,,,,,,,,deep.rst
+ci-clean-9,,.ci/run from a fresh clone at 700cb77 (12 of 12 steps in 2237 s),,,,,,,,,,deep.rst
