@@ -6,22 +6,42 @@ IHP SG13G2. Each port is a 4-bit link with a frame strobe in each direction on t
 cross a 118 MHz crossbar (133.3 MHz in releases 2.0 and 2.1) between eight 512x32 two-port SRAMs (an ingress and an egress buffer
 per port). An SPI slave loads the route tables and reads the counters, and a memory BIST tests
 all eight SRAMs. The chip is one flat level, `vergennes`, with a 61-pad ring, taken to a sealed,
-filled GDS.
+filled GDS. Release 3.0 is a deep-buffer derivative whose four ingress buffers are 1024x32
+SRAMs holding 14 packets each, in a larger die inside the same pad ring.
 
 ![routed chip, release 2.1](runs/routed_133_lp.png)
 
 The picture is the routed chip of release 2.1 (run lp-4, the layout of lp-signoff-1 and lp-signoff-2). Release
-2.0's is `runs/routed_133.png` and release 1.0's `runs/routed.png`; release 1.1 differs from
+2.0's is `runs/routed_133.png`, release 1.0's `runs/routed.png` and the deep-buffer
+derivative's `runs/routed_deep.png` (placed: `runs/placed_deep.png`); release 1.1 differs from
 1.0 by four gates, which do not show at that scale.
 
 ## Releases
 
 | release | what it is | sign-off run | commit | verdict |
 |---|---|---|---|---|
+| 3.0 (derivative) | release 2.1's function with 14 ingress slots in 1024x32 SRAMs, 16-entry queues, the free count held at 7, at 118 MHz in its own outline; RTL frozen at `fc87b67` | deep-signoff-1 from an empty build, its first whole run | `72fc005` | SIGNOFF PASS; every own check passed |
 | 2.1 | release 2.0 with its power and area recovered: clock gates on eight register groups, fewer reset pins, the ingress reader's idle address held, laid out again | lp-signoff-2 from an empty build (lp-signoff-1, at `ca7de1a`, failed DRC on fill density) | `a3839db` | SIGNOFF PASS; every own check passed in lp-signoff-2 |
 | 2.0 | the 133 MHz grade: the release 1.1 function laid out again from synthesis with `core_clk` at 7.5 ns | g133-signoff-1 from an empty build, g133-signoff-2 | `3b4a59b`, `c0a6ef3` | SIGNOFF PASS in both; every own check passed in g133-signoff-2 |
 | 1.1 | release 1.0 with ECO 1, the BIST switch-back handshake, made on release 1.0's routed database | eco1-1 from an empty build, eco1-2 | `add4d9c`, `49110e8` | SIGNOFF PASS; every own check passed in eco1-2 |
 | 1.0 | the first release | signoff-4, and signoff-5 with the new bench | `c91c307`, `add4d9c` | SIGNOFF PASS, every own check passed |
+
+**Release 3.0, the deep-buffer derivative.** A second part for boards whose traffic converges
+on one port in bursts: each ingress buffer is a 1024x32 SRAM of 14 slots, the descriptor queues
+hold 16 entries, control symbols carry the smaller of the free slots and 7, so a partner sees a
+compliant port, and `ID` reads 0x56530002. The egress buffers stay 512x32. The RTL and bench
+changes are the patches of `deep/series` on release 2.1's sources, and `make deep-TARGET` runs
+any target on it in `build/deep` (run record `runs/deep.rst`, plan and review in the
+specification's section "Deep-buffer derivative (release 3.0)" and the design review's rows D1
+to D10). Its first synthesis gave 38,208 logic cells against the planned 35,000, because each of
+the 1,536 queue storage registers takes a multiplexer. The core was sized from the first
+placement to 2,241.54 um a side (die 2,967.3 um), 51.9% at placement by the floorplan check, and
+the RTL is frozen at `fc87b67`. `make deep-signoff SIGNOFF_FLAGS=--record` in a fresh clone at
+`72fc005` with an empty build and `HOME` (deep-signoff-1) ended SIGNOFF PASS with 29 checks and
+every own check passed, and wrote the derivative's figure record. In the same clone the final
+DEFs of releases 1.0, 1.1, 2.0 and 2.1 rebuilt byte-identical. The outline is not yet a goal of
+the derivative's limits, so the derivative is not released. The whole run's bench lacks one
+later case (soft resets stepped across a node's grants, `700cb77`), which passed in CI.
 
 **Release 2.1.** The function of release 2.0 with its power and area recovered, laid out again
 from synthesis in the same outline, pad ring, pin order, floorplan and grid at the same clocks.
@@ -125,6 +145,31 @@ BIST power and are estimates.
 | signals on Metal1 to Metal5 | | routed wire on TopMetal1 and TopMetal2: 0 um (goals) | lp-signoff-2 |
 | DRC with density, LVS | clean | DRC passed (863 rules with density; 701 markers inside the kit's pad cells, which the sign-off does not count), LVS 24 of 24 | lp-signoff-2 |
 
+## Targets and results, release 3.0 (derivative)
+
+Figures come from deep-signoff-1 (a whole run from an empty build at `72fc005`, final DEF sha256
+`4aa0b8730805...`, the same in the working build) unless the last column names another run.
+Power, drop and current density rest on an upper bound for the SRAMs' BIST power (8.27 mW for
+each 512-word and 10.86 mW for each 1024-word SRAM) and are estimates.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock, setup at slow 1.08 V 125 C | 8.474 ns in func and bist | met, worst 0.419 ns (an ingress SRAM read) | deep-signoff-1, `make deep-timing-final` |
+| hold, every mode and corner | 0 | worst 0.040 ns (bist, fast); the hold trim's floor is 0.05 ns by its own timing | deep-signoff-1 |
+| port clock, SPI clock, scan shift | 20, 50 and 40 ns | met | deep-signoff-1 |
+| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.398 / 0.554 ns | `make deep-clock-report` |
+| header latency / crossing time | at most 6 / 72 core cycles | 5 / 68 | deep-signoff-1 (goals) |
+| cells | about 35,000, ceiling 70,000 | 38,208 logic cells (39,948 with buffers and ties) | deep-synth-1, deep-signoff-1 |
+| outline | square core at 52% at placement | core 2,241.54 um, die 2,967.3 um, 51.9% | `make deep-check-floorplan` |
+| static IR drop at the BIST run's power | at most 1.6% | VDD 0.903%, VSS 0.752% | deep-signoff-1 |
+| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.129%, VSS 0.940% | `make deep-peak-load` |
+| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.830, TopMetal1 VSS by the east VSS pad; cell rails 0.703 (VDD), 0.673 (VSS) | `make deep-peak-load` |
+| BIST run the largest load | | 109.95 mW (sign-off); 106.2 against 10.3 (idle) and 35.6 mW (traffic) by the power report | deep-signoff-1, `make deep-power-report` |
+| BIST run length | about 22,700 core cycles | 22,722 (bench) | deep-signoff-1 |
+| coverage / mutants | 90% / 85% and 70% | 98.6% lines, 98.4% branches / 26 of 30, 20 of 20 | deep-signoff-1 |
+| signals on Metal1 to Metal5 | | TopMetal1 and TopMetal2 wire 0 um (goals) | deep-signoff-1 |
+| DRC with density, LVS | clean | passed (863 rules), 25 of 25 | deep-signoff-1 |
+
 ## Targets and results, release 2.0
 
 Figures come from g133-signoff-2, which equal g133-signoff-1's, unless the last column names
@@ -188,6 +233,20 @@ below. The ECO's own goals hold it to 4 added cells, none removed, resized or mo
 routed again; they were set in its configuration, with the reason, before eco1-1.
 
 ## Status
+
+### Release 3.0 (derivative)
+
+Closed in deep-signoff-1: every check of the sign-off command (the lock, the bench and its
+coverage and mutants on the patched sources, gate-level simulation, equivalence, the RTL match,
+structure, crossings, layout, power, IR, every timing check at three corners, DRC with density,
+LVS and the goals) and every own check, with the hand-off. The plan's review rows D1 to D10 are
+answered in the design review. The open-items list is empty.
+
+Open: the outline joins the derivative's limits as a goal before it can be released, and the
+derivative's closure runs follow then. The whole run's bench is one case short of the committed
+bench (the case passed in CI). Four mutants of the derivative survive, each argued in the
+specification: a node's grant event without reset (undecided by the sign-off's bounded proof),
+the ingress writer's gate enable inverted (power only) and the two test-mode enables.
 
 ### Release 2.1
 
@@ -262,6 +321,7 @@ Open: nothing in `signoff/pending`.
 
 | item | record |
 |---|---|
+| the deep-buffer derivative: synthesis, outline, placed and routed timing, the power report's gap, its first whole run | `deep.rst` |
 | ECO 1: the netlist change, the frozen and equivalence checks, timing before and after | `eco1.rst` |
 | release 2.1: the power report, the layouts, hold at its cause, before and after, its sign-off run | `release_2_1.rst` |
 | the 133 MHz grade: budget, reset trees, SRAM clock lead, before and after, its sign-off runs | `grade_133.rst` |
@@ -274,6 +334,20 @@ Open: nothing in `signoff/pending`.
 ### Known weaknesses
 
 None of them is a failing check.
+
+- The derivative's port clock keeps 0.046 ns of its 0.6 ns skew budget (0.554 ns), because the
+  SRAM clock lead makes the ingress macros' port-side clock pins, below the clock switches, the
+  earliest sinks. A lead of 0.3 ns gave 0.478 ns of skew and 0.288 ns on the reads in a trial.
+- The derivative's worst supply current at the peak load is 0.830 of half the limit, on a
+  1 um TopMetal1 VSS segment by the east VSS pad, above the plan's estimate of about 0.65. It is
+  within the limit, and its cause was not traced.
+- The derivative's hold is 0.040 ns at sign-off with a trim floor of 0.05 ns, because the fresh
+  extraction reads up to 9 ps less than the trim's timing.
+- The derivative's bench check took 80 s of wall time in deep-signoff-1 and up to 102 s in a
+  partial run that shared the machine, where release 2.1's took 42 s alone; its runs take about
+  25 s of simulation. A heavily loaded machine could time it out.
+- The link models check the saturated free count only in small (3 buffers, at most 2 reported),
+  not at the derivative's 14 and 7.
 
 - The SRAMs' BIST power is an upper bound added by hand (8.27 mW each, 9.35 mW at 133.3 MHz), because their Liberty
   gives no energy for the BIST pins. The Liberty's own figure for the functional pins comes on
@@ -314,12 +388,15 @@ None of them is a failing check.
   read-data registers too, because a gate below a clock switch took the port clock's skew over
   its budget.
 - The project's power report and the sign-off's power check differ by 9.6 mW (release 2.0) and
-  3.9 mW (release 2.1) in the BIST run, all in the cells other than the SRAMs; the cause is not
-  known, and the scripts of the sign-off are not read. Releases are compared by one method at
-  a time.
+  3.9 mW (release 2.1) in the BIST run, all in the registers. The cause is the layout tool's
+  power analysis, which leaves out most of a register's clock-pin internal power: on release
+  2.1's layout, with the same netlist, parasitics and activity, OpenROAD's analysis gives the
+  sign-off's figure within 0.01 mW (`runs/deep.rst`, `tools/README.rst`). The report still
+  runs in the layout tool, so releases are compared by one method at a time.
 - In release 2.1 a mutant that inverts the route table's read-index load condition survives:
   the bench reads back only the entry it has just written, and the bench is locked. It is
-  inside the bar (the release's mutants pass), and stays a listed miss.
+  inside the bar (the release's mutants pass), and stays a listed miss. The derivative's bench
+  reads entries after accesses to other entries and catches it.
 - Scan capture patterns of releases 2.0 and 2.1 must be generated from their own netlists. The
   scan chains keep their 16 pins but not their order. In release 2.1 the core-side read-data
   registers load in capture only where their scanned enable is 1.
@@ -342,6 +419,7 @@ None of them is a failing check.
   limitations and in the integration notes. A BIST run of either release needs a running
   `port_clk` to end.
 - All four releases read the same `ID` register, so parts can only be told apart by marking.
+  The derivative reads its own (0x56530002).
 - The bench lets a frame start within 12 port cycles of a refusal, a figure of its own, since
   the interface specification gives none. A packet-retry right after the chip's own time-out
   link-request was not run.
@@ -354,8 +432,8 @@ None of them is a failing check.
 
 The test command is `make ci` (what `.ci/run` calls): the reference model's tests, the bench
 with its coverage and mutants under the sign-off command, the ECO's bench and its clock-switch
-runs, the bench at the 133 MHz grade's period, release 2.1's bench with its coverage and
-mutants on the patched RTL, the flow through scan stitching with its
+runs, the bench at the 133 MHz grade's period, release 2.1's and the deep-buffer derivative's
+benches with their coverage and mutants on the patched RTL, the flow through scan stitching with its
 constraint checks, the equivalence check of the placed netlist, the early sign-off, the
 floorplan rules with a broken-chain case, and the timed-simulation violation classes with a bad
 input. `make sim`
@@ -388,10 +466,17 @@ example `lp-eco`, `lp-timing-final`, `lp-clock-report`, `lp-reset-chains`, `lp-p
 and `make lp-signoff` runs its whole sign-off (`signoff/vergennes_133_lp.toml`), its hand-off
 into `build/g133lp/handoff/` and the own checks, among them the SRAM budget, the power report
 and `lp-release-targets`, which needs release 2.0's report first (`make g133-power-report`).
-`make releases` rebuilds releases 1.0, 1.1 and 2.0 and compares their final DEFs with
+`make releases` rebuilds releases 1.0, 1.1, 2.0 and 2.1 and compares their final DEFs with
 `runs/release_defs.sha256`, and `make power-report` measures any release's final layout in the
 BIST, idle and traffic windows with a census of its cells. CI runs the release's bench, coverage
 and mutants too.
+
+Release 3.0, the deep-buffer derivative, has its own in `deep.mk`: `make deep-src` applies
+`deep/series` to a copy of release 2.1's sources, `make deep-TARGET` runs TARGET on it in
+`build/deep` (for example `deep-synth`, `deep-place`, `deep-timing`, `deep-timing-final`,
+`deep-clock-report`, `deep-check-floorplan`, `deep-picture`), and `make deep-signoff` runs its
+whole sign-off (`signoff/vergennes_deep.toml`), its hand-off into `build/deep/handoff/` and the
+own checks. CI runs its bench, coverage and mutants (`make ci-deep`).
 
 The build needs the machine's `signoff` command, which is the project's sign-off, the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in `$FLOW_HOME`, OpenROAD,
@@ -405,11 +490,12 @@ at that count.
 | `rtl/` | the RTL of release 1.0, one module per file |
 | `eco/` | the patches of ECO 1 to the RTL and the testbench, in the order of `eco/series` |
 | `lp/` | release 2.1's patches to the RTL, applied after ECO 1's in the order of `lp/series` |
+| `deep/` | the deep-buffer derivative's patches to the RTL and the testbench, applied after release 2.1's in the order of `deep/series` |
 | `tb/` | the self-checking top-level testbench and the project's SRAM model |
 | `model/`, `formal/`, `tests/` | the reference model, the Murphi models, the model's tests and the checks' bad inputs |
 | `doc/` | the specification, the interface, the integration notes, the design review |
 | `constraints/` | the SDC of each mode, and in `grade_133/` the 133 MHz grade's, which release 2.1 uses too |
 | `flow/`, `scripts/` | the layout stages, the ECO script and the project's own checks |
 | `tools/` | everything that names the flow's tools |
-| `signoff/` | the sign-off configurations of the four releases, the locked limits, the open items |
+| `signoff/` | the sign-off configurations of the four releases and the derivative, and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
