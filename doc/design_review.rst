@@ -429,7 +429,8 @@ with what the plan, the patches and the bench did about each.
        each conductor.
      - minor
      - The estimate is given per conductor class: about 0.65 on the pad straps and at most 0.76
-       over an ingress macro. No failing case.
+       over an ingress macro. No failing case. The layout read 0.830 on a 1 um TopMetal1 VSS
+       segment by the east VSS pad (deep-signoff-1), above the estimate and within the limit.
      - ``make deep-peak-load``, per rail and layer
    * - D7
      - The interface said a partner is held back only while 7 or fewer slots are free. A partner
@@ -437,13 +438,13 @@ with what the plan, the patches and the bench did about each.
        priority 0 it holds back.
      - minor
      - The interface now says the cap holds a partner to what 7 free slots allow.
-     - review of the documents; the bench's saturation case
+     - review of the documents; the fill and drain cases of ``+test=flow``
    * - D8
      - The run length was stated to the cycle, though the fabric hold and the clock switches
        run partly on ``port_clk``, and release 2.1's run was given at the wrong clock.
      - minor
-     - The documents give about 22,700 cycles (0.19 ms), and the bench checks the BUSY time
-       within a bound.
+     - The documents give about 22,700 cycles (0.19 ms), and the bench checks the run from the
+       start write to the first link-request after it within 1% (22,722 cycles measured).
      - ``+test=bist``
    * - D9
      - The protocol models were not run with a capped count.
