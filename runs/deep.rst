@@ -1,5 +1,5 @@
 Release 3.0, the deep-buffer derivative: RTL freeze and first whole sign-off
-==========================================================================
+============================================================================
 
 The derivative is release 2.1's function with the patches of ``deep/series`` on top: 14 ingress
 slots in a 1024x32 SRAM, 16-entry descriptor queues, the free count held at 7 in control symbols,
@@ -48,16 +48,18 @@ gave 2,220 um. The first placement at that side (deep-place-0) read 0.947 mm2 of
 1.659 mm2 of macros, 52.8%. The side was set again from those figures: 2.606 mm2 at 52% needs
 5.01 mm2, 2,238 um a side, which the floorplan rounds to the row and site grid.
 
-=================================  ===========  ===========
-figure                             deep-place-0 deep-place-1
-=================================  ===========  ===========
-core side (um)                     2,222.64     2,241.54
-die side (um)                      2,948.4      2,967.3
-cells at placement (mm2)           0.947        0.947
-macros (mm2)                       1.659        1.659
-utilization, floorplan check       52.8%        51.9%
-scan chains                        --           16 of 606 to 607, 18 lockup latches
-=================================  ===========  ===========
+=================================  ============  ============
+figure                             deep-place-0  deep-place-1
+=================================  ============  ============
+core side (um)                     2,222.64      2,241.54
+die side (um)                      2,948.4       2,967.3
+cells at placement (mm2)           0.947         0.947
+macros (mm2)                       1.659         1.659
+utilization, floorplan check       52.8%         51.9%
+scan chains (registers each)       --            606 to 607
+=================================  ============  ============
+
+The stitched layout deep-place-1 has 16 chains with 18 lockup latches.
 
 A tile is 685.49 um wide and 385.37 + 200 + 219.77 = 805.1 um tall, so the cross between the
 tiles has a vertical arm of about 870 um and a horizontal arm of about 630 um.
