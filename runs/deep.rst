@@ -226,3 +226,6 @@ window after a reset that meets a grant) came later, at 700cb77, and passed in C
 derivative's coverage and mutants (ci-clean-9, ``.ci/run`` in a fresh clone with an empty
 ``HOME``, 12 of 12 steps in 2,237 s with ``THREADS=4`` beside the whole run). The commits after
 72fc005 change the bench, the records and the documents, not the RTL or the flow.
+
+CI at the last commit of code and records before this note, 8d0428f, passed 12 of 12 steps in a
+fresh clone with an empty ``HOME`` and ``THREADS=8`` in 1,361 s (ci-clean-10).

@@ -78,3 +78,4 @@ deep-signoff-0,deep,make deep-signoff from a fresh clone at 452ceea (stopped at 
 deep-signoff-1,deep,make deep-signoff SIGNOFF_FLAGS=--record from a fresh clone at 72fc005 (SIGNOFF PASS 29 checks; every own check passed),all,0.419,0.000,0.040,,0,997165,38208,51.9,deep.rst
 releases-4,,make releases in the clone of deep-signoff-1 (four final DEFs OK),all,,,,,,,,,deep.rst
 ci-clean-9,,.ci/run from a fresh clone at 700cb77 (12 of 12 steps in 2237 s),,,,,,,,,,deep.rst
+ci-clean-10,,.ci/run from a fresh clone at 8d0428f with THREADS=8 (12 of 12 steps in 1361 s),,,,,,,,,,deep.rst

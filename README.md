@@ -41,7 +41,10 @@ the RTL is frozen at `fc87b67`. `make deep-signoff SIGNOFF_FLAGS=--record` in a 
 every own check passed, and wrote the derivative's figure record. In the same clone the final
 DEFs of releases 1.0, 1.1, 2.0 and 2.1 rebuilt byte-identical. The outline is not yet a goal of
 the derivative's limits, so the derivative is not released. The whole run's bench lacks one
-later case (soft resets stepped across a node's grants, `700cb77`), which passed in CI.
+later case (soft resets stepped across a node's grants, `700cb77`), which passed in CI. CI
+(`.ci/run` in a fresh clone at `8d0428f` with an empty `HOME`, `THREADS=8`) passed 12 of 12
+steps, the derivative's bench, coverage and mutants among them, in 22.7 minutes (ci-clean-10);
+the commits after it change only records.
 
 **Release 2.1.** The function of release 2.0 with its power and area recovered, laid out again
 from synthesis in the same outline, pad ring, pin order, floorplan and grid at the same clocks.
