@@ -127,3 +127,11 @@ max = 0
 [[goal]]
 figure = "wire_length_TopMetal2_um"
 max = 0
+
+# Outline at RTL freeze: a square core of 2.242 mm a side, in which cells and
+# the eight SRAMs fill 52% at placement ((0.95 + 1.66) mm2 / 0.52), inside the
+# same 61-pad ring, its bond pads and the seal ring, 2.967 mm a side
+
+[[goal]]
+figure = "die_area_um2"
+max = 8810000
