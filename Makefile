@@ -63,7 +63,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final hold-paths sram-budget reset-chains picture-routed current-density current-density-bad clock-report clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
+.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final hold-paths sram-budget reset-chains picture-routed current-density current-density-bad clock-report clock-report-extract clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
 
 all: gds clock-report check-floorplan
 
@@ -144,16 +144,26 @@ eco: route
 	    $(ECO_EXTRACT) $(call LAYOUT_ENV,final) START_DB=$(BUILD)/route/routed.odb CLOCK_TREE_BUILT=1 \
 	    EXTRACTED_SPEF=$(BUILD)/final/routed.spef $(LAYOUT_COMMAND) $(ECO_SCRIPT) $(HOLD_TRIM_STEP))
 
-# port_clk insertion and skew on the final layout, and a limit it can't meet
-clock-report: eco
+# port_clk insertion and skew on the final layout, and a limit it can't meet,
+# on the extraction of the final DEF
+CLOCK_SPEF := $(FINAL_DIR)/clock_report_nominal.spef
+clock-report-extract: eco
+	EXTRACT_DEF=$(FINAL_DIR)/final.def EXTRACT_SPEF=$(CLOCK_SPEF) \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(FINAL_DIR)/clock_report_extract.log 2>&1 \
+	    || { tail $(FINAL_DIR)/clock_report_extract.log; exit 1; }
+
+clock-report: clock-report-extract
 	CLOCK_LIMITS="port_clk:$(PORT_CLOCK_INSERTION):$(PORT_CLOCK_SKEW)" START_DB=$(FINAL_DIR)/final.odb \
-	    MODE_SDC=$(SDC_DIR)/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.txt 2>&1; \
+	    EXTRACTED_SPEF=$(CLOCK_SPEF) MODE_SDC=$(SDC_DIR)/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.txt 2>&1; \
 	    status=$$?; grep -v '^\[\|^read \|generated-by' $(FINAL_DIR)/clock_report.txt; exit $$status
 
-clock-report-bad: eco
+clock-report-bad: clock-report-extract
 	! CLOCK_LIMITS="$$(cat tests/cases/clock_limits_unmet.txt)" START_DB=$(FINAL_DIR)/final.odb \
-	    MODE_SDC=$(SDC_DIR)/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report_bad.txt 2>&1
+	    EXTRACTED_SPEF=$(CLOCK_SPEF) MODE_SDC=$(SDC_DIR)/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report_bad.txt 2>&1
 	@tail -1 $(FINAL_DIR)/clock_report_bad.txt
+	! CLOCK_LIMITS="port_clk:$(PORT_CLOCK_INSERTION):$(PORT_CLOCK_SKEW)" START_DB=$(FINAL_DIR)/final.odb \
+	    EXTRACTED_SPEF=$(FINAL_DIR)/no_such.spef MODE_SDC=$(SDC_DIR)/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report_nospef.txt 2>&1
+	grep -q 'EXTRACTED_SPEF names no extraction' $(FINAL_DIR)/clock_report_nospef.txt
 
 # GDS: the final DEF streamed with the kit's layouts, the seal ring and fill
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

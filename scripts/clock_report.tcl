@@ -5,6 +5,13 @@
 # over every register, latch and macro clock pin of the clock. Limits come
 # as CLOCK_LIMITS="clock:insertion_ns:skew_ns ...", and a clock over a limit,
 # a clock with no sinks or an arrival that can't be read stops the run.
+#
+# A routed layout is timed on the extraction in EXTRACTED_SPEF, at the slow
+# corner's wire capacitance (12% over the nominal extraction, as in the final
+# timing). The layout tool's own extract_parasitics leaves the timer without
+# wires until a SPEF is read back, so the report timed
+# cells and pins alone up to release 3.0's first layout; a routed layout
+# without the file stops the run.
 
 source [file join $::env(PROJECT_ROOT) flow load.tcl]
 
@@ -17,7 +24,21 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    if {![info exists ::env(EXTRACTED_SPEF)] || ![file exists $::env(EXTRACTED_SPEF)]} {
+        error "clock report: the layout is routed, and EXTRACTED_SPEF names no extraction"
+    }
+    set file [open $::env(EXTRACTED_SPEF)]
+    set spef [read $file]
+    close $file
+    if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT 1.12 PF" spef]} {
+        error "clock report: no *C_UNIT 1 PF line in $::env(EXTRACTED_SPEF)"
+    }
+    set slow_spef [file rootname $::env(EXTRACTED_SPEF)]_slow.spef
+    set file [open $slow_spef w]
+    puts -nonewline $file $spef
+    close $file
+    unset spef
+    read_spef $slow_spef
 } else {
     estimate_parasitics -placement
 }
