@@ -43,7 +43,7 @@ FINAL_DIR ?= $(BUILD)/final
 PYTHON_EXE ?= python3
 
 export PROJECT_ROOT := $(CURDIR)
-export SDC_DIR RESET_TREE_SOURCES RESET_TREE_PACKED RESET_TREE_BYPASS_SEARCH PLACE_AREA_RECOVERY REPAIR_AREA_RECOVERY MACRO_CLOCK_FANOUT CORE_TAP_BALANCE CLOCK_GATES_BY_SINKS MACRO_CLOCK_LEAD THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
+export SDC_DIR RESET_TREE_SOURCES RESET_TREE_PACKED RESET_TREE_BYPASS_SEARCH PLACE_AREA_RECOVERY REPAIR_AREA_RECOVERY MACRO_CLOCK_FANOUT CORE_TAP_BALANCE CLOCK_GATES_BY_SINKS CLOCK_SWITCHES_LEVEL_UP MACRO_CLOCK_FINE MACRO_CLOCK_LEAD MACRO_CLOCK_LEADS THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
 
 # stage NAME, INPUT FILES, SETTINGS, COMMAND
 # The stage is skipped when its inputs and settings hash to the value stored
@@ -109,10 +109,10 @@ scan: place
 # registers and balances through them.
 CORE_TAP_BALANCE     ?=
 CLOCK_GATES_BY_SINKS ?=
-CTS_OPTIONS = $(if $(CORE_TAP_BALANCE), core-taps)$(if $(CLOCK_GATES_BY_SINKS), gates)$(if $(MACRO_CLOCK_FANOUT), lead-fanout)$(if $(REPAIR_AREA_RECOVERY), recover-$(REPAIR_AREA_RECOVERY))
+CTS_OPTIONS = $(if $(CLOCK_SWITCHES_LEVEL_UP), switches-up)$(if $(MACRO_CLOCK_FINE), lead-sizes-$(MACRO_CLOCK_FINE))$(if $(CORE_TAP_BALANCE), core-taps)$(if $(CLOCK_GATES_BY_SINKS), gates)$(if $(MACRO_CLOCK_FANOUT), lead-fanout)$(if $(REPAIR_AREA_RECOVERY), recover-$(REPAIR_AREA_RECOVERY))
 cts: scan
 	$(call stage,cts,$(BUILD)/scan/scan.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/clock_tree.tcl \
-	    flow/macro_clocks.tcl flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl$(if $(CLOCK_GATES_BY_SINKS), flow/gate_levels.tcl),$(MACRO_CLOCK_LEAD)$(CTS_OPTIONS), \
+	    flow/macro_clocks.tcl flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl$(if $(CLOCK_GATES_BY_SINKS), flow/gate_levels.tcl),$(MACRO_CLOCK_LEAD)$(CTS_OPTIONS)$(if $(MACRO_CLOCK_LEADS), leads-$(MACRO_CLOCK_LEADS)), \
 	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/scan/scan.odb $(LAYOUT_COMMAND) flow/clock_tree.tcl && \
 	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/cts/tree.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/repair_timing.tcl)
 

@@ -22,11 +22,31 @@ DEEP_CORE_SIDE ?= 2238
 
 # Release 2.1's layout settings, both SRAM masters and the derivative's core.
 # The 1024-word read takes 7.8 ns at the slow corner with its derate, so the
-# SRAM clock pins lead their read-back registers by 0.4 ns as in release 2.1.
+# SRAM clock pins lead their read-back registers, as in release 2.1, but only
+# where a read needs it (MACRO_CLOCK_LEADS below).
 # The reset trees look for a bypass mux behind the buffers on a source's own
 # net. The hold trim keeps 0.05 ns at every end: at its floor of 0.03 ns,
 # release 2.1 read 0.026 ns at sign-off, which leaves a later ECO nothing.
-DEEP_LAYOUT_VARS ?= SRAMS="$(SRAM) $(DEEP_SRAM)" CORE_SIDE=$(DEEP_CORE_SIDE) \
+# SRAM clock lead by macro port, from deep-1's read paths at the slow corner
+# (make deep-sram-budget):
+# - Ingress port B, the core-side read of normal operation, keeps 0.4 ns: its
+#   reads kept 0.419 to 0.487 ns with 0.41 to 0.46 ns of routed lead.
+# - Ingress port A is written on port_clk in normal operation, and read at
+#   core speed only in BIST, through its clock switch. Its lead there is also
+#   a port_clk offset in normal operation, so it is sized for the BIST read
+#   alone: placement's 0.4 ns came out as 0.50 to 0.54 ns routed (reads of
+#   0.494 to 0.532 ns), so 0.28 ns aims at about 0.4 ns routed.
+# - The egress macros' 512-word reads kept 1.30 to 1.40 ns with 0.42 to
+#   0.51 ns of lead, on both ports and in every mode, so they need none.
+DEEP_CLOCK_LEADS ?= $(DEEP_SRAM):A=0.28 $(DEEP_SRAM):B=0.4 $(SRAM):A=0 $(SRAM):B=0
+
+# Delay steps are 0.13 ns, so a switch group levelled by rounding came out
+# up to half a step early, and a lead up to half a step long: port 0's
+# ingress switch went one step early in deep-2, and its A pin became the
+# earliest port_clk sink. The switch groups round up, and a lead's last
+# buffer takes the size that brings it nearest its target.
+DEEP_LAYOUT_VARS ?= SRAMS="$(SRAM) $(DEEP_SRAM)" CORE_SIDE=$(DEEP_CORE_SIDE) MACRO_CLOCK_LEADS="$(DEEP_CLOCK_LEADS)" \
+    CLOCK_SWITCHES_LEVEL_UP=1 MACRO_CLOCK_FINE="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" \
     RESET_TREE_SOURCES="$(GRADE_RESET_SOURCES)" RESET_TREE_PACKED=1 RESET_CHAINS_REQUIRE_TREES=1 \
     PLACE_AREA_RECOVERY=1 CORE_TAP_BALANCE=1 CLOCK_GATES_BY_SINKS=1 MACRO_CLOCK_LEAD=0.4 MACRO_CLOCK_FANOUT=8 \
     REPAIR_AREA_RECOVERY=0.3 ECO_EXTRACTED=1 HOLD_TRIM=1 HOLD_TRIM_MARGIN=0.05 RESET_TREE_BYPASS_SEARCH=1 \

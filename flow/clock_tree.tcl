@@ -392,8 +392,13 @@ dict for {group root} $group_roots {
     dict set group_latest $group [latest_arrival [tree_sinks [[$root findITerm X] getNet]]]
 }
 set target [tcl::mathfunc::max {*}[dict values $group_latest]]
+# With CLOCK_SWITCHES_LEVEL_UP the clock-switch groups round their steps up,
+# so that none comes out early and takes its SRAM pins below the other
+# port_clk sinks. Each is then at most one 0.13 ns step late.
+set switches_up [expr {[info exists ::env(CLOCK_SWITCHES_LEVEL_UP)] && $::env(CLOCK_SWITCHES_LEVEL_UP) ne ""}]
 dict for {group latest} $group_latest {
-    set steps [expr {int(round(($target - $latest) / $::env(CLOCK_DELAY_STEP)))}]
+    set steps [expr {($target - $latest) / $::env(CLOCK_DELAY_STEP)}]
+    set steps [expr {$switches_up && [string match switch_* $group] ? int(ceil($steps)) : int(round($steps))}]
     set root [dict get $group_roots $group]
     set root_pin "[$root getName]/A"
     lassign [$root getLocation] x y

@@ -4,8 +4,23 @@
 # registers. The pins move up their own tree to the nearest net of the same
 # polarity that is early enough, and delay buffers make up the rest. The walk
 # stops below any gate, OR or mux, so a switched port stays on its switch.
+#
+# MACRO_CLOCK_LEADS, where a layout sets it, gives the lead of each macro
+# port as MASTER:PORT=LEAD, in place of the one MACRO_CLOCK_LEAD for all. A
+# port with a lead of 0 keeps its pins where the tree builder put them, on
+# the leaf level of its read-back registers. A port that the list leaves out
+# stops the run, so that no pin gets a lead by default.
 
 set lead [expr {double($::env(MACRO_CLOCK_LEAD))}]
+set port_leads {}
+if {[info exists ::env(MACRO_CLOCK_LEADS)] && [string trim $::env(MACRO_CLOCK_LEADS)] ne ""} {
+    foreach item $::env(MACRO_CLOCK_LEADS) {
+        if {![regexp {^([^:=]+):([AB])=([0-9.]+)$} $item -> master port value] || ![string is double $value]} {
+            error "macro clocks: bad lead '$item', expected MASTER:PORT=LEAD"
+        }
+        dict set port_leads $master:$port $value
+    }
+}
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -79,6 +94,18 @@ foreach macro [$block getInsts] {
     }
     set buffer [regsub {\.u_sram$} [$macro getName] {}]
     foreach port {A B} {
+        set port_lead $lead
+        if {[dict size $port_leads]} {
+            set key "[[$macro getMaster] getName]:$port"
+            if {![dict exists $port_leads $key]} {
+                error "macro clocks: MACRO_CLOCK_LEADS gives no lead for $key"
+            }
+            set port_lead [dict get $port_leads $key]
+            if {$port_lead == 0} {
+                lappend schedule [list $buffer $port "-" "-" "(no lead)" 0]
+                continue
+            }
+        }
         set clock_pins [list [$macro findITerm ${port}_CLK] [$macro findITerm ${port}_BIST_CLK]]
         set net [[lindex $clock_pins 0] getNet]
         if {[[lindex $clock_pins 1] getNet] ne $net} {
@@ -90,7 +117,7 @@ foreach macro [$block getInsts] {
         }
         set register_arrival [tcl::mathfunc::min {*}[lmap pin $registers { late_rise [get_full_name $pin] }]]
         set before [late_rise [iterm_name [lindex $clock_pins 0]]]
-        set target [expr {$register_arrival - $lead}]
+        set target [expr {$register_arrival - $port_lead}]
 
         set ancestors [same_polarity_ancestors $net]
         # With a fan-out limit, a net with no room for the two pins is passed over.
@@ -141,6 +168,36 @@ foreach macro [$block getInsts] {
             }
             connect_lead $clock_pins $source $chain
         }
+
+        # Fine lead
+        # The last buffer of a chain drives the two macro pins, so its size
+        # moves the lead by about 0.04 ns a size, where a buffer more or less
+        # moves it by a whole step. A port fed straight from a tree net moves
+        # one net up and takes one buffer, so that it has a last buffer.
+        if {[info exists ::env(MACRO_CLOCK_FINE)] && $::env(MACRO_CLOCK_FINE) ne ""} {
+            if {![llength $chain] && $level < [llength $ancestors] - 1} {
+                incr level
+                set source [lindex $ancestors $level 0]
+                add_lead_delay $name_base chain $x $y
+                connect_lead $clock_pins $source $chain
+            }
+            if {[llength $chain]} {
+                set last [lindex $chain end]
+                set best_master ""
+                set best_error inf
+                foreach size $::env(MACRO_CLOCK_FINE) {
+                    $last swapMaster [[ord::get_db] findMaster $size]
+                    estimate_parasitics -placement
+                    set error [expr {abs($target - [late_rise [iterm_name [lindex $clock_pins 0]]])}]
+                    if {$error < $best_error} {
+                        set best_error $error
+                        set best_master $size
+                    }
+                }
+                $last swapMaster [[ord::get_db] findMaster $best_master]
+            }
+        }
+
         set steps [llength $chain]
         foreach inst $chain {
             set_dont_touch [get_cells [$inst getName]]
@@ -155,5 +212,9 @@ puts [format "%-36s %-4s %9s %9s %9s %6s  %s" "macro clock lead" port registers 
 foreach row $schedule {
     lassign $row buffer port register_arrival before source steps
     set after [late_rise "$buffer.u_sram/${port}_CLK"]
+    if {$register_arrival eq "-"} {
+        puts [format "%-36s %-4s %9s %9s %9.3f %6d  %s" $buffer $port - - $after $steps $source]
+        continue
+    }
     puts [format "%-36s %-4s %9.3f %9.3f %9.3f %6d  %s" $buffer $port $register_arrival $before $after $steps $source]
 }
