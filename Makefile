@@ -63,7 +63,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final hold-paths sram-budget reset-chains picture-routed current-density current-density-bad clock-report clock-report-extract clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
+.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final hold-paths sram-budget sram-budget-bad reset-chains picture-routed current-density current-density-bad clock-report clock-report-extract clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
 
 all: gds clock-report check-floorplan
 
@@ -261,16 +261,25 @@ timing-final: eco
 	done
 
 # SRAM timing budget of a final layout at the slow and fast corners, on the
-# extraction of timing-final, which runs first
+# extraction of timing-final, which runs first. SRAM_READ_MIN, where a layout
+# sets it, is the least setup slack of every core_clk read at the slow corner.
+SRAM_READ_MIN ?=
 sram-budget: timing-final
 	@for corner in $(firstword $(CORNERS)) $(lastword $(CORNERS)); do \
-	    case $$corner in slow*) libs="$(SLOW_LIBS)";; *) libs="$(FAST_LIBS)";; esac; \
-	    START_DB=$(FINAL_DIR)/final.odb MODE_SDC=$(SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
+	    case $$corner in slow*) libs="$(SLOW_LIBS)"; read_min="$(SRAM_READ_MIN)";; *) libs="$(FAST_LIBS)"; read_min=;; esac; \
+	    SRAM_READ_MIN=$$read_min START_DB=$(FINAL_DIR)/final.odb MODE_SDC=$(SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$$libs" \
 	        TIMING_CORNER=$$corner TIMING_OUT=$(FINAL_DIR)/timing EXTRACTED_SPEF=$(FINAL_DIR)/timing/nominal.spef \
 	        $(LAYOUT_COMMAND) scripts/sram_budget.tcl > $(FINAL_DIR)/timing/sram_budget_$$corner.rpt 2>&1 \
 	        || { tail $(FINAL_DIR)/timing/sram_budget_$$corner.rpt; exit 1; }; \
 	    sed -n '/^corner_mode/,$$p' $(FINAL_DIR)/timing/sram_budget_$$corner.rpt; \
 	done
+
+# the slow corner's budget against a read slack that no layout keeps
+sram-budget-bad:
+	! SRAM_READ_MIN=2.0 START_DB=$(FINAL_DIR)/final.odb MODE_SDC=$(SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 \
+	    TIMING_CORNER=$(firstword $(CORNERS)) TIMING_OUT=$(FINAL_DIR)/timing EXTRACTED_SPEF=$(FINAL_DIR)/timing/nominal.spef \
+	    $(LAYOUT_COMMAND) scripts/sram_budget.tcl > $(FINAL_DIR)/timing/sram_budget_bad.rpt 2>&1
+	grep -o 'sram budget: [0-9]* core_clk reads under 2.0 ns' $(FINAL_DIR)/timing/sram_budget_bad.rpt
 
 # reset net trees of a final layout: buffer depth, and recovery and removal
 # slack at the slow and fast corners

@@ -40,12 +40,17 @@ DEEP_CORE_SIDE ?= 2238
 #   0.51 ns of lead, on both ports and in every mode, so they need none.
 DEEP_CLOCK_LEADS ?= $(DEEP_SRAM):A=0.28 $(DEEP_SRAM):B=0.4 $(SRAM):A=0 $(SRAM):B=0
 
+# The derivative's own targets, checked on its final layout: port_clk skew
+# at most 0.50 ns over every sink (the specification's limit is 0.6 ns), and
+# every core_clk read at least 0.3 ns of setup at the slow corner.
+DEEP_OWN_TARGETS ?= PORT_CLOCK_SKEW=0.50 SRAM_READ_MIN=0.3
+
 # Delay steps are 0.13 ns, so a switch group levelled by rounding came out
 # up to half a step early, and a lead up to half a step long: port 0's
 # ingress switch went one step early in deep-2, and its A pin became the
 # earliest port_clk sink. The switch groups round up, and a lead's last
 # buffer takes the size that brings it nearest its target.
-DEEP_LAYOUT_VARS ?= SRAMS="$(SRAM) $(DEEP_SRAM)" CORE_SIDE=$(DEEP_CORE_SIDE) MACRO_CLOCK_LEADS="$(DEEP_CLOCK_LEADS)" \
+DEEP_LAYOUT_VARS ?= SRAMS="$(SRAM) $(DEEP_SRAM)" CORE_SIDE=$(DEEP_CORE_SIDE) MACRO_CLOCK_LEADS="$(DEEP_CLOCK_LEADS)" $(DEEP_OWN_TARGETS) \
     CLOCK_SWITCHES_LEVEL_UP=1 MACRO_CLOCK_FINE="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" \
     RESET_TREE_SOURCES="$(GRADE_RESET_SOURCES)" RESET_TREE_PACKED=1 RESET_CHAINS_REQUIRE_TREES=1 \
     PLACE_AREA_RECOVERY=1 CORE_TAP_BALANCE=1 CLOCK_GATES_BY_SINKS=1 MACRO_CLOCK_LEAD=0.4 MACRO_CLOCK_FANOUT=8 \

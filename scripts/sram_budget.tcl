@@ -57,6 +57,12 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend macros [$inst getName]
     }
 }
+# With SRAM_READ_MIN, every read on core_clk must keep that much setup slack
+set read_min ""
+if {[info exists ::env(SRAM_READ_MIN)] && $::env(SRAM_READ_MIN) ne ""} {
+    set read_min [expr {double($::env(SRAM_READ_MIN))}]
+}
+set short_reads {}
 foreach macro [lsort $macros] {
     set buffer [regsub {\.u_sram$} $macro {}]
     foreach port {A B} {
@@ -77,6 +83,10 @@ foreach macro [lsort $macros] {
                 $macro_clk $regs_clk [expr {$regs_clk - $macro_clk}] $access \
                 [worst $outputs max $mode] [worst $outputs min $mode] [worst [get_pins $inputs] max $mode] \
                 [worst [get_pins $inputs] min $mode]]
+            set read [worst $outputs max $mode]
+            if {$read_min ne "" && $clock eq "core_clk" && ($read eq "-" || $read < $read_min)} {
+                lappend short_reads "[regsub -all {u_core\.|\\} $buffer {}] $port $mode $read"
+            }
         }
     }
 }
@@ -85,3 +95,10 @@ foreach macro [lsort $macros] {
 set all_registers [get_pins -hierarchical {*_dout_q*/D *_dout_q*/SCD}]
 puts [format "shift: worst setup %s ns and hold %s ns into the read-back registers" \
     [worst $all_registers max shift -to] [worst $all_registers min shift -to]]
+
+if {$read_min ne ""} {
+    if {[llength $short_reads]} {
+        error "sram budget: [llength $short_reads] core_clk reads under $read_min ns: [join $short_reads {, }]"
+    }
+    puts "sram budget: every core_clk read keeps at least $read_min ns"
+}
