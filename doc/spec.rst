@@ -981,10 +981,15 @@ count and 7, since the field has 3 bits, so ``link_tx`` itself is unchanged. It 
 in every control symbol, and a status symbol is due whenever it changes. With 8 to 14 slots free the partner therefore sees 7, and sees the count
 fall only from 6 down. A partner that keeps to the free count never sends more packets than
 there are free slots, because the sent value never exceeds the true one, so the receiver rules,
-the out-of-buffers answer included, are those of the interface specification. The protocol
-models in ``formal/`` represent the receiver by a free count that is reported exactly. The
-derivative reports a value that is never above the true count, which can only hold a sender back,
-so nothing that the models check is changed. They were not run with a saturated count.
+the out-of-buffers answer included, are those of the interface specification. ``make model``
+runs the link message model twice, once with the free count reported exactly and once with a
+receiver of 3 buffers that reports at most 2 (``REPORTED_MAX``), which is the derivative's 14
+slots and 3-bit field in small. Both runs keep the model's size of 3 packets at two priorities,
+a window of 3 with ackIDs modulo 4, 2 messages in flight each way and one soft reset of each end,
+and both pass (2,095,584 and 731,392 states). A copy that reports 2 whatever is free fails with
+"flow-control reserve entered", so the capped run does see an over-report. The model of the
+``link_tx`` pipeline leaves free counts out and runs once. Neither model is run at the
+derivative's full 14 slots and cap of 7.
 
 Memory BIST over two depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
