@@ -17,7 +17,7 @@ parser.add_argument("--extra", action="append", default=[],
 parser.add_argument("--bench-extra", action="append", default=[],
                     help="a bench file that the patches add, compiled ahead of the released ones")
 parser.add_argument("--macro", action="append", default=[], help="a further SRAM macro of the design")
-parser.add_argument("--bench-data", action="append", default=[], help="a further data file of the bench")
+parser.add_argument("--bench-data", action="append", default=[], help="the bench's data files, in place of the released ones")
 parser.add_argument("--bench-run", action="append", default=[], help="a further bench run, as its plusarg")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -41,7 +41,7 @@ position = models[0] + 1 if models else 0
 bench[position:position] = args.bench_extra
 design["bench"]["files"] = [patched(path) for path in bench]
 design["macros"] += [name for name in args.macro if name not in design["macros"]]
-design["bench"]["data"] += [path for path in args.bench_data if path not in design["bench"]["data"]]
+design["bench"]["data"] = args.bench_data or design["bench"]["data"]
 design["bench"]["plusargs"] += [run for run in args.bench_run if run not in design["bench"]["plusargs"]]
 if args.core_period is not None:
     clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
