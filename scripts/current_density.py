@@ -276,6 +276,14 @@ def across(box, width, start, end):
         return box[3] - box[1]
     if start[0] == end[0]:
         return box[2] - box[0]
+    # A slanted segment takes the extent across its main direction, not the
+    # smaller one. The pins of IO fillers are 1 um strips that abut the pads'
+    # pins into a wide bus, and a segment that starts in one runs along it.
+    run_x, run_y = abs(end[0] - start[0]), abs(end[1] - start[1])
+    if run_y > run_x:
+        return box[2] - box[0]
+    if run_x > run_y:
+        return box[3] - box[1]
     return min(box[2] - box[0], box[3] - box[1])
 
 
