@@ -220,11 +220,12 @@ current-density-bad:
 	@while read -r check input status text; do \
 	    [[ -z $$check || $$check == \#* ]] && continue; \
 	    folder=$(PEAK_CASES)/$$input; report=$$folder/report.json; [ -f $$report ] || report=$(PEAK_CASES)/report.json; \
+	    def=$$folder/chip.def; [ -f $$def ] || def=$(PEAK_CASES)/chip.def; \
 	    if [ $$check = current_density ]; then \
-	        command="python3 scripts/current_density.py --current $$folder/VDD.current.csv --def $(PEAK_CASES)/chip.def \
+	        command="python3 scripts/current_density.py --current $$folder/VDD.current.csv --def $$def \
 	            --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(PAD_LEFS) --signoff-report $$report"; \
 	    else \
-	        command="python3 scripts/peak_ir.py --ir $$folder --nets VDD --def $(PEAK_CASES)/chip.def \
+	        command="python3 scripts/peak_ir.py --ir $$folder --nets VDD --def $$def \
 	            --pad-lef $(PAD_LEFS) --signoff-report $$report"; \
 	    fi; \
 	    output=$$($$command 2>&1); result=$$?; \

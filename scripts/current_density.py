@@ -27,6 +27,12 @@ INDEX_UM = 20.0
 EDGE_UM = 0.0005
 # Via1 cuts closer than this belong to one stack
 STACK_UM = 2.0
+# core supply pads and the rail that each feeds
+SUPPLY_PADS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS"}
+# The connection of a pad spans one pad width beyond it on either side,
+# because its current also spreads along the IO ring's abutting supply bus
+# to the ring straps beside its neighbours.
+PAD_REACH_UM = 80.0
 
 
 class InputError(Exception):
@@ -140,7 +146,7 @@ def def_components(text):
 
 
 def read_def(text, net, macro_pins, macro_sizes):
-    """Wires as (layer, box, width), vias as {(x, y): [(via, cuts)]}, in um."""
+    """Wires as (layer, box, width), vias as {(x, y): [(via, cuts)]} and the core ring's boxes, in um."""
     units = def_units(text)
     via_cuts = {}
     via_metal = {}
@@ -172,7 +178,7 @@ def read_def(text, net, macro_pins, macro_sizes):
                                    r"\+ RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", block)
                                if "Via" not in layer]
 
-    wires, vias = [], {}
+    wires, vias, rings = [], {}, []
     special = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
     if not special:
         raise InputError("the DEF has no special nets")
@@ -205,6 +211,8 @@ def read_def(text, net, macro_pins, macro_sizes):
                 box = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
                        max(start[0], end[0]) + half, max(start[1], end[1]) + half)
                 wires.append((layer, box, width))
+                if "SHAPE RING" in route.group(3):
+                    rings.append(box)
 
     for _instance, macro, x, y, orient in def_components(text):
         if macro not in macro_pins:
@@ -213,7 +221,61 @@ def read_def(text, net, macro_pins, macro_sizes):
         for layer, *rect in macro_pins[macro]:
             box = transform(rect, origin, orient, macro_sizes[macro])
             wires.append((layer, box, None))
-    return wires, vias
+    return wires, vias, rings
+
+
+def supply_pads(text, macro_sizes):
+    """The die's box and {net: [(instance, side, box)]} of the core supply pads, each on its nearest die edge."""
+    units = def_units(text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not die:
+        raise InputError("the DEF has no DIEAREA")
+    die = tuple(int(value) / units for value in die.groups())
+    pads = {}
+    for instance, macro, x, y, orient in def_components(text):
+        if macro not in SUPPLY_PADS:
+            continue
+        if macro not in macro_sizes:
+            raise InputError(f"no LEF given sizes the supply pad {macro}")
+        box = transform((0.0, 0.0, *macro_sizes[macro]), (int(x) / units, int(y) / units), orient, macro_sizes[macro])
+        gaps = {"west": box[0] - die[0], "south": box[1] - die[1], "east": die[2] - box[2], "north": die[3] - box[3]}
+        pads.setdefault(SUPPLY_PADS[macro], []).append((instance.replace("\\", ""), min(gaps, key=gaps.get), box))
+    for macro, net in SUPPLY_PADS.items():
+        if net not in pads:
+            raise InputError(f"the DEF places no {macro}, so {net} has no core supply pad")
+    return die, pads
+
+
+def pad_regions(die, pads, rings, net):
+    """[(instance, region)] of each pad's connection to the core ring of its rail.
+
+    A region runs from the die edge through the bond pad and the pad cell to
+    the ring's inner edge, where the pad's current has joined the ring and
+    the core grid takes it on.
+    """
+    regions = []
+    for instance, side, box in pads:
+        vertical = side in ("east", "west")
+        inward = {"east": lambda ring: ring[2] <= box[0], "west": lambda ring: ring[0] >= box[2],
+                  "north": lambda ring: ring[3] <= box[1], "south": lambda ring: ring[1] >= box[3]}[side]
+        beside = [ring for ring in rings if inward(ring) and (ring[3] - ring[1] > ring[2] - ring[0]) == vertical
+                  and (ring[1] < box[3] and box[1] < ring[3] if vertical else ring[0] < box[2] and box[0] < ring[2])]
+        if not beside:
+            raise InputError(f"no {net} ring runs inside {instance} on the {side} edge")
+
+        low, high = (box[1], box[3]) if vertical else (box[0], box[2])
+        low, high = low - PAD_REACH_UM, high + PAD_REACH_UM
+        # the ring's side nearest to the pad, since the far side is also inward of it
+        if side == "east":
+            region = (max(beside, key=lambda ring: ring[2])[0], low, die[2], high)
+        elif side == "west":
+            region = (die[0], low, min(beside, key=lambda ring: ring[0])[2], high)
+        elif side == "north":
+            region = (low, max(beside, key=lambda ring: ring[3])[1], high, die[3])
+        else:
+            region = (low, die[1], high, min(beside, key=lambda ring: ring[1])[3])
+        regions.append((instance, region))
+    return regions
 
 
 def read_macro_sizes(paths):
@@ -539,7 +601,7 @@ def main():
     parser.add_argument("--report", help="also write the per-layer report here")
     args = parser.parse_args()
 
-    layers = {}
+    layers, pad_layers = {}, {}
     counts = {"segments": 0, "vias": 0, "cells": 0, "links": 0}
 
     # the worst of each layer on each rail
@@ -548,6 +610,14 @@ def main():
         if key not in layers or ratio > layers[key][0]:
             layers[key] = (ratio, milliamperes, size, net, place)
 
+    # and the worst of each layer in each pad's connection
+    def keep_pad(regions, layer, ratio, milliamperes, size, net, place, middle):
+        for instance, region in regions:
+            if region[0] <= middle[0] <= region[2] and region[1] <= middle[1] <= region[3]:
+                key = (instance, layer)
+                if key not in pad_layers or ratio > pad_layers[key][0]:
+                    pad_layers[key] = (ratio, milliamperes, size, net, place)
+
     try:
         workload = read_workload(args.signoff_report, args.workload)
         tech = read_tech_lef(args.tech_lef)
@@ -555,6 +625,7 @@ def main():
             raise InputError(f"{args.tech_lef} gives Metal1 no DC current limit")
         macro_sizes = read_macro_sizes(args.macro_lef)
         text = open(args.def_file).read()
+        die, pads = supply_pads(text, macro_sizes)
         for path in args.current:
             net = re.sub(r"\.current\.csv$", "", os.path.basename(path))
             rows = read_cells(text, net, read_cells_lef(args.cell_lef, net))
@@ -562,7 +633,10 @@ def main():
             spans = {rail_y: covered_spans(cells) for rail_y, cells in rows.items()}
             # supply pins of SRAMs (VDD!, VDDARRAY!), pads (vdd) and bond pads (pad)
             macro_pins = read_macro_pins(args.macro_lef, {net, net.lower(), f"{net}!", f"{net}ARRAY!", "pad"})
-            wires, vias = read_def(text, net, macro_pins, macro_sizes)
+            wires, vias, rings = read_def(text, net, macro_pins, macro_sizes)
+            if net not in pads:
+                raise InputError(f"no core supply pad feeds {net}")
+            regions = pad_regions(die, pads[net], rings, net)
             buckets = bucket_wires(wires)
             grid_points = {}
             via_index = {}
@@ -624,6 +698,7 @@ def main():
                             raise InputError(f"{path}:{number}: no {net} wire on {layer0} holds ({x0}, {y0}) to ({x1}, {y1})")
                         ratio = milliamperes / (LIMIT_SHARE * tech[layer0][1] * width)
                         keep(layer0, ratio, milliamperes, f"{width:.2f} um", net, where)
+                        keep_pad(regions, layer0, ratio, milliamperes, f"{width:.2f} um", net, where, where)
                         counts["segments"] += 1
                     else:
                         cut = via_layer(layer0, layer1, tech)
@@ -642,6 +717,7 @@ def main():
                                              f"between {layer0} and {layer1}")
                         ratio = milliamperes / (LIMIT_SHARE * tech[cut][1] * cuts)
                         keep(cut, ratio, milliamperes, f"{cuts} cuts", net, (x1, y1))
+                        keep_pad(regions, cut, ratio, milliamperes, f"{cuts} cuts", net, (x1, y1), where)
                         counts["vias"] += 1
             if read != expected:
                 raise InputError(f"{path}: {read} segments, but its log states {expected}")
@@ -656,11 +732,16 @@ def main():
                 counts["cells"] += 1
         if counts["segments"] + counts["vias"] == 0 or counts["cells"] == 0:
             raise InputError("no segment currents or no cell rails were read")
+        judged_nets = {layers[key][3] for key in layers}
+        for net in sorted(judged_nets):
+            for instance, _side, _box in pads[net]:
+                if not any(key[0] == instance for key in pad_layers):
+                    raise InputError(f"no {net} segment or via lies in the connection of {instance} to its ring")
     except (InputError, OSError, KeyError, ValueError, AttributeError) as error:
         print(f"current density: cannot judge: {error}", file=sys.stderr)
         return 2
 
-    lines = report_lines(args, workload, layers, counts, tech)
+    lines = report_lines(args, workload, layers, counts, tech) + pad_lines(pads, pad_layers, tech)
     for line in lines:
         print(f"current density: {line}" if line else "")
     if args.report:
@@ -700,6 +781,33 @@ def report_lines(args, workload, layers, counts, tech):
         f"worst ratio {worst[0]:.3f} (estimate) on {worst_key[0]}, {worst[3]}, at {describe(worst[4])}",
         "FAIL, over half the limit" if worst[0] > 1.0 else "within half the limit",
     ]
+    return lines
+
+
+def pad_lines(pads, pad_layers, tech):
+    """Worst ratio of each layer in each pad's connection, one column a pad."""
+    instances = sorted(instance for net in sorted(pads) for instance, _side, _box in pads[net]
+                       if any(key[0] == instance for key in pad_layers))
+    names = {instance: re.sub(r"^u_|_pad$", "", instance) for instance in instances}
+    width = max([8] + [len(name) for name in names.values()])
+    order = [name for name in tech if any(key[1] == name for key in pad_layers)]
+    lines = [
+        "",
+        f"core supply pads: worst ratio of each layer from the die edge through the pad to the inner edge "
+        f"of its ring, over the pad and {PAD_REACH_UM:.0f} um along the edge on either side",
+        "",
+        f"{'layer':<10} " + " ".join(f"{names[instance]:>{width}}" for instance in instances),
+    ]
+    for layer in order:
+        cells = [f"{pad_layers[(instance, layer)][0]:.3f}" if (instance, layer) in pad_layers else "-"
+                 for instance in instances]
+        lines.append(f"{layer:<10} " + " ".join(f"{cell:>{width}}" for cell in cells))
+    lines.append("")
+    for instance in instances:
+        key = max((key for key in pad_layers if key[0] == instance), key=lambda key: pad_layers[key][0])
+        ratio, milliamperes, size, net, place = pad_layers[key]
+        lines.append(f"{instance} ({net}): worst {ratio:.3f} on {key[1]}, {milliamperes:.4f} mA, {size}, "
+                     f"at {describe(place)}")
     return lines
 
 
