@@ -7,11 +7,13 @@ DIEAREA ( 0 0 ) ( 400000 400000 ) ;
 VIAS 1 ;
     - via1_2_2000_440_1_4_410_410 + VIARULE via1Array + CUTSIZE 190 190  + LAYERS Metal1 Via1 Metal2  + CUTSPACING 220 220  + ENCLOSURE 50 125 5 50  + ROWCOL 1 4  ;
 END VIAS
-COMPONENTS 11 ;
+COMPONENTS 13 ;
     - u_iovdd_pad sg13g2_IOPadIOVdd + FIXED ( 200000 70000 ) N ;
     - IO_BOND_u_iovdd_pad bondpad_70x70 + FIXED ( 205000 0 ) N ;
     - u_vss_pad sg13g2_IOPadVss + FIXED ( 300000 70000 ) N ;
     - IO_BOND_u_vss_pad bondpad_70x70 + FIXED ( 305000 0 ) N ;
+    - IO_FILL_IO_WEST_0_0 sg13g2_Filler200 + FIXED ( 70000 330000 ) FW ;
+    - IO_FILL_IO_WEST_0_1 sg13g2_Filler200 + FIXED ( 70000 331000 ) FW ;
     - i1 sg13g2_inv_1 + PLACED ( 300000 300000 ) N ;
     - i2 sg13g2_inv_1 + PLACED ( 301440 300000 ) N ;
     - f1 sg13g2_fill_2 + PLACED ( 302880 300000 ) N ;
