@@ -193,10 +193,13 @@ SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
 PEAK_WORKLOAD := test=bist
 CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 PAD_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+# CURRENT_DENSITY_TARGET, where a layout sets it, is its own bound on the
+# worst ratio.
+CURRENT_DENSITY_TARGET ?=
 CURRENT_DENSITY = python3 scripts/current_density.py \
     --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv --def $(FINAL_DIR)/final.def \
     --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) $(PAD_LEFS) \
-    --signoff-report $(SIGNOFF_OUT)/report.json --workload $(PEAK_WORKLOAD)
+    --signoff-report $(SIGNOFF_OUT)/report.json --workload $(PEAK_WORKLOAD)$(if $(CURRENT_DENSITY_TARGET), --target $(CURRENT_DENSITY_TARGET))
 PEAK_IR = python3 scripts/peak_ir.py --ir $(SIGNOFF_OUT)/ir --nets VDD VSS --def $(FINAL_DIR)/final.def \
     --pad-lef $(PAD_LEFS) --signoff-report $(SIGNOFF_OUT)/report.json --workload $(PEAK_WORKLOAD)
 
@@ -234,6 +237,14 @@ current-density-bad:
 	    fi; \
 	    echo "$$check on $$input: status $$result, $$(grep -m1 -- "$$text" <<< "$$output")"; \
 	done < $(PEAK_CASES)/cases.txt
+	@# a design's own target below the good case's worst ratio
+	@output=$$(python3 scripts/current_density.py --current $(PEAK_CASES)/good/VDD.current.csv --def $(PEAK_CASES)/chip.def \
+	    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --macro-lef $(PAD_LEFS) --signoff-report $(PEAK_CASES)/report.json \
+	    --target 0.001 2>&1); result=$$?; \
+	if [ $$result != 1 ] || ! grep -q 'FAIL, over the target' <<< "$$output"; then \
+	    echo "$$output"; echo "current_density on good with --target 0.001: status $$result, expected 1"; exit 1; \
+	fi; \
+	echo "current_density on good with --target 0.001: status 1, $$(grep -m1 'over the target' <<< "$$output")"
 
 # placed timing in every mode
 timing: place

@@ -41,9 +41,10 @@ DEEP_CORE_SIDE ?= 2238
 DEEP_CLOCK_LEADS ?= $(DEEP_SRAM):A=0.28 $(DEEP_SRAM):B=0.4 $(SRAM):A=0 $(SRAM):B=0
 
 # The derivative's own targets, checked on its final layout: port_clk skew
-# at most 0.50 ns over every sink (the specification's limit is 0.6 ns), and
-# every core_clk read at least 0.3 ns of setup at the slow corner.
-DEEP_OWN_TARGETS ?= PORT_CLOCK_SKEW=0.50 SRAM_READ_MIN=0.3
+# at most 0.50 ns over every sink (the specification's limit is 0.6 ns),
+# every core_clk read at least 0.3 ns of setup at the slow corner, and supply
+# current at the peak load at most 0.75 of half the LEF limit everywhere.
+DEEP_OWN_TARGETS ?= PORT_CLOCK_SKEW=0.50 SRAM_READ_MIN=0.3 CURRENT_DENSITY_TARGET=0.75
 
 # Delay steps are 0.13 ns, so a switch group levelled by rounding came out
 # up to half a step early, and a lead up to half a step long: port 0's

@@ -599,6 +599,8 @@ def main():
     parser.add_argument("--signoff-report", required=True, help="report.json of the run that wrote the segment files")
     parser.add_argument("--workload", default="test=bist", help="the bench run whose power the peak load scales")
     parser.add_argument("--report", help="also write the per-layer report here")
+    parser.add_argument("--target", type=float,
+                        help="a design's own bound on the worst ratio, below the limit's 1.000")
     args = parser.parse_args()
 
     layers, pad_layers = {}, {}
@@ -742,13 +744,18 @@ def main():
         return 2
 
     lines = report_lines(args, workload, layers, counts, tech) + pad_lines(pads, pad_layers, tech)
+    worst = max(entry[0] for entry in layers.values())
+    if args.target is not None:
+        lines.append("")
+        lines.append(f"target: worst ratio at most {args.target:.3f}, "
+                     + ("FAIL, over the target" if worst > args.target else "met"))
     for line in lines:
         print(f"current density: {line}" if line else "")
     if args.report:
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
         with open(args.report, "w") as stream:
             stream.write("Supply current density at the peak load\n\n" + "\n".join(lines) + "\n")
-    return 1 if max(entry[0] for entry in layers.values()) > 1.0 else 0
+    return 1 if worst > 1.0 or (args.target is not None and worst > args.target) else 0
 
 
 def describe(place):
