@@ -7,11 +7,13 @@ design = "build/deep/design.json"
 # The design file names the patched copy of the RTL and the bench that the
 # derivative's build writes, with core_clk at 8.474 ns. The bench takes its
 # core period from there.
-# Tool time-outs at twice their default
-# The bench's compile is most of its time: alone, the bench check took 27 s
-# of its 40 s time-out, 18 s of it compiling, and inside whole runs, where
-# other checks share the machine, 35 to 43 s.
-patience = 2
+# Tool time-outs at four times their default
+# The bench check compiles the bench beside the coverage and mutant builds of
+# the same run. Alone it took 38 to 41 s, in partial runs 74 to 102 s and in
+# the whole run deep-signoff-1 80 s, of which the twelve runs took about 28 s
+# of simulation. Four times the tools' defaults keeps more than half again
+# the slowest of these.
+patience = 4
 
 [files]
 synth = "build/deep/synth/vergennes.v"
