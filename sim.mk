@@ -156,6 +156,54 @@ bist-hook-rtl:
 bist-hook-gate:
 	$(call hook_gate,$(HOOK_RUNS))
 
+# Runs that count the edges of the ingress writer's and the route-table entries' gated clocks
+# by their RTL names, in a bench built with GATE_PROBE_RTL. PROBE_RTL lists the RTL files,
+# such as those of a mutated copy under build/.
+PROBE_RTL  ?= $(SIM_RTL)
+PROBE_OUT  ?= $(SIM_DIR)/gate_probe/rtl
+PROBE_RUNS := --run +test=gate_probe_writer --run +test=gate_probe_scan
+
+.PHONY: gate-probe-rtl gate-probe-mutants
+
+gate-probe-rtl:
+	$(call file_list,$(PROBE_OUT)/files.f,$(KIT_VERILOG) $(PROBE_RTL) $(BENCH_FILES))
+	echo +define+GATE_PROBE_RTL >> $(PROBE_OUT)/files.f
+	SIM_TIMEOUT=300 $(call bench_run,rtl,vergennes_tb,$(PROBE_OUT)/files.f,$(PROBE_OUT),$(PROBE_RUNS) --period $(CORE_PERIOD))
+
+# Two mutants that survive the bench, each applied by sed to its own copy of the RTL, must
+# fail their probe run with the expected message. The writer mutant inverts the pin reset
+# term of the writer gate's enable (vergennes_core.sv line 600), which leaves the gate open
+# after reset. The scan mutant ties SCE low in the gate cell's instance, which begins on
+# clock_gate.sv line 9, so every clock gate of that copy loses its test enable.
+PROBE_MUTANTS    := $(SIM_DIR)/gate_probe/mutants
+PROBE_RTL_DIR     = $(dir $(firstword $(filter %/vergennes_core.sv,$(SIM_RTL))))
+WRITER_MUTANT    := 600s/writer_active || !port_rst_n;/writer_active || port_rst_n;/
+WRITER_MUTANT_LOG = $(PROBE_MUTANTS)/writer_reset/runs/gate_probe_writer.log
+WRITER_MUTANT_MISS = gate_probe_writer: port 1's writer clock gave [0-9]+ edges in
+SCAN_MUTANT      := 9,/);/s/\.SCE (test_enable)/.SCE (1'b0)/
+SCAN_MUTANT_LOG   = $(PROBE_MUTANTS)/scan_enable/runs/gate_probe_scan.log
+SCAN_MUTANT_MISS  = gate_probe_scan: [0-9]+ of port 3's route-table entry clocks did not follow port_clk in shift
+
+# $(call probe_mutant,NAME,FILE,SED)
+define probe_mutant
+	rm -rf $(PROBE_MUTANTS)/$(1) && mkdir -p $(PROBE_MUTANTS)/$(1)/rtl
+	cp $(SIM_RTL) $(PROBE_MUTANTS)/$(1)/rtl/
+	sed -i "$(3)" $(PROBE_MUTANTS)/$(1)/rtl/$(2)
+	! cmp -s $(PROBE_RTL_DIR)$(2) $(PROBE_MUTANTS)/$(1)/rtl/$(2)
+	diff $(PROBE_RTL_DIR)$(2) $(PROBE_MUTANTS)/$(1)/rtl/$(2) || true
+	! $(MAKE) --no-print-directory gate-probe-rtl PROBE_RTL="$(addprefix $(PROBE_MUTANTS)/$(1)/rtl/,$(notdir $(SIM_RTL)))" \
+	    PROBE_OUT=$(PROBE_MUTANTS)/$(1)/runs > $(PROBE_MUTANTS)/$(1)/summary.txt 2>&1
+	@grep -E '^(PASS|FAIL) ' $(PROBE_MUTANTS)/$(1)/summary.txt
+endef
+
+gate-probe-mutants:
+	$(call probe_mutant,writer_reset,vergennes_core.sv,$(WRITER_MUTANT))
+	@$(call failed_by_bench,$(WRITER_MUTANT_LOG))
+	grep -E -m 1 "$(WRITER_MUTANT_MISS)" $(WRITER_MUTANT_LOG)
+	$(call probe_mutant,scan_enable,clock_gate.sv,$(SCAN_MUTANT))
+	@$(call failed_by_bench,$(SCAN_MUTANT_LOG))
+	grep -E -m 1 "$(SCAN_MUTANT_MISS)" $(SCAN_MUTANT_LOG)
+
 # Scan shift through every chain of CHAIN_LIST. The netlist is written from the
 # stitched layout unless SCAN_NETLIST names another, such as the routed one.
 SCAN_NETLIST ?= $(SIM_DIR)/scan/scan.v
