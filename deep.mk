@@ -58,7 +58,7 @@ DEEP_LAYOUT_VARS ?= SRAMS="$(SRAM) $(DEEP_SRAM)" CORE_SIDE=$(DEEP_CORE_SIDE) MAC
     REPAIR_AREA_RECOVERY=0.3 ECO_EXTRACTED=1 HOLD_TRIM=1 HOLD_TRIM_MARGIN=0.05 RESET_TREE_BYPASS_SEARCH=1 \
     FILL_OPTIONS="$(LP_FILL)" QUEUE_HEAD_SAMPLERS= \
     PLACED_PICTURE=runs/placed_deep.png ROUTED_PICTURE=runs/routed_deep.png \
-    SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate sram-budget power-report" \
+    SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate sram-budget power-report gate-probe-rtl gate-probe-mutants" \
     SRAM_BIST_POWER_BY="$(SRAM)=8.27 $(DEEP_SRAM)=10.86"
 
 DEEP_VARS = BUILD=$(DEEP_BUILD) SDC_DIR=constraints RTL_FILES="$(DEEP_RTL)" \
