@@ -421,8 +421,10 @@ with what the plan, the patches and the bench did about each.
      - The read budget used the Liberty's raw access time. With the 5% derate the slowest entry
        is 8.10 ns, and a read needs 8.7 ns without a lead.
      - minor
-     - The specification gives the derated budget, and the derivative keeps the 0.4 ns SRAM
-       clock lead for all eight macros.
+     - The specification gives the derated budget. The derivative first kept the 0.4 ns SRAM
+       clock lead for all eight macros (deep-1), and now leads only the ports whose reads need
+       it: ingress B by 0.4 ns, ingress A for its BIST read alone, the egress macros not at all.
+       Every ``core_clk`` read must keep 0.3 ns at the slow corner.
      - ``make deep-sram-budget``; sign-off ``slack`` in ``func`` and ``bist``
    * - D6
      - The supply estimate scaled current density with strap length instead of the current in
@@ -430,7 +432,10 @@ with what the plan, the patches and the bench did about each.
      - minor
      - The estimate is given per conductor class: about 0.65 on the pad straps and at most 0.76
        over an ingress macro. No failing case. The layout read 0.830 on a 1 um TopMetal1 VSS
-       segment by the east VSS pad (deep-signoff-1), above the estimate and within the limit.
+       segment by the east VSS pad (deep-signoff-1). That reading was the project's current
+       check taking a slanted analysis segment at the 1 um thickness of an IO filler's pin
+       instead of the 18 um bus that it runs along. Corrected, the worst of that analysis is
+       0.703 on the cell rails, within the derivative's own target of 0.75.
      - ``make deep-peak-load``, per rail and layer
    * - D7
      - The interface said a partner is held back only while 7 or fewer slots are free. A partner

@@ -1044,11 +1044,22 @@ and about 0.33 ns of setup in the read-back register a read needs about 8.7 ns w
 no skew, more than the period. Calibrated on the 512-word reads of release 1.0, which left
 0.843 ns at this period, the 1024-word macro is about 0.91 ns slower at the same slew and load,
 so an ingress read would keep only about 0.02 ns. The derivative therefore keeps the core clock
-at 8.474 ns and the SRAM clock lead of release 2.0 ("The 133 MHz grade"): each macro clock pin
-leads its read-back registers by 0.4 ns, which brings the ingress reads to about 0.4 ns of
-slack. In normal operation the ingress buffer is read on port B at core speed, and in a BIST
-run both of its ports are. The egress macros keep their 512-word reads and about 0.8 ns without
-a lead, and take the same lead to keep one rule for all eight.
+at 8.474 ns and the SRAM clock lead of release 2.0 ("The 133 MHz grade"), but only on the ports
+whose reads need it. In normal operation the ingress buffer is read on port B at core speed, and
+in a BIST run both of its ports are. Port B's pins lead their read-back registers by 0.4 ns,
+which brings those reads to about 0.4 ns of slack. Port A is written on ``port_clk`` in normal
+operation and read at core speed only in BIST, through its clock switch. Its pins hang below the
+switch with their read-back registers, so its lead is also an offset of ``port_clk`` in normal
+operation. It is sized for the BIST read alone (0.28 ns at placement, about 0.35 ns after
+routing). The egress macros keep their 512-word reads and about 0.8 ns without a lead, and take
+none.
+
+The derivative holds itself to tighter targets than the limits here: at most 0.50 ns of
+``port_clk`` skew over every sink, SRAM pins included, and at least 0.3 ns of setup on every
+``core_clk`` read at the slow corner. The clock tree levels its groups in whole delay steps of
+about 0.13 ns. A clock-switch group rounds its steps up, so that it never comes out early and
+takes its SRAM pins below the other ``port_clk`` sinks, and the last buffer of a lead chain,
+which drives the two macro pins, takes the size that brings the pins nearest their target.
 
 The header schedule keeps its five edges. Its one unregistered wire, the request from a reader
 to a node at the die centre, is about as long as in release 1.0. The taller ingress macro moves
@@ -1081,8 +1092,10 @@ the channels and the cross Metal5 carries signals only.
 ``port_clk`` runs from its pad at the south centre up the south arm and divides into an H whose
 four branches end in the tile channels, with trunks at double width and double spacing. The H
 is about 9% longer than in release 1.0. The tree must reach the port side of all eight buffers
-and the pad-side registers at all four edges within 3.5 ns of insertion and 0.6 ns of skew
-(release 2.1: 2.398 ns and 0.484 ns). ``core_clk`` enters at the north centre as before.
+and the pad-side registers at all four edges within 3.5 ns of insertion and 0.6 ns of skew, and
+the derivative's own target is 0.50 ns of skew. Timed on the extracted wires, release 2.1's tree
+has 3.120 ns and 0.617 ns, its earliest sink an ingress ``A_CLK`` pin with the lead.
+``core_clk`` enters at the north centre as before.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1116,12 +1129,15 @@ through a fill and a drain, 60 descriptors through one queue, BIST contents over
 depth with a stuck bit at word 1023 (``+test=bist``, ``+test=bist_fault``), each reset in
 mid-traffic followed by the first packet that the link allows, a converging burst from three
 ports into one (``+test=traffic``), route reads that follow accesses to other entries
-(``+test=spi``), and a full window of 7 packets after 16 soft resets stepped across a node's
-grants (``+test=reset_core``).
+(``+test=spi``), a full window of 7 packets after 16 soft resets stepped across a node's
+grants (``+test=reset_core``), and an SPI read in test mode whose command completes at the first
+``port_clk`` edge after ``rst_n`` rises (``+test=reset_pin``), which fails if a reset
+synchronizer is not bypassed in test mode.
 
 Release 2.1's surviving mutant 92, which inverts the load condition of the route table's read
 index, returns the entry of the previous route access. The ``+test=spi`` reads catch it on a copy
-of the derivative's RTL with that change. Four mutants of the derivative's own draw survive:
+of the derivative's RTL with that change. Three mutants of the derivative's own draw survive the
+twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -1135,12 +1151,27 @@ of the derivative's RTL with that change. Four mutants of the derivative's own d
        undecided after 7 frames. The reset sweep of ``+test=reset_core`` catches a grant event
        that keeps its value through the reset, which is the form that would lose a credit.
    * - the ingress writer's clock-gate enable with ``!port_rst_n`` inverted
-     - In operation the gate then stays open, and every register behind it keeps its value when
-       the writer is idle anyway. During ``rst_n`` it closes, but every register that is read
-       later is cleared asynchronously by the fabric reset. Only the idle power shows it.
-   * - the test enables of a route-table clock gate and of a reset bypass stuck at 0
-     - As in releases 1.0 to 2.1, both act only with ``test_mode`` at 1, which the scan shift
-       simulation covers.
+     - In operation the gate then stays open, and every register behind it loads its own value
+       when the writer is idle. During ``rst_n`` it closes, but the fabric reset clears every
+       register behind it that is read later, and is released at least one ``port_clk`` edge
+       after ``port_rst_n``, when the gate is open again. Only the gated clock itself and the
+       idle power show the change, and the twelve runs watch only the pins, since every run is
+       repeated on the netlists.
+   * - the test enable of a route-table entry's clock gate stuck at 0
+     - It acts only at a ``port_clk`` edge with ``scan_en`` high. On the netlist that edge shifts
+       every scan chain, and test mode leaves the registers undefined until ``rst_n``, which
+       clears every entry through its own gate whatever its test enable. The sign-off does not
+       set it aside.
+
+The last two are caught by the gate probe runs (``make deep-gate-probe-rtl``), which build the
+bench with ``GATE_PROBE_RTL`` and count the gated clocks' edges by their RTL names, outside the
+twelve runs. ``gate_probe_writer`` requires that each port's writer clock gives no edge while no
+packet arrives on the port, after reset and after each packet, and rises at every ``port_clk``
+edge at which the writer writes its buffer. ``gate_probe_scan`` requires that no route-table
+entry clock runs in normal operation without an access, and that every entry clock follows
+``port_clk`` with ``test_mode`` and ``scan_en`` at 1 and every functional enable low.
+``make deep-gate-probe-mutants`` applies each of the two mutants to a copy of the RTL and
+requires its probe run to fail, and the derivative's whole sign-off runs both targets.
 
 Layout rules carried from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -229,3 +229,178 @@ derivative's coverage and mutants (ci-clean-9, ``.ci/run`` in a fresh clone with
 
 CI at the last commit of code and records before this note, 8d0428f, passed 12 of 12 steps in a
 fresh clone with an empty ``HOME`` and ``THREADS=8`` in 1,361 s (ci-clean-10).
+
+Closure: port-clock skew and supply current
+-------------------------------------------
+
+Two margins of deep-signoff-1 were thin: the port clock's skew (0.554 ns against 0.6 ns) and
+the supply current by the east VSS pad (0.830 of half the LEF limit). Before the next layouts
+we set the derivative's own targets, tighter than the specification's limits and checked by
+its own scripts on every final layout (``DEEP_OWN_TARGETS`` in ``deep.mk``):
+
+- ``port_clk`` skew at most 0.50 ns over every sink, registers, latches and macro clock pins
+  (``make deep-clock-report``);
+- every ``core_clk`` SRAM read at least 0.3 ns of setup slack at the slow corner
+  (``make deep-sram-budget``, ``SRAM_READ_MIN``);
+- supply current at the peak load at most 0.75 of half the LEF limit everywhere in the supply
+  metal and vias, cell rails included (``make deep-current-density``, ``--target``).
+
+The clock report timed no wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay of 2.398 ns was release 2.1's to the picosecond, on a die 200 um wider.
+The report ran the layout tool's own extraction, and the tool's timer sees those parasitics only
+once they are written and read back as a SPEF, so the report timed cells and pin loads alone.
+The trunk has the same buffers in both releases, so it gave the same figure. Every clock-report
+figure of the earlier releases was taken the same way. The report now extracts the final DEF
+with OpenROAD and times it at the slow corner's wire capacitance (the extraction scaled by
+1.12, as in the final timing). A routed layout without that extraction stops the run, which
+``make clock-report-bad`` shows. On the same final layouts:
+
+==================  =====================  ========================  ==========================
+layout              as reported (no wires)  with the extraction       earliest sink
+==================  =====================  ========================  ==========================
+release 1.0         2.507 / 0.407 ns       3.167 / 0.204 ns          a route-table entry
+release 2.0         2.271 / 0.388 ns       3.108 / 0.601 ns          port 1 egress ``B_CLK``
+release 2.1 (lp-4)  2.398 / 0.484 ns       3.120 / 0.617 ns          port 0 ingress ``A_CLK``
+release 3.0 deep-1  2.398 / 0.554 ns       3.127 / 0.669 ns          port 0 ingress ``A_CLK``
+==================  =====================  ========================  ==========================
+
+(insertion / skew; deep-1's extracted figure comes from the same timing in a script of its own,
+since deep-1's final layout was replaced by deep-2 before the corrected report ran on it). With
+wires, releases 2.0 and 2.1 miss the specification's 0.6 ns over every sink by 1 and 17 ps.
+The sign-off's own port-skew check, over the registers at the ports, passed them, and neither
+release is changed here. The lead made the SRAM pins the earliest sinks in every release that
+has one, as the record of deep-signoff-1 said.
+
+Which pins need the lead
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make deep-sram-budget`` on deep-1 gives each macro port's read in each mode at the slow
+corner:
+
+==========================  ==========================  ==============  ======================
+macro port                  read in                     lead (routed)   read slack
+==========================  ==========================  ==============  ======================
+ingress B (core side)       ``func`` and ``bist``       0.41 to 0.46    0.419 to 0.487 ns
+ingress A (port side)       ``bist`` only, via switch   0.50 to 0.54    0.494 to 0.532 ns
+egress A (core side)        ``bist``                    0.42 to 0.47    1.34 to 1.41 ns
+egress B (port side)        ``bist``, via switch        0.47 to 0.51    1.30 to 1.36 ns
+==========================  ==========================  ==============  ======================
+
+In ``func`` the port-side reads are timed against ``port_clk`` and keep 11.5 ns or more. The
+egress macros' 512-word reads have about 0.8 ns without a lead, so they need none in any mode.
+Ingress B needs its lead in normal operation, and it is a ``core_clk`` sink, outside the port
+clock's skew. Ingress A needs a lead only in ``bist``, where the clock switch passes
+``core_clk``. Its pins hang below the switch with their read-back registers, so a lead in
+``bist`` is the same offset of ``port_clk`` in ``func``. A lead that differs by mode would take a
+second switch, which is a change of the RTL, so A keeps a lead sized for its ``bist`` read alone.
+
+``MACRO_CLOCK_LEADS`` gives each macro port its own lead: none for the egress macros, 0.4 ns
+for ingress B and 0.28 ns at placement for ingress A, where deep-1's 0.4 ns had grown to 0.50
+to 0.54 ns after routing.
+
+Layouts
+~~~~~~~
+
+=========================================  ==========  ==========  ============  ===========
+layout (from the stitched placement)       insertion   skew        ingress A     ingress B
+                                                                   read          read
+=========================================  ==========  ==========  ============  ===========
+deep-1, 0.4 ns on every port               3.127       0.669       0.494         0.419
+deep-2, leads by port                      3.121       0.514       0.356         0.424
+deep-3, levelling by buffer size           --          --          --            --
+deep-4, switch groups rounded up, sized    3.113       0.479       0.339         0.420
+last lead buffer
+=========================================  ==========  ==========  ============  ===========
+
+(ns at the slow corner; reads are the worst of the four ports). In deep-2 the two earliest
+sinks were the A pins of ports 0 and 2 (2.607 and 2.611 ns), 0.05 ns below the earliest
+register. The levelling of the port tree's groups uses whole 0.13 ns delay steps, and rounding
+left port 0's ingress switch group 0.06 ns early at placement (4.45 steps rounded to 4). Its
+read-back registers came out at 2.965 ns against 3.10 ns at ports 1 and 3. The lead's own
+chain has the same step, so a lead is up to half a step long.
+
+deep-3 tried to level each group to within 0.02 ns by swapping its delay buffers to smaller
+sizes. A buffer that drives the next buffer's input is about as fast at every size (0.13 ns
+for ``buf_4`` and ``buf_1`` alike at that load), so the groups stayed up to 0.2 ns short, and we
+dropped it at the clock tree. In deep-4 the switch groups round their steps up
+(``CLOCK_SWITCHES_LEVEL_UP``), so that none comes out early, and the last buffer of a lead
+chain, which drives the two macro pins, takes the size (``buf_1`` to ``buf_8``) that brings the
+pin nearest its target (``MACRO_CLOCK_FINE``). At that load the sizes differ by about 0.04 ns.
+
+deep-4 meets both targets: 0.479 ns of skew over 6,671 sinks, from port 2's ingress ``A_CLK``
+(2.633 ns) to a register of port 1's ingress writer (3.113 ns), and every ``core_clk`` read at
+0.339 ns or more (port 3's ingress A in ``bist``). The skew has 0.021 ns left against the own
+target. The egress reads keep 0.826 ns (B, ``bist``) and 1.190 ns (A).
+
+The supply current by the east VSS pad
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst conductor of deep-signoff-1, 0.830 of half the LEF limit, was not the grid's. The
+sign-off's analysis puts a segment from (2658.00, 944.50) to (2663.88, 916.10) um on TopMetal1
+VSS, 4.98 mA (6.22 mA at the peak load), which runs mostly along y. Its start lies in the
+TopMetal1 supply pin of a 1 um IO filler (``sg13g2_Filler200``, box x 2649 to 2667, y 944 to
+945) that abuts the east VSS pad below it. The fillers' and pads' pins abut into an 18 um wide
+bus along the pad row, and the current runs along it. Our check took a segment that is not
+parallel to an axis at the smaller side of the shape that holds its end, here the filler's
+1 um thickness, not the 18 um across the current. Release 2.1's worst, 0.657 on a 2.00 um
+TopMetal1 VDD segment by its east VDD pad, was the same reading in a 2 um filler
+(``sg13g2_Filler400``), so the derivative's figure was higher because a thinner filler sits
+beside its pad, not because its grid carries more there.
+
+``scripts/current_density.py`` now takes the width across a slanted segment's main direction.
+A case of its bad inputs (``pin_along``) runs along the bus and fails with the old rule, and
+another (``pin_slant``) overloads a 1 um wire along its length and still fails. The report now
+also gives the worst ratio of every layer at each of the eight core supply pads, over the pad,
+its bond pad and its connection to the ring, and 80 um along the edge on either side. On
+deep-signoff-1's analysis, before and after the change (``u_vss_east_pad`` changes, the other
+seven pads read the same):
+
+====================  ==============  ==============
+conductor             before          after
+====================  ==============  ==============
+TopMetal1, VDD        0.602 (1 um)    0.336 (8.33 um)
+TopMetal1, VSS        0.830 (1 um)    0.405 (1.26 um)
+``u_vss_east_pad``    0.830           0.673 (its Metal1 rail ends)
+worst overall         0.830           0.703 (Metal1 cell rails, VDD)
+====================  ==============  ==============
+
+The 1.26 um reading after the change is the metal of a cell rail's via stack into the 12 um
+ring; the check takes the narrowest shape that holds both ends, which can only read a width
+too small. The derivative's grid is unchanged, so no grid variable was needed, and the worst
+conductor is now a cell rail at the end of its row, 0.703 against the own target of 0.75.
+
+Whole run on deep-4 (record)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make deep-signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working build on deep-4, at
+f287d12 with the flow of 4679b27 (run deep-signoff-2, 84 minutes). It ended::
+
+    SIGNOFF PASS vergennes_deep: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff: every check passed
+
+The goals now include the outline, and ``die_area_um2`` reads 8,804,869 um2 against at most
+8,810,000. The run wrote the derivative's figures into ``runs/signoff.csv``:
+
+====================  ==============  ==============
+figure                deep-signoff-1  deep-signoff-2
+====================  ==============  ==============
+setup slack           0.419 ns        0.342 ns (ingress A read, ``bist``)
+hold slack            0.040 ns        0.050 ns
+power of the BIST run 109.95 mW       110.02 mW
+cell area             997,165 um2     1,003,030 um2
+wire length           3.307 m         3.315 m
+====================  ==============  ==============
+
+Its own checks read 0.479 ns of ``port_clk`` skew (within 0.50), every ``core_clk`` read at
+0.3 ns or more, and at the peak load a drop of 1.133% (VDD) and 0.942% (VSS) with a worst
+current of 0.705 on a Metal1 VDD rail end by the west ring (cell rails 0.705 and 0.673,
+TopMetal1 0.336 and 0.406). Per pad, the worst is 0.673 at ``u_vss_east_pad`` (the Metal1 rail
+ends under its ring) and at most 0.372 elsewhere. The current check ran without its target
+in this run, since the target came in after the run's start; the figures are under 0.75. Its
+bench was that of f287d12's parent, without the test-mode read of ``+test=reset_pin`` and the
+gate probe runs. The hand-off manifest reads dirty, because ``--record`` rewrote
+``runs/signoff.csv`` during the run. The bench figures of the current bench (the
+partial runs with ``design,bench`` and with ``design,bench,coverage,mutants``) equal the
+recorded ones, and its mutants are 27 of 30 with mutant 25 caught.

@@ -79,3 +79,8 @@ deep-signoff-1,deep,make deep-signoff SIGNOFF_FLAGS=--record from a fresh clone 
 releases-4,,make releases in the clone of deep-signoff-1 (four final DEFs OK),all,,,,,,,,,deep.rst
 ci-clean-9,,.ci/run from a fresh clone at 700cb77 (12 of 12 steps in 2237 s),,,,,,,,,,deep.rst
 ci-clean-10,,.ci/run from a fresh clone at 8d0428f with THREADS=8 (12 of 12 steps in 1361 s),,,,,,,,,,deep.rst
+deep-2,deep,make deep-eco: leads by macro port (ingress A 0.28 ns at placement and B 0.4 ns; egress none); port_clk skew 0.514 ns over every sink,final,0.356,,0.121,,0,,,,deep.rst
+deep-3,deep,make deep-eco: deep-2 with the port tree's groups levelled by delay-buffer size; the groups stayed up to 0.2 ns short at the clock tree and the layout was not timed,cts,,,,,,,,,deep.rst
+deep-4,deep,make deep-eco: deep-2 with switch groups rounded up and each lead's last buffer sized; port_clk skew 0.479 ns; reads 0.339 ns and more,final,0.339,,0.112,,0,,,,deep.rst
+releases-pre5,,make releases in the working build after the lead and clock-tree changes (four final DEFs OK),all,,,,,,,,,deep.rst
+deep-signoff-2,deep,make deep-signoff THREADS=8 SIGNOFF_FLAGS=--record in the working build on deep-4 at f287d12 (SIGNOFF PASS 29 checks with the outline goal; every own check passed),all,0.342,0.000,0.050,,0,1003030,38208,51.9,deep.rst

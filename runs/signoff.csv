@@ -57,19 +57,19 @@ vergennes_deep,bench_converge_busy_permille,939
 vergennes_deep,bench_crossing_cycles,68
 vergennes_deep,bench_header_cycles,5
 vergennes_deep,bench_line_rate_busy_permille,974
-vergennes_deep,cell_area_um2,997165
+vergennes_deep,cell_area_um2,1.00303e+06
 vergennes_deep,core_area_um2,5.02356e+06
 vergennes_deep,die_area_um2,8.80487e+06
 vergennes_deep,excepted_endpoints,53110
 vergennes_deep,exceptions,34
-vergennes_deep,hold_slack_ns,0.040232
+vergennes_deep,hold_slack_ns,0.050273
 vergennes_deep,max_delays_ns,28.474
 vergennes_deep,period_ns,8.474
-vergennes_deep,power_mw,109.948
-vergennes_deep,setup_slack_ns,0.419255
+vergennes_deep,power_mw,110.019
+vergennes_deep,setup_slack_ns,0.342218
 vergennes_deep,synth_cells,39948
 vergennes_deep,timed_endpoints,87227
-vergennes_deep,wire_length_um,3.30734e+06
+vergennes_deep,wire_length_um,3.31491e+06
 vergennes_eco1,bench_bist_busy_from_ns,60702
 vergennes_eco1,bench_bist_busy_to_ns,154152
 vergennes_eco1,bench_crossing_cycles,68
