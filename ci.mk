@@ -2,11 +2,11 @@
 # and clock-switch runs, the bench at the 133 MHz grade's period, release
 # 2.1's and the deep-buffer derivative's patched RTL with the bench, its
 # coverage and mutants, the flow through placement with its constraint checks,
-# the equivalence check of the placed netlist, the early sign-off and the
-# floorplan rules. Each step appends its result, and the last line counts them.
+# the equivalence check of the placed netlist, the early sign-off, the
+# floorplan rules and the peak-load checks' bad inputs. Each step appends its result, and the last line counts them.
 
 CI_RESULTS := $(BUILD)/ci-results.txt
-CI_STEPS   := ci-model ci-bench ci-eco1 ci-g133 ci-lp ci-deep ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-violations-bad
+CI_STEPS   := ci-model ci-bench ci-eco1 ci-g133 ci-lp ci-deep ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-violations-bad ci-peak-load-bad
 
 .PHONY: ci ci-reset $(CI_STEPS)
 
@@ -58,3 +58,8 @@ ci-violations-bad:
 .PHONY: model
 model:
 	formal/run.sh
+
+# the peak-load checks on their bad inputs, which need no layout
+.PHONY: ci-peak-load-bad
+ci-peak-load-bad:
+	$(MAKE) --no-print-directory current-density-bad

@@ -92,3 +92,4 @@ deep-%: deep-src
 .PHONY: ci-deep
 ci-deep: deep-src
 	signoff run signoff/vergennes_deep.toml --only design,bench,coverage,mutants --out $(DEEP_BUILD)/signoff-ci -j $(THREADS)
+	$(MAKE) --no-print-directory gate-probe-rtl gate-probe-mutants $(DEEP_VARS)
