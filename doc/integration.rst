@@ -84,7 +84,8 @@ own. ``make deep-signoff`` writes its views into ``build/deep/handoff/``. It rea
      - ``ID`` reads 0x56530002. Control symbols carry at most 7 free buffers, so a partner
        sees a compliant port (interface specification, "Deep-buffer derivative"). Bond pad
        positions differ (table below). ``core_clk`` runs at 118 MHz, as in releases 1.0 and
-       1.1.
+       1.1. The ``port_clk`` tree has 3.113 ns of insertion and 0.479 ns of skew over every
+       sink, timed on its extracted wires.
      - A BIST run takes about 22,700 core cycles (0.19 ms at 118 MHz). 9,703 registers in 16
        chains of 606 or 607, with 18 lockup latches, so capture patterns must be generated
        from the release 3.0 netlist.
@@ -301,6 +302,16 @@ skew over every ``port_clk`` register at most 0.6 ns. The clock report (``make c
 on the signoff-1 layout measured 2.507 ns of insertion and 0.407 ns of skew over 5,571
 ``port_clk`` sinks at the slow corner. The core and SPI trees have no limit of their own. The
 same report gave 2.320 ns and 0.719 ns for ``core_clk`` and 0.916 ns for ``spi_sclk``.
+
+Those figures, and the ones that the earlier records give for releases 1.1 to 2.1, timed the
+cells and pin loads without the wires. Since release 3.0 the report times the extraction of
+the final layout at the slow corner's wire capacitance. Timed so, the insertion and skew over
+every ``port_clk`` sink are 3.167 and 0.204 ns for release 1.0, 3.108 and 0.601 ns for release
+2.0, 3.120 and 0.617 ns for release 2.1, and 3.113 and 0.479 ns for release 3.0. In releases 2.0
+and 2.1 the earliest sinks are SRAM clock pins with their lead, so the skew over every sink is
+just over 0.6 ns, while the sign-off's skew check over the registers at the ports passed both
+releases. A board that budgets the chip's clock tree from these releases should take the
+figures timed with the wires.
 
 Pin timing and output load
 --------------------------
