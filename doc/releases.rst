@@ -638,19 +638,26 @@ Known weaknesses
 
 None of them is a failing check.
 
-- The derivative's port clock keeps 0.046 ns of its 0.6 ns skew budget (0.554 ns), because the
-  SRAM clock lead makes the ingress macros' port-side clock pins, below the clock switches, the
-  earliest sinks. A lead of 0.3 ns gave 0.478 ns of skew and 0.288 ns on the reads in a trial.
-- The derivative's worst supply current at the peak load is 0.830 of half the limit, on a
-  1 um TopMetal1 VSS segment by the east VSS pad, above the plan's estimate of about 0.65. It is
-  within the limit, and its cause was not traced.
-- The derivative's hold is 0.040 ns at sign-off with a trim floor of 0.05 ns, because the fresh
-  extraction reads up to 9 ps less than the trim's timing.
+- The derivative's port clock keeps 0.021 ns of its own 0.50 ns skew target (0.479 ns over
+  every sink, deep-4), and its ingress A reads keep 0.339 ns against the own 0.3 ns. The lead
+  of ingress port A is needed only in BIST, but its pins share the clock switch's branch with
+  their read-back registers, so it is also a ``port_clk`` offset in normal operation. A
+  lead by mode would need a second switch in the RTL.
+- Timed with their wires, releases 2.0 and 2.1 have 0.601 and 0.617 ns of ``port_clk`` skew over
+  every sink, just over the specification's 0.6 ns, because their SRAM pins lead. Their
+  records gave 0.388 and 0.484 ns, which the clock report measured without wires. The
+  sign-off's skew check over the port registers passed both, and neither is changed.
+- The current check takes the narrowest shape that holds a segment's ends, so a via's metal
+  inside a wider wire reads too narrow (the derivative's TopMetal1 VSS 0.406, at 1.26 um in the
+  12 um ring). The error only overstates a ratio.
 - The derivative's bench check took 80 s of wall time in deep-signoff-1 and up to 102 s in a
-  partial run that shared the machine, where release 2.1's took 42 s alone; its runs take about
-  25 s of simulation. A heavily loaded machine could time it out.
+  partial run that shared the machine; its runs take about 28 s of simulation. The sign-off's
+  logs give no time-out for the check, and its ``patience`` is now 4.
 - The link models check the saturated free count only in small (3 buffers, at most 2 reported),
   not at the derivative's 14 and 7.
+- Three mutants of the derivative survive its twelve runs. Two of them, the ingress writer's
+  gate enable and a route-table gate's test enable, are caught by the own gate probe runs; the
+  node's ``grant_event_q`` without reset is argued in the specification.
 
 - The SRAMs' BIST power is an upper bound added by hand (8.27 mW each, 9.35 mW at 133.3 MHz), because their Liberty
   gives no energy for the BIST pins. The Liberty's own figure for the functional pins comes on
@@ -670,7 +677,8 @@ None of them is a failing check.
   tree (design review V1).
 - In releases 2.0 and 2.1 the SRAM clock lead sits below each clock switch, so in func the
   port-side macro pins are the earliest ``port_clk`` sinks, where the lead gains nothing. The port
-  clock's skew is 0.388 ns (2.0) and 0.484 ns (2.1) of the 0.6 ns limit (design review G1, L6).
+  clock's skew was reported as 0.388 ns (2.0) and 0.484 ns (2.1) of the 0.6 ns limit (design
+  review G1, L6), without the wires (see above).
 - The timed BIST check of releases 1.0 to 2.0 lets setup checks fail on the ingress reader's
   stream address and on the ingress SRAMs, where the reader follows the head of an empty
   descriptor queue while the port side writes it. The class takes every setup check of those
