@@ -44,6 +44,12 @@ sign-off runs.
 Release 3.0, the deep-buffer derivative
 ---------------------------------------
 
+Release 3.0 is signed off by its release run, deep-signoff-3 (``make deep-signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone at ``71beb26``, SIGNOFF PASS with 30 checks and the
+outline goal, every own check passed, final DEF ``61dc117af80f...``), after the closure of the
+port clock and the supply current recorded in ``runs/deep.rst``. The README gives its targets
+and results. The account below is that of its first whole sign-off.
+
 A second part for boards whose traffic converges
 on one port in bursts: each ingress buffer is a 1024x32 SRAM of 14 slots, the descriptor queues
 hold 16 entries, control symbols carry the smaller of the free slots and 7, so a partner sees a

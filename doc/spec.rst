@@ -1102,7 +1102,9 @@ RTL freeze and outline
 
 The derivative's RTL is frozen at commit fc87b67: the RTL patches of ``deep/series``
 (``sram_buffer_deep.patch`` to ``reg_front.patch``) on release 2.1's sources. Its first whole
-sign-off (deep-signoff-1) passed with that RTL and called for no change. A later change to
+sign-off (deep-signoff-1) passed with that RTL and called for no change, and so did the release
+run (deep-signoff-3, at 71beb26), whose changes were to the bench, the layout scripts and the
+own checks. A later change to
 those patches needs a reason from a sign-off report, a review or a failing test, and is recorded
 in the run records.
 

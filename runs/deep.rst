@@ -404,3 +404,42 @@ gate probe runs. The hand-off manifest reads dirty, because ``--record`` rewrote
 ``runs/signoff.csv`` during the run. The bench figures of the current bench (the
 partial runs with ``design,bench`` and with ``design,bench,coverage,mutants``) equal the
 recorded ones, and its mutants are 27 of 30 with mutant 25 caught.
+
+Release run
+~~~~~~~~~~~
+
+``make deep-signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran in a fresh clone at 71beb26 with an
+empty build and ``HOME`` (run deep-signoff-3, 3,466 s). It built the derivative from its RTL
+to the sealed, filled GDS, to the final DEF of the working build (sha256 ``61dc117af80f...``;
+the GDS files differ only in the time stamps of 499 library and cell headers), and ended::
+
+    PASS  drc          3 of 3 items passed, 1817 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS vergennes_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    manifest: 41 files, 492.4 MB, commit 71beb26e0e83
+    signoff: every check passed
+
+The goals hold the outline (``die_area_um2`` 8.8049e+06, at most 8.81e+06), and the record
+check found every figure within 2% of deep-signoff-2's. Nothing that the plain run passes
+failed with ``--release``. One item differs: for a design of over 10,000 cells the release run
+leaves out the kit's extra DRC rules, so it ran 591 rules where deep-signoff-2 ran 863 on the
+same layout, and passed both. The bench is that of the release commit, with the reset sweep of
+700cb77 and the test-mode read (12 runs, 86 s of wall time beside a CI run); mutants 27 of 30
+and 20 of 20, coverage 98.6% of lines and 98.4% of branches.
+
+Every own check passed on the final layout and netlist: the hand-off (GDS, LEF, the Liberty,
+SDF and SPEF of each corner, the SDC of each mode, the netlists, the peak-load reports, and the
+BIST and scan-shift simulations of the final netlist at zero delay and with each corner's
+delays) and its manifest, which reads clean; the clock report (3.113 ns, 0.479 ns within 3.5 and
+0.50); the current check with its target ("target: worst ratio at most 0.750, met", worst
+0.705); the floorplan and scan rules; the four-state reset check; the gate-level BIST run and the
+scan shift; the reset survey; the clock-switch runs; the SRAM budget ("every core_clk read keeps
+at least 0.3 ns"); the power report (106.2 mW in BIST, 10.4 mW idle, 35.6 mW in traffic); and the
+gate probe runs with their two mutants.
+
+In the same clone, ``make releases`` then rebuilt the final DEFs of releases 1.0 to 2.1
+byte-identical (releases-5), and release 3.0's DEF joins ``runs/release_defs.sha256``. CI at
+71beb26 passed 13 of 13 steps in a fresh clone with an empty ``HOME`` and ``THREADS=4``, beside
+the release run, in 2,312 s (ci-clean-11).

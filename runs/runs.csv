@@ -84,3 +84,6 @@ deep-3,deep,make deep-eco: deep-2 with the port tree's groups levelled by delay-
 deep-4,deep,make deep-eco: deep-2 with switch groups rounded up and each lead's last buffer sized; port_clk skew 0.479 ns; reads 0.339 ns and more,final,0.339,,0.112,,0,,,,deep.rst
 releases-pre5,,make releases in the working build after the lead and clock-tree changes (four final DEFs OK),all,,,,,,,,,deep.rst
 deep-signoff-2,deep,make deep-signoff THREADS=8 SIGNOFF_FLAGS=--record in the working build on deep-4 at f287d12 (SIGNOFF PASS 29 checks with the outline goal; every own check passed),all,0.342,0.000,0.050,,0,1003030,38208,51.9,deep.rst
+deep-signoff-3,deep,make deep-signoff THREADS=8 SIGNOFF_FLAGS=--release from a fresh clone at 71beb26 (SIGNOFF PASS 30 checks; every own check passed; manifest clean; final DEF 61dc117af80f...),all,0.342,0.000,0.050,,0,1003026,38208,51.9,deep.rst
+releases-5,,make releases in the clone of deep-signoff-3 (four final DEFs OK; release 3.0 added to the list),all,,,,,,,,,deep.rst
+ci-clean-11,,.ci/run from a fresh clone at 71beb26 with THREADS=4 beside deep-signoff-3 (13 of 13 steps in 2312 s),,,,,,,,,,deep.rst

@@ -12,36 +12,40 @@ pad ring.
 
 ![routed chip, release 3.0](runs/routed_deep.png)
 
-The picture is the routed chip of release 3.0 from layout deep-1, whose final DEF deep-signoff-1
-rebuilt byte-identical in a fresh clone. The earlier releases' pictures are listed in
-[Releases](doc/releases.rst).
+The picture is the routed chip of release 3.0 (layout deep-4, final DEF `61dc117af80f...`,
+which the release run deep-signoff-3 rebuilt byte-identical in a fresh clone). The earlier
+releases' pictures are listed in [Releases](doc/releases.rst).
 
 ## Targets and results, release 3.0
 
-Figures come from deep-signoff-1, the derivative's first whole sign-off from an empty build,
-unless a row names another run. Power, drop and current density rest on an upper bound for the
-SRAMs' BIST power (8.27 mW for each 512-word and 10.86 mW for each 1024-word SRAM) and are
-estimates.
+Figures come from deep-signoff-3, the release run (`make deep-signoff THREADS=8
+SIGNOFF_FLAGS=--release` in a fresh clone at `71beb26` with an empty build and `HOME`), unless a
+row names another run. Power, drop and current density rest on an upper bound for the SRAMs'
+BIST power (8.27 mW for each 512-word and 10.86 mW for each 1024-word SRAM) and are estimates.
+The own targets are the derivative's, tighter than the specification's limits.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 8.474 ns in func and bist | met, worst 0.419 ns (an ingress SRAM read) | deep-signoff-1 (`make deep-timing-final`) | `72fc005` |
-| hold, every mode and corner | 0 | worst 0.040 ns (bist, fast); the hold trim's floor is 0.05 ns by its own timing | deep-signoff-1 | `72fc005` |
-| port clock, SPI clock, scan shift | 20, 50 and 40 ns | met | deep-signoff-1 | `72fc005` |
-| port-clock insertion / skew | at most 3.5 / 0.6 ns | 2.398 / 0.554 ns | deep-signoff-1 (`make deep-clock-report`) | `72fc005` |
-| header latency / crossing time | at most 6 / 72 core cycles | 5 / 68 | deep-signoff-1 (goals) | `72fc005` |
-| cells | about 35,000, ceiling 70,000 | 38,208 logic cells (39,948 with buffers and ties) | deep-synth-1, deep-signoff-1 | `fc87b67`, `72fc005` |
-| outline | square core at 52% at placement | core 2,241.54 um, die 2,967.3 um, 51.9% | deep-signoff-1 (`make deep-check-floorplan`) | `72fc005` |
-| static IR drop at the BIST run's power | at most 1.6% | VDD 0.903%, VSS 0.752% | deep-signoff-1 | `72fc005` |
-| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.129%, VSS 0.940% | deep-signoff-1 (`make deep-peak-load`) | `72fc005` |
-| supply current at 1.25 x BIST | at most half the LEF limit | worst 0.830, TopMetal1 VSS by the east VSS pad; cell rails 0.703 (VDD), 0.673 (VSS) | deep-signoff-1 (`make deep-peak-load`) | `72fc005` |
-| BIST run the largest load | | 109.95 mW (sign-off); 106.2 against 10.3 (idle) and 35.6 mW (traffic) by the power report | deep-signoff-1 (`make deep-power-report`) | `72fc005` |
-| BIST run length | about 22,700 core cycles | 22,722 (bench) | deep-signoff-1 | `72fc005` |
-| coverage / mutants | 90% / 85% and 70% | 98.6% lines, 98.4% branches / 26 of 30, 20 of 20 | deep-signoff-1 | `72fc005` |
-| signals on Metal1 to Metal5 | | TopMetal1 and TopMetal2 wire 0 um (goals) | deep-signoff-1 | `72fc005` |
-| DRC with density, LVS | clean | passed (863 rules), 25 of 25 | deep-signoff-1 | `72fc005` |
+| core clock, setup at slow 1.08 V 125 C | 8.474 ns in func and bist | met, worst 0.342 ns (an ingress A read in bist) | deep-signoff-3 | `71beb26` |
+| hold, every mode and corner | 0 | worst 0.050 ns | deep-signoff-3 | `71beb26` |
+| port clock, SPI clock, scan shift | 20, 50 and 40 ns | met | deep-signoff-3 | `71beb26` |
+| port-clock insertion / skew over every sink | at most 3.5 / 0.6 ns; own target 0.50 ns | 3.113 / 0.479 ns, timed on the extracted wires | deep-signoff-3 (`make deep-clock-report`) | `71beb26` |
+| SRAM reads on `core_clk` at the slow corner | own target at least 0.3 ns | 0.339 ns and more | deep-signoff-3 (`make deep-sram-budget`) | `71beb26` |
+| header latency / crossing time | at most 6 / 72 core cycles | 5 / 68 | deep-signoff-3 (goals) | `71beb26` |
+| outline | die area at most 8,810,000 um2 (goal) | 8,804,869 um2 (core 2,241.54 um, die 2,967.3 um, 51.9% at placement) | deep-signoff-3 (goals, `make deep-check-floorplan`) | `71beb26` |
+| cells | about 35,000, ceiling 70,000 | 38,208 logic cells (39,948 with buffers and ties) | deep-synth-1, deep-signoff-3 | `fc87b67`, `71beb26` |
+| static IR drop at the BIST run's power | at most 1.6% | VDD 0.906%, VSS 0.754% | deep-signoff-3 | `71beb26` |
+| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.133%, VSS 0.942% | deep-signoff-3 (`make deep-peak-load`) | `71beb26` |
+| supply current at 1.25 x BIST | at most half the LEF limit; own target 0.75 of it | worst 0.705 (a Metal1 VDD rail end); TopMetal1 0.336 and 0.406; worst at a core supply pad 0.673 | deep-signoff-3 (`make deep-peak-load`) | `71beb26` |
+| BIST run the largest load | | 110.02 mW (sign-off); 106.2 against 10.4 (idle) and 35.6 mW (traffic) by the power report | deep-signoff-3 (`make deep-power-report`) | `71beb26` |
+| BIST run length | about 22,700 core cycles | 22,722 (bench) | deep-signoff-3 | `71beb26` |
+| coverage / mutants | 90% / 85% and 70% | 98.6% lines, 98.4% branches / 27 of 30, 20 of 20 | deep-signoff-3 | `71beb26` |
+| signals on Metal1 to Metal5 | | TopMetal1 and TopMetal2 wire 0 um (goals) | deep-signoff-3 | `71beb26` |
+| DRC with density, LVS | clean | passed, 25 of 25 | deep-signoff-3 | `71beb26` |
 
-The targets and results of releases 1.1 to 2.1 are in [Releases](doc/releases.rst).
+The targets and results of releases 1.0 to 2.1, and release 3.0's first whole sign-off, are in
+[Releases](doc/releases.rst). The closure of the port clock and the supply current is recorded
+in `runs/deep.rst`.
 
 ## Releases
 
@@ -51,19 +55,19 @@ The targets and results of releases 1.1 to 2.1 are in [Releases](doc/releases.rs
 | 1.1 | release 1.0 with ECO 1 (the BIST switch-back handshake), made on release 1.0's routed database | eco1-1, eco1-2 | `add4d9c`, `49110e8` | SIGNOFF PASS, every own check passed in eco1-2 | `f0bbfb719ca5...` |
 | 2.0 | the 133 MHz grade, release 1.1 laid out again with `core_clk` at 7.5 ns | g133-signoff-1, g133-signoff-2 | `3b4a59b`, `c0a6ef3` | SIGNOFF PASS in both, every own check passed in g133-signoff-2 | `3847a365845e...` |
 | 2.1 | release 2.0 with its power and area recovered (clock gates, fewer reset pins) | lp-signoff-2 (lp-signoff-1 at `ca7de1a` failed DRC on fill density) | `a3839db` | SIGNOFF PASS, every own check passed | `87a02aca1876...` |
-| 3.0 | the deep-buffer derivative, 14 ingress slots at 118 MHz in its own outline, RTL frozen at `fc87b67` | deep-signoff-1, its first whole sign-off | `72fc005` | SIGNOFF PASS, every own check passed. The release run is not yet made. | `4aa0b8730805...` |
+| 3.0 | the deep-buffer derivative, 14 ingress slots in 1024x32 SRAMs at 118 MHz in its own outline, RTL frozen at `fc87b67` | deep-signoff-3, the release run (`--release`), after deep-signoff-1 and the record run deep-signoff-2 | `71beb26` | SIGNOFF PASS, 30 checks with the outline goal, every own check passed, hand-off manifest clean | `61dc117af80f...` |
 
-The full hashes of releases 1.0 to 2.1 are in `runs/release_defs.sha256`, and `make releases`
-rebuilds those four DEFs and compares them. Each release's account, its own tables, its make
-targets and the known weaknesses are in [Releases](doc/releases.rst). The specification, the
-interface, the integration notes and the design review are in `doc/`.
+The full hashes are in `runs/release_defs.sha256`, and `make releases` rebuilds the five final
+DEFs and compares them. Each release's account, its own tables, its make targets and the known
+weaknesses are in [Releases](doc/releases.rst). The specification, the interface, the
+integration notes and the design review are in `doc/`.
 
 ## Building and signing off
 
 The test command is `make ci` (what `.ci/run` calls). It runs the reference model's tests, the
 bench with its coverage and mutants under the sign-off command, the ECO's bench and its
 clock-switch runs, the bench at the 133 MHz grade's period, release 2.1's and the derivative's
-benches with their coverage and mutants on the patched RTL, the flow through scan stitching with
+benches with their coverage and mutants on the patched RTL, the derivative's gate probe runs, the flow through scan stitching with
 its constraint checks, the equivalence check of the placed netlist, the early sign-off, the
 floorplan rules with a broken-chain case, and the timed-simulation violation classes with a bad
 input.
@@ -77,7 +81,7 @@ input.
 | `make timing-final` | times the final layout at each corner |
 | `make reset-chains` | surveys the reset nets |
 | `make power-report` | measures a release's final layout in the BIST, idle and traffic windows, with a census of its cells |
-| `make releases` | rebuilds releases 1.0 to 2.1 and compares their final DEFs with `runs/release_defs.sha256` |
+| `make releases` | rebuilds releases 1.0 to 3.0 and compares their final DEFs with `runs/release_defs.sha256` |
 | `make eco1-src`, `eco1`, `eco1-signoff` | release 1.1 (`eco.mk`), ECO 1 on `build/final/final.odb` |
 | `make g133-TARGET`, `g133-signoff` | release 2.0 in `build/g133` (`grade.mk`) |
 | `make lp-TARGET`, `lp-signoff` | release 2.1 in `build/g133lp` (`lp.mk`) |
@@ -101,23 +105,30 @@ Layout runs use 8 threads (`THREADS`), and the layout repeats exactly at that co
 
 Closed:
 
-- Releases 1.0, 1.1, 2.0 and 2.1 are signed off with every own check passed, and their final
-  DEFs rebuilt byte-identical in the clone of deep-signoff-1 (releases-4). `signoff/pending` is
-  empty.
-- Release 3.0 passed its first whole sign-off (deep-signoff-1, 29 checks) with every own check
-  and the hand-off. The design review's rows D1 to D10 are answered.
-- CI passed 12 of 12 steps in a fresh clone at `8d0428f` in 22.7 minutes (ci-clean-10).
+- Releases 1.0, 1.1, 2.0 and 2.1 are signed off with every own check passed.
+- Release 3.0 is signed off: the release run deep-signoff-3 (`--release`, fresh clone at
+  `71beb26`, empty build and `HOME`, 3,466 s) ended SIGNOFF PASS with 30 checks, the outline
+  goal and the figure record among them, every own check passed, and the hand-off manifest
+  reads clean. It meets its own targets for port-clock skew (0.479 of 0.50 ns), SRAM reads
+  (0.339 ns of at least 0.3) and supply current (0.705 of 0.75).
+- In the release run's clone, `make releases` rebuilt the final DEFs of 1.0, 1.1, 2.0 and 2.1
+  byte-identical, and release 3.0's equals the working build's (releases-5).
+- CI passed 13 of 13 steps in a fresh clone at `71beb26` with `THREADS=4` beside the release run
+  in 2,312 s (ci-clean-11).
 
 Open:
 
-- Release 3.0 is not released. Its outline became a goal of its limits at `8af2b2e` (die area
-  at most 8,810,000 um2), after deep-signoff-1, and the release run is not yet made.
-- The bench of deep-signoff-1 lacks the stepped soft-reset case of `700cb77`, which passed in CI.
-- Four mutants of the derivative survive, each argued in the specification.
-- The known weaknesses, none of them a failing check, are listed in [Releases](doc/releases.rst).
-  For release 3.0 the port clock keeps 0.046 ns of its skew budget, the worst supply current
-  (0.830 of half the limit) is not traced to its cause, and hold is 0.040 ns below a trim floor
-  of 0.05 ns.
+- The port clock keeps 0.021 ns of its own skew target, the ingress A reads 0.039 ns of
+  theirs. Ingress A's lead, needed only in BIST, is a `port_clk` offset in normal operation,
+  and a lead by mode would need a second clock switch in the RTL.
+- Timed with their wires, releases 2.0 and 2.1 have 0.601 and 0.617 ns of port-clock skew over
+  every sink, just over the specification's 0.6 ns; their records gave figures timed without
+  wires. They are not changed.
+- One mutant of the derivative survives all checks (a node's `grant_event_q` without reset,
+  argued in the specification). Two more survive the sign-off's twelve runs and are caught by
+  the own gate probe runs.
+- The other known weaknesses, none of them a failing check, are listed in
+  [Releases](doc/releases.rst).
 
 ## Folders
 
