@@ -440,6 +440,8 @@ at least 0.3 ns"); the power report (106.2 mW in BIST, 10.4 mW idle, 35.6 mW in 
 gate probe runs with their two mutants.
 
 In the same clone, ``make releases`` then rebuilt the final DEFs of releases 1.0 to 2.1
-byte-identical (releases-5), and release 3.0's DEF joins ``runs/release_defs.sha256``. CI at
+byte-identical (releases-5), and release 3.0's DEF joins ``runs/release_defs.sha256``. At
+2116232, which adds it and the derivative to ``make releases``, the same clone rebuilt all five
+final DEFs byte-identical (releases-6). CI at
 71beb26 passed 13 of 13 steps in a fresh clone with an empty ``HOME`` and ``THREADS=4``, beside
 the release run, in 2,312 s (ci-clean-11).

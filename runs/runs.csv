@@ -87,3 +87,4 @@ deep-signoff-2,deep,make deep-signoff THREADS=8 SIGNOFF_FLAGS=--record in the wo
 deep-signoff-3,deep,make deep-signoff THREADS=8 SIGNOFF_FLAGS=--release from a fresh clone at 71beb26 (SIGNOFF PASS 30 checks; every own check passed; manifest clean; final DEF 61dc117af80f...),all,0.342,0.000,0.050,,0,1003026,38208,51.9,deep.rst
 releases-5,,make releases in the clone of deep-signoff-3 (four final DEFs OK; release 3.0 added to the list),all,,,,,,,,,deep.rst
 ci-clean-11,,.ci/run from a fresh clone at 71beb26 with THREADS=4 beside deep-signoff-3 (13 of 13 steps in 2312 s),,,,,,,,,,deep.rst
+releases-6,,make releases in the clone of deep-signoff-3 at 2116232 (five final DEFs OK; release 3.0 among them),all,,,,,,,,,deep.rst

@@ -111,8 +111,8 @@ Closed:
   goal and the figure record among them, every own check passed, and the hand-off manifest
   reads clean. It meets its own targets for port-clock skew (0.479 of 0.50 ns), SRAM reads
   (0.339 ns of at least 0.3) and supply current (0.705 of 0.75).
-- In the release run's clone, `make releases` rebuilt the final DEFs of 1.0, 1.1, 2.0 and 2.1
-  byte-identical, and release 3.0's equals the working build's (releases-5).
+- In the release run's clone, `make releases` rebuilt the final DEFs of all five releases
+  byte-identical to `runs/release_defs.sha256` (releases-6, at `2116232`).
 - CI passed 13 of 13 steps in a fresh clone at `71beb26` with `THREADS=4` beside the release run
   in 2,312 s (ci-clean-11).
 
