@@ -405,6 +405,30 @@ gate probe runs. The hand-off manifest reads dirty, because ``--record`` rewrote
 partial runs with ``design,bench`` and with ``design,bench,coverage,mutants``) equal the
 recorded ones, and its mutants are 27 of 30 with mutant 25 caught.
 
+Bench time
+~~~~~~~~~~
+
+The sign-off's logs give no time-out for the bench check: its command files run the compile
+and each run with no time limit of their own, and only the mutant runs carry a CPU limit (about
+five times a run's time). Its help asks that all runs take under 40 s together, and
+``patience`` multiplies every tool's time-out. The twelve runs take about 28 s of simulation
+(27.4 s alone, 27.9 s in a second run). The check's wall time is mostly the compile, which runs
+beside the coverage and mutant builds:
+
+========================================  ==============
+run                                       bench check
+========================================  ==============
+``--only design,bench``, alone            37.7 to 41.2 s
+``--only design,bench,coverage,mutants``  73.8 to 83.1 s
+deep-signoff-1 (whole)                    79.9 s
+deep-signoff-2 (whole)                    50 s
+deep-signoff-3 (whole, beside CI)         86 s
+========================================  ==============
+
+With ``patience = 4`` (it was 2) every time-out is four times its default, which keeps more
+than half again the slowest of these, 102 s in a loaded partial run, if the 40 s are the bench
+check's default. We could not see from the logs which of the check's parts the 40 s bound.
+
 Release run
 ~~~~~~~~~~~
 
