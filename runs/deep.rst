@@ -257,14 +257,14 @@ with OpenROAD and times it at the slow corner's wire capacitance (the extraction
 1.12, as in the final timing). A routed layout without that extraction stops the run, which
 ``make clock-report-bad`` shows. On the same final layouts:
 
-==================  =====================  ========================  ==========================
+==================  ======================  ========================  ==========================
 layout              as reported (no wires)  with the extraction       earliest sink
-==================  =====================  ========================  ==========================
-release 1.0         2.507 / 0.407 ns       3.167 / 0.204 ns          a route-table entry
-release 2.0         2.271 / 0.388 ns       3.108 / 0.601 ns          port 1 egress ``B_CLK``
-release 2.1 (lp-4)  2.398 / 0.484 ns       3.120 / 0.617 ns          port 0 ingress ``A_CLK``
-release 3.0 deep-1  2.398 / 0.554 ns       3.127 / 0.669 ns          port 0 ingress ``A_CLK``
-==================  =====================  ========================  ==========================
+==================  ======================  ========================  ==========================
+release 1.0         2.507 / 0.407 ns        3.167 / 0.204 ns          a route-table entry
+release 2.0         2.271 / 0.388 ns        3.108 / 0.601 ns          port 1 egress ``B_CLK``
+release 2.1 (lp-4)  2.398 / 0.484 ns        3.120 / 0.617 ns          port 0 ingress ``A_CLK``
+release 3.0 deep-1  2.398 / 0.554 ns        3.127 / 0.669 ns          port 0 ingress ``A_CLK``
+==================  ======================  ========================  ==========================
 
 (insertion / skew; deep-1's extracted figure comes from the same timing in a script of its own,
 since deep-1's final layout was replaced by deep-2 before the corrected report ran on it). With
@@ -383,15 +383,15 @@ f287d12 with the flow of 4679b27 (run deep-signoff-2, 84 minutes). It ended::
 The goals now include the outline, and ``die_area_um2`` reads 8,804,869 um2 against at most
 8,810,000. The run wrote the derivative's figures into ``runs/signoff.csv``:
 
-====================  ==============  ==============
-figure                deep-signoff-1  deep-signoff-2
-====================  ==============  ==============
-setup slack           0.419 ns        0.342 ns (ingress A read, ``bist``)
-hold slack            0.040 ns        0.050 ns
-power of the BIST run 109.95 mW       110.02 mW
-cell area             997,165 um2     1,003,030 um2
-wire length           3.307 m         3.315 m
-====================  ==============  ==============
+======================  ==============  ====================================
+figure                  deep-signoff-1  deep-signoff-2
+======================  ==============  ====================================
+setup slack             0.419 ns        0.342 ns (ingress A read, ``bist``)
+hold slack              0.040 ns        0.050 ns
+power of the BIST run   109.95 mW       110.02 mW
+cell area               997,165 um2     1,003,030 um2
+wire length             3.307 m         3.315 m
+======================  ==============  ====================================
 
 Its own checks read 0.479 ns of ``port_clk`` skew (within 0.50), every ``core_clk`` read at
 0.3 ns or more, and at the peak load a drop of 1.133% (VDD) and 0.942% (VSS) with a worst
