@@ -371,6 +371,27 @@ ring; the check takes the narrowest shape that holds both ends, which can only r
 too small. The derivative's grid is unchanged, so no grid variable was needed, and the worst
 conductor is now a cell rail at the end of its row, 0.703 against the own target of 0.75.
 
+At each core supply pad, on the release run's analysis (deep-signoff-3), the worst conductor
+of its connection, with the worst TopMetal1 figure beside it (before the change, on
+deep-signoff-1, only ``u_vss_east_pad`` read differently, 0.830 on TopMetal1):
+
+===================  ==========================  ============
+pad                  worst                       TopMetal1
+===================  ==========================  ============
+``u_vdd_east_pad``   0.372, Metal1 rail end      0.336
+``u_vdd_north_pad``  0.058, Metal4               0.037
+``u_vdd_south_pad``  0.063, Metal4               0.040
+``u_vdd_west_pad``   0.286, Metal4               0.150
+``u_vss_east_pad``   0.673, Metal1 rail end      0.195
+``u_vss_north_pad``  0.064, Metal4               0.041
+``u_vss_south_pad``  0.047, Metal4               0.030
+``u_vss_west_pad``   0.365, Metal1 rail end      0.256
+===================  ==========================  ============
+
+The Metal1 figures at the east and west pads are the ends of core rails under the ring, which
+fall inside a pad's region by its definition. The full table, every layer and via layer of
+each pad, is in the hand-off's ``peak_load/current_density.rpt``.
+
 Whole run on deep-4 (record)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
