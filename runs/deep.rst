@@ -490,3 +490,5 @@ byte-identical (releases-5), and release 3.0's DEF joins ``runs/release_defs.sha
 final DEFs byte-identical (releases-6). CI at
 71beb26 passed 13 of 13 steps in a fresh clone with an empty ``HOME`` and ``THREADS=4``, beside
 the release run, in 2,312 s (ci-clean-11).
+CI at 1a16671, the last commit of code and records before this note, passed 13 of 13 steps in
+a fresh clone with an empty ``HOME`` and ``THREADS=8`` in 1,290 s (ci-clean-12).

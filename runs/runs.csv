@@ -88,3 +88,4 @@ deep-signoff-3,deep,make deep-signoff THREADS=8 SIGNOFF_FLAGS=--release from a f
 releases-5,,make releases in the clone of deep-signoff-3 (four final DEFs OK; release 3.0 added to the list),all,,,,,,,,,deep.rst
 ci-clean-11,,.ci/run from a fresh clone at 71beb26 with THREADS=4 beside deep-signoff-3 (13 of 13 steps in 2312 s),,,,,,,,,,deep.rst
 releases-6,,make releases in the clone of deep-signoff-3 at 2116232 (five final DEFs OK; release 3.0 among them),all,,,,,,,,,deep.rst
+ci-clean-12,,.ci/run from a fresh clone at 1a16671 with THREADS=8 (13 of 13 steps in 1290 s),,,,,,,,,,deep.rst

@@ -114,7 +114,8 @@ Closed:
 - In the release run's clone, `make releases` rebuilt the final DEFs of all five releases
   byte-identical to `runs/release_defs.sha256` (releases-6, at `2116232`).
 - CI passed 13 of 13 steps in a fresh clone at `71beb26` with `THREADS=4` beside the release run
-  in 2,312 s (ci-clean-11).
+  in 2,312 s (ci-clean-11), and at `1a16671` with `THREADS=8` in 1,290 s (ci-clean-12). The
+  commits after `1a16671` change only records and documents.
 
 Open:
 
