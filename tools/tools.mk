@@ -20,3 +20,6 @@ endef
 
 # equivalence of the placed netlist with the RTL
 EQUIV_COMMAND = tools/equiv.sh
+
+# release 2.2's ECO: the router's own layers and least wire length for a net
+ECO2_ROUTING_HOOK := tools/eco2_routing.tcl
