@@ -154,6 +154,7 @@ clock-report-extract: eco
 
 clock-report: clock-report-extract
 	CLOCK_LIMITS="port_clk:$(PORT_CLOCK_INSERTION):$(PORT_CLOCK_SKEW)" START_DB=$(FINAL_DIR)/final.odb \
+	    CLOCK_SINKS_OUT=$(FINAL_DIR)/clock_sinks.tsv CLOCK_PATHS_OUT=$(FINAL_DIR)/clock_paths.txt \
 	    EXTRACTED_SPEF=$(CLOCK_SPEF) MODE_SDC=$(SDC_DIR)/func.sdc $(LAYOUT_COMMAND) scripts/clock_report.tcl > $(FINAL_DIR)/clock_report.txt 2>&1; \
 	    status=$$?; grep -v '^\[\|^read \|generated-by' $(FINAL_DIR)/clock_report.txt; exit $$status
 
@@ -473,4 +474,12 @@ include eco.mk
 include grade.mk
 include lp.mk
 include deep.mk
+include eco2.mk
 include power.mk
+
+# a layout script of one's own on a final layout, for inspection
+# (make layout-script SCRIPT=file.tcl), with EXTRA_ENV passed on
+.PHONY: layout-script
+layout-script:
+	START_DB=$(FINAL_DIR)/final.odb MODE_SDC=$(SDC_DIR)/func.sdc CLOCK_TREE_BUILT=1 $(EXTRA_ENV) \
+	    $(LAYOUT_COMMAND) $(SCRIPT)

@@ -6,6 +6,11 @@
 # as CLOCK_LIMITS="clock:insertion_ns:skew_ns ...", and a clock over a limit,
 # a clock with no sinks or an arrival that can't be read stops the run.
 #
+# CLOCK_SINKS_OUT, where set, names a file that gets every sink of every
+# clock with its arrival and the clock net and driver that feed it, and
+# CLOCK_PATHS_OUT one that gets the path from the clock's port to each of the
+# CLOCK_PATHS_COUNT earliest and latest sinks (default 5), pin by pin.
+#
 # A routed layout is timed on the extraction in EXTRACTED_SPEF, at the slow
 # corner's wire capacitance (12% over the nominal extraction, as in the final
 # timing). The layout tool's own extract_parasitics leaves the timer without
@@ -67,6 +72,78 @@ foreach item $::env(CLOCK_LIMITS) {
     dict set limits $name [list $insertion $skew]
 }
 
+# the late arrival of a clock's rising edge at a pin on its path, of
+# whichever transition the pin carries (r or f, as the tree inverts)
+proc path_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    set head "($clock ^) "
+    set at [string first $head $text]
+    if {$at < 0} {
+        return ""
+    }
+    set line [lindex [split [string range $text [expr {$at + [string length $head]}] end] "\n"] 0]
+    foreach {edge value} $line {
+        if {[scan $value %f:%f early late] == 2} {
+            return "$late $edge"
+        }
+    }
+    error "clock report: unreadable arrival at [get_full_name $pin]: $text"
+}
+
+# the pins from a clock's source to a sink, each with its cell: each net's
+# driver, and the driving cell's input that carries the clock, back to the
+# port
+proc clock_path {pin clock_name} {
+    set path {}
+    set at $pin
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -of_objects $at]
+        if {$net eq ""} {
+            error "clock report: [get_full_name $at] is on no net"
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            set port [get_ports -quiet -of_objects $net]
+            if {$port eq ""} {
+                error "clock report: [get_full_name $net] has no driver"
+            }
+            lappend path [list [path_arrival $port $clock_name] [get_full_name $port] port]
+            return [lreverse $path]
+        }
+        set driver [lindex $driver 0]
+        set inst [get_cells -of_objects $driver]
+        set cell [get_property $inst ref_name]
+        lappend path [list [path_arrival $driver $clock_name] [get_full_name $driver] $cell]
+        set next ""
+        foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+            if {[lsearch -exact [lmap clock [get_property $input clocks] { get_name $clock }] $clock_name] >= 0} {
+                set next $input
+                break
+            }
+        }
+        if {$next eq ""} {
+            error "clock report: no input of [get_full_name $inst] carries $clock_name"
+        }
+        lappend path [list [path_arrival $next $clock_name] [get_full_name $next] $cell]
+        set at $next
+    }
+    error "clock report: no port within 64 cells of [get_full_name $pin]"
+}
+
+set sinks_file ""
+if {[info exists ::env(CLOCK_SINKS_OUT)] && $::env(CLOCK_SINKS_OUT) ne ""} {
+    set sinks_file [open $::env(CLOCK_SINKS_OUT) w]
+    puts $sinks_file "clock\tarrival_ns\tsink\tnet\tdriver"
+}
+set paths_file ""
+set paths_count 5
+if {[info exists ::env(CLOCK_PATHS_OUT)] && $::env(CLOCK_PATHS_OUT) ne ""} {
+    set paths_file [open $::env(CLOCK_PATHS_OUT) w]
+    if {[info exists ::env(CLOCK_PATHS_COUNT)] && $::env(CLOCK_PATHS_COUNT) ne ""} {
+        set paths_count $::env(CLOCK_PATHS_COUNT)
+    }
+}
+
 set sink_pins [all_registers -clock_pins]
 set failures 0
 puts [format "%-10s %6s %9s %9s %9s %9s  %s" clock sinks source_ns min_ns insert_ns skew_ns result]
@@ -95,6 +172,30 @@ foreach clock_name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         continue
     }
     set arrivals [lsort -real -index 0 $arrivals]
+    if {$sinks_file ne ""} {
+        foreach item $arrivals {
+            lassign $item arrival name
+            set net [get_nets -of_objects [get_pins $name]]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            puts $sinks_file [format "%s\t%.4f\t%s\t%s\t%s" $clock_name $arrival $name [get_full_name $net] \
+                [expr {$driver eq "" ? "-" : [get_full_name [lindex $driver 0]]}]]
+        }
+    }
+    if {$paths_file ne ""} {
+        set count [llength $arrivals]
+        set picks [lrange $arrivals 0 [expr {$paths_count - 1}]]
+        lappend picks {*}[lrange $arrivals [expr {max($paths_count, $count - $paths_count)}] end]
+        foreach item $picks {
+            lassign $item arrival name
+            puts $paths_file [format "%s sink %s at %.3f ns" $clock_name $name $arrival]
+            foreach step [clock_path [get_pins $name] $clock_name] {
+                lassign $step arrival pin what
+                lassign $arrival at edge
+                puts $paths_file [format "    %8s %s  %-70s %s" \
+                    [expr {$at eq "" ? "-" : [format %.3f [expr {$at - $source_arrival}]]}] $edge $pin $what]
+            }
+        }
+    }
     lassign [lindex $arrivals 0] earliest earliest_pin
     lassign [lindex $arrivals end] latest latest_pin
     set skew [expr {$latest - $earliest}]
@@ -112,6 +213,11 @@ foreach clock_name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         $earliest $latest $skew $result]
     puts "           earliest $earliest_pin"
     puts "           latest   $latest_pin"
+}
+foreach file [list $sinks_file $paths_file] {
+    if {$file ne ""} {
+        close $file
+    }
 }
 if {[dict size $limits]} {
     error "clock report: no clock named [dict keys $limits]"
