@@ -111,6 +111,12 @@ eco2-signoff: eco2-gds
 	$(MAKE) --no-print-directory lp-gds
 	$(MAKE) --no-print-directory signoff $(ECO2_VARS)
 
+# The wire that the ECO took off and added, over the die and the macros
+.PHONY: eco2-picture
+eco2-picture: eco2
+	$(PYTHON_EXE) scripts/eco_picture.py --before $(LP_BUILD)/final/final.def --after $(ECO2_FINAL)/final.def \
+	    --lef $(SRAM_LEFS) --out runs/eco2_changes.png
+
 # any layout target on the ECO's final layout
 eco2-%: eco2
 	$(MAKE) --no-print-directory lp-src

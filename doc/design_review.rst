@@ -464,3 +464,77 @@ with what the plan, the patches and the bench did about each.
      - The specification says that the table comes from the derivative's own stitching, about
        600 registers a chain.
      - ``make deep-check-floorplan``; scan shift through every chain
+
+Release 2.2, the metal-only clock ECO
+-------------------------------------
+
+Release 2.2 changes only metal and vias of release 2.1: port 2's writer clock gate takes its
+clock one buffer earlier, detours delay the port-side SRAM switch branches, and four register
+outputs get detours for hold (run record "Release 2.2"). It had no outside review. E1 to E6 are
+the ECO's hazards, listed before its first whole sign-off run, with the run that covers each.
+eco2-signoff-1 is the record run in the working build and eco2-signoff-2 the release run from
+a fresh clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - hazard
+     - severity
+     - what the ECO does, or why nothing
+     - covered by
+   * - E1
+     - Hold on the moved sinks: the writer's registers come earlier and launch into their
+       SRAM's write inputs, whose library hold time is 0.85 ns; the gate's new wire loads the
+       south-east H-tree buffer, so its registers come later and paths into them lose hold.
+     - high
+     - Detours on two address registers (0.015 ns before them) and on the launching registers
+       of two synchronizers timed in scan shift (0.019 ns). Every hold path at the fast corner
+       keeps at least 0.027 ns by the project's timing, as release 2.1's 0.028.
+     - sign-off ``slack`` (hold, every mode, both corners); ``make eco2-sram-budget``
+       (input hold of every SRAM port)
+   * - E2
+     - The BIST reads: a detour below an SRAM tap would take lead from a read at 7.5 ns, and
+       egress ports 0 and 2 keep only 0.317 and 0.328 ns.
+     - high
+     - The detours sit above the taps, on the delay chain that the SRAM pin and its read-back
+       registers share, so each branch moves as a whole and the reads keep release 2.1's
+       figures.
+     - ``make eco2-sram-budget`` with its 0.2 ns floor; sign-off ``slack`` in ``bist``; the
+       timed BIST runs of the hand-off at both corners
+   * - E3
+     - The shift clock uses the same tree from the ``port_clk`` pad, so every moved sink
+       moves in scan shift too, at 25 MHz, with lockup latches where a chain changes tree.
+     - medium
+     - No chain order or lockup changes. The shift hold paths were timed after each trial;
+       the synchronizer paths above were the only ones that the ECO took under 0.028 ns.
+     - sign-off ``slack`` in ``shift``; ``make eco2-scan-shift`` and the timed scan-shift runs
+       of the hand-off
+   * - E4
+     - The clock switches: the detours lie between a switch's OR gate and its SRAM tap, and
+       the writer gate takes a new clock net, so a switch's handshake or a gate's enable
+       could see a new skew.
+     - medium
+     - No switch or gate changes its cell, enable or select. The detours delay ``core_clk``
+       in BIST by the same amount as ``port_clk`` in ``func``.
+     - sign-off ``slack`` (gating checks) and ``clocks``; the nine clock-switch runs on the
+       final netlist (``bist-hook-gate``); the timed BIST runs
+   * - E5
+     - The net that the gate leaves keeps a dead-end branch on Metal3 to Metal5 (160 um),
+       which the router would trim and which could break an antenna, spacing or density rule
+       once its pin is gone.
+     - medium
+     - The branch is the released metal, less the Via1, Metal2 and Via2 over the gate; it
+       stays tied to its driver, so it carries no floating charge, and its capacitance is
+       what release 2.1's timing already had.
+     - sign-off ``routing``, ``antenna``, ``drc`` (density included) and ``lvs``; the frozen
+       layers Via4 to TopMetal2
+   * - E6
+     - A base layer or an upper metal changes through fill or a moved cell, which would make
+       the ECO more than metal-only.
+     - high
+     - No cell is added, removed, resized or moved; fill is redone from the merged GDS with
+       release 2.1's passes, which changes it only near the new wires.
+     - sign-off ``frozen`` (base layers, logic, Via4 to TopMetal2); ``make eco2-layer-masks``
+       (every layer but Via1 to Metal4 held, and its bad case)

@@ -32,6 +32,14 @@ same die, pad ring and pin order, at the same clocks, and behaves the same at ev
 register. ``make lp-signoff`` writes its views into ``build/g133lp/handoff/``. It reads the
 same ``ID`` register as well.
 
+Release 2.2 replaces releases 2.0 and 2.1 for the 133 MHz grade. It is release 2.1 with one
+metal-only ECO on its routed layout, which brings the ``port_clk`` tree within its skew over
+every sink: no cell is added, removed, resized or moved, so the base masks, Metal1, Metal5 and
+the top metals are release 2.1's, and only Via1 to Metal4 (with their fill) change. Its pins,
+pad order, bond-pad table, function, clocks, budgets, registers and scan chains are release
+2.1's, and it reads the same ``ID``. ``make eco2-signoff`` writes its views into
+``build/eco2/handoff/``.
+
 Release 3.0 is the deep-buffer derivative, a second part for boards whose traffic converges on
 one port in bursts: each ingress buffer holds 14 packets instead of 7. It keeps the pins, pad
 order, clocks, budgets and registers of release 2.1 at the 118 MHz core clock, in a die of its
@@ -77,6 +85,14 @@ own. ``make deep-signoff`` writes its views into ``build/deep/handoff/``. It rea
        through their clock gates while ``rst_n`` is low and ``port_clk`` runs, so a test that
        checks the table after reset must give ``rst_n`` at least two ``port_clk`` edges, as
        the reset section asks anyway. The BIST run is unchanged.
+   * - 2.2
+     - Release 2.1 with a metal-only ECO on its clock tree: port 2's writer clock gate takes
+       its clock one buffer earlier, and detours delay the port-side SRAM switch branches.
+     - none at the pins. The ``port_clk`` tree has 3.089 ns of insertion and 0.539 ns of skew
+       over every sink, timed on its extracted wires (release 2.1: 3.120 and 0.617 ns); take
+       these figures for the board's clock budget.
+     - The netlist, scan chains and their order are release 2.1's, so release 2.1's capture
+       patterns apply; the BIST run is unchanged.
    * - 3.0
      - The deep-buffer derivative: the release 2.1 function with 14 ingress slots in 1024x32
        SRAMs, at the 118 MHz core clock, in a larger die (2,967.3 um a side) with the same pad
@@ -306,12 +322,13 @@ same report gave 2.320 ns and 0.719 ns for ``core_clk`` and 0.916 ns for ``spi_s
 Those figures, and the ones that the earlier records give for releases 1.1 to 2.1, timed the
 cells and pin loads without the wires. Since release 3.0 the report times the extraction of
 the final layout at the slow corner's wire capacitance. Timed so, the insertion and skew over
-every ``port_clk`` sink are 3.167 and 0.204 ns for release 1.0, 3.108 and 0.601 ns for release
-2.0, 3.120 and 0.617 ns for release 2.1, and 3.113 and 0.479 ns for release 3.0. In releases 2.0
-and 2.1 the earliest sinks are SRAM clock pins with their lead, so the skew over every sink is
-just over 0.6 ns, while the sign-off's skew check over the registers at the ports passed both
-releases. A board that budgets the chip's clock tree from these releases should take the
-figures timed with the wires.
+every ``port_clk`` sink are 3.167 and 0.204 ns for releases 1.0 and 1.1 (release 1.1's ECO
+left the tree as it was; clock-1.1), 3.108 and 0.601 ns for release 2.0, 3.120 and 0.617 ns for
+release 2.1, 3.089 and 0.539 ns for release 2.2 (eco2-signoff-1), and 3.113 and 0.479 ns for
+release 3.0. In releases 2.0 and 2.1 the earliest sinks are SRAM clock pins with their lead, so
+the skew over every sink is just over 0.6 ns, while the sign-off's skew check over the
+registers at the ports passed both releases; release 2.2 replaces them for that reason. A
+board that budgets the chip's clock tree should take the figures timed with the wires.
 
 Pin timing and output load
 --------------------------

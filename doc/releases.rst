@@ -1,8 +1,8 @@
 Releases
 ========
 
-Vergennes-SW has four releases of one chip and a deep-buffer derivative. Releases 1.0 and 1.1
-run the core at 118 MHz, releases 2.0 and 2.1 at 133.3 MHz in the same outline, and release 3.0
+Vergennes-SW has five releases of one chip and a deep-buffer derivative. Releases 1.0 and 1.1
+run the core at 118 MHz, releases 2.0, 2.1 and 2.2 at 133.3 MHz in the same outline, and release 3.0
 holds 14 packets in each ingress buffer in a larger die inside the same pad ring. Each section
 below keeps a release's account, its targets and results and its status as they stood after its
 sign-off runs.
@@ -15,6 +15,11 @@ sign-off runs.
      - sign-off run
      - commit
      - verdict
+   * - 2.2
+     - release 2.1 with a metal-only ECO on its routed layout for the port clock's skew over every sink; replaces 2.0 and 2.1
+     - eco2-signoff-1, the record run in the working build; the release run follows
+     - ``8f5d558``
+     - SIGNOFF PASS; every own check passed
    * - 3.0 (derivative)
      - release 2.1's function with 14 ingress slots in 1024x32 SRAMs, 16-entry queues, the free count held at 7, at 118 MHz in its own outline; RTL frozen at ``fc87b67``
      - deep-signoff-1 from an empty build, its first whole run
@@ -41,14 +46,125 @@ sign-off runs.
      - ``c91c307``, ``add4d9c``
      - SIGNOFF PASS, every own check passed
 
+Release 2.2, the port clock's metal-only ECO
+---------------------------------------------
+
+Release 2.2 is release 2.1 with one metal-only ECO on its routed database: port 2's writer
+clock gate takes its clock one buffer earlier, detours on the port-side SRAM switch branches'
+delay chains delay each SRAM pin with its read-back registers, and four register outputs get
+detours for hold. No cell is added, removed, resized or moved, and only Via1 to Metal4 with
+their fill change. ``port_clk`` skew over every sink, timed on the extracted wires, comes from
+0.617 to 0.539 ns (own target 0.55 ns, the specification's cap 0.6 ns). The account, the trials
+and the before-and-after table are in ``runs/eco2.rst``, the hazards in the design review's rows
+E1 to E6; the README gives its targets and results.
+
 Release 3.0, the deep-buffer derivative
 ---------------------------------------
 
 Release 3.0 is signed off by its release run, deep-signoff-3 (``make deep-signoff
 SIGNOFF_FLAGS=--release`` in a fresh clone at ``71beb26``, SIGNOFF PASS with 30 checks and the
 outline goal, every own check passed, final DEF ``61dc117af80f...``), after the closure of the
-port clock and the supply current recorded in ``runs/deep.rst``. The README gives its targets
-and results. The account below is that of its first whole sign-off.
+port clock and the supply current recorded in ``runs/deep.rst``. The account after the table is
+that of its first whole sign-off.
+
+Targets and results of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures come from deep-signoff-3, the release run (``make deep-signoff THREADS=8
+SIGNOFF_FLAGS=--release`` in a fresh clone at ``71beb26`` with an empty build and ``HOME``),
+unless a row names another run. Power, drop and current density rest on an upper bound for the
+SRAMs' BIST power (8.27 mW for each 512-word and 10.86 mW for each 1024-word SRAM) and are
+estimates. The own targets are the derivative's, tighter than the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+     - commit
+   * - core clock, setup at slow 1.08 V 125 C
+     - 8.474 ns in func and bist
+     - met, worst 0.342 ns (an ingress A read in bist)
+     - deep-signoff-3
+     - ``71beb26``
+   * - hold, every mode and corner
+     - 0
+     - worst 0.050 ns
+     - deep-signoff-3
+     - ``71beb26``
+   * - port clock, SPI clock, scan shift
+     - 20, 50 and 40 ns
+     - met
+     - deep-signoff-3
+     - ``71beb26``
+   * - port-clock insertion / skew over every sink
+     - at most 3.5 / 0.6 ns; own target 0.50 ns
+     - 3.113 / 0.479 ns, timed on the extracted wires
+     - deep-signoff-3 (``make deep-clock-report``)
+     - ``71beb26``
+   * - SRAM reads on ``core_clk`` at the slow corner
+     - own target at least 0.3 ns
+     - 0.339 ns and more
+     - deep-signoff-3 (``make deep-sram-budget``)
+     - ``71beb26``
+   * - header latency / crossing time
+     - at most 6 / 72 core cycles
+     - 5 / 68
+     - deep-signoff-3 (goals)
+     - ``71beb26``
+   * - outline
+     - die area at most 8,810,000 um2 (goal)
+     - 8,804,869 um2 (core 2,241.54 um, die 2,967.3 um, 51.9% at placement)
+     - deep-signoff-3 (goals, ``make deep-check-floorplan``)
+     - ``71beb26``
+   * - cells
+     - about 35,000, ceiling 70,000
+     - 38,208 logic cells (39,948 with buffers and ties)
+     - deep-synth-1, deep-signoff-3
+     - ``fc87b67``, ``71beb26``
+   * - static IR drop at the BIST run's power
+     - at most 1.6%
+     - VDD 0.906%, VSS 0.754%
+     - deep-signoff-3
+     - ``71beb26``
+   * - static IR drop at 1.25 x BIST
+     - at most 2% per rail
+     - VDD 1.133%, VSS 0.942%
+     - deep-signoff-3 (``make deep-peak-load``)
+     - ``71beb26``
+   * - supply current at 1.25 x BIST
+     - at most half the LEF limit; own target 0.75 of it
+     - worst 0.705 (a Metal1 VDD rail end); TopMetal1 0.336 and 0.406; worst at a core supply pad 0.673
+     - deep-signoff-3 (``make deep-peak-load``)
+     - ``71beb26``
+   * - BIST run the largest load
+     - 
+     - 110.02 mW (sign-off); 106.2 against 10.4 (idle) and 35.6 mW (traffic) by the power report
+     - deep-signoff-3 (``make deep-power-report``)
+     - ``71beb26``
+   * - BIST run length
+     - about 22,700 core cycles
+     - 22,722 (bench)
+     - deep-signoff-3
+     - ``71beb26``
+   * - coverage / mutants
+     - 90% / 85% and 70%
+     - 98.6% lines, 98.4% branches / 27 of 30, 20 of 20
+     - deep-signoff-3
+     - ``71beb26``
+   * - signals on Metal1 to Metal5
+     - 
+     - TopMetal1 and TopMetal2 wire 0 um (goals)
+     - deep-signoff-3
+     - ``71beb26``
+   * - DRC with density, LVS
+     - clean
+     - passed, 25 of 25
+     - deep-signoff-3
+     - ``71beb26``
+
 
 A second part for boards whose traffic converges
 on one port in bursts: each ingress buffer is a 1024x32 SRAM of 14 slots, the descriptor queues
@@ -639,6 +755,14 @@ Release 3.0, the deep-buffer derivative, has its own in ``deep.mk``: ``make deep
 whole sign-off (``signoff/vergennes_deep.toml``), its hand-off into ``build/deep/handoff/`` and the
 own checks. CI runs its bench, coverage and mutants (``make ci-deep``).
 
+Release 2.2 has its own in ``eco2.mk``: ``make eco2`` makes the ECO on a copy of release 2.1's
+routed database into ``build/eco2_final``, ``make eco2-gds`` seals and fills it,
+``make eco2-TARGET`` runs any of release 2.1's targets on the ECO's layout (for example
+``eco2-clock-report``, ``eco2-sram-budget``, ``eco2-timing-final``, ``eco2-layer-masks``), and
+``make eco2-signoff`` runs its whole sign-off (``signoff/vergennes_133_eco2.toml``), its hand-off
+into ``build/eco2/handoff/`` and the own checks. ``make eco2-picture`` draws the wire that the ECO
+took off and added (``runs/eco2_changes.png``). Its bench is release 2.1's, which CI runs.
+
 Known weaknesses
 ----------------
 
@@ -652,7 +776,14 @@ None of them is a failing check.
 - Timed with their wires, releases 2.0 and 2.1 have 0.601 and 0.617 ns of ``port_clk`` skew over
   every sink, just over the specification's 0.6 ns, because their SRAM pins lead. Their
   records gave 0.388 and 0.484 ns, which the clock report measured without wires. The
-  sign-off's skew check over the port registers passed both, and neither is changed.
+  sign-off's skew check over the port registers passed both. Release 2.2 replaces them for
+  the 133 MHz grade with 0.539 ns.
+- Release 2.2 keeps 0.011 ns of its own 0.55 ns skew target. Each switch branch keeps its
+  spread from SRAM pin to read-back registers (up to 0.535 ns), and port 2's writer, held late
+  by the hold of its SRAM's write inputs, sets the latest sink; less needs the SRAM taps split
+  from their read-back registers, which costs BIST read setup (``runs/eco2.rst``, trials).
+- Release 2.2's clock net that port 2's writer gate left keeps a 160 um dead-end branch on
+  Metal3 to Metal5, so that Metal5 stays release 2.1's; the router would have trimmed it.
 - The current check takes the narrowest shape that holds a segment's ends, so a via's metal
   inside a wider wire reads too narrow (the derivative's TopMetal1 VSS 0.406, at 1.26 um in the
   12 um ring). The error only overstates a ratio.
@@ -755,6 +886,8 @@ The records are kept in ``runs/``.
 
    * - item
      - record
+   * - release 2.2: the port clock's cause on release 2.1, the own targets, the ECO, its trials, before and after, its sign-off runs
+     - ``eco2.rst``
    * - the deep-buffer derivative: synthesis, outline, placed and routed timing, the power report's gap, its first whole run
      - ``deep.rst``
    * - ECO 1: the netlist change, the frozen and equivalence checks, timing before and after

@@ -89,3 +89,18 @@ releases-5,,make releases in the clone of deep-signoff-3 (four final DEFs OK; re
 ci-clean-11,,.ci/run from a fresh clone at 71beb26 with THREADS=4 beside deep-signoff-3 (13 of 13 steps in 2312 s),,,,,,,,,,deep.rst
 releases-6,,make releases in the clone of deep-signoff-3 at 2116232 (five final DEFs OK; release 3.0 among them),all,,,,,,,,,deep.rst
 ci-clean-12,,.ci/run from a fresh clone at 1a16671 with THREADS=8 (13 of 13 steps in 1290 s),,,,,,,,,,deep.rst
+lp-wires,lp,make lp-clock-report and lp-sram-budget on release 2.1's final layout (port_clk 2.503 to 3.120 ns: skew 0.617 ns),all,0.317,,0.028,,,877847,,,eco2.rst
+clock-1.1,eco1,make clock-report FINAL_DIR=build/eco1_final on release 1.1's final layout (port_clk insertion 3.167 ns; skew 0.204 ns),func,,,,,,,,,eco2.rst
+eco2-cap,lp,40 fF added to each SRAM tap net in release 2.1's SPEF; no layout change (skew 0.608 ns),func,,,,,,,,,eco2.rst
+eco2-a,lp,ECO trial: ingress switches split; writer gate raised (skew 0.560 ns; BIST reads 0.244 ns),all,0.244,,0.015,,0,877847,,,eco2.rst
+eco2-b,lp,ECO trial: eco2-a with port 1 egress split and tap-net detours (skew 0.541 ns; two BIST reads under 0.2 ns),all,0.189,,0.022,,0,877847,,,eco2.rst
+eco2-c,lp,ECO trial: ports 0 and 3 ingress split; tap-net and address detours (skew 0.540 ns; Metal5 changed on six nets),all,0.221,,0.022,,0,877847,,,eco2.rst
+eco2-d,lp,ECO trial: chain detours on Metal2-Metal4; old gate net cut at Via1 (skew 0.555 ns; router trimmed the cut branch),all,0.317,,0.028,,0,877847,,,eco2.rst
+eco2-e,lp,ECO trial: longer chain detours; port 2 ingress split over two nets (skew 0.547 ns),all,0.317,,0.028,,0,877847,,,eco2.rst
+eco2-f,lp,ECO trial: detour lengths tuned (skew 0.542 ns),all,0.317,,0.028,,0,877847,,,eco2.rst
+eco2-g,lp,ECO trial: detour lengths tuned (skew 0.539 ns),all,0.317,,0.028,,0,877847,,,eco2.rst
+eco2-h,lp,ECO trial: cut net special during the route and cut below Metal3; Metal5 held (skew 0.539 ns; shift hold 0.019 ns),all,0.317,,0.019,,0,877847,,,eco2.rst
+eco2-i,lp,ECO as released: two hold detours more (skew 0.539 ns; 15 nets with new wire),all,0.317,,0.027,,0,877847,,,eco2.rst
+slack-2.1,lp,signoff run signoff/vergennes_133_lp.toml --only slack on release 2.1's final layout,all,0.318,0.000,0.026,,,,,,eco2.rst
+ir-2.1,lp,signoff run signoff/vergennes_133_lp.toml --only power and ir with the current and peak-drop reports (worst current 0.643; peak drop 1.181/0.990%),bist,,,,,,,,,eco2.rst
+eco2-signoff-1,lp,make eco2-signoff THREADS=8 SIGNOFF_FLAGS=--record at 8f5d558 in the working build (SIGNOFF PASS 30 checks; every own check passed; 4056 s),all,0.318,0.000,0.026,,0,877847,33110,50.0,eco2.rst

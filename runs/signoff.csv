@@ -33,6 +33,23 @@ vergennes_133,setup_slack_ns,0.274397
 vergennes_133,synth_cells,34196
 vergennes_133,timed_endpoints,84019
 vergennes_133,wire_length_um,3.02525e+06
+vergennes_133_eco2,bench_bist_busy_from_ns,60702
+vergennes_133_eco2,bench_bist_busy_to_ns,137752
+vergennes_133_eco2,bench_crossing_cycles,68
+vergennes_133_eco2,bench_header_cycles,5
+vergennes_133_eco2,cell_area_um2,877847
+vergennes_133_eco2,core_area_um2,4.16601e+06
+vergennes_133_eco2,die_area_um2,7.65607e+06
+vergennes_133_eco2,excepted_endpoints,47390
+vergennes_133_eco2,exceptions,34
+vergennes_133_eco2,hold_slack_ns,0.025784
+vergennes_133_eco2,max_delays_ns,27.5
+vergennes_133_eco2,period_ns,7.5
+vergennes_133_eco2,power_mw,117.05
+vergennes_133_eco2,setup_slack_ns,0.317785
+vergennes_133_eco2,synth_cells,34764
+vergennes_133_eco2,timed_endpoints,77912
+vergennes_133_eco2,wire_length_um,3.00116e+06
 vergennes_133_lp,bench_bist_busy_from_ns,60702
 vergennes_133_lp,bench_bist_busy_to_ns,137752
 vergennes_133_lp,bench_crossing_cycles,68

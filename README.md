@@ -3,49 +3,49 @@
 Vergennes-SW is a four-port packet switch chip for rugged embedded multiprocessor boards, in
 IHP SG13G2. Each port is a 4-bit link with a frame strobe in each direction on the board's
 50 MHz clock, carrying packets with four priorities, a CRC-16 and link-level retry. Packets
-cross a 118 MHz crossbar (133.3 MHz in releases 2.0 and 2.1) between eight 512x32 two-port
+cross a 118 MHz crossbar (133.3 MHz in releases 2.0, 2.1 and 2.2) between eight 512x32 two-port
 SRAMs (an ingress and an egress buffer per port). An SPI slave loads the route tables and reads
 the counters, and a memory BIST tests all eight SRAMs. The chip is one flat level, `vergennes`,
 with a 61-pad ring, taken to a sealed, filled GDS. Release 3.0 is a deep-buffer derivative whose
 four ingress buffers are 1024x32 SRAMs holding 14 packets each, in a larger die inside the same
 pad ring.
 
-![routed chip, release 3.0](runs/routed_deep.png)
+![release 2.2's ECO on release 2.1](runs/eco2_changes.png)
 
-The picture is the routed chip of release 3.0 (layout deep-4, final DEF `61dc117af80f...`,
-which the release run deep-signoff-3 rebuilt byte-identical in a fresh clone). The earlier
-releases' pictures are listed in [Releases](doc/releases.rst).
+The picture shows release 2.2's ECO on release 2.1's die (`make eco2-picture`, from the final
+DEFs `87a02aca1876...` and `7e66960e51a9...`): the eight SRAM outlines in grey, the wire that
+the ECO added in green and the wire it took off in red, widened to show at this scale. The
+long wire in the south-east is port 2's writer clock gate's new clock; the short ones are the
+detours on the SRAM switch branches and the hold detours. The routed chips of every release
+are listed in [Releases](doc/releases.rst).
 
-## Targets and results, release 3.0
+## Targets and results, release 2.2
 
-Figures come from deep-signoff-3, the release run (`make deep-signoff THREADS=8
-SIGNOFF_FLAGS=--release` in a fresh clone at `71beb26` with an empty build and `HOME`), unless a
-row names another run. Power, drop and current density rest on an upper bound for the SRAMs'
-BIST power (8.27 mW for each 512-word and 10.86 mW for each 1024-word SRAM) and are estimates.
-The own targets are the derivative's, tighter than the specification's limits.
+Release 2.2 replaces releases 2.0 and 2.1 for the 133 MHz grade: release 2.1 with a metal-only
+ECO on its routed layout that brings the port clock within its skew over every sink. Figures
+come from eco2-signoff-1, the record run (`make eco2-signoff THREADS=8 SIGNOFF_FLAGS=--record` in
+the working build at `8f5d558`), unless a row names another run;
+release 2.1's are from its release run lp-signoff-2 unless marked. Power, drop and current
+density rest on the upper bound of 9.35 mW for each SRAM in BIST and are estimates.
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C | 8.474 ns in func and bist | met, worst 0.342 ns (an ingress A read in bist) | deep-signoff-3 | `71beb26` |
-| hold, every mode and corner | 0 | worst 0.050 ns | deep-signoff-3 | `71beb26` |
-| port clock, SPI clock, scan shift | 20, 50 and 40 ns | met | deep-signoff-3 | `71beb26` |
-| port-clock insertion / skew over every sink | at most 3.5 / 0.6 ns; own target 0.50 ns | 3.113 / 0.479 ns, timed on the extracted wires | deep-signoff-3 (`make deep-clock-report`) | `71beb26` |
-| SRAM reads on `core_clk` at the slow corner | own target at least 0.3 ns | 0.339 ns and more | deep-signoff-3 (`make deep-sram-budget`) | `71beb26` |
-| header latency / crossing time | at most 6 / 72 core cycles | 5 / 68 | deep-signoff-3 (goals) | `71beb26` |
-| outline | die area at most 8,810,000 um2 (goal) | 8,804,869 um2 (core 2,241.54 um, die 2,967.3 um, 51.9% at placement) | deep-signoff-3 (goals, `make deep-check-floorplan`) | `71beb26` |
-| cells | about 35,000, ceiling 70,000 | 38,208 logic cells (39,948 with buffers and ties) | deep-synth-1, deep-signoff-3 | `fc87b67`, `71beb26` |
-| static IR drop at the BIST run's power | at most 1.6% | VDD 0.906%, VSS 0.754% | deep-signoff-3 | `71beb26` |
-| static IR drop at 1.25 x BIST | at most 2% per rail | VDD 1.133%, VSS 0.942% | deep-signoff-3 (`make deep-peak-load`) | `71beb26` |
-| supply current at 1.25 x BIST | at most half the LEF limit; own target 0.75 of it | worst 0.705 (a Metal1 VDD rail end); TopMetal1 0.336 and 0.406; worst at a core supply pad 0.673 | deep-signoff-3 (`make deep-peak-load`) | `71beb26` |
-| BIST run the largest load | | 110.02 mW (sign-off); 106.2 against 10.4 (idle) and 35.6 mW (traffic) by the power report | deep-signoff-3 (`make deep-power-report`) | `71beb26` |
-| BIST run length | about 22,700 core cycles | 22,722 (bench) | deep-signoff-3 | `71beb26` |
-| coverage / mutants | 90% / 85% and 70% | 98.6% lines, 98.4% branches / 27 of 30, 20 of 20 | deep-signoff-3 | `71beb26` |
-| signals on Metal1 to Metal5 | | TopMetal1 and TopMetal2 wire 0 um (goals) | deep-signoff-3 | `71beb26` |
-| DRC with density, LVS | clean | passed, 25 of 25 | deep-signoff-3 | `71beb26` |
+| target | limit | release 2.1 | release 2.2 | run | commit |
+|---|---|---|---|---|---|
+| port-clock skew over every sink, on the extracted wires | at most 0.6 ns; own target 0.55 ns | 0.617 ns (lp-wires) | 0.539 ns | eco2-signoff-1 (`make eco2-clock-report`) | `8f5d558` |
+| port-clock insertion | at most 3.5 ns | 3.120 ns (lp-wires) | 3.089 ns | eco2-signoff-1 | `8f5d558` |
+| SRAM reads on `core_clk`, slow corner | own target at least 0.2 ns | 0.317 ns | 0.317 ns | eco2-signoff-1 (`make eco2-sram-budget`) | `8f5d558` |
+| setup / hold, every mode and corner | 0 | 0.318 / 0.026 ns | 0.318 / 0.026 ns | eco2-signoff-1 | `8f5d558` |
+| cells | no cell added, removed, resized or moved (goals) | | 0 / 0 / 0 / 0; 15 nets with new wire | eco2-signoff-1 (goals, `frozen`) | `8f5d558` |
+| masks | metal and vias only; Metal5 and above held | | Via1, Metal2, Via2, Metal3, Via3, Metal4 and their fill change; every other layer is release 2.1's | eco2-signoff-1 (`frozen`, `make eco2-layer-masks`) | `8f5d558` |
+| power in the BIST run / cell area | at most 122 mW / 880,000 um2 (goals) | 117.03 mW / 877,847 um2 | 117.05 mW / 877,847 um2 | eco2-signoff-1 | `8f5d558` |
+| static IR drop at the BIST run's power | at most 1.6% | VDD 0.945%, VSS 0.792% | VDD 0.945%, VSS 0.792% | eco2-signoff-1 | `8f5d558` |
+| static IR drop at 1.25 x BIST | at most 2% | 1.181%, 0.990% | 1.181%, 0.990% | eco2-signoff-1 (`make eco2-peak-load`) | `8f5d558` |
+| supply current at 1.25 x BIST | half the LEF limit; own target 0.75 of it | 0.643 (ir-2.1) | 0.643 | eco2-signoff-1 | `8f5d558` |
+| DRC with density, LVS | clean | passed | passed, 24 of 24 | eco2-signoff-1 | `8f5d558` |
 
-The targets and results of releases 1.0 to 2.1, and release 3.0's first whole sign-off, are in
-[Releases](doc/releases.rst). The closure of the port clock and the supply current is recorded
-in `runs/deep.rst`.
+The cause, the trials and the full before-and-after table are in `runs/eco2.rst`; release 3.0's
+targets and results are in [Releases](doc/releases.rst).
+
+The targets and results of releases 1.0 to 2.1 and 3.0 are in [Releases](doc/releases.rst).
 
 ## Releases
 
@@ -55,9 +55,10 @@ in `runs/deep.rst`.
 | 1.1 | release 1.0 with ECO 1 (the BIST switch-back handshake), made on release 1.0's routed database | eco1-1, eco1-2 | `add4d9c`, `49110e8` | SIGNOFF PASS, every own check passed in eco1-2 | `f0bbfb719ca5...` |
 | 2.0 | the 133 MHz grade, release 1.1 laid out again with `core_clk` at 7.5 ns | g133-signoff-1, g133-signoff-2 | `3b4a59b`, `c0a6ef3` | SIGNOFF PASS in both, every own check passed in g133-signoff-2 | `3847a365845e...` |
 | 2.1 | release 2.0 with its power and area recovered (clock gates, fewer reset pins) | lp-signoff-2 (lp-signoff-1 at `ca7de1a` failed DRC on fill density) | `a3839db` | SIGNOFF PASS, every own check passed | `87a02aca1876...` |
+| 2.2 | release 2.1 with a metal-only ECO for the port clock's skew over every sink, made on release 2.1's routed database; replaces 2.0 and 2.1 | the record run eco2-signoff-1; the release run follows | `8f5d558` | SIGNOFF PASS, every own check passed | `7e66960e51a9...` |
 | 3.0 | the deep-buffer derivative, 14 ingress slots in 1024x32 SRAMs at 118 MHz in its own outline, RTL frozen at `fc87b67` | deep-signoff-3, the release run (`--release`), after deep-signoff-1 and the record run deep-signoff-2 | `71beb26` | SIGNOFF PASS, 30 checks with the outline goal, every own check passed, hand-off manifest clean | `61dc117af80f...` |
 
-The full hashes are in `runs/release_defs.sha256`, and `make releases` rebuilds the five final
+The full hashes are in `runs/release_defs.sha256`, and `make releases` rebuilds the six final
 DEFs and compares them. Each release's account, its own tables, its make targets and the known
 weaknesses are in [Releases](doc/releases.rst). The specification, the interface, the
 integration notes and the design review are in `doc/`.
@@ -81,11 +82,12 @@ input.
 | `make timing-final` | times the final layout at each corner |
 | `make reset-chains` | surveys the reset nets |
 | `make power-report` | measures a release's final layout in the BIST, idle and traffic windows, with a census of its cells |
-| `make releases` | rebuilds releases 1.0 to 3.0 and compares their final DEFs with `runs/release_defs.sha256` |
+| `make releases` | rebuilds releases 1.0 to 3.0 and 2.2 and compares their final DEFs with `runs/release_defs.sha256` |
 | `make eco1-src`, `eco1`, `eco1-signoff` | release 1.1 (`eco.mk`), ECO 1 on `build/final/final.odb` |
 | `make g133-TARGET`, `g133-signoff` | release 2.0 in `build/g133` (`grade.mk`) |
 | `make lp-TARGET`, `lp-signoff` | release 2.1 in `build/g133lp` (`lp.mk`) |
 | `make deep-TARGET`, `deep-signoff`, `ci-deep` | release 3.0 in `build/deep` (`deep.mk`) |
+| `make eco2`, `eco2-TARGET`, `eco2-signoff`, `eco2-picture` | release 2.2 (`eco2.mk`), the ECO on release 2.1's routed database in `build/eco2_final` |
 
 Each `*-signoff` target runs that release's whole sign-off, its hand-off and its own checks.
 
@@ -105,29 +107,27 @@ Layout runs use 8 threads (`THREADS`), and the layout repeats exactly at that co
 
 Closed:
 
-- Releases 1.0, 1.1, 2.0 and 2.1 are signed off with every own check passed.
-- Release 3.0 is signed off: the release run deep-signoff-3 (`--release`, fresh clone at
-  `71beb26`, empty build and `HOME`, 3,466 s) ended SIGNOFF PASS with 30 checks, the outline
-  goal and the figure record among them, every own check passed, and the hand-off manifest
-  reads clean. It meets its own targets for port-clock skew (0.479 of 0.50 ns), SRAM reads
-  (0.339 ns of at least 0.3) and supply current (0.705 of 0.75).
-- In the release run's clone, `make releases` rebuilt the final DEFs of all five releases
-  byte-identical to `runs/release_defs.sha256` (releases-6, at `2116232`).
-- CI passed 13 of 13 steps in a fresh clone at `71beb26` with `THREADS=4` beside the release run
-  in 2,312 s (ci-clean-11), and at `1a16671` with `THREADS=8` in 1,290 s (ci-clean-12). The
-  commits after `1a16671` change only records and documents.
+- Release 2.2's record run eco2-signoff-1 (`--record`, in the working build at `8f5d558`,
+  4,056 s) ended SIGNOFF PASS with 30 checks, and every own check passed. It meets its own
+  targets for port-clock skew (0.539 of 0.55 ns) and SRAM reads (0.317 ns of at least 0.2),
+  and keeps the base layers, Metal1 and Via4 to TopMetal2 of release 2.1. Its release run, from
+  a fresh clone with `--release`, follows.
+- Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are signed off with every own check passed.
+- `make releases` rebuilt the final DEFs of releases 1.0 to 3.0 byte-identical in release 3.0's
+  release clone (releases-6); release 2.2's joins the list.
 
 Open:
 
-- The port clock keeps 0.021 ns of its own skew target, the ingress A reads 0.039 ns of
-  theirs. Ingress A's lead, needed only in BIST, is a `port_clk` offset in normal operation,
-  and a lead by mode would need a second clock switch in the RTL.
-- Timed with their wires, releases 2.0 and 2.1 have 0.601 and 0.617 ns of port-clock skew over
-  every sink, just over the specification's 0.6 ns; their records gave figures timed without
-  wires. They are not changed.
-- One mutant of the derivative survives all checks (a node's `grant_event_q` without reset,
-  argued in the specification). Two more survive the sign-off's twelve runs and are caught by
-  the own gate probe runs.
+- Release 2.2 keeps 0.011 ns of its own skew target. Each SRAM switch branch keeps its spread
+  from the SRAM pin to its read-back registers, and port 2's writer, held late by the hold of
+  its SRAM's write inputs, is the latest sink; less skew needs the SRAM taps split from the
+  read-back registers, which costs BIST read setup (`runs/eco2.rst`).
+- The clock net that port 2's writer gate left keeps a dead-end branch of 160 um on Metal3 to
+  Metal5, so that Metal5 stays release 2.1's.
+- Release 3.0's port clock keeps 0.021 ns of its own skew target and its ingress A reads
+  0.039 ns of theirs; a lead by mode would need a second clock switch in the RTL.
+- One mutant of the derivative survives all checks (argued in the specification); two more
+  survive the sign-off's twelve runs and are caught by the own gate probe runs.
 - The other known weaknesses, none of them a failing check, are listed in
   [Releases](doc/releases.rst).
 
@@ -145,5 +145,5 @@ Open:
 | `constraints/` | the SDC of each mode, and in `grade_133/` the 133 MHz grade's, which release 2.1 uses too |
 | `flow/`, `scripts/` | the layout stages, the ECO script and the project's own checks |
 | `tools/` | everything that names the flow's tools |
-| `signoff/` | the sign-off configurations of the four releases and the derivative, and the locked limits |
+| `signoff/` | the sign-off configurations of the five releases and the derivative, and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
