@@ -17,9 +17,9 @@ sign-off runs.
      - verdict
    * - 2.2
      - release 2.1 with a metal-only ECO on its routed layout for the port clock's skew over every sink; replaces 2.0 and 2.1
-     - eco2-signoff-1, the record run in the working build; the release run follows
-     - ``8f5d558``
-     - SIGNOFF PASS; every own check passed
+     - eco2-signoff-2, the release run (``--release``, fresh clone), after the record run eco2-signoff-1 at ``8f5d558``
+     - ``5ddf9c3``
+     - SIGNOFF PASS, 31 checks with the figure record; every own check passed; hand-off manifest clean
    * - 3.0 (derivative)
      - release 2.1's function with 14 ingress slots in 1024x32 SRAMs, 16-entry queues, the free count held at 7, at 118 MHz in its own outline; RTL frozen at ``fc87b67``
      - deep-signoff-1 from an empty build, its first whole run

@@ -1094,7 +1094,8 @@ four branches end in the tile channels, with trunks at double width and double s
 is about 9% longer than in release 1.0. The tree must reach the port side of all eight buffers
 and the pad-side registers at all four edges within 3.5 ns of insertion and 0.6 ns of skew, and
 the derivative's own target is 0.50 ns of skew. Timed on the extracted wires, release 2.1's tree
-has 3.120 ns and 0.617 ns, its earliest sink an ingress ``A_CLK`` pin with the lead.
+has 3.120 ns and 0.617 ns, its earliest sink an ingress ``A_CLK`` pin with the lead; release
+2.2's metal-only ECO brings that tree to 3.089 ns and 0.539 ns.
 ``core_clk`` enters at the north centre as before.
 
 RTL freeze and outline

@@ -352,3 +352,32 @@ with its bad case. The locked pending row ``vergennes_133_eco2:*`` was still lis
    PASS  goals        12 of 12 items passed, 0 s
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vergennes_133_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+eco2-signoff-2, the release run: ``make eco2-signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a
+fresh clone at ``5ddf9c3`` with an empty build and ``HOME``, 3,744 s, with the locked pending row
+dropped. The clone built release 2.1 from RTL to its final DEF (``87a02aca1876...``, as
+released) and the ECO to ``7e66960e51a9...``, the working build's DEF to the byte. It ended
+SIGNOFF PASS with 31 checks, the figure record among them, and every own check passed, with
+the figures of eco2-signoff-1: skew 0.539 ns, insertion 3.089 ns, every read at least 0.2 ns
+(0.317 ns the least), current 0.643 within its 0.75 target, the same masks. With ``--release``
+the DRC left out the kit's extra rules, as it does above 10,000 cells (1,492 s); the record run
+had run them and passed. The hand-off manifest reads clean at ``5ddf9c3``.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 349 s
+   PASS  slack        63 of 63 items passed, 260 s
+   PASS  lvs          24 of 24 items passed, 1306 s
+   PASS  drc          3 of 3 items passed, 1492 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vergennes_133_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   port_clk     5574     0.000     2.550     3.089     0.539  within 3.5 and 0.55
+   sram budget: every core_clk read keeps at least 0.2 ns
+   # commit 5ddf9c375649c64660c02958e8fab963c645429b, clean
+
+In the same clone, ``make releases`` (releases-7, 614 s) rebuilt the final DEFs of releases
+1.0, 1.1, 2.0, 2.1, 3.0 and 2.2 and found each equal to ``runs/release_defs.sha256``. CI
+(``.ci/run`` in a fresh clone at ``5ddf9c3`` with an empty ``HOME`` and ``THREADS=4``, beside the
+release run) passed 13 of 13 steps in 2,190 s (ci-clean-13).

@@ -23,24 +23,25 @@ are listed in [Releases](doc/releases.rst).
 
 Release 2.2 replaces releases 2.0 and 2.1 for the 133 MHz grade: release 2.1 with a metal-only
 ECO on its routed layout that brings the port clock within its skew over every sink. Figures
-come from eco2-signoff-1, the record run (`make eco2-signoff THREADS=8 SIGNOFF_FLAGS=--record` in
-the working build at `8f5d558`), unless a row names another run;
+come from eco2-signoff-2, the release run (`make eco2-signoff THREADS=8 SIGNOFF_FLAGS=--release`
+in a fresh clone at `5ddf9c3` with an empty build and `HOME`), which gave the record run
+eco2-signoff-1's figures again, unless a row names another run;
 release 2.1's are from its release run lp-signoff-2 unless marked. Power, drop and current
 density rest on the upper bound of 9.35 mW for each SRAM in BIST and are estimates.
 
 | target | limit | release 2.1 | release 2.2 | run | commit |
 |---|---|---|---|---|---|
-| port-clock skew over every sink, on the extracted wires | at most 0.6 ns; own target 0.55 ns | 0.617 ns (lp-wires) | 0.539 ns | eco2-signoff-1 (`make eco2-clock-report`) | `8f5d558` |
-| port-clock insertion | at most 3.5 ns | 3.120 ns (lp-wires) | 3.089 ns | eco2-signoff-1 | `8f5d558` |
-| SRAM reads on `core_clk`, slow corner | own target at least 0.2 ns | 0.317 ns | 0.317 ns | eco2-signoff-1 (`make eco2-sram-budget`) | `8f5d558` |
-| setup / hold, every mode and corner | 0 | 0.318 / 0.026 ns | 0.318 / 0.026 ns | eco2-signoff-1 | `8f5d558` |
-| cells | no cell added, removed, resized or moved (goals) | | 0 / 0 / 0 / 0; 15 nets with new wire | eco2-signoff-1 (goals, `frozen`) | `8f5d558` |
-| masks | metal and vias only; Metal5 and above held | | Via1, Metal2, Via2, Metal3, Via3, Metal4 and their fill change; every other layer is release 2.1's | eco2-signoff-1 (`frozen`, `make eco2-layer-masks`) | `8f5d558` |
-| power in the BIST run / cell area | at most 122 mW / 880,000 um2 (goals) | 117.03 mW / 877,847 um2 | 117.05 mW / 877,847 um2 | eco2-signoff-1 | `8f5d558` |
-| static IR drop at the BIST run's power | at most 1.6% | VDD 0.945%, VSS 0.792% | VDD 0.945%, VSS 0.792% | eco2-signoff-1 | `8f5d558` |
-| static IR drop at 1.25 x BIST | at most 2% | 1.181%, 0.990% | 1.181%, 0.990% | eco2-signoff-1 (`make eco2-peak-load`) | `8f5d558` |
-| supply current at 1.25 x BIST | half the LEF limit; own target 0.75 of it | 0.643 (ir-2.1) | 0.643 | eco2-signoff-1 | `8f5d558` |
-| DRC with density, LVS | clean | passed | passed, 24 of 24 | eco2-signoff-1 | `8f5d558` |
+| port-clock skew over every sink, on the extracted wires | at most 0.6 ns; own target 0.55 ns | 0.617 ns (lp-wires) | 0.539 ns | eco2-signoff-2 (`make eco2-clock-report`) | `5ddf9c3` |
+| port-clock insertion | at most 3.5 ns | 3.120 ns (lp-wires) | 3.089 ns | eco2-signoff-2 | `5ddf9c3` |
+| SRAM reads on `core_clk`, slow corner | own target at least 0.2 ns | 0.317 ns | 0.317 ns | eco2-signoff-2 (`make eco2-sram-budget`) | `5ddf9c3` |
+| setup / hold, every mode and corner | 0 | 0.318 / 0.026 ns | 0.318 / 0.026 ns | eco2-signoff-2 | `5ddf9c3` |
+| cells | no cell added, removed, resized or moved (goals) | | 0 / 0 / 0 / 0; 15 nets with new wire | eco2-signoff-2 (goals, `frozen`) | `5ddf9c3` |
+| masks | metal and vias only; Metal5 and above held | | Via1, Metal2, Via2, Metal3, Via3, Metal4 and their fill change; every other layer is release 2.1's | eco2-signoff-2 (`frozen`, `make eco2-layer-masks`) | `5ddf9c3` |
+| power in the BIST run / cell area | at most 122 mW / 880,000 um2 (goals) | 117.03 mW / 877,847 um2 | 117.05 mW / 877,847 um2 | eco2-signoff-2 | `5ddf9c3` |
+| static IR drop at the BIST run's power | at most 1.6% | VDD 0.945%, VSS 0.792% | VDD 0.945%, VSS 0.792% | eco2-signoff-2 | `5ddf9c3` |
+| static IR drop at 1.25 x BIST | at most 2% | 1.181%, 0.990% | 1.181%, 0.990% | eco2-signoff-2 (`make eco2-peak-load`) | `5ddf9c3` |
+| supply current at 1.25 x BIST | half the LEF limit; own target 0.75 of it | 0.643 (ir-2.1) | 0.643 | eco2-signoff-2 | `5ddf9c3` |
+| DRC with density, LVS | clean | passed | passed, 24 of 24; the kit's extra rules ran in eco2-signoff-1 and passed, and `--release` leaves them out above 10,000 cells | eco2-signoff-2, eco2-signoff-1 | `5ddf9c3`, `8f5d558` |
 
 The cause, the trials and the full before-and-after table are in `runs/eco2.rst`; release 3.0's
 targets and results are in [Releases](doc/releases.rst).
@@ -55,7 +56,7 @@ The targets and results of releases 1.0 to 2.1 and 3.0 are in [Releases](doc/rel
 | 1.1 | release 1.0 with ECO 1 (the BIST switch-back handshake), made on release 1.0's routed database | eco1-1, eco1-2 | `add4d9c`, `49110e8` | SIGNOFF PASS, every own check passed in eco1-2 | `f0bbfb719ca5...` |
 | 2.0 | the 133 MHz grade, release 1.1 laid out again with `core_clk` at 7.5 ns | g133-signoff-1, g133-signoff-2 | `3b4a59b`, `c0a6ef3` | SIGNOFF PASS in both, every own check passed in g133-signoff-2 | `3847a365845e...` |
 | 2.1 | release 2.0 with its power and area recovered (clock gates, fewer reset pins) | lp-signoff-2 (lp-signoff-1 at `ca7de1a` failed DRC on fill density) | `a3839db` | SIGNOFF PASS, every own check passed | `87a02aca1876...` |
-| 2.2 | release 2.1 with a metal-only ECO for the port clock's skew over every sink, made on release 2.1's routed database; replaces 2.0 and 2.1 | the record run eco2-signoff-1; the release run follows | `8f5d558` | SIGNOFF PASS, every own check passed | `7e66960e51a9...` |
+| 2.2 | release 2.1 with a metal-only ECO for the port clock's skew over every sink, made on release 2.1's routed database; replaces 2.0 and 2.1 | eco2-signoff-2, the release run (`--release`), after the record run eco2-signoff-1 | `5ddf9c3` | SIGNOFF PASS, 31 checks with the figure record, every own check passed, hand-off manifest clean | `7e66960e51a9...` |
 | 3.0 | the deep-buffer derivative, 14 ingress slots in 1024x32 SRAMs at 118 MHz in its own outline, RTL frozen at `fc87b67` | deep-signoff-3, the release run (`--release`), after deep-signoff-1 and the record run deep-signoff-2 | `71beb26` | SIGNOFF PASS, 30 checks with the outline goal, every own check passed, hand-off manifest clean | `61dc117af80f...` |
 
 The full hashes are in `runs/release_defs.sha256`, and `make releases` rebuilds the six final
@@ -107,14 +108,19 @@ Layout runs use 8 threads (`THREADS`), and the layout repeats exactly at that co
 
 Closed:
 
-- Release 2.2's record run eco2-signoff-1 (`--record`, in the working build at `8f5d558`,
-  4,056 s) ended SIGNOFF PASS with 30 checks, and every own check passed. It meets its own
-  targets for port-clock skew (0.539 of 0.55 ns) and SRAM reads (0.317 ns of at least 0.2),
-  and keeps the base layers, Metal1 and Via4 to TopMetal2 of release 2.1. Its release run, from
-  a fresh clone with `--release`, follows.
+- Release 2.2 is signed off: the release run eco2-signoff-2 (`--release`, fresh clone at
+  `5ddf9c3`, empty build and `HOME`, 3,744 s) ended SIGNOFF PASS with 31 checks, the figure
+  record (19 of 19) and the ECO's goals among them; every own check passed and the hand-off
+  manifest reads clean. The clone rebuilt release 2.1's and release 2.2's final DEFs
+  byte-identical. It meets its own targets for port-clock skew (0.539 of 0.55 ns) and SRAM
+  reads (0.317 ns of at least 0.2), and keeps the base layers, Metal1 and Via4 to TopMetal2 of
+  release 2.1. The record run eco2-signoff-1 (`--record`, working build at `8f5d558`, 4,056 s)
+  passed with 30 checks, the kit's extra DRC rules included.
 - Releases 1.0, 1.1, 2.0, 2.1 and 3.0 are signed off with every own check passed.
-- `make releases` rebuilt the final DEFs of releases 1.0 to 3.0 byte-identical in release 3.0's
-  release clone (releases-6); release 2.2's joins the list.
+- In the release run's clone, `make releases` rebuilt the final DEFs of all six releases
+  byte-identical to `runs/release_defs.sha256`, release 2.2's among them (releases-7, 614 s).
+- CI passed 13 of 13 steps in a fresh clone at `5ddf9c3` with `THREADS=4`, beside the release
+  run, in 2,190 s (ci-clean-13). The commits after `5ddf9c3` change only records and documents.
 
 Open:
 
