@@ -33,7 +33,7 @@ density rest on the upper bound of 9.35 mW for each SRAM in BIST and are estimat
 |---|---|---|---|---|---|
 | port-clock skew over every sink, on the extracted wires | at most 0.6 ns; own target 0.55 ns | 0.617 ns (lp-wires) | 0.539 ns | eco2-signoff-2 (`make eco2-clock-report`) | `5ddf9c3` |
 | port-clock insertion | at most 3.5 ns | 3.120 ns (lp-wires) | 3.089 ns | eco2-signoff-2 | `5ddf9c3` |
-| SRAM reads on `core_clk`, slow corner | own target at least 0.2 ns | 0.317 ns | 0.317 ns | eco2-signoff-2 (`make eco2-sram-budget`) | `5ddf9c3` |
+| SRAM reads on `core_clk`, slow corner | own target at least 0.2 ns | 0.317 ns (lp-wires) | 0.317 ns | eco2-signoff-2 (`make eco2-sram-budget`) | `5ddf9c3` |
 | setup / hold, every mode and corner | 0 | 0.318 / 0.026 ns | 0.318 / 0.026 ns | eco2-signoff-2 | `5ddf9c3` |
 | cells | no cell added, removed, resized or moved (goals) | | 0 / 0 / 0 / 0; 15 nets with new wire | eco2-signoff-2 (goals, `frozen`) | `5ddf9c3` |
 | masks | metal and vias only; Metal5 and above held | | Via1, Metal2, Via2, Metal3, Via3, Metal4 and their fill change; every other layer is release 2.1's | eco2-signoff-2 (`frozen`, `make eco2-layer-masks`) | `5ddf9c3` |
@@ -43,10 +43,8 @@ density rest on the upper bound of 9.35 mW for each SRAM in BIST and are estimat
 | supply current at 1.25 x BIST | half the LEF limit; own target 0.75 of it | 0.643 (ir-2.1) | 0.643 | eco2-signoff-2 | `5ddf9c3` |
 | DRC with density, LVS | clean | passed | passed, 24 of 24; the kit's extra rules ran in eco2-signoff-1 and passed, and `--release` leaves them out above 10,000 cells | eco2-signoff-2, eco2-signoff-1 | `5ddf9c3`, `8f5d558` |
 
-The cause, the trials and the full before-and-after table are in `runs/eco2.rst`; release 3.0's
-targets and results are in [Releases](doc/releases.rst).
-
-The targets and results of releases 1.0 to 2.1 and 3.0 are in [Releases](doc/releases.rst).
+The cause, the trials and the full before-and-after table are in `runs/eco2.rst`. The targets
+and results of releases 1.0 to 2.1 and 3.0 are in [Releases](doc/releases.rst).
 
 ## Releases
 
