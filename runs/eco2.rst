@@ -381,3 +381,5 @@ In the same clone, ``make releases`` (releases-7, 614 s) rebuilt the final DEFs 
 1.0, 1.1, 2.0, 2.1, 3.0 and 2.2 and found each equal to ``runs/release_defs.sha256``. CI
 (``.ci/run`` in a fresh clone at ``5ddf9c3`` with an empty ``HOME`` and ``THREADS=4``, beside the
 release run) passed 13 of 13 steps in 2,190 s (ci-clean-13).
+At ``cbf6030``, after the records, CI passed 13 of 13 steps again with ``THREADS=8`` in 1,278 s
+(ci-clean-14).

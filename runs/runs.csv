@@ -107,3 +107,4 @@ eco2-signoff-1,lp,make eco2-signoff THREADS=8 SIGNOFF_FLAGS=--record at 8f5d558 
 eco2-signoff-2,lp,make eco2-signoff THREADS=8 SIGNOFF_FLAGS=--release from a fresh clone at 5ddf9c3 (SIGNOFF PASS 31 checks; every own check passed; manifest clean; final DEF 7e66960e51a9...; 3744 s),all,0.318,0.000,0.026,,0,877847,33110,50.0,eco2.rst
 ci-clean-13,,.ci/run from a fresh clone at 5ddf9c3 with THREADS=4 beside eco2-signoff-2 (13 of 13 steps in 2190 s),,,,,,,,,,eco2.rst
 releases-7,,make releases in the clone of eco2-signoff-2 at 5ddf9c3 (six final DEFs OK; release 2.2 among them; 614 s),all,,,,,,,,,eco2.rst
+ci-clean-14,,.ci/run from a fresh clone at cbf6030 with THREADS=8 (13 of 13 steps in 1278 s),,,,,,,,,,eco2.rst

@@ -118,7 +118,8 @@ Closed:
 - In the release run's clone, `make releases` rebuilt the final DEFs of all six releases
   byte-identical to `runs/release_defs.sha256`, release 2.2's among them (releases-7, 614 s).
 - CI passed 13 of 13 steps in a fresh clone at `5ddf9c3` with `THREADS=4`, beside the release
-  run, in 2,190 s (ci-clean-13). The commits after `5ddf9c3` change only records and documents.
+  run, in 2,190 s (ci-clean-13), and at `cbf6030` with `THREADS=8` in 1,278 s (ci-clean-14). The
+  commits after `5ddf9c3` change only records and documents.
 
 Open:
 
