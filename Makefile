@@ -475,6 +475,7 @@ include grade.mk
 include lp.mk
 include deep.mk
 include eco2.mk
+include b.mk
 include power.mk
 
 # a layout script of one's own on a final layout, for inspection

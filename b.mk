@@ -1,0 +1,44 @@
+# Release 2.3: the 133 MHz grade laid out again from synthesis, with a
+# metal-programmable revision, spare-cell islands and each port-side SRAM on
+# a clock OR of its own. The release 2.1 function (rtl/ with eco/series and
+# lp/series) with the patches of b/series on top, applied to a copy, in a
+# build folder of its own. Every layout target runs on it as b-TARGET, for
+# example b-place or b-timing-final.
+
+B_BUILD   := $(BUILD)/g133b
+B_SRC     := $(B_BUILD)/b_src
+B_PATCHES := $(addprefix b/,$(shell cat b/series 2>/dev/null))
+B_EXTRA   := $(shell cat b/files 2>/dev/null)
+B_BENCH_EXTRA := $(shell cat b/bench_files 2>/dev/null)
+B_BENCH_RUNS  := $(shell cat b/bench_runs 2>/dev/null)
+B_RTL     := $(addprefix $(B_SRC)/,$(B_EXTRA) $(RTL_FILES))
+
+B_VARS = BUILD=$(B_BUILD) SDC_DIR=constraints/grade_133_b RTL_FILES="$(B_RTL)" \
+    DESIGN_FILE=$(B_BUILD)/design.json SIGNOFF_CONFIG=signoff/vergennes_133_b.toml \
+    SIGNOFF_OUT=$(B_BUILD)/signoff/vergennes_133_b
+
+.PHONY: b-src b-src-copy ci-b
+
+# the release 2.1 copy, then the release's own patches on a copy of it
+b-src:
+	$(MAKE) --no-print-directory eco1-src BUILD=$(B_BUILD)
+	$(MAKE) --no-print-directory lp-src-copy BUILD=$(B_BUILD)
+	$(MAKE) --no-print-directory b-src-copy BUILD=$(B_BUILD)
+	python3 scripts/eco_design.py design.json --source $(B_SRC) $(addprefix --extra ,$(B_EXTRA)) \
+	    $(addprefix --bench-extra ,$(B_BENCH_EXTRA)) $(addprefix --bench-run ,$(B_BENCH_RUNS)) \
+	    --core-period $(GRADE_PERIOD) --sdc constraints/grade_133_b/func.sdc --out $(B_BUILD)/design.json
+
+# run with BUILD set to the release's folder
+b-src-copy:
+	$(call stage,b_src,$(wildcard $(BUILD)/lp_src/rtl/*.sv) $(wildcard $(BUILD)/lp_src/tb/*.sv) \
+	    b/series $(wildcard b/files b/bench_files b/bench_runs) $(B_PATCHES),, \
+	    rm -rf $(BUILD)/b_src/rtl $(BUILD)/b_src/tb && cp -r $(BUILD)/lp_src/rtl $(BUILD)/lp_src/tb $(BUILD)/b_src/ && \
+	    for patch in $(B_PATCHES); do patch -d $(BUILD)/b_src -p1 --no-backup-if-mismatch < $$patch || exit 1; done)
+
+b-%: b-src
+	$(MAKE) --no-print-directory $* $(B_VARS)
+
+# In CI: the bench at 7.5 ns on the release's patched RTL, with its coverage
+# and mutants
+ci-b: b-src
+	signoff run signoff/vergennes_133_b.toml --only design,bench,coverage,mutants --out $(B_BUILD)/signoff-ci -j $(THREADS)
