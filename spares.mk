@@ -1,0 +1,32 @@
+# Spare-cell islands of release 2.3: the mix, pitch and reach derived from the
+# chip's past changes, and the reach check on a placed or routed DEF.
+
+SPARE_SETTINGS := b/spares.mk
+-include $(SPARE_SETTINGS)
+
+SPARE_BUDGET    ?= 6000
+SPARE_REACH_DEF ?= $(FINAL_DIR)/final.def
+SPARE_REACH = python3 scripts/spare_reach.py --types "$(SPARE_MIX)" --lef $(CELL_LEF)
+
+.PHONY: spare-model spare-reach spare-reach-case spare-reach-bad
+
+spare-model:
+	python3 scripts/spare_model.py --cell-lef $(CELL_LEF) --sram-lef $(KIT_SRAM)/lef/$(SRAM).lef \
+	    --sram $(SRAM) --core-side $(CORE_SIDE) --channel $(TILE_CHANNEL) --halo $(MACRO_HALO) \
+	    --budget $(SPARE_BUDGET) --out $(SPARE_SETTINGS)
+
+# run as b-spare-reach on the release's layout
+spare-reach:
+	$(SPARE_REACH) --max $(SPARE_REACH_MAX) $(SPARE_REACH_DEF)
+
+spare-reach-case:
+	$(SPARE_REACH) --max $(SPARE_REACH_MAX) tests/cases/spare_reach_good.def
+
+# The bad case adds a register in the far corner of the good one, about
+# 1,000 um from either island.
+spare-reach-bad:
+	@mkdir -p $(BUILD)/spares
+	! $(SPARE_REACH) --max $(SPARE_REACH_MAX) tests/cases/spare_reach_bad.def > $(BUILD)/spares/reach_bad.txt
+	cat $(BUILD)/spares/reach_bad.txt
+	grep -q "^FAIL: sg13g2_mux2_1: 1000.9 um from u_core.g_port_3_.u_rx.frame_q exceeds $(SPARE_REACH_MAX).0 um" \
+	    $(BUILD)/spares/reach_bad.txt
