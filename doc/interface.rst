@@ -38,7 +38,8 @@ All signal pins are 3.3 V pads. Inputs go through ``sg13g2_IOPadIn``, outputs th
    * - ``core_clk``
      - in
      - n/a
-     - core clock, 118 MHz (8.474 ns), or 133.3 MHz (7.5 ns) in the grade of release 2.0
+     - core clock, 118 MHz (8.474 ns), or 133.3 MHz (7.5 ns) in the grade
+       (releases 2.0 to 2.3)
    * - ``port_clk``
      - in
      - n/a
@@ -341,6 +342,10 @@ Bits not listed read as 0.
      - read
      - bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``PASS``; bits 15:8 ``FAIL``, one bit a
        memory
+   * - 0x0006
+     - ``REVISION``
+     - read, release 2.3 on
+     - bits 15:8 all-layer revision, bits 7:0 metal revision
    * - 0x0010 + 4n
      - ``NODE_BUSY`` n
      - read; write clears
@@ -362,6 +367,23 @@ Bits not listed read as 0.
      - route entry d of port n
      - read/write
      - bit 2 ``VALID``, bits 1:0 egress port; 0 after ``rst_n``
+
+``REVISION`` is served with ``ID``, ``CONTROL`` and ``STATUS``, so it answers in reset too, and a
+write to it is ignored. Releases before 2.3 and the deep-buffer part do not list 0x0006, so
+there it reads as an unlisted address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - read of 0x0006
+     - while ``CORE_IN_RESET`` is set
+   * - 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0
+     - 0x00000000
+     - 0xFFFFFFFF
+   * - 2.3
+     - 0x00000203
+     - 0x00000203
 
 ``FAIL`` bit 8 + j belongs to memory j: j = 0 to 3 are the ingress buffers of ports 0 to 3, and
 j = 4 to 7 the egress buffers of ports 0 to 3.
@@ -416,8 +438,9 @@ While a part of the chip is in reset it accepts nothing:
 - a link whose fabric is in reset sends nothing and discards what it receives without answer;
   a frame that the chip is sending when a soft reset or a BIST run begins is cut short, and
   the partner sees a framing or CRC error, which the link-request after the reset clears;
-- while ``CORE_IN_RESET`` is set, every register but ``ID``, ``CONTROL`` and ``STATUS``
-  refuses SPI access: a read returns 0xFFFFFFFF and a write is dropped;
+- while ``CORE_IN_RESET`` is set, every address but ``ID``, ``REVISION``, ``CONTROL`` and
+  ``STATUS``, unlisted ones included, refuses SPI access: a read returns 0xFFFFFFFF and a write
+  is dropped;
 - while ``PORT_IN_RESET`` is set, the port counters refuse access in the same way.
 
 A register access that meets a soft reset's assertion in the same core cycle is refused.
@@ -483,14 +506,14 @@ Deep-buffer derivative (release 3.0)
 ------------------------------------
 
 The deep-buffer part has the pins, pad order, link timing, frame formats, ackID rules,
-thresholds, SPI frame, registers and resets of the releases above. A link partner sees a
+thresholds, SPI frame, registers and resets of releases 1.0 to 2.2. A link partner sees a
 compliant port, which differs only in how many packets it can hold. The differences:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - releases 1.0 to 2.1
+     - releases 1.0 to 2.3
      - release 3.0
    * - ``ID``
      - 0x56530001
@@ -505,7 +528,7 @@ compliant port, which differs only in how many packets it can hold. The differen
      - about 11,500 core cycles (0.1 ms)
      - 22,708 core cycles (0.19 ms at 118 MHz)
    * - ``core_clk``
-     - 118 MHz (133.3 MHz in releases 2.0 and 2.1)
+     - 118 MHz (133.3 MHz in releases 2.0 to 2.3)
      - 118 MHz
 
 The receiver's free-buffer count is the number of free slots in the port's ingress buffer,

@@ -2,12 +2,12 @@ Vergennes-SW specification
 ==========================
 
 Vergennes-SW is a four-port packet switch for rugged embedded multiprocessor boards, built as
-one flat chip in IHP SG13G2 with a 61-pad ring. Each port is a 4-bit link with a frame strobe
-in each direction, clocked by the board's 50 MHz processor clock. A packet is received and
-checked on the port clock, stored in a two-port SRAM, moved across a crossbar on the 118 MHz
-core clock (133.3 MHz in the grade of release 2.0) into a second two-port SRAM, and sent out again with a fresh CRC and link-level
-retry. An SPI slave loads the route tables and reads the counters, and a memory BIST tests all
-eight SRAMs.
+one flat chip in IHP SG13G2 with a 61-pad ring. Each port is a 4-bit link with a frame strobe in
+each direction, clocked by the board's 50 MHz processor clock. A packet is received and checked
+on the port clock, stored in a two-port SRAM, moved across a crossbar on the 118 MHz core clock
+(133.3 MHz in the grade, releases 2.0 to 2.3) into a second two-port SRAM, and sent out again
+with a fresh CRC and link-level retry. An SPI slave loads the route tables and reads the
+counters, and a memory BIST tests all eight SRAMs.
 
 What a board or a testbench sees (pins, link protocol, SPI frame, registers, resets) is in the
 interface specification. This page describes the inside: clocks, units, pipeline, memories,
@@ -29,7 +29,7 @@ Clocks and domains
      - drives
    * - ``core_clk``
      - north centre
-     - 8.474 ns, 7.5 ns in the grade of release 2.0
+     - 8.474 ns, 7.5 ns in the grade (releases 2.0 to 2.3)
      - 0.25 / 0.05 ns
      - readers, nodes, egress writers, registers, BIST, core side of every buffer
    * - ``port_clk``
@@ -1225,6 +1225,236 @@ read enables together, which BIST never asserts.
 The sign-off checks the drop at the BIST run's own power against 1.6%, and the project's
 peak-load check scales it by 1.25 and reports the current of every supply wire and via, the
 cell rails included, per rail and layer.
+
+Release 2.3
+-----------
+
+Release 2.3 is the next all-layer release of the 133 MHz grade. It is release 2.1's function
+laid out again from synthesis on release 2.1's floorplan and flow, and it is pin-compatible
+with release 2.2, with the same outline, pads and bond-pad table. It adds three things that a
+production part needs: a revision register that a metal-only spin can change, islands of spare
+cells for metal-only fixes, and a clock OR of its own for each port-side SRAM, which removes the
+cause of the port clock's skew. The RTL changes are the patches of ``b/series`` on a copy of
+release 2.1's sources, and the release's targets are ``make b-TARGET`` in ``build/g133b``.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` at word address 0x0006 is read-only. The register front end serves it as it
+serves ``ID``, so it answers while ``CORE_IN_RESET`` is set. Bits 15:8 hold the all-layer
+revision and bits 7:0 the metal revision, so release 2.3 reads 0x00000203. Bits 31:16 read 0,
+and ``ID`` stays 0x56530001. Releases 1.0 to 2.2 and 3.0 have no ``REVISION``, and the
+interface specification gives what they return at that address.
+
+Bits 15:0 come from a wrapper module, ``revision_ties``, which holds one ``sg13g2_tiehi`` and
+one ``sg13g2_tielo`` for every bit, with the bit wired to one of the two. In the layout the two
+tie cells of a bit are placed side by side next to the cell that reads the bit, and the bit's
+net is routed on Metal2 only, with Via1 onto the pins. A later metal-only release flips a bit by
+moving its Via1 and its Metal2 wire to the other tie cell, so it changes two masks. Release
+2.4, for example, would read 0x00000204 and move bits 2, 1 and 0. The wrapper's cells are
+dont_touch from synthesis on, because synthesis and repair would otherwise fold the constants
+into the read mux and leave nothing to rewire. The 32 tie cells take 232 um2.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix can only rewire cells that are already on the die, so release 2.3 carries
+islands of spare cells on a grid over the core. A layout script places them before clock tree
+synthesis. Each island holds the same mix of gate types and a few ``sg13g2_tielo`` cells that
+hold every spare input low. Spares are dont_touch, so repair, resizing and removal leave them.
+Instances are named ``spare_<island>_<type>_<n>`` and ``spare_<island>_tie_<n>`` (for example
+``spare_r2c3_mux2_1``).
+
+The spare flops have their clock, reset and data tied low, so they are held in reset with Q at
+0. They are on no clock tree and in no scan chain. A spare flop on a clock tree would load and
+unbalance the tree and burn clock power for nothing, and a dont_touch flop on a clock net stops
+the tree builder. An ECO that uses one connects its clock to the nearest leaf net of the clock
+it needs and its reset to the nearest net of the reset tree, and times hold there. The chains
+are stitched by placement, so the flop stays out of scan, and the logic that an ECO adds through
+spare flops is not scan-tested. The ECO's record must say so.
+
+We sized the islands from the changes the chip has had so far (``make spare-model``). For each
+functional change we counted by hand, from its patch or from ECO 1's script, the cells that a
+metal-only fix would have needed in the spare types:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - change
+     - cells from spares
+     - site
+   * - ECO 1 (release 1.1), the switch-back acknowledge follows the clock select
+     - 5 NOR2, 2 NAND2, 1 INV, 1 MUX2
+     - the BIST controller at the centre
+   * - release 2.1, the ingress reader holds its address without a candidate
+     - 9 MUX2, 1 NAND2, 1 INV in each of the four readers
+     - each tile channel
+   * - release 2.2 (ECO 2), four hold detours on register outputs
+     - 1 BUF each
+     - two in port 2's tile, two not located in the record
+
+ECO 1 put two NOR4, a NAND2 and a MUX2 into filler sites. From spares each NOR4 becomes two NOR2,
+a NAND2 and an INV, and the NAND2 that joins them becomes a NOR2 and an INV. The reader's change
+is a 9-bit address mux and one more term in the load enable of its stream address. ECO 2 used
+wire detours because it had no cells, and one buffer would have done each.
+
+Four changes are left out. Release 2.1's clock gates add 27 gates to the clock trees, which a
+metal-only spin cannot rebalance, and its removal of reset pins saves area and power but fixes
+no function. Release 3.0's patches all widen a structure for the 1024-word buffer, and none of
+them is a fix. ECO 2's clock detours are clock wire only, and spares are kept off the clock
+trees. No change needed a register.
+
+A fix takes its cells from every island within 500 um (Manhattan) of its site, which keeps the
+wire that it adds to each connection under about 1 mm. Each type's count in an island is the
+least that meets the largest demand at any site from those islands, and at least one. With four
+islands near each site, the readers' change sets MUX2 at three and ECO 1 sets NOR2 at two. We
+keep one spare flop in every island although no past change needed one, because a fix that
+needs state cannot be built from gates. AOI and OAI cells are left out, because NAND2, NOR2 and
+INV build every function the history asked for.
+
+The grid is square and centred on the core. A grid point that falls on an SRAM or its 10 um halo
+moves to the nearest free edge, so every tile channel gets islands of its own. The model tries
+pitches from 200 to 800 um in 20 um steps and takes the one with the least reach whose spares
+fit in 6,000 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pitch
+     - islands
+     - spare area
+     - worst reach on the grid
+   * - 260 um
+     - 49
+     - 6,223 um2 (over the budget)
+     - 370 um
+   * - 300 um
+     - 36
+     - 5,748 um2
+     - 420 um
+   * - 340 um
+     - 36
+     - 5,748 um2
+     - 371 um
+   * - 400 um
+     - 25
+     - 3,810 um2
+     - 421 um
+
+The result is written to ``b/spares.mk``, which the layout reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - ``SPARE_MIX``, each island
+     - ``sg13g2_nand2_1:1 sg13g2_nor2_1:2 sg13g2_inv_1:1 sg13g2_mux2_1:3 sg13g2_buf_1:1
+       sg13g2_dfrbpq_1:1``
+   * - ``SPARE_TIE``, each island
+     - ``sg13g2_tielo:3`` for 20 spare inputs at a fan-out of 8
+   * - island
+     - 12 cells, 159.7 um2
+   * - ``SPARE_PITCH``, ``SPARE_ISLANDS``
+     - 340 um, 36 (6 by 6)
+   * - all spares
+     - 432 cells, 5,748 um2
+   * - ``SPARE_REACH_MAX``
+     - 420 um
+
+The reach is the Manhattan distance from any register (every flop and latch but the spares) to
+the nearest island that holds a given type. The grid's own worst is 371 um, and the target adds
+40 um for the island's own row and its legalization. ``make b-spare-reach`` measures it on the
+release's final DEF for every type of the mix and fails above the target.
+
+Port clock
+~~~~~~~~~~
+
+Each port-side SRAM pin sits on its clock switch's branch ahead of its 32 read-back registers,
+because BIST reads the macro at core speed and needs a lead of about 0.4 to 0.5 ns. In normal
+operation the same lead makes the pin the earliest ``port_clk`` sink. Timed on the extracted
+wires, the skew over every sink was 0.617 ns on release 2.1, and release 2.2 brought it to
+0.539 ns with detours, against its own target of 0.55 ns and the cap of 0.6 ns.
+
+Release 2.3 gives each switch a second OR cell. In ``clock_mux_glitchfree``,
+``u_macro_clock_or`` takes the same two gated clocks (``port_gclk`` and ``core_gclk``) and drives
+only the two SRAM clock pins of that port. The read-back registers stay on ``u_clock_or``. The
+layout puts delay buffers on the port branch into ``u_macro_clock_or`` until the SRAM pin sits
+level with its read-back registers on ``port_clk``, and it leaves the core branch direct. In
+BIST the pin then leads its registers by the delay of the register branch's own buffers, which
+is what the port-branch chain was built to match. If that is less than the lead that the BIST
+read needs, a few delay buffers on the core branch into ``u_clock_or`` add the rest. Their delay
+also comes off the read-back registers' paths into the collar, which have slack. The mode thus
+selects the lead, behind the clock-switch wrapper.
+
+Both ORs stay glitch-free. An input's delay is under a nanosecond, far shorter than the
+handshake's gap between one gate closing and the other opening, which is two core cycles and one
+port cycle (35 ns).
+
+With the pin level in normal operation, the ingress SRAM's write inputs from the ingress writer
+lose the 0.4 to 0.5 ns of capture lead that eased their hold, and hold repair adds buffers
+there. The eight OR cells (``sg13g2_or2_1``) take 73 um2.
+
+Own targets and area
+~~~~~~~~~~~~~~~~~~~~
+
+These are set before the first layout and written in the release's record. The specification's
+limits come first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 2.3
+     - specification
+   * - ``port_clk`` skew over every sink, extracted wires
+     - 0.5 ns
+     - 0.6 ns
+   * - ``port_clk`` insertion
+     - 3.5 ns
+     - 3.5 ns
+   * - setup of every SRAM read, slow corner
+     - 0.2 ns
+     - closed
+   * - supply current at the peak load
+     - 0.75 of half the LEF limit
+     - half the LEF limit
+   * - hold slack that the hold trim leaves at every end
+     - 0.05 ns
+     - closed
+   * - spare reach
+     - 420 um
+     - none
+
+The hold margin is for the next metal-only release. Release 2.1 trimmed to 0.03 ns and read
+0.026 ns at sign-off, which left a metal-only change nothing, and release 2.2's detours moved
+neighbouring ends by up to 0.01 to 0.02 ns. The trim therefore removes a hold buffer only where
+every end it serves keeps 0.05 ns at every corner by the trim's own timing.
+
+The cell area bound is 893,000 um2, and release 2.1 used 877,847 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cells
+     - area
+   * - release 2.1
+     -
+     - 877,847 um2
+   * - revision ties
+     - 32
+     - 232 um2
+   * - SRAM clock ORs
+     - 8
+     - 73 um2
+   * - spare islands
+     - 432
+     - 5,748 um2
+   * - left for the port-branch delay chains and the added hold buffers
+     -
+     - 9,100 um2
 
 Known limitations
 -----------------
