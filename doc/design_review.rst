@@ -470,7 +470,7 @@ Release 2.2, the metal-only clock ECO
 
 Release 2.2 changes only metal and vias of release 2.1: port 2's writer clock gate takes its
 clock one buffer earlier, detours delay the port-side SRAM switch branches, and four register
-outputs get detours for hold (run record "Release 2.2"). It had no outside review. E1 to E6 are
+outputs get detours for hold (run record "Release 2.2"). It had no outside review. M1 to M6 are
 the ECO's hazards, listed before its first whole sign-off run, with the run that covers each.
 eco2-signoff-1 is the record run in the working build and eco2-signoff-2 the release run from
 a fresh clone.
@@ -484,7 +484,7 @@ a fresh clone.
      - severity
      - what the ECO does, or why nothing
      - covered by
-   * - E1
+   * - M1
      - Hold on the moved sinks: the writer's registers come earlier and launch into their
        SRAM's write inputs, whose library hold time is 0.85 ns; the gate's new wire loads the
        south-east H-tree buffer, so its registers come later and paths into them lose hold.
@@ -494,7 +494,7 @@ a fresh clone.
        keeps at least 0.027 ns by the project's timing, as release 2.1's 0.028.
      - sign-off ``slack`` (hold, every mode, both corners); ``make eco2-sram-budget``
        (input hold of every SRAM port)
-   * - E2
+   * - M2
      - The BIST reads: a detour below an SRAM tap would take lead from a read at 7.5 ns, and
        egress ports 0 and 2 keep only 0.317 and 0.328 ns.
      - high
@@ -503,7 +503,7 @@ a fresh clone.
        figures.
      - ``make eco2-sram-budget`` with its 0.2 ns floor; sign-off ``slack`` in ``bist``; the
        timed BIST runs of the hand-off at both corners
-   * - E3
+   * - M3
      - The shift clock uses the same tree from the ``port_clk`` pad, so every moved sink
        moves in scan shift too, at 25 MHz, with lockup latches where a chain changes tree.
      - medium
@@ -511,7 +511,7 @@ a fresh clone.
        the synchronizer paths above were the only ones that the ECO took under 0.028 ns.
      - sign-off ``slack`` in ``shift``; ``make eco2-scan-shift`` and the timed scan-shift runs
        of the hand-off
-   * - E4
+   * - M4
      - The clock switches: the detours lie between a switch's OR gate and its SRAM tap, and
        the writer gate takes a new clock net, so a switch's handshake or a gate's enable
        could see a new skew.
@@ -520,7 +520,7 @@ a fresh clone.
        in BIST by the same amount as ``port_clk`` in ``func``.
      - sign-off ``slack`` (gating checks) and ``clocks``; the nine clock-switch runs on the
        final netlist (``bist-hook-gate``); the timed BIST runs
-   * - E5
+   * - M5
      - The net that the gate leaves keeps a dead-end branch on Metal3 to Metal5 (160 um),
        which the router would trim and which could break an antenna, spacing or density rule
        once its pin is gone.
@@ -530,7 +530,7 @@ a fresh clone.
        what release 2.1's timing already had.
      - sign-off ``routing``, ``antenna``, ``drc`` (density included) and ``lvs``; the frozen
        layers Via4 to TopMetal2
-   * - E6
+   * - M6
      - A base layer or an upper metal changes through fill or a moved cell, which would make
        the ECO more than metal-only.
      - high

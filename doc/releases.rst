@@ -56,7 +56,7 @@ detours for hold. No cell is added, removed, resized or moved, and only Via1 to 
 their fill change. ``port_clk`` skew over every sink, timed on the extracted wires, comes from
 0.617 to 0.539 ns (own target 0.55 ns, the specification's cap 0.6 ns). The account, the trials
 and the before-and-after table are in ``runs/eco2.rst``, the hazards in the design review's rows
-E1 to E6; the README gives its targets and results.
+M1 to M6; the README gives its targets and results.
 
 Release 3.0, the deep-buffer derivative
 ---------------------------------------
