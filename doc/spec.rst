@@ -1386,7 +1386,9 @@ BIST the pin then leads its registers by the delay of the register branch's own 
 is what the port-branch chain was built to match. If that is less than the lead that the BIST
 read needs, a few delay buffers on the core branch into ``u_clock_or`` add the rest. Their delay
 also comes off the read-back registers' paths into the collar, which have slack. The mode thus
-selects the lead, behind the clock-switch wrapper.
+selects the lead, behind the clock-switch wrapper. A later metal-only release can move an SRAM
+pin in normal operation with a detour on its port-branch chain alone, which leaves the read-back
+registers and the BIST lead where they are.
 
 Both ORs stay glitch-free. An input's delay is under a nanosecond, far shorter than the
 handshake's gap between one gate closing and the other opening, which is two core cycles and one
