@@ -1262,8 +1262,10 @@ A metal-only fix can only rewire cells that are already on the die, so release 2
 islands of spare cells on a grid over the core. A layout script places them before clock tree
 synthesis. Each island holds the same mix of gate types and a few ``sg13g2_tielo`` cells that
 hold every spare input low. Spares are dont_touch, so repair, resizing and removal leave them.
-Instances are named ``spare_<island>_<type>_<n>`` and ``spare_<island>_tie_<n>`` (for example
-``spare_r2c3_mux2_1``).
+Instances are named ``spare_<island>_<type>_<n>`` and ``spare_<island>_tie_<n>``. The island
+is named by its grid row and column, and the type is the kit cell's name without its prefix and
+drive strength, so ``spare_r2c3_mux2_1`` is the second ``sg13g2_mux2_1`` of the island in row 2,
+column 3.
 
 The spare flops have their clock, reset and data tied low, so they are held in reset with Q at
 0. They are on no clock tree and in no scan chain. A spare flop on a clock tree would load and
