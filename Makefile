@@ -43,7 +43,7 @@ FINAL_DIR ?= $(BUILD)/final
 PYTHON_EXE ?= python3
 
 export PROJECT_ROOT := $(CURDIR)
-export SDC_DIR RESET_TREE_SOURCES RESET_TREE_PACKED RESET_TREE_BYPASS_SEARCH PLACE_AREA_RECOVERY REPAIR_AREA_RECOVERY MACRO_CLOCK_FANOUT CORE_TAP_BALANCE CLOCK_GATES_BY_SINKS CLOCK_SWITCHES_LEVEL_UP MACRO_CLOCK_FINE MACRO_CLOCK_LEAD MACRO_CLOCK_LEADS THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
+export SDC_DIR RESET_TREE_SOURCES RESET_TREE_PACKED RESET_TREE_BYPASS_SEARCH PLACE_AREA_RECOVERY REPAIR_AREA_RECOVERY MACRO_CLOCK_FANOUT CORE_TAP_BALANCE CLOCK_GATES_BY_SINKS CLOCK_SWITCHES_LEVEL_UP MACRO_CLOCK_FINE MACRO_CLOCK_LEAD MACRO_CLOCK_LEADS SRAM_SWITCH_LEAD KEEP_INSTANCES SPARE_MIX SPARE_PITCH SPARE_TIE_CELL REVISION_TIES REVISION_BITS ROUTE_NET_LAYERS NET_LAYERS_HOOK THREADS TOP SLOW_LIBS FAST_LIBS TECH_LEF LEF_FILES RTL_FILES ROUTE_DEPTH
 
 # stage NAME, INPUT FILES, SETTINGS, COMMAND
 # The stage is skipped when its inputs and settings hash to the value stored
@@ -63,7 +63,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan grid place scan cts route eco gds signoff handoff timing-final hold-paths sram-budget sram-budget-bad reset-chains picture-routed current-density current-density-bad clock-report clock-report-extract clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
+.PHONY: all synth floorplan grid place scan spares cts route eco gds signoff handoff timing-final hold-paths sram-budget sram-budget-bad reset-chains picture-routed current-density current-density-bad clock-report clock-report-extract clock-report-bad timing early check-floorplan check-floorplan-bad picture clean-layout
 
 all: gds clock-report check-floorplan
 
@@ -94,7 +94,7 @@ PLACE_AREA_RECOVERY ?=
 
 place: grid
 	$(call stage,place,$(BUILD)/grid/grid.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/place.tcl \
-	    flow/reset_trees.tcl flow/checks.tcl$(if $(PLACE_AREA_RECOVERY), flow/share_ties.tcl),$(RESET_TREE_SOURCES)$(if $(RESET_TREE_PACKED), packed)$(if $(RESET_TREE_BYPASS_SEARCH), bypass-search)$(if $(PLACE_AREA_RECOVERY), ties), \
+	    flow/reset_trees.tcl flow/checks.tcl$(if $(PLACE_AREA_RECOVERY), flow/share_ties.tcl),$(RESET_TREE_SOURCES)$(if $(RESET_TREE_PACKED), packed)$(if $(RESET_TREE_BYPASS_SEARCH), bypass-search)$(if $(PLACE_AREA_RECOVERY), ties)$(if $(KEEP_INSTANCES), keep-$(KEEP_INSTANCES)), \
 	    $(call LAYOUT_ENV,place) START_DB=$(BUILD)/grid/grid.odb $(LAYOUT_COMMAND) flow/place.tcl)
 
 # scan chains by placement; the chain list is left in build/scan/chains.txt
@@ -103,6 +103,15 @@ scan: place
 	    flow/checks.tcl,, \
 	    $(call LAYOUT_ENV,scan) START_DB=$(BUILD)/place/placed.odb $(LAYOUT_COMMAND) flow/scan_stitch.tcl)
 
+# Spare-cell islands and the revision's tie cells, where the layout has them
+# (SPARE_MIX, SPARE_PITCH and REVISION_TIES), placed ahead of the trees
+SPARE_MIX ?=
+CTS_START := $(if $(SPARE_MIX),$(BUILD)/spares/spares.odb,$(BUILD)/scan/scan.odb)
+spares: scan
+	$(call stage,spares,$(BUILD)/scan/scan.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/spares.tcl \
+	    flow/checks.tcl,$(SPARE_MIX) $(SPARE_PITCH) $(SPARE_TIE_CELL) $(REVISION_TIES) $(REVISION_BITS), \
+	    $(call LAYOUT_ENV,spares) START_DB=$(BUILD)/scan/scan.odb $(LAYOUT_COMMAND) flow/spares.tcl)
+
 # clock trees, then setup and hold repair with the trees' latencies
 # CORE_TAP_BALANCE=1 levels the core clock's taps as the port clock's are,
 # and CLOCK_GATES_BY_SINKS=1 moves the register groups' clock gates to their
@@ -110,16 +119,16 @@ scan: place
 CORE_TAP_BALANCE     ?=
 CLOCK_GATES_BY_SINKS ?=
 CTS_OPTIONS = $(if $(CLOCK_SWITCHES_LEVEL_UP), switches-up)$(if $(MACRO_CLOCK_FINE), lead-sizes-$(MACRO_CLOCK_FINE))$(if $(CORE_TAP_BALANCE), core-taps)$(if $(CLOCK_GATES_BY_SINKS), gates)$(if $(MACRO_CLOCK_FANOUT), lead-fanout)$(if $(REPAIR_AREA_RECOVERY), recover-$(REPAIR_AREA_RECOVERY))
-cts: scan
-	$(call stage,cts,$(BUILD)/scan/scan.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/clock_tree.tcl \
-	    flow/macro_clocks.tcl flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl$(if $(CLOCK_GATES_BY_SINKS), flow/gate_levels.tcl),$(MACRO_CLOCK_LEAD)$(CTS_OPTIONS)$(if $(MACRO_CLOCK_LEADS), leads-$(MACRO_CLOCK_LEADS)), \
-	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/scan/scan.odb $(LAYOUT_COMMAND) flow/clock_tree.tcl && \
+cts: $(if $(SPARE_MIX),spares,scan)
+	$(call stage,cts,$(CTS_START) $(SDC_FILES) flow/config.mk flow/load.tcl flow/clock_tree.tcl \
+	    flow/macro_clocks.tcl flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl$(if $(CLOCK_GATES_BY_SINKS), flow/gate_levels.tcl)$(if $(SRAM_SWITCH_LEAD), flow/macro_switches.tcl),$(MACRO_CLOCK_LEAD)$(CTS_OPTIONS)$(if $(MACRO_CLOCK_LEADS), leads-$(MACRO_CLOCK_LEADS))$(if $(SRAM_SWITCH_LEAD), switch-lead-$(SRAM_SWITCH_LEAD)), \
+	    $(call LAYOUT_ENV,cts) START_DB=$(CTS_START) $(LAYOUT_COMMAND) flow/clock_tree.tcl && \
 	    $(call LAYOUT_ENV,cts) START_DB=$(BUILD)/cts/tree.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/repair_timing.tcl)
 
 # global and detailed route with fillers
 route: cts
 	$(call stage,route,$(BUILD)/cts/cts.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/scenes.tcl flow/route.tcl \
-	    flow/checks.tcl,, \
+	    flow/checks.tcl$(if $(ROUTE_NET_LAYERS), $(NET_LAYERS_HOOK)),$(if $(ROUTE_NET_LAYERS), layers-$(ROUTE_NET_LAYERS)), \
 	    $(call LAYOUT_ENV,route) START_DB=$(BUILD)/cts/cts.odb CLOCK_TREE_BUILT=1 $(LAYOUT_COMMAND) flow/route.tcl)
 
 # Timing ECO on the routed database, the final layout. ECO_EXTRACTED=1 times
@@ -476,6 +485,7 @@ include lp.mk
 include deep.mk
 include eco2.mk
 include b.mk
+include spares.mk
 include power.mk
 
 # a layout script of one's own on a final layout, for inspection

@@ -13,9 +13,33 @@ B_BENCH_EXTRA := $(shell cat b/bench_files 2>/dev/null)
 B_BENCH_RUNS  := $(shell cat b/bench_runs 2>/dev/null)
 B_RTL     := $(addprefix $(B_SRC)/,$(B_EXTRA) $(RTL_FILES))
 
-B_VARS = BUILD=$(B_BUILD) SDC_DIR=constraints/grade_133_b RTL_FILES="$(B_RTL)" \
+# The layout is release 2.1's (LP_VARS), with these changes:
+# - Each port-side SRAM pin pair hangs on its switch's own macro OR, level
+#   with its read-back registers on port_clk, and leads them in BIST by at
+#   least SRAM_SWITCH_LEAD (flow/macro_switches.tcl). The core-side pins keep
+#   release 2.1's 0.4 ns lead in every mode.
+# - The revision's tie cells are kept from every repair and stand beside the
+#   cell that reads each bit, whose net is routed on Metal2 alone, so that a
+#   later release flips a bit on Via1 and Metal2.
+# - Spare-cell islands (b/spares.mk) are placed ahead of the clock trees.
+# - The hold trim leaves 0.05 ns at every end: at 0.03 ns release 2.1 read
+#   0.026 ns at sign-off, and ECO 2's detours moved neighbouring ends by up
+#   to 0.02 ns, so a later metal-only change needs the margin.
+-include b/spares.mk
+B_REVISION := *u_revision.g_bit*
+B_OWN_TARGETS ?= PORT_CLOCK_INSERTION=3.5 PORT_CLOCK_SKEW=0.5 SRAM_READ_MIN=0.2 CURRENT_DENSITY_TARGET=0.75
+B_LAYOUT_VARS ?= SRAM_SWITCH_LEAD=0.5 MACRO_CLOCK_FINE="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" \
+    KEEP_INSTANCES="$(B_REVISION)" REVISION_TIES="$(B_REVISION)" REVISION_BITS=16 \
+    ROUTE_NET_LAYERS="$(B_REVISION) Metal2-Metal2" \
+    SPARE_MIX="$(B_SPARE_MIX)" SPARE_PITCH=$(B_SPARE_PITCH) SPARE_REACH_MAX=$(B_SPARE_REACH_MAX) \
+    SPARE_TIE_CELL=sg13g2_tielo HOLD_TRIM_MARGIN=0.05
+
+B_VARS = $(LP_VARS) BUILD=$(B_BUILD) SDC_DIR=constraints/grade_133_b RTL_FILES="$(B_RTL)" \
     DESIGN_FILE=$(B_BUILD)/design.json SIGNOFF_CONFIG=signoff/vergennes_133_b.toml \
-    SIGNOFF_OUT=$(B_BUILD)/signoff/vergennes_133_b
+    SIGNOFF_OUT=$(B_BUILD)/signoff/vergennes_133_b ROUTED_PICTURE=runs/routed_133_b.png \
+    PLACED_PICTURE=runs/placed_133_b.png \
+    SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate sram-budget power-report" \
+    $(B_OWN_TARGETS) $(B_LAYOUT_VARS)
 
 .PHONY: b-src b-src-copy ci-b
 

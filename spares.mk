@@ -1,8 +1,9 @@
 # Spare-cell islands of release 2.3: the mix, pitch and reach derived from the
 # chip's past changes, and the reach check on a placed or routed DEF.
 
+# The settings file is read by b.mk, whose targets pass them on, so that no
+# other layout sees them.
 SPARE_SETTINGS := b/spares.mk
--include $(SPARE_SETTINGS)
 
 SPARE_BUDGET    ?= 6000
 SPARE_REACH_DEF ?= $(FINAL_DIR)/final.def
@@ -15,7 +16,7 @@ spare-model:
 	    --sram $(SRAM) --core-side $(CORE_SIDE) --channel $(TILE_CHANNEL) --halo $(MACRO_HALO) \
 	    --budget $(SPARE_BUDGET) --out $(SPARE_SETTINGS)
 
-# run as b-spare-reach on the release's layout
+# each run as b-TARGET, with the release's settings
 spare-reach:
 	$(SPARE_REACH) --max $(SPARE_REACH_MAX) $(SPARE_REACH_DEF)
 

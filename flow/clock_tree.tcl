@@ -449,6 +449,12 @@ if {[info exists ::env(MACRO_CLOCK_LEAD)] && $::env(MACRO_CLOCK_LEAD) ne ""} {
     detailed_placement
 }
 
+# Port-side SRAM pins on their own OR, where the layout has them
+if {[info exists ::env(SRAM_SWITCH_LEAD)] && $::env(SRAM_SWITCH_LEAD) ne ""} {
+    source [file join [file dirname [info script]] macro_switches.tcl]
+    detailed_placement
+}
+
 # Trunks run at double width and spacing from the pads down to the last
 # level above the registers: every clock net that drives no register or macro.
 create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}

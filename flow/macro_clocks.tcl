@@ -108,6 +108,11 @@ foreach macro [$block getInsts] {
         }
         set clock_pins [list [$macro findITerm ${port}_CLK] [$macro findITerm ${port}_BIST_CLK]]
         set net [[lindex $clock_pins 0] getNet]
+        # A pin pair on a clock switch's own macro OR gets its lead there.
+        if {[string match *.u_macro_clock_or [[[driver_of $net] getInst] getName]]} {
+            lappend schedule [list $buffer $port "-" "-" "(macro OR)" 0]
+            continue
+        }
         if {[[lindex $clock_pins 1] getNet] ne $net} {
             error "macro clocks: [$macro getName] ${port}_CLK and ${port}_BIST_CLK are on different nets"
         }

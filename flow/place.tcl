@@ -4,6 +4,29 @@ source [file join [file dirname [info script]] load.tcl]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Cells that every later step must leave as synthesis gave them, with the
+# nets they drive, such as the revision's tie cells
+if {[info exists ::env(KEEP_INSTANCES)] && $::env(KEEP_INSTANCES) ne ""} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $::env(KEEP_INSTANCES) {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setDoNotTouch 1
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        [$iterm getNet] setDoNotTouch 1
+                    }
+                }
+                incr kept
+            }
+        }
+    }
+    if {!$kept} {
+        error "place: no cell matches KEEP_INSTANCES"
+    }
+    puts "place: $kept cells kept as synthesis gave them"
+}
+
 # Synthesis buffers the wide nets before anything has a place, so those
 # buffers go and repair builds them again from the placement.
 remove_buffers

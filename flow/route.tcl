@@ -5,6 +5,30 @@ source [file join [file dirname [info script]] scenes.tcl]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Nets of given cells' outputs held to layers of their own, such as the
+# revision bits, which a later metal-only change moves on two masks
+if {[info exists ::env(ROUTE_NET_LAYERS)] && $::env(ROUTE_NET_LAYERS) ne ""} {
+    source $::env(NET_LAYERS_HOOK)
+    foreach {pattern layers} $::env(ROUTE_NET_LAYERS) {
+        set held 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match $pattern [$inst getName]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    net_layers [$iterm getNet] $layers
+                    incr held
+                }
+            }
+        }
+        if {!$held} {
+            error "route: no net behind $pattern"
+        }
+        puts "route: $held nets behind $pattern on $layers"
+    }
+}
+
 # Metal2 is kept lightest, because crowding it slows detailed routing most.
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
