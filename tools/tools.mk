@@ -23,3 +23,6 @@ EQUIV_COMMAND = tools/equiv.sh
 
 # release 2.2's ECO: the router's own layers and least wire length for a net
 ECO2_ROUTING_HOOK := tools/eco2_routing.tcl
+
+# release 2.3's layout: the router's own layers for a net
+NET_LAYERS_HOOK := tools/net_layers.tcl
