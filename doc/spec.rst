@@ -1267,13 +1267,17 @@ is named by its grid row and column, and the type is the kit cell's name without
 drive strength, so ``spare_r2c3_mux2_1`` is the second ``sg13g2_mux2_1`` of the island in row 2,
 column 3.
 
-The spare flops have their clock, reset and data tied low, so they are held in reset with Q at
-0. They are on no clock tree and in no scan chain. A spare flop on a clock tree would load and
-unbalance the tree and burn clock power for nothing, and a dont_touch flop on a clock net stops
-the tree builder. An ECO that uses one connects its clock to the nearest leaf net of the clock
-it needs and its reset to the nearest net of the reset tree, and times hold there. The chains
-are stitched by placement, so the flop stays out of scan, and the logic that an ECO adds through
-spare flops is not scan-tested. The ECO's record must say so.
+The spare flops hang on ``core_clk`` from before the tree is built, with their reset and data
+tied low, so they are held in reset with Q at 0. They are clocked and timed like every other
+register: a flop with its clock tied off is an unclocked register, which the timing checks
+reject, and a flop joined to a tree later would unbalance the leaf it lands on. The tree
+builder stops at a dont_touch register, so the flops join their tree free and are held from the
+end of clock tree synthesis on. Most logic is on ``core_clk``, so an ECO that needs a
+``port_clk`` or ``spi_sclk`` register moves the flop's clock pin to the nearest leaf net of that
+clock with fewer than eight loads, and times hold there. Either way it ties the reset to the
+nearest net of the reset tree. The chains are stitched by placement before the spares exist, so
+the spare flops stay out of scan, and the logic that an ECO adds through them is not
+scan-tested. The ECO's record must say so.
 
 We sized the islands from the changes the chip has had so far (``make spare-model``). For each
 functional change we counted by hand, from its patch or from ECO 1's script, the cells that a
@@ -1304,8 +1308,7 @@ wire detours because it had no cells, and one buffer would have done each.
 Four changes are left out. Release 2.1's clock gates add 27 gates to the clock trees, which a
 metal-only spin cannot rebalance, and its removal of reset pins saves area and power but fixes
 no function. Release 3.0's patches all widen a structure for the 1024-word buffer, and none of
-them is a fix. ECO 2's clock detours are clock wire only, and spares are kept off the clock
-trees. No change needed a register.
+them is a fix. ECO 2's clock detours are clock wire only. No change needed a register.
 
 A fix takes its cells from every island within 500 um (Manhattan) of its site, which keeps the
 wire that it adds to each connection under about 1 mm. Each type's count in an island is the

@@ -455,6 +455,19 @@ if {[info exists ::env(SRAM_SWITCH_LEAD)] && $::env(SRAM_SWITCH_LEAD) ne ""} {
     detailed_placement
 }
 
+# Spare flops join their tree free, since the tree builder stops at a held
+# register, and are held from here on.
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
+    set held_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst findITerm $::env(SPARE_CLOCK_PIN)] ne "NULL"} {
+            $inst setDoNotTouch 1
+            incr held_flops
+        }
+    }
+    puts "clock: $held_flops spare flops on their tree, now held"
+}
+
 # Trunks run at double width and spacing from the pads down to the last
 # level above the registers: every clock net that drives no register or macro.
 create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}

@@ -202,6 +202,20 @@ foreach mterm [$tie_master getMTerms] {
         set tie_pin [$mterm getName]
     }
 }
+# Spare flops hang on the core clock ahead of its tree, so that they are
+# clocked and timed like every other register and an ECO finds their clock
+# already balanced. Their reset and data are tied low.
+lassign [split $::env(SPARE_CLOCK) /] clock_driver clock_output
+set spare_clock ""
+foreach inst [$block getInsts] {
+    if {[string match $clock_driver [$inst getName]]} {
+        set spare_clock [[$inst findITerm $clock_output] getNet]
+    }
+}
+if {$spare_clock eq "" || $spare_clock eq "NULL"} {
+    error "spares: no net at $::env(SPARE_CLOCK)"
+}
+
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set columns [expr {max(1, int(round(([$core xMax] - [$core xMin]) / double($pitch))))}]
 set step_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
@@ -223,7 +237,13 @@ for {set row_index 0} {$row_index < $columns} {incr row_index} {
                 set inst [odb::dbInst_create $block $master spare_${island}_${type}_$n]
                 set worst_offset [expr {max($worst_offset, [place_near $inst $x $y])}]
                 lappend island_cells $inst
-                lappend inputs {*}[input_pins $inst]
+                foreach iterm [input_pins $inst] {
+                    if {[[$iterm getMTerm] getName] eq $::env(SPARE_CLOCK_PIN)} {
+                        $iterm connect $spare_clock
+                    } else {
+                        lappend inputs $iterm
+                    }
+                }
                 incr spares
             }
         }
@@ -243,7 +263,9 @@ for {set row_index 0} {$row_index < $columns} {incr row_index} {
 }
 global_connect
 foreach inst $island_cells {
-    $inst setDoNotTouch 1
+    if {[$inst findITerm $::env(SPARE_CLOCK_PIN)] eq "NULL"} {
+        $inst setDoNotTouch 1
+    }
 }
 foreach net $island_nets {
     $net setDoNotTouch 1
