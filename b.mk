@@ -63,6 +63,8 @@ b-%: b-src
 	$(MAKE) --no-print-directory $* $(B_VARS)
 
 # In CI: the bench at 7.5 ns on the release's patched RTL, with its coverage
-# and mutants
+# and mutants, the clock-switch runs on it, and the spare-reach check's bad
+# input
 ci-b: b-src
 	signoff run signoff/vergennes_133_b.toml --only design,bench,coverage,mutants --out $(B_BUILD)/signoff-ci -j $(THREADS)
+	$(MAKE) --no-print-directory b-bist-hook-rtl b-spare-reach-bad

@@ -1,12 +1,13 @@
 # Checks that run on every landing: the bench and its mutants, the ECO's bench
 # and clock-switch runs, the bench at the 133 MHz grade's period, release
-# 2.1's and the deep-buffer derivative's patched RTL with the bench, its
-# coverage and mutants, the flow through placement with its constraint checks,
+# 2.1's, release 2.3's and the deep-buffer derivative's patched RTL with the
+# bench, its coverage and mutants, release 2.3's clock-switch runs and the
+# spare-reach check's bad input, the flow through placement with its constraint checks,
 # the equivalence check of the placed netlist, the early sign-off, the
 # floorplan rules and the peak-load checks' bad inputs. Each step appends its result, and the last line counts them.
 
 CI_RESULTS := $(BUILD)/ci-results.txt
-CI_STEPS   := ci-model ci-bench ci-eco1 ci-g133 ci-lp ci-deep ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-violations-bad ci-peak-load-bad
+CI_STEPS   := ci-model ci-bench ci-eco1 ci-g133 ci-lp ci-b ci-deep ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-violations-bad ci-peak-load-bad
 
 .PHONY: ci ci-reset $(CI_STEPS)
 
