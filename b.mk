@@ -68,3 +68,20 @@ b-%: b-src
 ci-b: b-src
 	signoff run signoff/vergennes_133_b.toml --only design,bench,coverage,mutants --out $(B_BUILD)/signoff-ci -j $(THREADS)
 	$(MAKE) --no-print-directory b-bist-hook-rtl b-spare-reach-bad
+
+# Pin compatibility with release 2.2: the bond-pad table of release 2.3's
+# final DEF must equal release 2.2's, and the derivative's, on its larger
+# die, must not.
+PAD_MAP = python3 scripts/pad_map.py
+.PHONY: b-pad-map b-pad-map-bad
+b-pad-map:
+	@mkdir -p $(B_BUILD)/pad_map
+	$(PAD_MAP) $(ECO2_FINAL)/final.def --lef $(LEF_FILES) > $(B_BUILD)/pad_map/release_2_2.rst
+	$(PAD_MAP) $(B_BUILD)/final/final.def --lef $(LEF_FILES) > $(B_BUILD)/pad_map/release_2_3.rst
+	diff $(B_BUILD)/pad_map/release_2_2.rst $(B_BUILD)/pad_map/release_2_3.rst
+	@echo "pad map: release 2.3's $$(grep -cE '^(north|east|south|west) ' $(B_BUILD)/pad_map/release_2_3.rst) pads equal release 2.2's"
+
+b-pad-map-bad:
+	@mkdir -p $(B_BUILD)/pad_map
+	$(PAD_MAP) $(DEEP_BUILD)/final/final.def --lef $(LEF_FILES) > $(B_BUILD)/pad_map/release_3_0.rst
+	! diff -q $(B_BUILD)/pad_map/release_3_0.rst $(B_BUILD)/pad_map/release_2_3.rst
