@@ -1,0 +1,75 @@
+Release 2.3: the 133 MHz grade on all layers, with a revision field, spare cells and the port clock fixed
+=======================================================================================================
+
+Release 2.3 is release 2.1's function laid out again from synthesis on release 2.1's
+floorplan and flow, pin-compatible with release 2.2. It adds a metal-programmable ``REVISION``
+register, 36 islands of spare cells and an OR of its own for each port-side SRAM clock. The
+plan, the ECO model and the spare-cell derivation are in the specification, section "Release
+2.3", and the patches in ``b/series``. The layout is ``make b-TARGET`` in ``build/g133b``.
+Figures below name their runs (``runs.csv``).
+
+Own targets
+-----------
+
+Set in the plan (commit ``55b2dda``) and in ``b.mk`` (``B_OWN_TARGETS``) before the first
+layout, b-1, and not changed after:
+
+* ``port_clk`` skew at most 0.5 ns over every sink on the extracted wires, insertion at most
+  3.5 ns (``make b-clock-report``), so that a later metal-only change keeps room under the
+  specification's 0.6 ns;
+* every SRAM read at least 0.2 ns of setup at the slow corner (``SRAM_READ_MIN``);
+* supply current at the peak load at most 0.75 of half the LEF limit;
+* a hold margin of 0.05 ns left by the hold trim (``HOLD_TRIM_MARGIN``) for later metal-only
+  changes: release 2.1 trimmed to 0.03 ns and read 0.026 ns at sign-off, which left ECO 2
+  nothing, and ECO 2's detours moved neighbouring ends by up to 0.02 ns;
+* every register within 420 um of an island holding each spare type (``make b-spare-reach``).
+
+ECO model and spare cells
+-------------------------
+
+``make spare-model`` (``scripts/spare_model.py``) counts, for each functional change the chip
+has had, the cells that a metal-only fix would have taken from spares: ECO 1's switch-back
+acknowledge (5 NOR2, 2 NAND2, 1 INV, 1 MUX2 at the BIST controller), release 2.1's reader
+change (9 MUX2, 1 NAND2, 1 INV in each of the four ingress readers) and release 2.2's four hold
+detours (one buffer each). The counts are by hand from the patches and ECO 1's script, not from
+synthesis. It then tries pitches from 200 to 800 um and keeps the one with the least reach in
+about 6,000 um2: 340 um, a 6 by 6 grid of islands, each with 1 NAND2, 2 NOR2, 1 INV, 3 MUX2,
+1 BUF and 1 flop with reset, and 3 tie-low cells (``b/spares.mk``).
+
+``flow/spares.tcl`` places the islands after scan stitching and before the clock trees, each
+cell in the free row span nearest its grid point, found from the rows and the placed cells.
+
+Port clock: cause and fix
+-------------------------
+
+On releases 2.0 to 2.2 each port-side SRAM's clock pins lead their 32 read-back registers on
+the clock switch's branch, because the BIST read at 7.5 ns needs the lead. In normal operation
+the same pins were the earliest ``port_clk`` sinks (2.503 to 2.547 ns on release 2.1, the
+rest from 2.710 ns), which set the skew over every sink (run record "Release 2.2").
+
+Release 2.3 drives those pins from ``u_macro_clock_or``, a second OR of the switch's two gated
+clocks, and ``flow/macro_switches.tcl`` puts delay buffers on its port input until the pins sit
+level with their earliest read-back register on ``port_clk``. The core input stays direct, so
+in BIST the pins lead their registers by the register branch's own depth. b-1's clock step:
+
+.. code-block:: text
+
+   macro switch                     registers    before     after   port     depth   core bist lead
+   u_core.g_port\[0\].u_egress_clk_mux     3.269     2.227     3.267      8     1.041      0     1.041
+   u_core.g_port\[0\].u_ingress_clk_mux     3.168     2.254     3.166      7     0.914      0     0.914
+   u_core.g_port\[2\].u_ingress_clk_mux     3.142     2.263     3.167      7     0.879      0     0.879
+   u_core.g_port\[3\].u_ingress_clk_mux     3.145     2.265     3.159      7     0.880      0     0.880
+
+The register branch's depth is 0.88 to 1.05 ns, more than the plan's 0.5 ns, because the switch
+groups get the levelling delays of their tiles below the OR. No core-branch buffer was needed.
+On b-1's extracted wires (``make b-clock-report``) the eight SRAM pins arrive at 2.960 to
+3.118 ns, inside the read-back registers' 2.994 to 3.166 ns, and the earliest sink is now a
+register of port 2's tile:
+
+.. code-block:: text
+
+   clock       sinks source_ns    min_ns insert_ns   skew_ns  result
+   port_clk     5575     0.000     2.715     3.166     0.451  within 3.5 and 0.5
+
+The BIST reads of the port-side pins keep 0.650 to 0.886 ns at the slow corner, and the
+core-side reads 0.360 to 0.393 ns (``make b-sram-budget``).
