@@ -9,7 +9,9 @@ SPARE_BUDGET    ?= 6000
 SPARE_REACH_DEF ?= $(FINAL_DIR)/final.def
 SPARE_REACH = python3 scripts/spare_reach.py --types "$(SPARE_MIX)" --lef $(CELL_LEF)
 
-.PHONY: spare-model spare-reach spare-reach-case spare-reach-bad
+SPARE_SUPPLY = python3 scripts/spare_supply.py --lef $(CELL_LEF)
+
+.PHONY: spare-model spare-reach spare-reach-case spare-reach-bad spare-supply spare-supply-bad
 
 spare-model:
 	python3 scripts/spare_model.py --cell-lef $(CELL_LEF) --sram-lef $(KIT_SRAM)/lef/$(SRAM).lef \
@@ -31,3 +33,16 @@ spare-reach-bad:
 	cat $(BUILD)/spares/reach_bad.txt
 	grep -q "^FAIL: sg13g2_mux2_1: 1000.9 um from u_core.g_port_3_.u_rx.frame_q exceeds $(SPARE_REACH_MAX).0 um" \
 	    $(BUILD)/spares/reach_bad.txt
+
+# Each past change against the spares within 500 um of its sites, a spare
+# counted once for the whole change. The bad case asks twice the demand on the
+# same DEF, which the readers' islands cannot meet.
+spare-supply:
+	$(SPARE_SUPPLY) $(SPARE_REACH_DEF)
+
+spare-supply-bad:
+	@mkdir -p $(BUILD)/spares
+	! $(SPARE_SUPPLY) --scale 2 $(SPARE_REACH_DEF) > $(BUILD)/spares/supply_bad.txt
+	cat $(BUILD)/spares/supply_bad.txt
+	grep -q "^FAIL: Release 2.1, reader holds its address .*: sg13g2_mux2_1 short by [0-9]* of 72" \
+	    $(BUILD)/spares/supply_bad.txt

@@ -6,16 +6,19 @@ import math
 import re
 import sys
 
-# Cells that a metal-only fix would have needed for each past change, in the
-# spare types below, counted by hand from the patches and ECO 1's script. A
-# reader or writer is taken at the middle of its tile channel, and a site that
-# no record places ("elsewhere") adds nothing to the mix.
+# Cells that a metal-only fix would have needed at each site of each past
+# change, in the spare types below, counted by hand from the patches and ECO
+# 1's script. For the mix a reader or writer is taken at the middle of its
+# tile channel, and a site that no record places ("elsewhere") adds nothing.
+# On a placed design each site is the group of instances whose names start
+# with the matching entry of "instances" (scripts/spare_supply.py).
 CHANGES = [
     {
         "name": "ECO 1, switch-back acknowledge (eco/switch_back_ack.patch)",
         "note": "OR of eight acknowledges and a select mux; each NOR4 as two NOR2, a NAND2 "
                 "and an INV, the final NAND2 of the two NOR4 as NOR2 and INV",
         "sites": ["centre"],
+        "instances": ["u_core.u_mbist."],
         "cells": {"nor2": 5, "nand2": 2, "inv": 1, "mux2": 1},
     },
     {
@@ -23,12 +26,17 @@ CHANGES = [
         "note": "9 address bits muxed onto the last read's address, and the SELECT load "
                 "enable qualified by candidate_valid, in each of the four readers",
         "sites": ["channel0", "channel1", "channel2", "channel3"],
+        "instances": [f"u_core.g_port[{port}].u_ingress_reader." for port in range(4)],
         "cells": {"mux2": 9, "nand2": 1, "inv": 1},
     },
     {
         "name": "Release 2.2, hold detours on four register outputs (ECO 2)",
         "note": "no cell was used; each detour could have been one buffer",
         "sites": ["channel2", "channel2", "elsewhere", "elsewhere"],
+        "instances": ["u_core.g_port[2].u_ingress_writer.mem_addr[1]$",
+                      "u_core.g_port[2].u_ingress_writer.mem_addr[0]$",
+                      "u_core.g_port[2].u_credit.acknowledge$",
+                      "u_core.g_port[2].u_egress_writer.commit_gray_q[0]$"],
         "cells": {"buf": 1},
     },
 ]

@@ -6,7 +6,7 @@ import re
 import sys
 
 REGISTER = r"sg13g2_(s?dfr\w*|sdfbbp\w*|dl[hl]\w*)"
-SPARE = re.compile(r"spare_([A-Za-z0-9]+)_([a-z0-9]+)_([0-9]+)$")
+SPARE = re.compile(r"spare_([A-Za-z0-9]+)_([a-z0-9]+(?:_[0-9]+)?)_([0-9]+)$")
 
 
 def lef_sizes(paths):
@@ -90,7 +90,7 @@ def main():
                 failures.append(f"spare {name}: master {master} is in no LEF")
                 continue
             kind = match.group(2)
-            if kind != "tie" and master != f"sg13g2_{kind}_1":
+            if kind != "tie" and master not in (f"sg13g2_{kind}", f"sg13g2_{kind}_1"):
                 failures.append(f"spare {name} is a {master}, not a {kind}")
             island = islands.setdefault(match.group(1), {"points": [], "masters": set()})
             island["points"].append(centre(master, location))
