@@ -46,3 +46,23 @@ spare-supply-bad:
 	cat $(BUILD)/spares/supply_bad.txt
 	grep -q "^FAIL: Release 2.1, reader holds its address .*: sg13g2_mux2_1 short by [0-9]* of 72" \
 	    $(BUILD)/spares/supply_bad.txt
+
+# Revision bits on Metal2 and Via1 alone, with each unused tie pin free of
+# other nets' Metal2. The bad case moves bit 0 to Metal3 and lays bit 1's
+# wire over bit 0's unused pin, on a copy of the same DEF.
+REVISION_DEF    ?= $(FINAL_DIR)/final.def
+REVISION_LAYERS  = python3 scripts/revision_layers.py --lef $(TECH_LEF) --lef $(CELL_LEF) --bits $(REVISION_BITS)
+
+.PHONY: revision-layers revision-layers-bad
+revision-layers:
+	$(REVISION_LAYERS) $(REVISION_DEF)
+
+revision-layers-bad:
+	@mkdir -p $(BUILD)/spares
+	python3 tests/cases/revision_layers_bad.py $(REVISION_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    --out $(BUILD)/spares/revision_bad.def
+	! $(REVISION_LAYERS) $(BUILD)/spares/revision_bad.def > $(BUILD)/spares/revision_bad.txt
+	cat $(BUILD)/spares/revision_bad.txt
+	grep -q "^FAIL: u_core.u_front.u_revision.g_bit\[0\]: wire on Metal3" $(BUILD)/spares/revision_bad.txt
+	grep -q "^FAIL: u_core.u_front.u_revision.g_bit\[0\]: Metal2 of .* over u_core.u_front.u_revision.g_bit\[0\]" \
+	    $(BUILD)/spares/revision_bad.txt
