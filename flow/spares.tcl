@@ -114,6 +114,7 @@ proc input_pins {inst} {
 # reads the bit, so that a later metal-only change moves the bit to the other
 # tie cell with a short wire.
 set revision_bits 0
+set metal2 [[$db getTech] findLayer Metal2]
 foreach inst [$block getInsts] {
     if {![string match $::env(REVISION_TIES) [$inst getName]] || ![string match *u_high [$inst getName]]} {
         continue
@@ -126,12 +127,17 @@ foreach inst [$block getInsts] {
     }
     set bit_net ""
     set reader ""
+    set spare_tie ""
     foreach cell [list $high $low] {
         foreach iterm [$cell getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            if {![$iterm isOutputSignal]} {
                 continue
             }
-            foreach load [loads_of [$iterm getNet]] {
+            set loads [expr {[$iterm getNet] eq "NULL" ? {} : [loads_of [$iterm getNet]]}]
+            if {$loads eq ""} {
+                set spare_tie $iterm
+            }
+            foreach load $loads {
                 if {$reader ne ""} {
                     error "spares: the revision bit of $prefix has more than one load"
                 }
@@ -177,6 +183,14 @@ foreach inst [$block getInsts] {
         $cell setDoNotTouch 1
     }
     $bit_net setDoNotTouch 1
+
+    # A Metal2 blockage over the unused tie pin keeps other nets off it, so
+    # that a flip lands its Via1 there without moving a neighbour's wire.
+    if {$spare_tie eq ""} {
+        error "spares: $prefix has no unused tie output"
+    }
+    set pin [$spare_tie getBBox]
+    odb::dbObstruction_create $block $metal2 [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]
     incr revision_bits
 }
 puts "spares: $revision_bits revision bits, each with both tie cells beside its reader"
