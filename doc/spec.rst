@@ -1241,17 +1241,24 @@ Revision register
 ~~~~~~~~~~~~~~~~~
 
 ``REVISION`` at word address 0x0006 is read-only. The register front end serves it as it
-serves ``ID``, so it answers while ``CORE_IN_RESET`` is set. Bits 15:8 hold the all-layer
-revision and bits 7:0 the metal revision, so release 2.3 reads 0x00000203. Bits 31:16 read 0,
-and ``ID`` stays 0x56530001. Releases 1.0 to 2.2 and 3.0 have no ``REVISION``, and the
-interface specification gives what they return at that address.
+serves ``ID``, so it answers while ``CORE_IN_RESET`` is set. Bits 15:8 hold the release's major
+number and bits 7:0 its minor number, so release 2.3 reads 0x00000203 and a metal-only release
+2.4 reads 0x00000204. An all-layer release sets both fields from its own number in the same way.
+Bits 31:16 read 0, and ``ID`` stays 0x56530001. Releases 1.0 to 2.2 and 3.0 have no
+``REVISION``, and the interface specification gives what they return at that address: 0 in
+operation and 0xFFFFFFFF while ``CORE_IN_RESET`` is set. Software therefore takes a read of 0, or
+any read with bits 31:16 not 0, to mean that the part has no ``REVISION`` register.
 
 Bits 15:0 come from a wrapper module, ``revision_ties``, which holds one ``sg13g2_tiehi`` and
 one ``sg13g2_tielo`` for every bit, with the bit wired to one of the two. In the layout the two
 tie cells of a bit are placed side by side next to the cell that reads the bit, and the bit's
 net is routed on Metal2 only, with Via1 onto the pins. A later metal-only release flips a bit by
 moving its Via1 and its Metal2 wire to the other tie cell, so it changes two masks. Release
-2.4, for example, would read 0x00000204 and move bits 2, 1 and 0. The wrapper's cells are
+2.4, for example, would move bits 2, 1 and 0. The layout puts a Metal2 routing blockage over the
+unused tie cell's output pin, because a neighbour's wire there would also have to move, on
+other masks. ``make b-revision-layers`` checks the final DEF: every bit net must use Metal2 wire
+and Via1 alone, and no other net's Metal2 may overlap the unused pin. In run b-1, which had no
+blockage yet, net ``net5853`` crossed bit 3's unused ``sg13g2_tiehi`` pin. The wrapper's cells are
 dont_touch from synthesis on, because synthesis and repair would otherwise fold the constants
 into the read mux and leave nothing to rewire. The 32 tie cells take 232 um2.
 
@@ -1262,20 +1269,35 @@ A metal-only fix can only rewire cells that are already on the die, so release 2
 islands of spare cells on a grid over the core. A layout script places them before clock tree
 synthesis. Each island holds the same mix of gate types and a few ``sg13g2_tielo`` cells that
 hold every spare input low. Spares are dont_touch, so repair, resizing and removal leave them.
-Instances are named ``spare_<island>_<type>_<n>`` and ``spare_<island>_tie_<n>``. The island
-is named by its grid row and column, and the type is the kit cell's name without its prefix and
-drive strength, so ``spare_r2c3_mux2_1`` is the second ``sg13g2_mux2_1`` of the island in row 2,
-column 3.
+Instances are named ``spare_<island>_<cell>_<n>`` and ``spare_<island>_tie_<n>``. The island
+is named by its grid row and column, and the cell is the kit cell's name without the
+``sg13g2_`` prefix, drive strength included. For example, ``spare_r2c3_mux2_1_0`` is the first
+``sg13g2_mux2_1`` of the island in row 2, column 3.
 
 The spare flops hang on ``core_clk`` from before the tree is built, with their reset and data
 tied low, so they are held in reset with Q at 0. They are clocked and timed like every other
 register: a flop with its clock tied off is an unclocked register, which the timing checks
-reject, and a flop joined to a tree later would unbalance the leaf it lands on. The tree
-builder stops at a dont_touch register, so the flops join their tree free and are held from the
-end of clock tree synthesis on. Most logic is on ``core_clk``, so an ECO that needs a
-``port_clk`` or ``spi_sclk`` register moves the flop's clock pin to the nearest leaf net of that
-clock with fewer than eight loads, and times hold there. Either way it ties the reset to the
-nearest net of the reset tree. The chains are stitched by placement before the spares exist, so
+reject, and a flop joined to a tree later would unbalance the leaf it lands on. Clock tree
+synthesis balances the spare flops as sinks of ``core_clk`` like any other register, so each one
+ends on a ``core_clk`` leaf net (in run b-1, for example, ``clknet_leaf_9_core_clk_h_north_east_3_out``)
+and is held there from the end of clock tree synthesis on. Most logic is on ``core_clk``, so an
+ECO that needs a ``port_clk`` or ``spi_sclk`` register moves the flop's clock pin to a leaf net
+of that clock with fewer than eight loads, and times hold there.
+
+A spare flop on ``port_clk`` adds a load and up to a few hundred um of wire to its leaf late in
+the flow. The own skew target of 0.5 ns keeps 0.1 ns of the specification's 0.6 ns for such a
+change and for an SRAM-pin detour. Run b-1 measured 0.451 ns, so only 0.049 ns is left under
+the own target. The ECO therefore takes the leaf whose sinks arrive nearest the middle of the
+skew window, and its sign-off times ``port_clk`` skew and insertion again on the ECO's database
+against the specification's 0.6 ns and 3.5 ns.
+
+The flop's reset is tied to the reset of its own clock domain, chosen by function and never by
+distance. That is the output of the domain's ``reset_sync`` (``u_core_rst_sync``,
+``u_port_rst_sync`` or ``u_spi_rst_sync``) for a register that ``rst_n`` clears, or the domain's
+fabric reset (``fabric_core_rst_q`` or ``fabric_port_rst_q``) for a register of the fabric. A
+reset from another domain would be released on the wrong clock and could fail recovery or go
+metastable. The ECO's record names the reset net, and its sign-off times recovery and removal
+on it. The chains are stitched by placement before the spares exist, so
 the spare flops stay out of scan, and the logic that an ECO adds through them is not
 scan-tested. The ECO's record must say so.
 
@@ -1311,9 +1333,19 @@ no function. Release 3.0's patches all widen a structure for the 1024-word buffe
 them is a fix. ECO 2's clock detours are clock wire only. No change needed a register.
 
 A fix takes its cells from every island within 500 um (Manhattan) of its site, which keeps the
-wire that it adds to each connection under about 1 mm. Each type's count in an island is the
-least that meets the largest demand at any site from those islands, and at least one. With four
-islands near each site, the readers' change sets MUX2 at three and ECO 1 sets NOR2 at two. We
+wire that it adds to each connection under about 1 mm. The rule that the release must meet is
+this: for every past change, the spares within 500 um of its sites together hold the change's
+demand at each site, and a spare is counted once for the whole change. Release 2.1's change,
+for example, needs 36 MUX2 at once, nine near each of the four readers, and a spare between
+readers 2 and 3 serves only one of them. The model sizes the mix on its own grid, with each
+reader at the middle of its tile channel. There each channel has four islands within 500 um,
+so the readers' change sets MUX2 at three and ECO 1 sets NOR2 at two.
+
+The placed islands do not sit where the model puts them, so ``make b-spare-supply`` checks the
+rule on the final DEF. A site is the centre of the registers found by instance name (for
+example ``u_core.g_port[1].u_ingress_reader.`` or ``u_core.u_mbist.``), and the spares are
+handed out nearest first over all sites of a change. In run b-1 every change was met. Port 1's
+reader drew on four islands, with its farthest MUX2 at 498 um, which is the tightest case. We
 keep one spare flop in every island although no past change needed one, because a fix that
 needs state cannot be built from gates. AOI and OAI cells are left out, because NAND2, NOR2 and
 INV build every function the history asked for.
@@ -1358,7 +1390,8 @@ The result is written to ``b/spares.mk``, which the layout reads:
      - ``sg13g2_nand2_1:1 sg13g2_nor2_1:2 sg13g2_inv_1:1 sg13g2_mux2_1:3 sg13g2_buf_1:1
        sg13g2_dfrbpq_1:1``
    * - ``SPARE_TIE``, each island
-     - ``sg13g2_tielo:3`` for 20 spare inputs at a fan-out of 8
+     - ``sg13g2_tielo:3`` for 19 tied inputs at a fan-out of 8 (the flop's clock pin, the
+       20th input, is on ``core_clk``)
    * - island
      - 12 cells, 159.7 um2
    * - ``SPARE_PITCH``, ``SPARE_ISLANDS``
@@ -1369,9 +1402,10 @@ The result is written to ``b/spares.mk``, which the layout reads:
      - 420 um
 
 The reach is the Manhattan distance from any register (every flop and latch but the spares) to
-the nearest island that holds a given type. The grid's own worst is 371 um, and the target adds
-40 um for the island's own row and its legalization. ``make b-spare-reach`` measures it on the
-release's final DEF for every type of the mix and fails above the target.
+the nearest island that holds a given type. The grid's own worst is 371 um. The target adds
+40 um for the island's own row and its legalization, and the 411 um is rounded up to the next
+10 um, giving 420 um. ``make b-spare-reach`` measures it on the release's final DEF for every
+type of the mix and fails above the target. Run b-1 measured 357.6 um.
 
 Port clock
 ~~~~~~~~~~
@@ -1388,20 +1422,54 @@ only the two SRAM clock pins of that port. The read-back registers stay on ``u_c
 layout puts delay buffers on the port branch into ``u_macro_clock_or`` until the SRAM pin sits
 level with its read-back registers on ``port_clk``, and it leaves the core branch direct. In
 BIST the pin then leads its registers by the delay of the register branch's own buffers, which
-is what the port-branch chain was built to match. If that is less than the lead that the BIST
-read needs, a few delay buffers on the core branch into ``u_clock_or`` add the rest. Their delay
-also comes off the read-back registers' paths into the collar, which have slack. The mode thus
-selects the lead, behind the clock-switch wrapper. A later metal-only release can move an SRAM
+is what the port-branch chain was built to match.
+
+The BIST lead has a floor and a ceiling. The read needs 7.5 - 0.25 - 6.98 - 0.33 = -0.06 ns
+without a lead, so the floor is about 0.26 ns with the 0.2 ns own target, before OCV. The
+ceiling comes from the collar's inputs into the port-side SRAM (address, data and write enable),
+which lose setup as the lead grows. If the lead falls below the floor, a few delay buffers on
+the core branch into ``u_clock_or`` add the rest. If it exceeds the ceiling, delay goes on the
+core branch into ``u_macro_clock_or`` instead. The macro-switch table of the clock tree log
+gives each lead, and sign-off timing in ``bist`` covers both bounds at both corners. Run b-1
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity, run b-1
+     - measured
+     - bound
+   * - BIST lead (register-branch depth), eight switches
+     - 0.879 to 1.045 ns, with 7 or 8 port-branch delay buffers
+     - at least about 0.26 ns
+   * - BIST read setup, slow corner, port-side pins
+     - 0.650 to 0.886 ns
+     - 0.2 ns
+   * - BIST read setup, slow corner, core-side pins
+     - 0.360 to 0.393 ns
+     - 0.2 ns
+   * - collar input setup into the port-side SRAM pins in ``bist``, slow corner
+     - 5.19 to 5.58 ns
+     - 0.2 ns
+
+The mode thus selects the lead, behind the clock-switch wrapper. The timing modes set a case on
+``u_macro_clock_or`` to match. In ``func`` and ``shift`` its core input (pin B) is held, so only
+``port_clk`` reaches the port-side SRAM pins. In ``bist`` its port input (pin A) is held, so only
+``core_clk`` reaches them. A later metal-only release can move an SRAM
 pin in normal operation with a detour on its port-branch chain alone, which leaves the read-back
 registers and the BIST lead where they are.
 
-Both ORs stay glitch-free. An input's delay is under a nanosecond, far shorter than the
-handshake's gap between one gate closing and the other opening, which is two core cycles and one
-port cycle (35 ns).
+Both ORs stay glitch-free. The longest branch into either OR is a port-branch chain as deep as
+the register branch, 1.045 ns in run b-1. That is far shorter than the handshake's gap between
+one gate closing and the other opening, which is two core cycles and one port cycle (35 ns).
 
-With the pin level in normal operation, the ingress SRAM's write inputs from the ingress writer
-lose the 0.4 to 0.5 ns of capture lead that eased their hold, and hold repair adds buffers
-there. The eight OR cells (``sg13g2_or2_1``) take 73 um2.
+With the pin level in normal operation, every port-side SRAM input loses the 0.4 to 0.5 ns of
+capture lead that eased its hold. In ``func`` these are the ingress SRAM's port A inputs from the
+ingress writer and the egress SRAM's port B inputs (read address and enable) from ``link_tx``. In
+``shift`` the switches hold ``port_clk`` on both pins, and the scan registers that drive every
+port-side SRAM input toggle. Hold repair adds buffers on these pins. Their count is taken from
+the hold-buffer census of the record run rather than estimated here. The eight OR cells
+(``sg13g2_or2_1``) take 73 um2.
 
 Own targets and area
 ~~~~~~~~~~~~~~~~~~~~
@@ -1427,19 +1495,32 @@ limits come first.
    * - supply current at the peak load
      - 0.75 of half the LEF limit
      - half the LEF limit
-   * - hold slack that the hold trim leaves at every end
-     - 0.05 ns
+   * - hold slack at every end, both corners, every mode
+     - 0.05 ns by the trim's own timing; at sign-off on extracted wires, the figure that the
+       record run shows
      - closed
    * - spare reach
      - 420 um
      - none
 
-The hold margin is for the next metal-only release. Release 2.1 trimmed to 0.03 ns and read
-0.026 ns at sign-off, which left a metal-only change nothing, and release 2.2's detours moved
-neighbouring ends by up to 0.01 to 0.02 ns. The trim therefore removes a hold buffer only where
-every end it serves keeps 0.05 ns at every corner by the trim's own timing.
+Each own target has a reason. The skew target keeps 0.1 ns of the specification's cap for a
+metal-only change (a spare flop on a ``port_clk`` leaf or an SRAM-pin detour). The 0.2 ns on
+every SRAM read leaves room for a later clock detour near the SRAM taps, which takes lead from
+the reads as release 2.2's trials showed. The supply target keeps a quarter of the half-limit in
+hand, because supply electromigration at 125 C over twenty years is the part's main risk.
 
-The cell area bound is 893,000 um2, and release 2.1 used 877,847 um2:
+The hold margin is also for the next metal-only release. Release 2.1 trimmed to 0.03 ns and
+read 0.026 ns at sign-off, which left a metal-only change nothing. Release 2.2's detours moved
+neighbouring ends by 0.01 to 0.02 ns each, and a spare-cell fix adds up to about 1 mm of wire to
+each connection, which moves its neighbours more. The trim therefore removes a hold buffer only
+where every end it serves keeps 0.05 ns at every corner by the trim's own timing. Hold repair
+itself aims at 0.1 ns, above the trim's margin, and no end is exempt. The sign-off hold figure is stated as what the record run shows, because release 2.1
+lost 0.004 ns between the trim and sign-off. Run b-1 read 0.051 ns at worst.
+
+The cell area bound is 893,000 um2. That is release 2.1's bound of 880,000 um2 plus about 1.5%
+(13,000 um2) for the spare cells, the revision cells and the clock ORs. Release 2.1 used
+877,847 um2 after area recovery, and release 2.3 is laid out again from synthesis, so the
+estimate below is checked against the measured area:
 
 .. list-table::
    :header-rows: 1
@@ -1459,9 +1540,19 @@ The cell area bound is 893,000 um2, and release 2.1 used 877,847 um2:
    * - spare islands
      - 432
      - 5,748 um2
-   * - left for the port-branch delay chains and the added hold buffers
+   * - estimate before the delay chains and the added hold buffers
+     -
+     - 883,900 um2
+   * - left for the delay chains (60 buffers in run b-1) and the hold buffers of the levelled SRAM
+       pins and the 0.05 ns trim
      -
      - 9,100 um2
+   * - measured, run b-1 (everything above included)
+     -
+     - 882,970 um2, 10,030 um2 under the bound
+
+The measured area is 930 um2 below the estimate, so re-synthesis saved more than the delay
+chains and the hold buffers added.
 
 Known limitations
 -----------------
