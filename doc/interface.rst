@@ -345,7 +345,7 @@ Bits not listed read as 0.
    * - 0x0006
      - ``REVISION``
      - read, release 2.3 on
-     - bits 15:8 all-layer revision, bits 7:0 metal revision
+     - bits 15:8 major release number, bits 7:0 minor release number
    * - 0x0010 + 4n
      - ``NODE_BUSY`` n
      - read; write clears
@@ -384,6 +384,11 @@ there it reads as an unlisted address:
    * - 2.3
      - 0x00000203
      - 0x00000203
+
+Software takes a read of 0x00000000, or any read with bits 31:16 not 0, to mean that the part has
+no ``REVISION`` register. A part from release 2.3 on reads bits 31:16 as 0 and never reads 0,
+because its major number is at least 2. Bits 15:8 are the release's major number and bits 7:0
+its minor number, for all-layer and metal-only releases alike.
 
 ``FAIL`` bit 8 + j belongs to memory j: j = 0 to 3 are the ingress buffers of ports 0 to 3, and
 j = 4 to 7 the egress buffers of ports 0 to 3.

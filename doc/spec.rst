@@ -1245,9 +1245,8 @@ serves ``ID``, so it answers while ``CORE_IN_RESET`` is set. Bits 15:8 hold the 
 number and bits 7:0 its minor number, so release 2.3 reads 0x00000203 and a metal-only release
 2.4 reads 0x00000204. An all-layer release sets both fields from its own number in the same way.
 Bits 31:16 read 0, and ``ID`` stays 0x56530001. Releases 1.0 to 2.2 and 3.0 have no
-``REVISION``, and the interface specification gives what they return at that address: 0 in
-operation and 0xFFFFFFFF while ``CORE_IN_RESET`` is set. Software therefore takes a read of 0, or
-any read with bits 31:16 not 0, to mean that the part has no ``REVISION`` register.
+``REVISION``. The interface specification gives what they return at that address and the rule
+by which software tells them apart.
 
 Bits 15:0 come from a wrapper module, ``revision_ties``, which holds one ``sg13g2_tiehi`` and
 one ``sg13g2_tielo`` for every bit, with the bit wired to one of the two. In the layout the two
