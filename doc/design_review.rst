@@ -538,3 +538,130 @@ a fresh clone.
        release 2.1's passes, which changes it only near the new wires.
      - sign-off ``frozen`` (base layers, logic, Via4 to TopMetal2); ``make eco2-layer-masks``
        (every layer but Via1 to Metal4 held, and its bad case)
+
+Release 2.3
+-----------
+
+The plan of release 2.3 (a metal-programmable revision register, spare-cell islands, and a clock
+OR of its own for each port-side SRAM) was read, with the specification, by one reviewer who had
+no part in it. P1 to P15 are the findings, with what the plan, the layout scripts and the checks
+did about each. Run b-1 is the release's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The island count rests on four islands near each site, which the model checks only at
+       its own grid points. The layout places islands differently, and the reach check measures
+       only the nearest island, so a reader could find too few MUX2 within 500 um.
+     - major
+     - The specification states the supply rule on the placed design, and a check measures it
+       on the final DEF from each change's registers found by name. Run b-1 met every change,
+       with port 1's reader taking its farthest MUX2 at 498 um, so the mix and pitch stay.
+     - ``make b-spare-supply``; ``make b-spare-supply-bad`` (twice the demand must fail)
+   * - P2
+     - Release 2.1's change touched all four readers at once, and islands between readers 2 and
+       3 are near both. Sizing each site alone counts those spares twice.
+     - medium
+     - One change draws on the union of its sites' islands, each spare counted once and handed
+       out nearest first.
+     - ``make b-spare-supply``
+   * - P3
+     - The plan expected a BIST lead of about 0.4 to 0.5 ns with no upper bound. Run b-1's
+       leads are 0.879 to 1.045 ns, which takes setup from the collar's inputs into the SRAM,
+       and the glitch argument's "under a nanosecond" does not hold.
+     - medium
+     - The specification gives the lead's floor (about 0.26 ns), its ceiling from the collar's
+       input setup, what to add on which branch past either, and run b-1's figures. The glitch
+       bound is now the longest branch (1.045 ns) against 35 ns.
+     - sign-off ``slack`` in ``bist`` at both corners; ``make b-sram-budget``; the clock tree
+       log's macro-switch table
+   * - P4
+     - Not only the ingress SRAM's write inputs lose their capture lead. The egress SRAM's port
+       B inputs from ``link_tx`` do too, and so does every port-side SRAM input in ``shift``.
+     - medium
+     - The specification names all of them. The hold buffers that they need are counted in the
+       record run's census, because only a routed layout gives that count.
+     - sign-off ``slack`` (hold) in ``func`` and ``shift`` at the fast corner; the record run
+   * - P5
+     - 9,100 um2 is left for the delay chains and the hold buffers with no estimate, the start
+       point is an area-recovered figure, and the bound's derivation is not given.
+     - medium
+     - The specification derives the bound (880,000 um2 plus about 1.5%, 13,000 um2) and gives
+       run b-1's measured 882,970 um2 with every item in it, 10,030 um2 under the bound.
+     - sign-off ``cell_area_um2``; the record run
+   * - P6
+     - A spare flop's reset tied to the nearest reset net can come from another clock domain and
+       fail recovery or go metastable at release.
+     - medium
+     - The reset is that of the flop's own clock domain, chosen by function, and the ECO's
+       sign-off times recovery and removal on it.
+     - the ECO's sign-off ``slack``; the ECO's record
+   * - P7
+     - A ``port_clk`` ECO flop adds a load and a long wire to a leaf, and run b-1's skew of
+       0.451 ns leaves only 0.049 ns under the own target.
+     - medium
+     - The 0.1 ns between the own target and the specification's cap is stated as the headroom
+       for such a change. The ECO picks the leaf nearest the middle of the skew window and times
+       skew and insertion again on its own database.
+     - the ECO's clock report against 0.6 ns and 3.5 ns
+   * - P8
+     - Nothing keeps other nets' Metal2 off a bit's unused tie pin, and nothing checks the bit
+       nets' layers after routing. In run b-1 ``net5853`` crossed bit 3's unused pin.
+     - medium
+     - The layout puts a Metal2 blockage over every unused tie pin, and a check reads the final
+       DEF. The new layout (the same flow with the blockage) passes it. A flip trial on a copy
+       of the routed database is not done yet.
+     - ``make b-revision-layers``; ``make b-revision-layers-bad`` (bit 0 on Metal3 and a
+       neighbour's wire over its pin must fail)
+   * - P9
+     - Earlier releases read 0xFFFFFFFF at 0x0006 while the core is in reset, which a driver
+       could decode as a revision, and "metal revision" means the minor number.
+     - minor
+     - The interface specification gives software one rule and defines the fields as the
+       release's major and minor numbers.
+     - the bench's read of 0x0006 in core reset
+   * - P10
+     - The hold target is stated only by the trim's own timing, so verification has no sign-off
+       figure.
+     - minor
+     - The target keeps 0.05 ns by the trim's timing, hold repair aims at 0.1 ns, no end is
+       exempt, and the sign-off figure is the one that the record run shows.
+     - sign-off ``slack`` (hold); the record run
+   * - P11
+     - Three own targets have no written reason, and the hold margin's reason covers only
+       detours.
+     - minor
+     - Each target now has a sentence of reason, and the hold margin also covers the long wires
+       of a spare-cell fix.
+     - none needed
+   * - P12
+     - "20 spare inputs" counts the flop's clock pin, and the reach target's rounding from 411 um
+       to 420 um is not stated.
+     - minor
+     - Both corrected. The three ties hold 19 inputs.
+     - none needed
+   * - P13
+     - The plan drops the drive strength from spare names, while the layout keeps it, so an ECO
+       written from the plan finds no spare.
+     - minor
+     - The plan follows the layout (``spare_r2c3_mux2_1_0``). The reach check failed to read
+       these names and was corrected.
+     - ``make b-spare-reach``; ``make b-spare-supply``
+   * - P14
+     - The plan can be read as leaving the spare flops on the clock root.
+     - minor
+     - The specification says that they are balanced sinks of ``core_clk`` and end on its leaf
+       nets.
+     - sign-off ``clocks``; the record run
+   * - P15
+     - The plan did not say how the modes treat ``u_macro_clock_or``.
+     - minor
+     - One paragraph gives the case in each mode, as the constraints already set it.
+     - sign-off ``slack`` and ``clocks`` in every mode
