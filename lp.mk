@@ -45,7 +45,7 @@ lp-src-copy:
 lp-%: lp-src
 	$(MAKE) --no-print-directory $* $(LP_VARS)
 
-# Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 2.2 rebuilt from this checkout, with their
+# Releases 1.0, 1.1, 2.0, 2.1, 3.0, 2.2 and 2.3 rebuilt from this checkout, with their
 # final DEFs compared against the released ones. A wrong hash must fail the
 # comparison.
 RELEASE_DEFS := runs/release_defs.sha256
@@ -57,6 +57,7 @@ releases:
 	$(MAKE) --no-print-directory lp-eco
 	$(MAKE) --no-print-directory deep-eco
 	$(MAKE) --no-print-directory eco2
+	$(MAKE) --no-print-directory b-eco
 	sha256sum --check --strict $(RELEASE_DEFS)
 
 releases-bad:
