@@ -95,7 +95,8 @@ eco2-gds: eco2
 layer-masks:
 	@mkdir -p $(dir $(MASKS_REPORT))
 	$(PYTHON_EXE) scripts/gds_layer_diff.py --before $(ECO2_BEFORE_GDS) --after $(FINAL_DIR)/$(TOP).gds \
-	    --map $(GDS_MAP) --allowed $(ECO2_MASKS_ALLOWED) --report $(MASKS_REPORT) | grep -v ' same$$'
+	    --map $(GDS_MAP) --allowed $(ECO2_MASKS_ALLOWED) --report $(MASKS_REPORT) > $(MASKS_REPORT).log
+	grep -v ' same$$' $(MASKS_REPORT).log
 
 layer-masks-bad:
 	! $(PYTHON_EXE) scripts/gds_layer_diff.py --before $(ECO2_BEFORE_GDS) --after $(FINAL_DIR)/$(TOP).gds \
