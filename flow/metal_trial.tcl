@@ -243,8 +243,12 @@ foreach spare_name $::env(TRIAL_SPARE) {
 }
 
 # Route
-# Every touched net loses its wire. The detailed router keeps the wires of
-# the others and draws the touched nets on their own layers.
+# Every touched net loses its wire, and the router draws them one layer range
+# at a time. Every other net is special meanwhile, so it stands as an
+# obstacle. Left free, a neighbour of the flipped bit was drawn again on
+# Metal3 to clear a Metal2 short. Held, the bit's own net took two Metal3
+# jumps despite its layer setting, so the detailed route also gets the range
+# as its bottom and top layers.
 foreach net $cleared {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -258,7 +262,27 @@ dict for {name layers} $rerouted {
     }
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/trial_drc.rpt -verbose 1
+
+proc route_range {range} {
+    set held {}
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        set own [expr {[dict exists $::rerouted $name] && [dict get $::rerouted $name] eq $range}]
+        if {![$net isSpecial] && !$own && ([$net getWire] ne "NULL" || [dict exists $::rerouted $name])} {
+            $net setSpecial
+            lappend held $net
+        }
+    }
+    lassign [split $range -] bottom top
+    detailed_route -output_drc $::out/trial_drc_$range.rpt -verbose 1 -bottom_routing_layer $bottom -top_routing_layer $top
+    foreach net $held {
+        $net clearSpecial
+    }
+    puts "metal trial: nets on $range routed, [llength $held] others held"
+}
+foreach range [lsort -unique [dict values $rerouted]] {
+    route_range $range
+}
 
 # each touched net on the layers it was given
 dict for {name layers} $rerouted {
