@@ -486,6 +486,7 @@ include deep.mk
 include eco2.mk
 include b.mk
 include spares.mk
+include trial.mk
 include power.mk
 
 # a layout script of one's own on a final layout, for inspection
