@@ -27,6 +27,12 @@ B_RTL     := $(addprefix $(B_SRC)/,$(B_EXTRA) $(RTL_FILES))
 #   to 0.02 ns, so a later metal-only change needs the margin.
 -include b/spares.mk
 B_REVISION := *u_revision.g_bit*
+# In scan shift test_mode holds every SRAM's enables low, and the kit's model
+# gates each of the macro's checks on them. The SDF carries those checks
+# without their conditions, so the timed shift simulation flags inputs that
+# change near the SRAM clock, which the level port-side pins now meet. The
+# sign-off times shift with the conditions.
+B_SIM_VARS := SCAN_DISABLED_MACROS=.u_sram
 B_OWN_TARGETS ?= PORT_CLOCK_INSERTION=3.5 PORT_CLOCK_SKEW=0.5 SRAM_READ_MIN=0.2 CURRENT_DENSITY_TARGET=0.75
 B_LAYOUT_VARS ?= SRAM_SWITCH_LEAD=0.5 MACRO_CLOCK_FINE="sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" \
     KEEP_INSTANCES="$(B_REVISION)" REVISION_TIES="$(B_REVISION)" REVISION_BITS=16 \
@@ -39,7 +45,7 @@ B_VARS = $(LP_VARS) BUILD=$(B_BUILD) SDC_DIR=constraints/grade_133_b RTL_FILES="
     SIGNOFF_OUT=$(B_BUILD)/signoff/vergennes_133_b ROUTED_PICTURE=runs/routed_133_b.png \
     PLACED_PICTURE=runs/placed_133_b.png \
     SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate sram-budget power-report spare-reach spare-supply revision-layers pad-map" \
-    $(B_OWN_TARGETS) $(B_LAYOUT_VARS)
+    $(B_OWN_TARGETS) $(B_LAYOUT_VARS) $(B_SIM_VARS)
 
 .PHONY: b-src b-src-copy ci-b
 

@@ -53,7 +53,7 @@ ci-floorplan-bad: check-floorplan-bad
 
 ci-violations-bad:
 	@mkdir -p $(SIM_DIR)
-	$(MAKE) --no-print-directory timed-violations-bad
+	$(MAKE) --no-print-directory timed-violations-bad timed-violations-bad-macros
 
 # Murphi models of the link, outside CI (Debian package rumur)
 .PHONY: model

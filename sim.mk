@@ -279,10 +279,10 @@ define timed_scan
 	    --full-netlist $(TIMED_FULL) --physical-cells "$(PHYSICAL_CELLS)") && \
 	SIM_SDF=$(1) SIM_SDF_INSTANCE=scan_shift_tb.dut SIM_SDF_DELAYS=$(call timed_delays,$(2)) SIM_SDF_DETACHED=$$detached \
 	    SIM_TIMEOUT=600 $(call bench_run,gate,scan_shift_tb,$(call TIMED_OUT,$(2))/scan.f,$(call TIMED_OUT,$(2)))
-	python3 scripts/check_violations.py $(call TIMED_OUT,$(2))/scan_shift_tb.log.violations
+	python3 scripts/check_violations.py $(call TIMED_OUT,$(2))/scan_shift_tb.log.violations$(if $(SCAN_DISABLED_MACROS), --allow-disabled-macros $(SCAN_DISABLED_MACROS))
 endef
 
-.PHONY: gate-bist-timed scan-shift-timed timed-bad timed-violations-bad
+.PHONY: gate-bist-timed scan-shift-timed timed-bad timed-violations-bad timed-violations-bad-macros
 
 # The queue-head class takes only the setup checks of its two samplers: a
 # hold on the ingress macro, a setup on the egress macro and another reader
@@ -292,6 +292,15 @@ timed-violations-bad:
 	    --allow-queue-head-setup $(QUEUE_HEAD_RELEASED) > $(SIM_DIR)/queue_head_violations.txt
 	@cat $(SIM_DIR)/queue_head_violations.txt
 	grep -q '^3 violations outside the expected classes$$' $(SIM_DIR)/queue_head_violations.txt
+
+# The disabled-macro class takes only the SRAMs: the reader's two registers
+# must stay unexpected.
+timed-violations-bad-macros:
+	@mkdir -p $(SIM_DIR)
+	! python3 scripts/check_violations.py tests/cases/queue_head_violations.txt \
+	    --allow-disabled-macros 'u_sram$$' > $(SIM_DIR)/disabled_macro_violations.txt
+	@cat $(SIM_DIR)/disabled_macro_violations.txt
+	grep -q '^2 violations outside the expected classes$$' $(SIM_DIR)/disabled_macro_violations.txt
 
 gate-bist-timed: $(addprefix gate-bist-timed-,$(TIMED_CORNERS))
 scan-shift-timed: $(addprefix scan-shift-timed-,$(TIMED_CORNERS))

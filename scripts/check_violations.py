@@ -36,6 +36,9 @@ def main():
     parser.add_argument("--allow-queue-head-setup", metavar="PATTERN", nargs="+", default=[],
                         help="instances that sample a descriptor queue's head while it is written; "
                              "only their setup checks may fail")
+    parser.add_argument("--allow-disabled-macros", metavar="PATTERN", nargs="+", default=[],
+                        help="macro instances held disabled for the whole run; their checks may fail, "
+                             "since the kit's model gates each of them on an enable that is low")
     args = parser.parse_args()
 
     loads = lockup_loads(args.allow_lockup_loads) if args.allow_lockup_loads else set()
@@ -50,6 +53,8 @@ def main():
                 classes["synchronizer first flop"] += 1
             elif instance in loads:
                 classes["scan input fed by a lockup latch"] += 1
+            elif any(re.search(pattern, instance) for pattern in args.allow_disabled_macros):
+                classes["check of a macro held disabled"] += 1
             elif check == "setup" and any(re.search(pattern, instance) for pattern in args.allow_queue_head_setup):
                 classes["setup where a queue's head is sampled while written"] += 1
             else:

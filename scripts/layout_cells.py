@@ -11,6 +11,8 @@ NAME_CLASSES = [
     (r"^sram_clock_lead_\w+_[AB]_\d+$", "SRAM clock lead buffer"),
     (r"^(core|port)_clk_(trunk|h|root|tap|switch)\w*$", "clock trunk buffer"),
     (r"^(core|port)_clk_delay_\w+$", "clock delay buffer"),
+    (r"^port_switch_(level|bist_lead)_\w+$", "clock delay buffer"),
+    (r"^spare_r\d+c\d+_\w+_\d+$", "spare cell"),
     (r"^clkbuf_\w+$", "clock tree buffer"),
     (r"^clkload\d+$", "clock tree buffer"),
     (r"^(fanout|load_slew|max_cap|max_length|wire|split)\d+$", "electrical repair buffer"),
@@ -25,14 +27,14 @@ NAME_CLASSES = [
 INSERTED = ["hold buffer", "reset tree buffer", "clock trunk buffer", "clock delay buffer", "clock tree buffer",
             "SRAM clock lead buffer", "electrical repair buffer", "timing repair buffer", "timing repair remap",
             "timing repair resize",
-            "scan lockup", "scan output mux", "tie cell", "antenna", "filler"]
+            "scan lockup", "scan output mux", "tie cell", "antenna", "filler", "spare cell"]
 
 # classes outside the standard-cell area
 NOT_STANDARD = {"SRAM macro", "filler", "pad", "pad ring filler", "pad ring corner", "bond pad"}
 
 # cells of the RTL's own wrappers on clock nets
 RTL_CLOCK_CELLS = [
-    (r"_clk_mux\.u_(clock_or|mux)$", "clock switch (RTL)"),
+    (r"_clk_mux\.u_(clock_or|macro_clock_or|mux)$", "clock switch (RTL)"),
     (r"\.u_(\w+_)?gate\.u_gate$", "clock gate (RTL)"),
 ]
 
