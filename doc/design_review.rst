@@ -545,7 +545,7 @@ Release 2.3
 The plan of release 2.3 (a metal-programmable revision register, spare-cell islands, and a clock
 OR of its own for each port-side SRAM) was read, with the specification, by one reviewer who had
 no part in it. P1 to P15 are the findings, with what the plan, the layout scripts and the checks
-did about each. Run b-1 is the release's first layout.
+did about each. Run b-1 is the release's first layout, b-signoff-2 its record run and b-signoff-3 its release run.
 
 .. list-table::
    :header-rows: 1
@@ -588,14 +588,14 @@ did about each. Run b-1 is the release's first layout.
      - medium
      - The specification names all of them. The hold buffers that they need are counted in the
        record run's census, because only a routed layout gives that count.
-     - sign-off ``slack`` (hold) in ``func`` and ``shift`` at the fast corner; the record run
+     - sign-off ``slack`` (hold) in ``func`` and ``shift`` at the fast corner; b-signoff-2 (the record run) and b-signoff-3 (the release run)
    * - P5
      - 9,100 um2 is left for the delay chains and the hold buffers with no estimate, the start
        point is an area-recovered figure, and the bound's derivation is not given.
      - medium
      - The specification derives the bound (880,000 um2 plus about 1.5%, 13,000 um2) and gives
        run b-1's measured 882,970 um2 with every item in it, 10,030 um2 under the bound.
-     - sign-off ``cell_area_um2``; the record run
+     - sign-off ``cell_area_um2``; b-signoff-2 and b-signoff-3
    * - P6
      - A spare flop's reset tied to the nearest reset net can come from another clock domain and
        fail recovery or go metastable at release.
@@ -632,8 +632,8 @@ did about each. Run b-1 is the release's first layout.
        figure.
      - minor
      - The target keeps 0.05 ns by the trim's timing, hold repair aims at 0.1 ns, no end is
-       exempt, and the sign-off figure is the one that the record run shows.
-     - sign-off ``slack`` (hold); the record run
+       exempt, and the sign-off figure is the one that the record run, b-signoff-2, shows.
+     - sign-off ``slack`` (hold); b-signoff-2 and b-signoff-3
    * - P11
      - Three own targets have no written reason, and the hold margin's reason covers only
        detours.
@@ -659,7 +659,7 @@ did about each. Run b-1 is the release's first layout.
      - minor
      - The specification says that they are balanced sinks of ``core_clk`` and end on its leaf
        nets.
-     - sign-off ``clocks``; the record run
+     - sign-off ``clocks``; b-signoff-2 and b-signoff-3
    * - P15
      - The plan did not say how the modes treat ``u_macro_clock_or``.
      - minor

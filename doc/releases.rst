@@ -56,7 +56,87 @@ detours for hold. No cell is added, removed, resized or moved, and only Via1 to 
 their fill change. ``port_clk`` skew over every sink, timed on the extracted wires, comes from
 0.617 to 0.539 ns (own target 0.55 ns, the specification's cap 0.6 ns). The account, the trials
 and the before-and-after table are in ``runs/eco2.rst``, the hazards in the design review's rows
-M1 to M6; the README gives its targets and results.
+M1 to M6.
+
+Targets and results of release 2.2, as its release left them:
+
+Release 2.2 replaces releases 2.0 and 2.1 for the 133 MHz grade: release 2.1 with a metal-only ECO on its routed layout that brings the port clock within its skew over every sink. Figures come from eco2-signoff-2, the release run (``make eco2-signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone at ``5ddf9c3`` with an empty build and ``HOME``), which gave the record run eco2-signoff-1's figures again, unless a row names another run; release 2.1's are from its release run lp-signoff-2 unless marked. Power, drop and current density rest on the upper bound of 9.35 mW for each SRAM in BIST and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.1
+     - release 2.2
+     - run
+     - commit
+   * - port-clock skew over every sink, on the extracted wires
+     - at most 0.6 ns; own target 0.55 ns
+     - 0.617 ns (lp-wires)
+     - 0.539 ns
+     - eco2-signoff-2 (``make eco2-clock-report``)
+     - ``5ddf9c3``
+   * - port-clock insertion
+     - at most 3.5 ns
+     - 3.120 ns (lp-wires)
+     - 3.089 ns
+     - eco2-signoff-2
+     - ``5ddf9c3``
+   * - SRAM reads on ``core_clk``, slow corner
+     - own target at least 0.2 ns
+     - 0.317 ns (lp-wires)
+     - 0.317 ns
+     - eco2-signoff-2 (``make eco2-sram-budget``)
+     - ``5ddf9c3``
+   * - setup / hold, every mode and corner
+     - 0
+     - 0.318 / 0.026 ns
+     - 0.318 / 0.026 ns
+     - eco2-signoff-2
+     - ``5ddf9c3``
+   * - cells
+     - no cell added, removed, resized or moved (goals)
+     - 
+     - 0 / 0 / 0 / 0; 15 nets with new wire
+     - eco2-signoff-2 (goals, ``frozen``)
+     - ``5ddf9c3``
+   * - masks
+     - metal and vias only; Metal5 and above held
+     - 
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4 and their fill change; every other layer is release 2.1's
+     - eco2-signoff-2 (``frozen``, ``make eco2-layer-masks``)
+     - ``5ddf9c3``
+   * - power in the BIST run / cell area
+     - at most 122 mW / 880,000 um2 (goals)
+     - 117.03 mW / 877,847 um2
+     - 117.05 mW / 877,847 um2
+     - eco2-signoff-2
+     - ``5ddf9c3``
+   * - static IR drop at the BIST run's power
+     - at most 1.6%
+     - VDD 0.945%, VSS 0.792%
+     - VDD 0.945%, VSS 0.792%
+     - eco2-signoff-2
+     - ``5ddf9c3``
+   * - static IR drop at 1.25 x BIST
+     - at most 2%
+     - 1.181%, 0.990%
+     - 1.181%, 0.990%
+     - eco2-signoff-2 (``make eco2-peak-load``)
+     - ``5ddf9c3``
+   * - supply current at 1.25 x BIST
+     - half the LEF limit; own target 0.75 of it
+     - 0.643 (ir-2.1)
+     - 0.643
+     - eco2-signoff-2
+     - ``5ddf9c3``
+   * - DRC with density, LVS
+     - clean
+     - passed
+     - passed, 24 of 24; the kit's extra rules ran in eco2-signoff-1 and passed, and ``--release`` leaves them out above 10,000 cells
+     - eco2-signoff-2, eco2-signoff-1
+     - ``5ddf9c3``, ``8f5d558``
 
 Release 3.0, the deep-buffer derivative
 ---------------------------------------

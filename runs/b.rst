@@ -73,3 +73,40 @@ register of port 2's tile:
 
 The BIST reads of the port-side pins keep 0.650 to 0.886 ns at the slow corner, and the
 core-side reads 0.360 to 0.393 ns (``make b-sram-budget``).
+
+Review and the changes after b-1
+--------------------------------
+
+One reviewer with no part in the plan read it with the specification and found P1 to P15
+(design review, "Release 2.3"). P1 was major: the spare count assumed four islands near each
+past site, which the layout's placement need not give. We added a supply check (``make
+b-spare-supply``) that hands out the spares within 500 um of every site of each past change,
+each cell once, and fails on any shortfall; it passes on b-1 (port 1's reader takes its ninth
+MUX2 at 498 um) and fails on the bad case with the demand doubled. P8 asked for a check that the
+revision bits stay on Via1 and Metal2 with the other tie pin free: ``make b-revision-layers``
+found another net's Metal2 over bit 3's unused tie-high pin on b-1, so ``flow/spares.tcl`` now
+puts a Metal2 routing blockage over each unused tie pin. The final layout is b-1 with that
+blockage; its timing figures equal b-1's. The other findings changed the plan's text.
+
+While b-1 went through its first whole run, b-signoff-1, two own checks failed that had never
+met the new cells:
+
+* The power report had no class for the spare cells, the macro ORs and their delay buffers
+  (``power report: no class for spare_r0c0_nand2_1_0``). ``scripts/layout_cells.py`` now has
+  them.
+* The timed scan shift simulation flagged 22,459 (fast corner) and 32,041 (slow corner) setup
+  and hold checks on the SRAMs, such as ``$hold ... u_ingress_buffer.u_sram limit 350 short by
+  40`` ps. In shift, ``test_mode`` holds every SRAM's enables low, and the kit's model gates each
+  of the macro's checks on those enables, but the SDF carries the checks without their
+  conditions. With the SRAM pins level, the shifting inputs now change within the hold window;
+  on releases 2.0 to 2.2 the pins' lead hid that. The sign-off times shift with the Liberty's
+  conditions and passed. ``scripts/check_violations.py`` now takes a class for macros that a
+  run holds disabled, used only for release 2.3's shift simulation
+  (``SCAN_DISABLED_MACROS``), with a bad case in which the reader's two registers must stay
+  unexpected (``make timed-violations-bad-macros``).
+
+The bench also gained route reads after accesses to other entries. On release 2.1 a mutant
+that inverts the route table's read-index load in port 1 survived; a copy of release 2.3's RTL
+with that change in port 1 alone now fails ``test=spi`` (``route entry 82 of port 1 read after
+another entry (1152) reads 00000006, expected 00000007``), and passes the rest of the bench as
+before.
