@@ -136,6 +136,31 @@ buffered load, a scratch session at the slow corner in ``func`` on the same SPEF
 (``report_checks -through _41261_/A``) read 3.214 ns of setup before and 3.113 ns after, and
 hold through it rose from 1.024 to 1.115 ns.
 
+On the final layout
+-------------------
+
+After the trial above (metal-trial-1, on layout b-1) the release's layout gained a Metal2
+routing blockage over each revision bit's unused tie pin (run record "Release 2.3"). The trial
+was made again on that final layout, whose DEF is the release's (``a91e2b530da8...``), as
+metal-trial-2 (``make -j2 b-metal-trial-checks THREADS=2`` in the working build at
+``984e1c3``):
+
+.. code-block:: text
+
+   changed: Metal2 10/0, Metal2 10/22, Via1 19/0
+   held layers unchanged: (none named); every layer but Via1 Metal2
+   held layers unchanged: (none named); every layer but Via1 Metal2 Via2 Metal3
+   FAIL, held layers changed: Via2 29/0 (2 shapes or instances before only, 2 after only); Metal3 30/0 (3 shapes or instances before only, 3 after only)
+   PASS  revision=00000207    1.1 s
+   PASS  revision=00000203    1.0 s
+   FAIL  revision=00000207    1.2 s  BENCH FAIL
+
+The first two lines are the flip alone, the third the whole trial, the fourth its bad case
+(held to Via1 and Metal2), then the read on the trial's netlist, on the release's, and the bad
+case that expects 0x00000207 from the release. The trial's timing at every corner and mode
+equals the release's (slow corner: setup 0.360 ns in ``func`` and ``bist``, hold 0.098 ns in
+``func``).
+
 Not checked
 -----------
 

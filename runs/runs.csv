@@ -109,3 +109,4 @@ ci-clean-13,,.ci/run from a fresh clone at 5ddf9c3 with THREADS=4 beside eco2-si
 releases-7,,make releases in the clone of eco2-signoff-2 at 5ddf9c3 (six final DEFs OK; release 2.2 among them; 614 s),all,,,,,,,,,eco2.rst
 ci-clean-14,,.ci/run from a fresh clone at cbf6030 with THREADS=8 (13 of 13 steps in 1278 s),,,,,,,,,,eco2.rst
 metal-trial-1,b,make -j2 b-metal-trial THREADS=2 in the working build with the files of b6c7564 (flip on Via1 and Metal2; trial on Via1 to Metal3; REVISION 0x00000207; not a release),all,0.360,0.000,0.051,,,,,,metal_trial.rst
+metal-trial-2,b,make -j2 b-metal-trial-checks THREADS=2 in the working build at 984e1c3 on the final layout (flip on Via1 and Metal2; trial on Via1 to Metal3; REVISION 0x00000207; not a release),all,0.360,0.000,0.051,,,,,,metal_trial.rst
