@@ -33,6 +33,23 @@ vergennes_133,setup_slack_ns,0.274397
 vergennes_133,synth_cells,34196
 vergennes_133,timed_endpoints,84019
 vergennes_133,wire_length_um,3.02525e+06
+vergennes_133_b,bench_bist_busy_from_ns,60702
+vergennes_133_b,bench_bist_busy_to_ns,137752
+vergennes_133_b,bench_crossing_cycles,68
+vergennes_133_b,bench_header_cycles,5
+vergennes_133_b,cell_area_um2,882969
+vergennes_133_b,core_area_um2,4.16601e+06
+vergennes_133_b,die_area_um2,7.65607e+06
+vergennes_133_b,excepted_endpoints,47410
+vergennes_133_b,exceptions,37
+vergennes_133_b,hold_slack_ns,0.050925
+vergennes_133_b,max_delays_ns,27.5
+vergennes_133_b,period_ns,7.5
+vergennes_133_b,power_mw,117.516
+vergennes_133_b,setup_slack_ns,0.360258
+vergennes_133_b,synth_cells,34740
+vergennes_133_b,timed_endpoints,77921
+vergennes_133_b,wire_length_um,2.998e+06
 vergennes_133_eco2,bench_bist_busy_from_ns,60702
 vergennes_133_eco2,bench_bist_busy_to_ns,137752
 vergennes_133_eco2,bench_crossing_cycles,68
