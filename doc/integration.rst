@@ -40,6 +40,13 @@ pad order, bond-pad table, function, clocks, budgets, registers and scan chains 
 2.1's, and it reads the same ``ID``. ``make eco2-signoff`` writes its views into
 ``build/eco2/handoff/``.
 
+Release 2.3 is the 133 MHz grade laid out again on all layers from synthesis: release 2.1's
+function with a ``REVISION`` register, 36 islands of spare cells and an OR gate of its own for
+each port-side SRAM clock. It is pin-compatible with release 2.2. The die, the pad ring, the pin
+order and the bond-pad table are the same (``make b-pad-map`` compares its table with release
+2.2's), and so are the clocks, budgets and registers, with ``REVISION`` added at 0x0006. ``ID``
+still reads 0x56530001. ``make b-signoff`` writes its views into ``build/g133b/handoff/``.
+
 Release 3.0 is the deep-buffer derivative, a second part for boards whose traffic converges on
 one port in bursts: each ingress buffer holds 14 packets instead of 7. It keeps the pins, pad
 order, clocks, budgets and registers of release 2.1 at the 118 MHz core clock, in a die of its
@@ -93,6 +100,15 @@ own. ``make deep-signoff`` writes its views into ``build/deep/handoff/``. It rea
        these figures for the board's clock budget.
      - The netlist, scan chains and their order are release 2.1's, so release 2.1's capture
        patterns apply; the BIST run is unchanged.
+   * - 2.3
+     - The release 2.1 function from a new layout, with ``REVISION``, spare-cell islands and the
+       port-side SRAM clock pins on their own OR.
+     - ``REVISION`` reads 0x00000203. The ``port_clk`` tree has 3.166 ns of insertion and 0.451 ns
+       of skew over every sink, timed on its extracted wires (release 2.2: 3.089 and 0.539 ns);
+       take these figures for the board's clock budget.
+     - The netlist, its scan chains and their order are new (8,499 registers in 16 chains of 531 or 532, with 20 lockup latches), so scan capture
+       patterns must be generated from the release 2.3 netlist. The spare cells are in no chain.
+       The BIST run is unchanged.
    * - 3.0
      - The deep-buffer derivative: the release 2.1 function with 14 ingress slots in 1024x32
        SRAMs, at the 118 MHz core clock, in a larger die (2,967.3 um a side) with the same pad
@@ -297,7 +313,7 @@ The three clocks are asynchronous to each other, and each has its own pad.
      - setup / hold uncertainty
    * - ``core_clk``
      - north 7, at the centre
-     - 118 MHz (8.474 ns), 133.3 MHz (7.5 ns) for release 2.0
+     - 118 MHz (8.474 ns), 133.3 MHz (7.5 ns) for releases 2.0 to 2.3
      - 0.25 / 0.05 ns
    * - ``port_clk``
      - south 7, at the centre
@@ -324,8 +340,9 @@ cells and pin loads without the wires. Since release 3.0 the report times the ex
 the final layout at the slow corner's wire capacitance. Timed so, the insertion and skew over
 every ``port_clk`` sink are 3.167 and 0.204 ns for releases 1.0 and 1.1 (release 1.1's ECO
 left the tree as it was; clock-1.1), 3.108 and 0.601 ns for release 2.0, 3.120 and 0.617 ns for
-release 2.1, 3.089 and 0.539 ns for release 2.2 (eco2-signoff-1), and 3.113 and 0.479 ns for
-release 3.0. In releases 2.0 and 2.1 the earliest sinks are SRAM clock pins with their lead, so
+release 2.1, 3.089 and 0.539 ns for release 2.2 (eco2-signoff-1), 3.113 and 0.479 ns for
+release 3.0, and 3.166 and 0.451 ns for release 2.3 (b-signoff-2), whose port-side SRAM pins
+sit among the read-back registers they feed. In releases 2.0 and 2.1 the earliest sinks are SRAM clock pins with their lead, so
 the skew over every sink is just over 0.6 ns, while the sign-off's skew check over the
 registers at the ports passed both releases; release 2.2 replaces them for that reason. A
 board that budgets the chip's clock tree should take the figures timed with the wires.
@@ -421,6 +438,47 @@ link-request as after a soft reset. A ``CORE_RESET`` during a run abandons it an
 ``DONE`` at 0. The run is March C- on port A and then port B of every memory, followed by a
 pseudo-random pass, as the specification's Memory BIST section describes. It is also the chip's
 peak load (see below).
+
+Revision and spare cells
+------------------------
+
+Software tells the releases apart by ``REVISION`` (interface specification, "Registers"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - ``REVISION``
+   * - 1.0, 1.1, 2.0, 2.1 and 2.2
+     - 0x56530001
+     - 0x00000000 (0xFFFFFFFF while ``CORE_IN_RESET`` is set), as an unlisted address
+   * - 3.0
+     - 0x56530002
+     - 0x00000000 (0xFFFFFFFF while ``CORE_IN_RESET`` is set), as an unlisted address
+   * - 2.3
+     - 0x56530001
+     - 0x00000203
+
+A later metal-only release of 2.3 changes ``REVISION`` on Via1 and Metal2: each of its 16 bits
+comes from a tie-high and a tie-low cell placed side by side next to the cell that reads the bit,
+and the bit's net runs on Metal2 alone. The metal trial (``make b-metal-trial-checks``, on a copy
+of the routed database) moves bit 2 and reads 0x00000207 from the changed netlist.
+
+Release 2.3 carries 36 islands of spare cells on a 340 um grid over the core, each with one
+NAND2, two NOR2, one INV, three MUX2, one BUF and one flop with reset (``sg13g2_dfrbpq_1``), and
+three tie-low cells that hold every spare input low. Instance names give the island by grid row
+and column from the south-west: ``spare_r2c3_mux2_1_0`` is the first MUX2 of the island in row
+2, column 3. Every register lies within 420 um of an island holding each type (``make
+b-spare-reach``). The spare gates and ties are dont_touch. The spare flops are clocked on
+``core_clk`` leaf nets, with reset and data tied low, and are in no scan chain.
+
+An ECO on release 2.3 that uses a spare takes the cell's input off its tie net, connects it and
+its output with new metal and vias only, and routes the changed nets again on a copy of the
+routed database, as the metal trial does. A flop for another clock domain moves its clock pin
+to a leaf net of that clock with fewer than eight loads, and its reset to the reset tree of the
+same domain, with recovery and removal timed there. Logic added through spare flops is not in
+the scan chains, and the ECO's record must say so.
 
 Scan test
 ---------

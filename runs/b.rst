@@ -110,3 +110,98 @@ that inverts the route table's read-index load in port 1 survived; a copy of rel
 with that change in port 1 alone now fails ``test=spi`` (``route entry 82 of port 1 read after
 another entry (1152) reads 00000006, expected 00000007``), and passes the rest of the bench as
 before.
+
+Before and after
+----------------
+
+Release 2.2's figures are from its release run eco2-signoff-2, release 2.3's from its record run
+b-signoff-2 (fresh clone at ``3f771e0``) and the own checks on the same final DEF
+(``a91e2b530da8...``), which the release run built again. Timing is the worst of each mode over
+the slow and fast corners with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 2.3
+   * - ``port_clk`` skew over every sink, extracted wires
+     - 0.539 ns
+     - 0.451 ns
+   * - ``port_clk`` insertion
+     - 3.089 ns
+     - 3.166 ns
+   * - earliest ``port_clk`` sink
+     - an SRAM pin, about 2.55 ns
+     - a port 2 register, 2.715 ns (SRAM pins 2.960 to 3.118 ns)
+   * - least SRAM read setup, slow corner
+     - 0.317 ns
+     - 0.360 ns (port-side BIST reads 0.650 ns and more)
+   * - setup ``func`` / ``bist`` / ``shift``
+     - 0.359 / 0.318 / 14.271 ns
+     - 0.360 / 0.360 / 14.033 ns
+   * - hold ``func`` / ``bist`` / ``shift``
+     - 0.030 / 0.030 / 0.026 ns
+     - 0.055 / 0.055 / 0.051 ns
+   * - drop at the BIST run's power, VDD / VSS
+     - 0.945% / 0.792%
+     - 0.939% / 0.793%
+   * - drop at 1.25 x, VDD / VSS
+     - 1.181% / 0.990%
+     - 1.174% / 0.991%
+   * - worst supply current ratio at 1.25 x
+     - 0.643
+     - 0.649
+   * - power in the BIST run
+     - 117.05 mW
+     - 117.52 mW
+   * - cell area
+     - 877,847 um2
+     - 882,969 um2
+   * - logic cells / after synthesis with buffers
+     - 33,110 / 34,764
+     - 33,052 / 34,740
+   * - spare cells, worst reach
+     - none
+     - 324 spares and 108 ties in 36 islands, 357.6 um (target 420)
+   * - revision
+     - none
+     - ``REVISION`` 0x00000203 on 16 tie-cell pairs
+
+The hold gain is the trim's 0.05 ns margin. The insertion rose by 0.077 ns, because the
+port-side SRAM pins now arrive with their read-back registers, which the switch groups level to
+the latest tap. The power rose by 0.47 mW, 0.32 mW of it in the clock network
+(6.91 to 7.24 mW), which now holds the 36 spare flops' clock pins and the delay buffers ahead of
+the macro ORs.
+
+Whole runs
+----------
+
+b-signoff-1 (``make b-signoff THREADS=8`` in the working build at ``cc13560``, layout b-1,
+4,582 s) passed every check of the sign-off command but ``record``, which had no row yet
+(``runs/signoff.csv has no row for vergennes_133_b``). Of the own checks, the hand-off stopped
+at the timed shift simulation and the power report failed, both as described above; the clock
+report, current density, floorplan, bench runs, X check, BIST and scan shift on the final
+netlist, reset chains, BIST hooks and SRAM budget passed. While its own checks ran, the layout
+in the working build was made again with the blockage, so its last checks read the final
+layout.
+
+b-signoff-2, the record run (``make b-signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
+clone at ``3f771e0`` with an empty build and ``HOME``, 4,403 s), built the final layout and
+ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3299 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... cell_area_um2=8.8297e+05 wire_length_um=2.998e+06 power_mw=117.52 period_ns=7.5 setup_slack_ns=0.36026 ...
+   SIGNOFF PASS vergennes_133_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC ran the kit's 863 rules with density. Its own checks came from ``3f771e0``, before the two
+own-check fixes above, and failed in the same two places; the spare reach (357.6 um) and supply,
+the revision layers, the bond-pad table, the clock report, current density (0.649 of the 0.75
+target) and the rest passed. The rows it wrote are in ``runs/signoff.csv``.
+
+Before the whole runs, ``make releases`` in the working build after the flow's changes
+(releases-8, 229 s) rebuilt the final DEFs of releases 1.0 to 2.2 and 3.0 byte-identical: the
+new steps leave a layout that does not ask for them as it was.

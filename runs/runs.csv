@@ -110,3 +110,7 @@ releases-7,,make releases in the clone of eco2-signoff-2 at 5ddf9c3 (six final D
 ci-clean-14,,.ci/run from a fresh clone at cbf6030 with THREADS=8 (13 of 13 steps in 1278 s),,,,,,,,,,eco2.rst
 metal-trial-1,b,make -j2 b-metal-trial THREADS=2 in the working build with the files of b6c7564 (flip on Via1 and Metal2; trial on Via1 to Metal3; REVISION 0x00000207; not a release),all,0.360,0.000,0.051,,,,,,metal_trial.rst
 metal-trial-2,b,make -j2 b-metal-trial-checks THREADS=2 in the working build at 984e1c3 on the final layout (flip on Via1 and Metal2; trial on Via1 to Metal3; REVISION 0x00000207; not a release),all,0.360,0.000,0.051,,,,,,metal_trial.rst
+b-1,b,make b-eco THREADS=8 in the working build with the files of fd5af9f (first layout of release 2.3; port_clk skew 0.451 ns over every sink; reads 0.360 ns; timing by a partial sign-off run),all,0.360,0.000,0.051,,0,882969,33052,50.1,b.rst
+releases-8,,make releases in the working build after release 2.3's flow changes (six final DEFs OK; 229 s),all,,,,,,,,,b.rst
+b-signoff-1,b,make b-signoff THREADS=8 in the working build at cc13560 on layout b-1 (every sign-off check passed but record; own checks: hand-off timed shift and power report failed; 4582 s),all,0.360,0.000,0.051,,0,882969,33052,50.1,b.rst
+b-signoff-2,b,make b-signoff THREADS=8 SIGNOFF_FLAGS=--record from a fresh clone at 3f771e0 (SIGNOFF PASS 29 checks; own checks: hand-off timed shift and power report failed as in b-signoff-1; final DEF a91e2b530da8...; 4403 s),all,0.360,0.000,0.051,,0,882969,33052,50.1,b.rst
