@@ -1,8 +1,8 @@
 Releases
 ========
 
-Vergennes-SW has five releases of one chip and a deep-buffer derivative. Releases 1.0 and 1.1
-run the core at 118 MHz, releases 2.0, 2.1 and 2.2 at 133.3 MHz in the same outline, and release 3.0
+Vergennes-SW has six releases of one chip and a deep-buffer derivative. Releases 1.0 and 1.1
+run the core at 118 MHz, releases 2.0 to 2.3 at 133.3 MHz in the same outline, and release 3.0
 holds 14 packets in each ingress buffer in a larger die inside the same pad ring. Each section
 below keeps a release's account, its targets and results and its status as they stood after its
 sign-off runs.
@@ -15,6 +15,11 @@ sign-off runs.
      - sign-off run
      - commit
      - verdict
+   * - 2.3
+     - release 2.1's function laid out again, with a ``REVISION`` register, spare-cell islands and the port-side SRAM clocks on their own OR; pin-compatible with 2.2, which it replaces
+     - b-signoff-3, the release run (``--release``, fresh clone), after the record run b-signoff-2 at ``3f771e0``
+     - ``a723a00``
+     - see the README
    * - 2.2
      - release 2.1 with a metal-only ECO on its routed layout for the port clock's skew over every sink; replaces 2.0 and 2.1
      - eco2-signoff-2, the release run (``--release``, fresh clone), after the record run eco2-signoff-1 at ``8f5d558``
@@ -45,6 +50,34 @@ sign-off runs.
      - signoff-4, and signoff-5 with the new bench
      - ``c91c307``, ``add4d9c``
      - SIGNOFF PASS, every own check passed
+
+Release 2.3, the grade on all layers again
+------------------------------------------
+
+Release 2.3 is release 2.1's function laid out again from synthesis, with a metal-programmable
+``REVISION`` register, 36 islands of spare cells and an OR of its own for each port-side SRAM
+clock. The README gives its targets and results, ``runs/b.rst`` its account and
+``runs/metal_trial.rst`` the metal-only trial on a copy of its routed database. The plan's review
+is the design review's rows P1 to P15. Its known weaknesses:
+
+- The timed scan shift simulation takes the SRAMs' checks as those of macros held disabled,
+  because the SDF drops the conditions under which the kit's model checks them. A real setup or
+  hold fault on an SRAM input in shift would not show there. Static timing in ``shift`` covers
+  those inputs with the Liberty's conditions.
+- The BIST lead of the port-side SRAM pins is the register branch's depth, 0.88 to 1.05 ns,
+  about twice what the BIST read needs. The collar's inputs into those pins keep 5.19 ns of
+  setup at the slow corner, so nothing fails, but the lead has no upper bound of its own.
+- ``port_clk`` insertion rose to 3.166 ns of the 3.5 ns limit, because the switch groups, now
+  holding the SRAM pins, are levelled to the latest tap. The skew keeps 0.049 ns of its own
+  target and 0.149 ns of the specification's cap for a later metal-only change.
+- The spare counts come from reading the patches, not from synthesizing them. Port 1's ingress
+  reader finds its ninth MUX2 at 498 um of the model's 500 um draw. Every spare flop is on
+  ``core_clk``; one for another domain must have its clock and reset moved by the ECO.
+- The metal trial's sign-off subset ran on the first layout only, and of it only placement,
+  antenna, routing and LVS finished; DRC and the sign-off timing checks were not run on a trial.
+- The record run b-signoff-2 ran its own checks from ``3f771e0``, before the power report's
+  classes and the timed shift class were added, and failed in those two places. The release run
+  is the first whole run with them.
 
 Release 2.2, the port clock's metal-only ECO
 ---------------------------------------------
