@@ -205,3 +205,40 @@ target) and the rest passed. The rows it wrote are in ``runs/signoff.csv``.
 Before the whole runs, ``make releases`` in the working build after the flow's changes
 (releases-8, 229 s) rebuilt the final DEFs of releases 1.0 to 2.2 and 3.0 byte-identical: the
 new steps leave a layout that does not ask for them as it was.
+
+b-signoff-3, the release run (``make b-signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh
+clone at ``a723a00`` with an empty build and ``HOME``, 2,769 s), built the final DEF again
+byte-identical (``a91e2b530da8...``) and gave the record run's figures:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1389 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vergennes_133_b: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   22459 timing-check violations, 22459 check of a macro held disabled
+   manifest: 41 files, 441.5 MB, commit a723a00a5502
+   port_clk     5575     0.000     2.715     3.166     0.451  within 3.5 and 0.5
+   current density: worst ratio 0.649 (estimate) on Metal1 cell rails, VSS, at (2400.48, 771.12) in u_core.g_port[2].u_egress_buffer.a_dout_q[31]$_DFF_P_
+   signoff: every check passed
+
+With ``--release`` the DRC ran 591 of the kit's rules with density, leaving out the extra rules
+above 10,000 cells; the record run ran all 863 on the same layout and passed. The hand-off
+manifest reads clean at ``a723a00``.
+
+In the same clone, ``make releases`` (releases-9, 882 s) rebuilt the final DEFs of releases 1.0,
+1.1, 2.0, 2.1, 3.0, 2.2 and 2.3 byte-identical to ``runs/release_defs.sha256``. CI passed 14 of
+14 steps from a fresh clone at ``4aa3693`` with ``THREADS=8`` in 1,859 s (ci-clean-16) and at
+``21ffd14`` with ``THREADS=4`` in 2,872 s (ci-clean-15), each beside other runs. The new step
+``ci-b``, with its mutants, is most of the rise over the 20 minutes that CI aims at.
+
+Not checked
+-----------
+
+* The metal trial's sign-off subset ran only on b-1, and only placement, antenna, routing and
+  LVS finished (``runs/metal_trial.rst``).
+* The spare counts come from reading the patches, not from synthesizing them.
+* The timed shift simulation takes every SRAM check as that of a disabled macro; static timing
+  covers those inputs in ``shift``.
+* The record run's own checks ran before the two own-check fixes and failed there; the release
+  run is the first whole run with them, and they passed.

@@ -114,3 +114,7 @@ b-1,b,make b-eco THREADS=8 in the working build with the files of fd5af9f (first
 releases-8,,make releases in the working build after release 2.3's flow changes (six final DEFs OK; 229 s),all,,,,,,,,,b.rst
 b-signoff-1,b,make b-signoff THREADS=8 in the working build at cc13560 on layout b-1 (every sign-off check passed but record; own checks: hand-off timed shift and power report failed; 4582 s),all,0.360,0.000,0.051,,0,882969,33052,50.1,b.rst
 b-signoff-2,b,make b-signoff THREADS=8 SIGNOFF_FLAGS=--record from a fresh clone at 3f771e0 (SIGNOFF PASS 29 checks; own checks: hand-off timed shift and power report failed as in b-signoff-1; final DEF a91e2b530da8...; 4403 s),all,0.360,0.000,0.051,,0,882969,33052,50.1,b.rst
+ci-clean-15,,.ci/run from a fresh clone at 21ffd14 with THREADS=4 beside the record and release runs (14 of 14 steps in 2872 s),,,,,,,,,,b.rst
+b-signoff-3,b,make b-signoff THREADS=8 SIGNOFF_FLAGS=--release from a fresh clone at a723a00 (SIGNOFF PASS 30 checks with record 19/19; every own check passed; manifest clean; final DEF a91e2b530da8...; 2769 s),all,0.360,0.000,0.051,,0,882969,33052,50.1,b.rst
+ci-clean-16,,.ci/run from a fresh clone at 4aa3693 with THREADS=8 beside the release run's make releases (14 of 14 steps in 1859 s),,,,,,,,,,b.rst
+releases-9,,make releases in the clone of b-signoff-3 at a723a00 (seven final DEFs OK; release 2.3 among them; 882 s),all,,,,,,,,,b.rst
