@@ -483,8 +483,10 @@ include eco.mk
 include grade.mk
 include lp.mk
 include deep.mk
+include deep_b.mk
 include eco2.mk
 include b.mk
+include c.mk
 include spares.mk
 include trial.mk
 include power.mk

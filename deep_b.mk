@@ -1,0 +1,38 @@
+# Release 3.1: release 3.0 with the crossbar node's arbitration mended, laid
+# out again from synthesis in release 3.0's outline with its settings. The
+# patches of deep_b/series go on a copy of release 3.0's patched sources, in a
+# build folder of its own. Every layout target runs on it as deepb-TARGET, for
+# example deepb-place or deepb-timing-final.
+
+DEEPB_BUILD      := $(BUILD)/deepb
+DEEPB_SRC        := $(DEEPB_BUILD)/deepb_src
+DEEPB_PATCHES    := $(addprefix deep_b/,$(shell cat deep_b/series 2>/dev/null))
+DEEPB_BENCH_RUNS := $(shell cat deep_b/bench_runs 2>/dev/null)
+DEEPB_RTL        := $(addprefix $(DEEPB_SRC)/,$(DEEP_EXTRA) $(RTL_FILES))
+
+DEEPB_VARS = $(DEEP_VARS) BUILD=$(DEEPB_BUILD) RTL_FILES="$(DEEPB_RTL)" DESIGN_FILE=$(DEEPB_BUILD)/design.json \
+    SIGNOFF_CONFIG=signoff/vergennes_deep_b.toml SIGNOFF_OUT=$(DEEPB_BUILD)/signoff/vergennes_deep_b \
+    PLACED_PICTURE=runs/placed_deep_b.png ROUTED_PICTURE=runs/routed_deep_b.png
+
+.PHONY: deepb-src deepb-src-copy
+
+# release 3.0's copy, then the release's own patches on a copy of it
+deepb-src:
+	$(MAKE) --no-print-directory eco1-src BUILD=$(DEEPB_BUILD)
+	$(MAKE) --no-print-directory lp-src-copy BUILD=$(DEEPB_BUILD)
+	$(MAKE) --no-print-directory deep-src-copy BUILD=$(DEEPB_BUILD)
+	$(MAKE) --no-print-directory deepb-src-copy BUILD=$(DEEPB_BUILD)
+	python3 scripts/eco_design.py design.json --source $(DEEPB_SRC) $(addprefix --extra ,$(DEEP_EXTRA)) \
+	    $(addprefix --bench-extra ,$(DEEP_BENCH_EXTRA)) $(addprefix --bench-run ,$(DEEP_BENCH_RUNS) $(DEEPB_BENCH_RUNS)) \
+	    --macro $(DEEP_SRAM) --bench-data tests/cases/bist_image_deep.hex \
+	    --sdc constraints/func.sdc --out $(DEEPB_BUILD)/design.json
+
+# run with BUILD set to the release's folder
+deepb-src-copy:
+	$(call stage,deepb_src,$(wildcard $(BUILD)/deep_src/rtl/*.sv) $(wildcard $(BUILD)/deep_src/tb/*.sv) \
+	    deep_b/series $(wildcard deep_b/bench_runs) $(DEEPB_PATCHES),, \
+	    rm -rf $(BUILD)/deepb_src/rtl $(BUILD)/deepb_src/tb && cp -r $(BUILD)/deep_src/rtl $(BUILD)/deep_src/tb $(BUILD)/deepb_src/ && \
+	    for patch in $(DEEPB_PATCHES); do patch -d $(BUILD)/deepb_src -p1 --no-backup-if-mismatch < $$patch || exit 1; done)
+
+deepb-%: deepb-src
+	$(MAKE) --no-print-directory $* $(DEEPB_VARS)
