@@ -288,13 +288,15 @@ bonded. The two IOVDD/IOVSS pairs sit on the east and west sides.
 
 The chip has no power-on reset. After power-up the board must:
 
-1. Hold ``rst_n`` low for at least 100 ns once both supplies are up and all three clocks run,
-   with ``spi_cs_n`` high and ``test_mode`` and ``scan_en`` low.
+1. Hold ``rst_n`` low for at least 100 ns once both supplies are up and ``core_clk`` and
+   ``port_clk`` run, with ``spi_sclk`` low, ``spi_cs_n`` high and ``test_mode`` and ``scan_en``
+   low.
 2. Reset every link partner at the same time, because ``rst_n`` clears the chip's expected
    ackIDs and the partners must start their numbering again too.
 3. Release ``rst_n``. A partner may start its first frame 10 port cycles later, and the first
    SPI frame may start 1 us later.
-4. Load the route tables (``0x1000 + 0x100n + d``) and, where needed, ``THRESHOLDS``. Until an
+4. Load the route tables (``0x1000 + 0x100n + d``), and ``THRESHOLDS`` where its reset values
+   do not suit the partners' buffer counts (interface specification, "Flow control"). Until an
    entry is loaded, packets to it are acknowledged and dropped.
 
 Each link then starts with link-request and resumes numbering where its partner expects it.
@@ -414,9 +416,10 @@ completed.
 Writing 1 to a ``CONTROL`` bit asserts that soft reset and writing 0 releases it. A soft
 reset or a BIST run discards every packet held in the chip and cuts short any frame that the
 chip is sending. The links recover by themselves through link-request, and the partner needs no
-reset. While ``CORE_IN_RESET`` is set, every register but ``ID``, ``CONTROL`` and ``STATUS``
-refuses SPI access (a read returns 0xFFFFFFFF and a write is dropped), and while
-``PORT_IN_RESET`` is set the port counters refuse access in the same way.
+reset. While ``CORE_IN_RESET`` is set, every register but ``ID``, ``CONTROL``, ``STATUS`` and,
+in the 133 MHz grade from release 2.3 on, ``REVISION`` refuses SPI access (a read returns
+0xFFFFFFFF and a write is dropped), and while ``PORT_IN_RESET`` is set the port counters refuse
+access in the same way.
 
 Memory BIST
 -----------

@@ -188,24 +188,25 @@ window, from the oldest unacknowledged ackID to the next one to be assigned.
      - every packet before a is acknowledged; transmission resumes with packet a
    * - packet-not-accepted
      - stop sending packets, send link-request
-   * - link-response(a), a link-request outstanding, a from the oldest outstanding ackID to
-       the next one to be assigned
+   * - link-response(a), a link-request due or outstanding, a from the oldest outstanding
+       ackID to the next one to be assigned
      - every packet before a is acknowledged; transmission resumes with packet a
-   * - link-response(a), a link-request outstanding, no packet outstanding
+   * - link-response(a), a link-request due or outstanding, no packet outstanding
      - numbering continues at a
-   * - link-response with no link-request outstanding, or with an ackID outside those bounds
+   * - link-response with no link-request due or outstanding, or with an ackID outside those
+       bounds
      - ignored, counted in ``SYMBOL_ERRORS``
    * - acknowledge or retry whose ackID is outside the window
      - ignored, counted in ``SYMBOL_ERRORS``
    * - no acknowledge for 4,096 cycles while the window is not empty
      - send link-request
 
-After link-request the transmitter sends no packet until a link-response arrives. It repeats
-the link-request every 4,096 cycles without an answer. While a link-request is due or
-outstanding, the transmitter ignores every control symbol but the link-response, free count
-included, and a packet-not-accepted starts no second link-request. The acknowledge timer
-restarts whenever the window's oldest packet changes and whenever the window becomes
-non-empty.
+After link-request the transmitter sends no packet, and repeats the link-request every 4,096
+cycles, until it takes a link-response. While a link-request is due or outstanding, the
+transmitter ignores every control symbol but the link-response, free count included (the
+receiver still answers a link-request), and a packet-not-accepted starts no second
+link-request. The acknowledge timer restarts whenever the window's oldest packet changes and
+whenever the window becomes non-empty, as its first packet starts.
 
 Both time-outs must exceed the link's longest round trip. A partner answers a packet after
 its last nibble, behind at most one packet of its own (525 cycles with its gap) and its queued
@@ -239,7 +240,8 @@ ingress buffer, 0 to 7.
      - link-response(expected ackID); normal
    * - normal, a packet with a framing error, a wrong CRC or an ackID other than the expected
      - packet-not-accepted(expected ackID); error-stopped
-   * - normal, a good packet with no free ingress slot when its header arrived
+   * - normal, a good packet, whatever its route, with no free ingress slot when its header
+       arrived
      - packet-retry(its ackID); retry-stopped
    * - normal, a good packet whose route entry is invalid
      - packet-accepted(its ackID); the packet is dropped and counted in ``RX_DROPPED``;
@@ -269,6 +271,11 @@ packet that is sent again after packet-retry or link-response was granted before
 back by this rule, even while the partner reports no free buffer. The free count in a control
 symbol already includes every packet that the same symbol acknowledges, and the two take effect
 together.
+
+A threshold at or above a partner's number of receive buffers, and any threshold of 7, is never
+passed, and its priority is then never sent to that partner. Every threshold must therefore be
+below the buffer count of each partner. The reset values need partners with at least 4 buffers
+(a partner with 3 never receives priority 0).
 
 The switch itself answers packet-retry only when it has no free ingress slot.
 
@@ -344,12 +351,13 @@ Bits not listed read as 0.
        memory
    * - 0x0006
      - ``REVISION``
-     - read, release 2.3 on
+     - read, 133 MHz grade from release 2.3 on
      - bits 15:8 major release number, bits 7:0 minor release number
    * - 0x0010 + 4n
      - ``NODE_BUSY`` n
      - read; write clears
-     - core cycles that node n spent moving packets, from grant to the last word written
+     - core cycles in which node n was moving a packet, from its grant to its last word
+       written, with a cycle shared by two packets counted once
    * - 0x0011 + 4n
      - ``NODE_PACKETS`` n
      - read; write clears
@@ -386,9 +394,9 @@ there it reads as an unlisted address:
      - 0x00000203
 
 Software takes a read of 0x00000000, or any read with bits 31:16 not 0, to mean that the part has
-no ``REVISION`` register. A part from release 2.3 on reads bits 31:16 as 0 and never reads 0,
-because its major number is at least 2. Bits 15:8 are the release's major number and bits 7:0
-its minor number, for all-layer and metal-only releases alike.
+no ``REVISION`` register. A part of the 133 MHz grade from release 2.3 on reads bits 31:16 as 0
+and never reads 0, because its major number is at least 2. Bits 15:8 are the release's major
+number and bits 7:0 its minor number, for all-layer and metal-only releases alike.
 
 ``FAIL`` bit 8 + j belongs to memory j: j = 0 to 3 are the ingress buffers of ports 0 to 3, and
 j = 4 to 7 the egress buffers of ports 0 to 3.
@@ -396,13 +404,16 @@ j = 4 to 7 the egress buffers of ports 0 to 3.
 A node's header latency is the number of core clock edges from the edge at which a committed
 descriptor becomes visible at the head of its priority queue to the edge at which its header
 word is written into the egress buffer. ``NODE_BUSY`` and ``NODE_PACKETS`` together give the
-crossing time per packet.
+crossing time per packet when packets do not follow each other.
 
 All counters wrap. Port counters: ``RX_ACCEPTED`` counts packet-accepted answers for stored
 packets, ``RX_DROPPED`` packets accepted and dropped for an invalid route, ``RX_ERRORS``
 packet-not-accepted answers, ``RX_RETRIES`` packet-retry answers, ``TX_PACKETS`` packets sent
 for the first time, ``TX_RETRANSMITS`` packets sent again, and ``SYMBOL_ERRORS`` control symbols
-that were discarded or ignored.
+that were discarded or ignored, except the symbols other than link-responses that a transmitter
+ignores while its link-request is due or outstanding. A packet at the edge of a soft reset or
+BIST run, whose answer or first nibble the reset cuts off, may be counted or not in
+``RX_ACCEPTED`` and ``TX_PACKETS``.
 
 The route table of each port has ``ROUTE_DEPTH`` entries (128 in this design). A packet whose
 destination ID is ``ROUTE_DEPTH`` or more, or whose entry is not valid, has an invalid route.
@@ -481,7 +492,7 @@ Simultaneous requests
      - both are applied in order
    * - several ingress buffers request one node in the same cycle
      - the highest priority wins; within a priority, round robin from the port after the
-       last one granted (port 0 first after a reset)
+       last one granted (port 1 first after a reset)
    * - a packet-not-accepted arrives while the link is sending a packet
      - the packet is completed; link-request follows
    * - a packet-retry(a) arrives while the link is sending a packet

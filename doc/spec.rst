@@ -293,12 +293,12 @@ time-out, then the send engine's request, which retries if it lost. While a link
 due or outstanding, only the link-response counts, free count included. A link-response frees
 the packets before its ackID when that ackID lies within the window or just past it; with
 nothing outstanding it only sets the numbering; otherwise it is ignored and counted. The
-acknowledge timer also restarts on a link-response and on each link-request sent, which times
-the repeats. A slot freed while it is being sent is returned to the core only after its frame
-ends, so the core never overwrites a slot that is being read. The answer queue holds 8
-entries, more than a partner that keeps to the window can fill. A control symbol follows one
-low cycle, and a packet about eight. The status timer counts from the start of the last control
-symbol, so a status symbol can wait behind one packet.
+acknowledge timer also restarts on a link-response that it takes and on each link-request
+sent, which times the repeats. A slot freed while it is being sent is returned to the core only
+after its frame ends, so the core never overwrites a slot that is being read. The answer queue
+holds 8 entries, more than a partner that keeps to the window can fill. A control symbol follows
+one low cycle, and a packet about eight. The status timer counts from the start of the last
+control symbol, so a status symbol can wait behind one packet.
 
 Resets
 ------
@@ -320,8 +320,9 @@ the request. The ``CONTROL`` bits, the SPI path to them and the handshake are re
      - minimum length
    * - ``rst_n``
      - everything
-     - 100 ns: five port cycles, so that every synchronizer chain in each clocked domain has
-       been cleared and released in order
+     - 100 ns: five port cycles, so that the core and port domains' synchronizer chains have
+       been cleared and released in order. The SPI domain's chain is cleared, and released by
+       the first two clocks of the first frame.
    * - ``CORE_RESET``
      - the fabric and the core registers
      - none; the handshake holds the port-side fabric reset for at least 3 port cycles and
