@@ -378,7 +378,7 @@ class Switch:
     def _core_registers(self):
         self.thresholds = RESET_THRESHOLDS
         self.node_packets = [0] * PORTS
-        self.node_last = [PORTS - 1] * PORTS
+        self.node_last = [[0] * PRIORITIES for _ in range(PORTS)]
         self.bist_done = False
         self.bist_pass = False
         self.bist_fail = 0
@@ -550,9 +550,9 @@ class Switch:
             if not requests:
                 continue
             best = max(requests.values())
-            order = [(self.node_last[node] + step) % PORTS for step in range(1, PORTS + 1)]
+            order = [(self.node_last[node][best] + step) % PORTS for step in range(1, PORTS + 1)]
             winner = next(number for number in order if requests.get(number) == best)
-            self.node_last[node] = winner
+            self.node_last[node][best] = winner
             descriptor = self.ports[winner].queues[best].popleft()
             self.ports[winner].used -= 1
             self.ports[node].transmitter.grant(descriptor.packet)

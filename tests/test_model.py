@@ -192,7 +192,34 @@ def test_arbitration_priority_then_round_robin():
     offers[3] = packets(1, 9, priority=0, base=30)
     routes = {number: {9: 2} for number in range(PORTS)}
     result = model.run(offers, routes)
-    assert contents(result.deliveries[2]) == [0, 10, 20, 1, 11, 21, 30]
+    assert contents(result.deliveries[2]) == [10, 20, 0, 11, 21, 1, 30]
+
+
+def test_round_robin_kept_for_each_priority():
+    switch = model.Switch()
+    switch.write(model.REG_THRESHOLDS, 0)
+    transmitter = switch.ports[0].transmitter
+    transmitter.partner_free = 1
+    for number in (2, 3):
+        for index in range(3):
+            packet = Packet(destination=0, payload=(10 * number + index,), priority=0)
+            switch.ports[number].queues[0].append(model.Descriptor(packet, 0))
+            switch.ports[number].used += 1
+
+    # a priority-3 packet from port 1 waits at every grant after a priority-0 one
+    sources = []
+    for _ in range(12):
+        grants = switch.arbitrate()
+        if not grants:
+            break
+        source, _, packet = grants[0]
+        sources.append(source)
+        transmitter.held.clear()
+        if packet.priority == 0:
+            urgent = Packet(destination=0, payload=(len(sources),), priority=3)
+            switch.ports[1].queues[3].append(model.Descriptor(urgent, 0))
+            switch.ports[1].used += 1
+    assert sources == [2, 1, 3, 1, 2, 1, 3, 1, 2, 1, 3, 1]
 
 
 def test_unroutable_packet_is_accepted_dropped_and_counted():
