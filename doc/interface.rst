@@ -39,7 +39,7 @@ All signal pins are 3.3 V pads. Inputs go through ``sg13g2_IOPadIn``, outputs th
      - in
      - n/a
      - core clock, 118 MHz (8.474 ns), or 133.3 MHz (7.5 ns) in the grade
-       (releases 2.0 to 2.3)
+       (releases 2.0 to 2.4)
    * - ``port_clk``
      - in
      - n/a
@@ -357,7 +357,8 @@ Bits not listed read as 0.
      - ``NODE_BUSY`` n
      - read; write clears
      - core cycles in which node n was moving a packet, from its grant to its last word
-       written, with a cycle shared by two packets counted once
+       written, with a cycle shared by two packets counted once (releases before 2.4 and
+       3.1)
    * - 0x0011 + 4n
      - ``NODE_PACKETS`` n
      - read; write clears
@@ -386,12 +387,15 @@ there it reads as an unlisted address:
    * - release
      - read of 0x0006
      - while ``CORE_IN_RESET`` is set
-   * - 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0
+   * - 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1
      - 0x00000000
      - 0xFFFFFFFF
    * - 2.3
      - 0x00000203
      - 0x00000203
+   * - 2.4
+     - 0x00000204
+     - 0x00000204
 
 Software takes a read of 0x00000000, or any read with bits 31:16 not 0, to mean that the part has
 no ``REVISION`` register. A part of the 133 MHz grade from release 2.3 on reads bits 31:16 as 0
@@ -404,7 +408,9 @@ j = 4 to 7 the egress buffers of ports 0 to 3.
 A node's header latency is the number of core clock edges from the edge at which a committed
 descriptor becomes visible at the head of its priority queue to the edge at which its header
 word is written into the egress buffer. ``NODE_BUSY`` and ``NODE_PACKETS`` together give the
-crossing time per packet when packets do not follow each other.
+crossing time per packet. Before releases 2.4 and 3.1 a node granted its next packet one cycle
+before the last word of the current one was written, so this holds there only when packets do
+not follow each other.
 
 All counters wrap. Port counters: ``RX_ACCEPTED`` counts packet-accepted answers for stored
 packets, ``RX_DROPPED`` packets accepted and dropped for an invalid route, ``RX_ERRORS``
@@ -491,8 +497,9 @@ Simultaneous requests
    * - two acknowledges for one link arrive back to back
      - both are applied in order
    * - several ingress buffers request one node in the same cycle
-     - the highest priority wins; within a priority, round robin from the port after the
-       last one granted (port 1 first after a reset)
+     - the highest priority among the heads waiting for the node wins, the next head of the
+       reader just granted included; within a priority, round robin from the port after the
+       last one granted at that priority (port 1 first after a reset)
    * - a packet-not-accepted arrives while the link is sending a packet
      - the packet is completed; link-request follows
    * - a packet-retry(a) arrives while the link is sending a packet
@@ -518,19 +525,20 @@ Simultaneous requests
    * - ``rst_n`` during anything
      - everything is reset at once
 
-Deep-buffer derivative (release 3.0)
-------------------------------------
+Deep-buffer derivative (releases 3.0 and 3.1)
+---------------------------------------------
 
 The deep-buffer part has the pins, pad order, link timing, frame formats, ackID rules,
-thresholds, SPI frame, registers and resets of releases 1.0 to 2.2. A link partner sees a
+thresholds, SPI frame, registers and resets of releases 1.0 to 2.2, and release 3.1 has the
+arbitration of release 2.4. A link partner sees a
 compliant port, which differs only in how many packets it can hold. The differences:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - releases 1.0 to 2.3
-     - release 3.0
+     - releases 1.0 to 2.4
+     - releases 3.0 and 3.1
    * - ``ID``
      - 0x56530001
      - 0x56530002
@@ -544,7 +552,7 @@ compliant port, which differs only in how many packets it can hold. The differen
      - about 11,500 core cycles (0.1 ms)
      - 22,708 core cycles (0.19 ms at 118 MHz)
    * - ``core_clk``
-     - 118 MHz (133.3 MHz in releases 2.0 to 2.3)
+     - 118 MHz (133.3 MHz in releases 2.0 to 2.4)
      - 118 MHz
 
 The receiver's free-buffer count is the number of free slots in the port's ingress buffer,

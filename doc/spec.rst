@@ -93,8 +93,10 @@ A packet takes this path from port i to port e:
 3. On the core side the head of every priority queue is visible without a further queue write.
    ``ingress_reader`` offers one request at a time to the node of the egress port, for the
    highest-priority head whose node accepts that priority.
-4. ``xbar_node`` e grants one reader per packet, highest priority first and round robin within
-   a priority, and moves the packet at one word per core cycle into ``egress_writer`` e.
+4. ``xbar_node`` e grants one reader per packet and moves the packet at one word per core cycle
+   into ``egress_writer`` e. The highest priority among the waiting heads wins, the next head of
+   the reader just served included, and round robin within a priority starts from the port after
+   the last one granted at that priority.
 5. ``egress_writer`` writes the packet into the next slot of the egress ring and counts it as
    committed. ``link_tx`` reads it on the port clock, sends it with a fresh ackID and CRC, and
    frees the slot only when the partner has acknowledged it.
@@ -230,7 +232,8 @@ Units
      - offer selection, offer protocol, header prefetch, read port and stream
    * - ``xbar_node`` x4
      - core
-     - arbitration, one word per cycle, node counters
+     - arbitration by priority with a round robin for each priority, one word per cycle, node
+       counters
    * - ``egress_writer`` x4
      - core
      - flow control, egress ring and write port, commit count
@@ -275,11 +278,16 @@ an offer is held, the reader keeps the header in a holding register and word 1 i
 capture, so after a grant the stream runs at one word per cycle. It pops the descriptor in the
 cycle after the grant and toggles the slot's release bit once the last word has been read.
 
-A node can grant again in the cycle in which its last word is in its output register, which
-leaves one idle cycle between packets. Its busy signal runs from the grant to the cycle in
-which the last word sits in the write register, so an uncontended packet costs its word count
-plus 2 cycles: 68 for a 66-word packet. It reports the header latency as the request's age
-plus 5, held at 255. The egress writer computes accept from the next counts, so a grant or a
+A reader offers its next head in the cycle after its last word has been taken, and the node
+registers that offer a cycle later. The node therefore skips arbitration in the cycle in which
+its last word is in its output register and grants again in the next one, when the last word
+sits in the write register. The reader just served then competes by priority with the others,
+and two idle cycles are left between packets. The busy signal runs from the grant to the cycle
+in which the last word sits in the write register, so a packet costs its word count plus 2
+cycles (68 for a 66-word packet), and two packets never share a busy cycle. The node keeps a
+round-robin pointer for each priority, moved only by a grant at that priority. Each pointer
+starts at port 0 after a reset, so port 1 comes first. The node reports the header latency as
+the request's age plus 5, held at 255. The egress writer computes accept from the next counts, so a grant or a
 credit affects accept from the following cycle, and advances the commit count at the edge that
 writes a packet's last word.
 
