@@ -35,3 +35,22 @@ c-src-copy:
 
 c-%: c-src
 	$(MAKE) --no-print-directory $* $(C_VARS)
+
+# Both arbitration runs must fail, by the bench's own verdict, on release 2.3's
+# node: the part's RTL with c/xbar_arbitration.patch taken off again, in a copy.
+# C_BEFORE_RTL names the RTL folder that the runs take in place of the part's.
+C_BEFORE     := $(C_BUILD)/arbitration_before
+C_BEFORE_RTL := $(C_BEFORE)/rtl
+
+.PHONY: c-arbitration-before
+
+c-arbitration-before: c-src
+	rm -rf $(C_BEFORE) && mkdir -p $(C_BEFORE) && cp -r $(C_SRC)/rtl $(C_BEFORE)/
+	patch -d $(C_BEFORE) -R -p1 --no-backup-if-mismatch < c/xbar_arbitration.patch
+	{ printf '%s\n' $(KIT_VERILOG); python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    print("\n".join(design["files"] + design["bench"]["files"]))' $(C_BUILD)/design.json; } \
+	    | sed 's|^$(C_SRC)/rtl/|$(C_BEFORE_RTL)/|' > $(C_BEFORE)/files.f
+	! SIM_TIMEOUT=120 $(call bench_run,rtl,vergennes_tb,$(C_BEFORE)/files.f,$(C_BEFORE)/runs, \
+	    --run +test=arbitration_priority --run +test=arbitration_round_robin --period $(GRADE_PERIOD))
+	@$(call failed_by_bench,$(C_BEFORE)/runs/arbitration_priority.log)
+	@$(call failed_by_bench,$(C_BEFORE)/runs/arbitration_round_robin.log)

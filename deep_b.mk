@@ -36,3 +36,23 @@ deepb-src-copy:
 
 deepb-%: deepb-src
 	$(MAKE) --no-print-directory $* $(DEEPB_VARS)
+
+# Both arbitration runs must fail, by the bench's own verdict, on release 3.0's
+# node: the part's RTL with deep_b/xbar_arbitration.patch taken off again, in a
+# copy. DEEPB_BEFORE_RTL names the RTL folder that the runs take in place of the
+# part's.
+DEEPB_BEFORE     := $(DEEPB_BUILD)/arbitration_before
+DEEPB_BEFORE_RTL := $(DEEPB_BEFORE)/rtl
+
+.PHONY: deepb-arbitration-before
+
+deepb-arbitration-before: deepb-src
+	rm -rf $(DEEPB_BEFORE) && mkdir -p $(DEEPB_BEFORE) && cp -r $(DEEPB_SRC)/rtl $(DEEPB_BEFORE)/
+	patch -d $(DEEPB_BEFORE) -R -p1 --no-backup-if-mismatch < deep_b/xbar_arbitration.patch
+	{ printf '%s\n' $(KIT_VERILOG); python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    print("\n".join(design["files"] + design["bench"]["files"]))' $(DEEPB_BUILD)/design.json; } \
+	    | sed 's|^$(DEEPB_SRC)/rtl/|$(DEEPB_BEFORE_RTL)/|' > $(DEEPB_BEFORE)/files.f
+	! SIM_TIMEOUT=120 $(call bench_run,rtl,vergennes_tb,$(DEEPB_BEFORE)/files.f,$(DEEPB_BEFORE)/runs, \
+	    --run +test=arbitration_priority --run +test=arbitration_round_robin --period $(CORE_PERIOD))
+	@$(call failed_by_bench,$(DEEPB_BEFORE)/runs/arbitration_priority.log)
+	@$(call failed_by_bench,$(DEEPB_BEFORE)/runs/arbitration_round_robin.log)
