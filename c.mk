@@ -54,3 +54,11 @@ c-arbitration-before: c-src
 	    --run +test=arbitration_priority --run +test=arbitration_round_robin --period $(GRADE_PERIOD))
 	@$(call failed_by_bench,$(C_BEFORE)/runs/arbitration_priority.log)
 	@$(call failed_by_bench,$(C_BEFORE)/runs/arbitration_round_robin.log)
+
+# In CI: the bench at 7.5 ns on the release's patched RTL, with its coverage
+# and mutants, the clock-switch runs on it, the spare-reach check's bad input,
+# and the arbitration runs on the sources without the mend
+.PHONY: ci-c
+ci-c: c-src
+	signoff run signoff/vergennes_133_c.toml --only design,bench,coverage,mutants --out $(C_BUILD)/signoff-ci -j $(THREADS)
+	$(MAKE) --no-print-directory c-bist-hook-rtl c-spare-reach-bad c-arbitration-before

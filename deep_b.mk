@@ -56,3 +56,12 @@ deepb-arbitration-before: deepb-src
 	    --run +test=arbitration_priority --run +test=arbitration_round_robin --period $(CORE_PERIOD))
 	@$(call failed_by_bench,$(DEEPB_BEFORE)/runs/arbitration_priority.log)
 	@$(call failed_by_bench,$(DEEPB_BEFORE)/runs/arbitration_round_robin.log)
+
+# In CI: the derivative's bench on its patched RTL, with its coverage and
+# mutants, its gate probe runs, and the arbitration runs on the sources without
+# the mend
+.PHONY: ci-deepb
+ci-deepb: deepb-src
+	signoff run signoff/vergennes_deep_b.toml --only design,bench,coverage,mutants --out $(DEEPB_BUILD)/signoff-ci -j $(THREADS)
+	$(MAKE) --no-print-directory gate-probe-rtl gate-probe-mutants $(DEEPB_VARS)
+	$(MAKE) --no-print-directory deepb-arbitration-before

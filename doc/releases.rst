@@ -51,8 +51,31 @@ sign-off runs.
      - ``c91c307``, ``add4d9c``
      - SIGNOFF PASS, every own check passed
 
+Arbitration faults of releases 1.0 to 2.3 and 3.0
+-------------------------------------------------
+
+Every release before 2.4 and 3.1 has the same crossbar node and ingress reader, and with them two
+faults in the arbitration rule that releases 2.4 and 3.1 keep. Every packet still arrives intact
+and in its flow's order. What goes wrong is which packet a node takes next. These releases are
+not laid out again.
+
+- The reader just served misses the next arbitration. A node arbitrates again in the cycle after
+  it has taken a packet's last word, from requests registered while that reader was still
+  streaming. The reader offers its next head only after its last word, so that head reaches the
+  node a cycle late and any other waiting reader wins, whatever the two priorities. Where a node
+  can move packets back to back, a high-priority stream from one port gets only every other
+  grant against any other port. With seven priority-3 packets from port 0 and seven priority-0
+  packets from port 1 waiting for port 3, port 3 sends the priorities 3 0 3 0 3 0 3 3 3 3 0 0 0 0.
+- One round-robin pointer serves every priority. Each grant moves it, whatever its priority, so
+  grants at a higher priority restart the round robin of a lower one and a port can starve
+  within its priority. With six priority-0 packets each from ports 2 and 3 for port 0, and a
+  priority-3 packet from port 1 waiting at every other grant, port 0 sends by source port
+  2 1 2 1 2 1 2 1 2 1 2 1 3 1 3 1 3 1 3 1 3 3, so port 3 waits until port 2 has nothing left.
+
 Release 2.3, the grade on all layers again
 ------------------------------------------
+
+Its crossbar has both arbitration faults listed above.
 
 Release 2.3 is release 2.1's function laid out again from synthesis, with a metal-programmable
 ``REVISION`` register, 36 islands of spare cells and an OR of its own for each port-side SRAM
@@ -81,6 +104,8 @@ is the design review's rows P1 to P15. Its known weaknesses:
 
 Release 2.2, the port clock's metal-only ECO
 ---------------------------------------------
+
+Its crossbar has both arbitration faults listed above.
 
 Release 2.2 is release 2.1 with one metal-only ECO on its routed database: port 2's writer
 clock gate takes its clock one buffer earlier, detours on the port-side SRAM switch branches'
@@ -173,6 +198,8 @@ Release 2.2 replaces releases 2.0 and 2.1 for the 133 MHz grade: release 2.1 wit
 
 Release 3.0, the deep-buffer derivative
 ---------------------------------------
+
+Its crossbar has both arbitration faults listed above.
 
 Release 3.0 is signed off by its release run, deep-signoff-3 (``make deep-signoff
 SIGNOFF_FLAGS=--release`` in a fresh clone at ``71beb26``, SIGNOFF PASS with 30 checks and the
@@ -396,6 +423,8 @@ The outline became a goal of the derivative's limits at ``8af2b2e``, after deep-
 Release 2.1
 -----------
 
+Its crossbar has both arbitration faults listed above.
+
 The function of release 2.0 with its power and area recovered, laid out again
 from synthesis in the same outline, pad ring, pin order, floorplan and grid at the same clocks.
 The RTL changes are the patches of ``lp/series``, which ``make`` applies to a copy after ECO 1's,
@@ -540,6 +569,8 @@ Open: nothing in ``signoff/pending``.
 Release 2.0
 -----------
 
+Its crossbar has both arbitration faults listed above.
+
 The 133 MHz grade is the release 1.1 function (``rtl/`` with ``eco/series``
 applied) laid out again from synthesis in the same outline, pad ring, pin order, floorplan and
 grid, with ``core_clk`` at 7.5 ns. ``make g133-TARGET`` runs any target of the release on it in
@@ -673,6 +704,8 @@ Open: nothing in ``signoff/pending``.
 
 Release 1.1
 -----------
+
+Its crossbar has both arbitration faults listed above.
 
 ECO 1 makes the acknowledge that the BIST controller sees follow its clock
 select: the AND of the eight clock-switch acknowledges on the way to ``core_clk``, their OR on the
@@ -809,6 +842,8 @@ Open: nothing in ``signoff/pending``.
 
 Release 1.0
 -----------
+
+Its crossbar has both arbitration faults listed above.
 
 signoff-4 (commit ``c91c307``) ended SIGNOFF PASS. In the same clone as eco1-1,
 at commit ``add4d9c``, ``make signoff`` (run signoff-5) signed off release 1.0 again on the same
