@@ -50,6 +50,23 @@ vergennes_133_b,setup_slack_ns,0.360258
 vergennes_133_b,synth_cells,34740
 vergennes_133_b,timed_endpoints,77921
 vergennes_133_b,wire_length_um,2.998e+06
+vergennes_133_c,bench_bist_busy_from_ns,60702
+vergennes_133_c,bench_bist_busy_to_ns,137752
+vergennes_133_c,bench_crossing_cycles,68
+vergennes_133_c,bench_header_cycles,5
+vergennes_133_c,cell_area_um2,884135
+vergennes_133_c,core_area_um2,4.16601e+06
+vergennes_133_c,die_area_um2,7.65607e+06
+vergennes_133_c,excepted_endpoints,47562
+vergennes_133_c,exceptions,37
+vergennes_133_c,hold_slack_ns,0.049741
+vergennes_133_c,max_delays_ns,27.5
+vergennes_133_c,period_ns,7.5
+vergennes_133_c,power_mw,117.703
+vergennes_133_c,setup_slack_ns,0.317664
+vergennes_133_c,synth_cells,34803
+vergennes_133_c,timed_endpoints,78198
+vergennes_133_c,wire_length_um,3.02877e+06
 vergennes_133_eco2,bench_bist_busy_from_ns,60702
 vergennes_133_eco2,bench_bist_busy_to_ns,137752
 vergennes_133_eco2,bench_crossing_cycles,68
