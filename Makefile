@@ -118,7 +118,7 @@ spares: scan
 # registers and balances through them.
 CORE_TAP_BALANCE     ?=
 CLOCK_GATES_BY_SINKS ?=
-CTS_OPTIONS = $(if $(CLOCK_SWITCHES_LEVEL_UP), switches-up)$(if $(MACRO_CLOCK_FINE), lead-sizes-$(MACRO_CLOCK_FINE))$(if $(CORE_TAP_BALANCE), core-taps)$(if $(CLOCK_GATES_BY_SINKS), gates)$(if $(MACRO_CLOCK_FANOUT), lead-fanout)$(if $(REPAIR_AREA_RECOVERY), recover-$(REPAIR_AREA_RECOVERY))
+CTS_OPTIONS = $(if $(CLOCK_SWITCHES_LEVEL_UP), switches-up)$(if $(CLOCK_SWITCHES_TO_LATEST), switches-to-latest)$(if $(MACRO_CLOCK_FINE), lead-sizes-$(MACRO_CLOCK_FINE))$(if $(CORE_TAP_BALANCE), core-taps)$(if $(CLOCK_GATES_BY_SINKS), gates)$(if $(MACRO_CLOCK_FANOUT), lead-fanout)$(if $(REPAIR_AREA_RECOVERY), recover-$(REPAIR_AREA_RECOVERY))
 cts: $(if $(SPARE_MIX),spares,scan)
 	$(call stage,cts,$(CTS_START) $(SDC_FILES) flow/config.mk flow/load.tcl flow/clock_tree.tcl \
 	    flow/macro_clocks.tcl flow/scenes.tcl flow/repair_timing.tcl flow/checks.tcl$(if $(CLOCK_GATES_BY_SINKS), flow/gate_levels.tcl)$(if $(SRAM_SWITCH_LEAD), flow/macro_switches.tcl),$(MACRO_CLOCK_LEAD)$(CTS_OPTIONS)$(if $(MACRO_CLOCK_LEADS), leads-$(MACRO_CLOCK_LEADS))$(if $(SRAM_SWITCH_LEAD), switch-lead-$(SRAM_SWITCH_LEAD)), \

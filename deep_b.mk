@@ -10,9 +10,17 @@ DEEPB_PATCHES    := $(addprefix deep_b/,$(shell cat deep_b/series 2>/dev/null))
 DEEPB_BENCH_RUNS := $(shell cat deep_b/bench_runs 2>/dev/null)
 DEEPB_RTL        := $(addprefix $(DEEPB_SRC)/,$(DEEP_EXTRA) $(RTL_FILES))
 
+# Release 3.0's settings, and one more step for a switch group that the
+# rounding up left more than half a step below the others. On the first layout,
+# port 2's ingress switch group took 5 delay steps where the others took 6 and
+# ended 0.05 to 0.10 ns below them at placement. Its A_CLK pin, which leads
+# the group's registers, was then the earliest port_clk sink at 2.730 ns, 0.093
+# ns ahead of the next, for 0.510 ns of skew against the own 0.50 ns. A shorter
+# ingress A lead on every port (0.24 ns) took port 2's A read to 0.294 ns,
+# under the own floor of 0.3 ns.
 DEEPB_VARS = $(DEEP_VARS) BUILD=$(DEEPB_BUILD) RTL_FILES="$(DEEPB_RTL)" DESIGN_FILE=$(DEEPB_BUILD)/design.json \
     SIGNOFF_CONFIG=signoff/vergennes_deep_b.toml SIGNOFF_OUT=$(DEEPB_BUILD)/signoff/vergennes_deep_b \
-    PLACED_PICTURE=runs/placed_deep_b.png ROUTED_PICTURE=runs/routed_deep_b.png
+    PLACED_PICTURE=runs/placed_deep_b.png ROUTED_PICTURE=runs/routed_deep_b.png CLOCK_SWITCHES_TO_LATEST=1
 
 .PHONY: deepb-src deepb-src-copy
 

@@ -396,9 +396,26 @@ set target [tcl::mathfunc::max {*}[dict values $group_latest]]
 # so that none comes out early and takes its SRAM pins below the other
 # port_clk sinks. Each is then at most one 0.13 ns step late.
 set switches_up [expr {[info exists ::env(CLOCK_SWITCHES_LEVEL_UP)] && $::env(CLOCK_SWITCHES_LEVEL_UP) ne ""}]
+
+# With CLOCK_SWITCHES_TO_LATEST as well, a switch group whose rounded-up end
+# lies more than half a step below the latest such end takes one step more.
+# Rounded up alone, one group can end nearly a step below the others, and its
+# SRAM pins, which lead its registers, become the earliest port_clk sinks.
+set switches_latest [expr {$switches_up && [info exists ::env(CLOCK_SWITCHES_TO_LATEST)] && $::env(CLOCK_SWITCHES_TO_LATEST) ne ""}]
+set switch_end $target
+dict for {group latest} $group_latest {
+    if {[string match switch_* $group]} {
+        set end [expr {$latest + ceil(($target - $latest) / $::env(CLOCK_DELAY_STEP)) * $::env(CLOCK_DELAY_STEP)}]
+        set switch_end [expr {max($switch_end, $end)}]
+    }
+}
+
 dict for {group latest} $group_latest {
     set steps [expr {($target - $latest) / $::env(CLOCK_DELAY_STEP)}]
     set steps [expr {$switches_up && [string match switch_* $group] ? int(ceil($steps)) : int(round($steps))}]
+    if {$switches_latest && [string match switch_* $group]} {
+        set steps [expr {max($steps, int(round(($switch_end - $latest) / $::env(CLOCK_DELAY_STEP))))}]
+    }
     set root [dict get $group_roots $group]
     set root_pin "[$root getName]/A"
     lassign [$root getLocation] x y
