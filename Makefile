@@ -149,7 +149,7 @@ HOLD_TRIM_STEP = $(if $(HOLD_TRIM), && EXTRACT_DEF=$(BUILD)/final/final.def EXTR
 
 eco: route
 	$(call stage,final,$(BUILD)/route/routed.odb $(SDC_FILES) flow/config.mk flow/load.tcl flow/scenes.tcl $(ECO_SCRIPT) \
-	    flow/checks.tcl$(if $(HOLD_TRIM), flow/hold_trim.tcl),$(ECO_EXTRACTED)$(if $(HOLD_TRIM), trim)$(if $(filter-out 0.03,$(HOLD_TRIM_MARGIN)), margin-$(HOLD_TRIM_MARGIN)), \
+	    flow/checks.tcl$(if $(HOLD_TRIM), flow/hold_trim.tcl),$(ECO_EXTRACTED)$(if $(ECO_SLEW_MARGIN), slew-$(ECO_SLEW_MARGIN))$(if $(HOLD_TRIM), trim)$(if $(filter-out 0.03,$(HOLD_TRIM_MARGIN)), margin-$(HOLD_TRIM_MARGIN)), \
 	    $(ECO_EXTRACT) $(call LAYOUT_ENV,final) START_DB=$(BUILD)/route/routed.odb CLOCK_TREE_BUILT=1 \
 	    EXTRACTED_SPEF=$(BUILD)/final/routed.spef $(LAYOUT_COMMAND) $(ECO_SCRIPT) $(HOLD_TRIM_STEP))
 

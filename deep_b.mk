@@ -18,9 +18,14 @@ DEEPB_RTL        := $(addprefix $(DEEPB_SRC)/,$(DEEP_EXTRA) $(RTL_FILES))
 # ns ahead of the next, for 0.510 ns of skew against the own 0.50 ns. A shorter
 # ingress A lead on every port (0.24 ns) took port 2's A read to 0.294 ns,
 # under the own floor of 0.3 ns.
+# The routed ECO also mends slew with a 10% margin, the test inputs' nets
+# included: on deepb-3 an inverter of the test_mode tree drove the test enables
+# of port 2's and port 3's clock switches (SCE) at 2.557 ns at the slow corner
+# in the sign-off, over the 2.507 ns limit.
 DEEPB_VARS = $(DEEP_VARS) BUILD=$(DEEPB_BUILD) RTL_FILES="$(DEEPB_RTL)" DESIGN_FILE=$(DEEPB_BUILD)/design.json \
     SIGNOFF_CONFIG=signoff/vergennes_deep_b.toml SIGNOFF_OUT=$(DEEPB_BUILD)/signoff/vergennes_deep_b \
-    PLACED_PICTURE=runs/placed_deep_b.png ROUTED_PICTURE=runs/routed_deep_b.png CLOCK_SWITCHES_TO_LATEST=1
+    PLACED_PICTURE=runs/placed_deep_b.png ROUTED_PICTURE=runs/routed_deep_b.png CLOCK_SWITCHES_TO_LATEST=1 \
+    ECO_SLEW_MARGIN=10
 
 .PHONY: deepb-src deepb-src-copy
 

@@ -64,6 +64,18 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# With ECO_SLEW_MARGIN, slew, capacitance and fanout are mended first on the
+# extracted wires, with that margin in percent under each limit. Every mode
+# holds test_mode and scan_en by case analysis, which leaves their nets out of
+# every earlier repair, while the sign-off judges their slew too. They are
+# freed for this repair alone.
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+    set test_inputs [concat [get_ports {test_mode scan_en}] [get_pins {u_test_mode_pad/p2c u_scan_en_pad/p2c}]]
+    unset_case_analysis $test_inputs
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    set_case_analysis 0 $test_inputs
+}
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
