@@ -346,7 +346,7 @@ hold-paths:
 
 # the sign-off command's constraint checks on the placed layout
 early: place
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/placed.def --out $(SIGNOFF_OUT).early
 
 # floorplan and scan rules, and a bad floorplan that must fail them
 FLOORPLAN_DEF ?= $(BUILD)/scan/scan.def

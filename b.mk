@@ -40,14 +40,18 @@ B_LAYOUT_VARS ?= SRAM_SWITCH_LEAD=0.5 MACRO_CLOCK_FINE="sg13g2_buf_1 sg13g2_buf_
     SPARE_MIX="$(B_SPARE_MIX)" SPARE_PITCH=$(B_SPARE_PITCH) SPARE_REACH_MAX=$(B_SPARE_REACH_MAX) \
     SPARE_TIE_CELL=sg13g2_tielo SPARE_CLOCK="*u_core_clk_mux.u_mux/X" SPARE_CLOCK_PIN=CLK HOLD_TRIM_MARGIN=0.05
 
+# Beside the bench, CI runs the clock-switch runs on the release's RTL and
+# the spare-reach check's bad input.
+B_CI_CHECKS := bist-hook-rtl spare-reach-bad
+
 B_VARS = $(LP_VARS) BUILD=$(B_BUILD) SDC_DIR=constraints/grade_133_b RTL_FILES="$(B_RTL)" \
     DESIGN_FILE=$(B_BUILD)/design.json SIGNOFF_CONFIG=signoff/vergennes_133_b.toml \
     SIGNOFF_OUT=$(B_BUILD)/signoff/vergennes_133_b ROUTED_PICTURE=runs/routed_133_b.png \
     PLACED_PICTURE=runs/placed_133_b.png \
     SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate sram-budget power-report spare-reach spare-supply revision-layers pad-map" \
-    $(B_OWN_TARGETS) $(B_LAYOUT_VARS) $(B_SIM_VARS)
+    $(B_OWN_TARGETS) $(B_LAYOUT_VARS) $(B_SIM_VARS) CI_BENCH_CHECKS="$(B_CI_CHECKS)"
 
-.PHONY: b-src b-src-copy ci-b
+.PHONY: b-src b-src-copy
 
 # the release 2.1 copy, then the release's own patches on a copy of it
 b-src:
@@ -67,13 +71,6 @@ b-src-copy:
 
 b-%: b-src
 	$(MAKE) --no-print-directory $* $(B_VARS)
-
-# In CI: the bench at 7.5 ns on the release's patched RTL, with its coverage
-# and mutants, the clock-switch runs on it, and the spare-reach check's bad
-# input
-ci-b: b-src
-	signoff run signoff/vergennes_133_b.toml --only design,bench,coverage,mutants --out $(B_BUILD)/signoff-ci -j $(THREADS)
-	$(MAKE) --no-print-directory b-bist-hook-rtl b-spare-reach-bad
 
 # Pin compatibility with release 2.2: the bond-pad table of a final DEF must
 # equal release 2.2's, kept in runs/ as make b-pad-map-reference wrote it

@@ -1,15 +1,19 @@
-# Checks that run on every landing: the bench and its mutants, the ECO's bench
-# and clock-switch runs, the bench at the 133 MHz grade's period, release
-# 2.1's, release 2.3's and the deep-buffer derivative's patched RTL with the
-# bench, its coverage and mutants, release 2.3's clock-switch runs and the
-# spare-reach check's bad input, the flow through placement with its constraint checks,
-# the equivalence check of the placed netlist, the early sign-off, the
-# floorplan rules and the peak-load checks' bad inputs. Each step appends its result, and the last line counts them.
+# Checks that run on every landing. Each step appends its result, and the last line counts them.
 
 CI_RESULTS := $(BUILD)/ci-results.txt
-CI_STEPS   := ci-model ci-bench ci-eco1 ci-g133 ci-lp ci-b ci-deep ci-place ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-violations-bad ci-peak-load-bad
 
-.PHONY: ci ci-reset $(CI_STEPS)
+# Parts that ship, by make prefix. Each has its bench step ci-PART and the
+# layout steps ci-STEP-PART, which run release 1.0's steps as PART-ci-STEP on
+# the part's own patched RTL, constraints, layout settings and sign-off
+# configuration.
+SHIPPING_PARTS := b deep
+PART_STEPS     := place equiv early floorplan
+PART_CI_STEPS  := $(foreach part,$(SHIPPING_PARTS),ci-$(part) $(foreach step,$(PART_STEPS),ci-$(step)-$(part)))
+
+CI_STEPS := ci-model ci-bench ci-eco1 ci-g133 ci-lp ci-place ci-equiv ci-early ci-floorplan $(PART_CI_STEPS) \
+    ci-floorplan-bad ci-violations-bad ci-peak-load-bad
+
+.PHONY: ci ci-reset ci-part-bench $(CI_STEPS)
 
 ci: ci-reset
 	@status=0; for step in $(CI_STEPS); do \
@@ -50,6 +54,29 @@ ci-early: early
 ci-floorplan: check-floorplan
 
 ci-floorplan-bad: check-floorplan-bad
+
+# each part's steps, with its settings
+$(addprefix ci-,$(SHIPPING_PARTS)): ci-%:
+	$(MAKE) --no-print-directory $*-ci-part-bench
+
+$(addprefix ci-place-,$(SHIPPING_PARTS)): ci-place-%:
+	$(MAKE) --no-print-directory $*-ci-place
+
+$(addprefix ci-equiv-,$(SHIPPING_PARTS)): ci-equiv-%:
+	$(MAKE) --no-print-directory $*-ci-equiv
+
+$(addprefix ci-early-,$(SHIPPING_PARTS)): ci-early-%:
+	$(MAKE) --no-print-directory $*-ci-early
+
+$(addprefix ci-floorplan-,$(SHIPPING_PARTS)): ci-floorplan-%:
+	$(MAKE) --no-print-directory $*-ci-floorplan
+
+# A part's bench on its patched RTL with coverage and mutants, then the
+# bench-side checks that its make include lists in CI_BENCH_CHECKS
+CI_BENCH_CHECKS ?=
+ci-part-bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+	$(if $(strip $(CI_BENCH_CHECKS)),$(MAKE) --no-print-directory $(CI_BENCH_CHECKS))
 
 ci-violations-bad:
 	@mkdir -p $(SIM_DIR)

@@ -61,9 +61,13 @@ DEEP_LAYOUT_VARS ?= SRAMS="$(SRAM) $(DEEP_SRAM)" CORE_SIDE=$(DEEP_CORE_SIDE) MAC
     SIGNOFF_EXTRA_CHECKS="reset-chains bist-hook-gate sram-budget power-report gate-probe-rtl gate-probe-mutants" \
     SRAM_BIST_POWER_BY="$(SRAM)=8.27 $(DEEP_SRAM)=10.86"
 
+# Beside the bench, CI runs the gate probe on the derivative's RTL and its
+# mutants.
+DEEP_CI_CHECKS := gate-probe-rtl gate-probe-mutants
+
 DEEP_VARS = BUILD=$(DEEP_BUILD) SDC_DIR=constraints RTL_FILES="$(DEEP_RTL)" \
     DESIGN_FILE=$(DEEP_BUILD)/design.json SIGNOFF_CONFIG=signoff/vergennes_deep.toml \
-    SIGNOFF_OUT=$(DEEP_BUILD)/signoff/vergennes_deep $(DEEP_LAYOUT_VARS)
+    SIGNOFF_OUT=$(DEEP_BUILD)/signoff/vergennes_deep $(DEEP_LAYOUT_VARS) CI_BENCH_CHECKS="$(DEEP_CI_CHECKS)"
 
 .PHONY: deep-src deep-src-copy
 
@@ -86,10 +90,3 @@ deep-src-copy:
 
 deep-%: deep-src
 	$(MAKE) --no-print-directory $* $(DEEP_VARS)
-
-# In CI: the derivative's bench on its patched RTL, with its coverage and
-# mutants
-.PHONY: ci-deep
-ci-deep: deep-src
-	signoff run signoff/vergennes_deep.toml --only design,bench,coverage,mutants --out $(DEEP_BUILD)/signoff-ci -j $(THREADS)
-	$(MAKE) --no-print-directory gate-probe-rtl gate-probe-mutants $(DEEP_VARS)

@@ -75,12 +75,18 @@ integration notes and the design review are in `doc/`.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the reference model's tests, the
 bench with its coverage and mutants under the sign-off command, the ECO's bench and its
-clock-switch runs, the bench at the 133 MHz grade's period, release 2.1's, release 2.3's and the
-derivative's benches with their coverage and mutants on the patched RTL, release 2.3's
-clock-switch runs and the spare-reach check's bad input, the derivative's gate probe runs, the flow through scan stitching with
-its constraint checks, the equivalence check of the placed netlist, the early sign-off, the
-floorplan rules with a broken-chain case, and the timed-simulation violation classes with a bad
-input.
+clock-switch runs, the bench at the 133 MHz grade's period and release 2.1's bench. Release 1.0
+and each part that ships then go through the flow to scan stitching with its constraint checks,
+the equivalence check of the placed netlist against their RTL, the early sign-off on the placed
+DEF and the floorplan rules, each with its own patched RTL, constraints, layout settings and
+sign-off configuration. A part that ships also runs its bench with coverage and mutants on its
+patched RTL, and the bench-side checks that its make include lists. Last come the floorplan rules
+with a broken-chain case, the timed-simulation violation classes and the peak-load checks on their
+bad inputs.
+
+`SHIPPING_PARTS` in `ci.mk` lists the parts that ship by make prefix. For a part such as `b`, the
+steps are `ci-b` (bench), `ci-place-b`, `ci-equiv-b`, `ci-early-b` and `ci-floorplan-b`, and each
+can be run alone.
 
 | target | what it does |
 |---|---|
@@ -95,8 +101,8 @@ input.
 | `make eco1-src`, `eco1`, `eco1-signoff` | release 1.1 (`eco.mk`), ECO 1 on `build/final/final.odb` |
 | `make g133-TARGET`, `g133-signoff` | release 2.0 in `build/g133` (`grade.mk`) |
 | `make lp-TARGET`, `lp-signoff` | release 2.1 in `build/g133lp` (`lp.mk`) |
-| `make deep-TARGET`, `deep-signoff`, `ci-deep` | release 3.0 in `build/deep` (`deep.mk`) |
-| `make b-TARGET`, `b-signoff`, `ci-b`, `b-metal-trial-checks` | release 2.3 in `build/g133b` (`b.mk`, with `spares.mk` and `trial.mk`); the metal trial on a copy of its routed database |
+| `make deep-TARGET`, `deep-signoff` | release 3.0 in `build/deep` (`deep.mk`) |
+| `make b-TARGET`, `b-signoff`, `b-metal-trial-checks` | release 2.3 in `build/g133b` (`b.mk`, with `spares.mk` and `trial.mk`); the metal trial on a copy of its routed database |
 | `make eco2`, `eco2-TARGET`, `eco2-signoff`, `eco2-picture` | release 2.2 (`eco2.mk`), the ECO on release 2.1's routed database in `build/eco2_final` |
 
 Each `*-signoff` target runs that release's whole sign-off, its hand-off and its own checks.
