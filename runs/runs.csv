@@ -118,3 +118,6 @@ ci-clean-15,,.ci/run from a fresh clone at 21ffd14 with THREADS=4 beside the rec
 b-signoff-3,b,make b-signoff THREADS=8 SIGNOFF_FLAGS=--release from a fresh clone at a723a00 (SIGNOFF PASS 30 checks with record 19/19; every own check passed; manifest clean; final DEF a91e2b530da8...; 2769 s),all,0.360,0.000,0.051,,0,882969,33052,50.1,b.rst
 ci-clean-16,,.ci/run from a fresh clone at 4aa3693 with THREADS=8 beside the release run's make releases (14 of 14 steps in 1859 s),,,,,,,,,,b.rst
 releases-9,,make releases in the clone of b-signoff-3 at a723a00 (seven final DEFs OK; release 2.3 among them; 882 s),all,,,,,,,,,b.rst
+ci-parts-bad-1,b,make ci-place-b with u_macro_clock_or renamed in b/clock_mux_glitchfree.patch (failed at the floorplan's constraint check: 2 pins not found),func,,,,,,,,,ci_parts.rst
+ci-parts-bad-2,b,make ci-early-b with line 4 of constraints/grade_133_b/shift.sdc renamed (placement passed; early sign-off failed in sdc and exceptions),shift,,,,,,,,,ci_parts.rst
+ci-parts-1,,make ci THREADS=4 on 5634cae with the parts' layout steps on top (22 of 22 steps in 3446 s),,,,,,,,,,ci_parts.rst
