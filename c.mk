@@ -12,7 +12,9 @@ C_RTL        := $(addprefix $(C_SRC)/,$(B_EXTRA) $(RTL_FILES))
 
 C_VARS = $(B_VARS) BUILD=$(C_BUILD) RTL_FILES="$(C_RTL)" DESIGN_FILE=$(C_BUILD)/design.json \
     SIGNOFF_CONFIG=signoff/vergennes_133_c.toml SIGNOFF_OUT=$(C_BUILD)/signoff/vergennes_133_c \
-    ROUTED_PICTURE=runs/routed_133_c.png PLACED_PICTURE=runs/placed_133_c.png
+    ROUTED_PICTURE=runs/routed_133_c.png PLACED_PICTURE=runs/placed_133_c.png \
+    ARBITRATION_PATCH=c/xbar_arbitration.patch ARBITRATION_SOURCE=$(C_SRC) \
+    CI_BENCH_CHECKS="$(B_CI_CHECKS) arbitration-before"
 
 .PHONY: c-src c-src-copy
 
@@ -35,30 +37,3 @@ c-src-copy:
 
 c-%: c-src
 	$(MAKE) --no-print-directory $* $(C_VARS)
-
-# Both arbitration runs must fail, by the bench's own verdict, on release 2.3's
-# node: the part's RTL with c/xbar_arbitration.patch taken off again, in a copy.
-# C_BEFORE_RTL names the RTL folder that the runs take in place of the part's.
-C_BEFORE     := $(C_BUILD)/arbitration_before
-C_BEFORE_RTL := $(C_BEFORE)/rtl
-
-.PHONY: c-arbitration-before
-
-c-arbitration-before: c-src
-	rm -rf $(C_BEFORE) && mkdir -p $(C_BEFORE) && cp -r $(C_SRC)/rtl $(C_BEFORE)/
-	patch -d $(C_BEFORE) -R -p1 --no-backup-if-mismatch < c/xbar_arbitration.patch
-	{ printf '%s\n' $(KIT_VERILOG); python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	    print("\n".join(design["files"] + design["bench"]["files"]))' $(C_BUILD)/design.json; } \
-	    | sed 's|^$(C_SRC)/rtl/|$(C_BEFORE_RTL)/|' > $(C_BEFORE)/files.f
-	! SIM_TIMEOUT=120 $(call bench_run,rtl,vergennes_tb,$(C_BEFORE)/files.f,$(C_BEFORE)/runs, \
-	    --run +test=arbitration_priority --run +test=arbitration_round_robin --period $(GRADE_PERIOD))
-	@$(call failed_by_bench,$(C_BEFORE)/runs/arbitration_priority.log)
-	@$(call failed_by_bench,$(C_BEFORE)/runs/arbitration_round_robin.log)
-
-# In CI: the bench at 7.5 ns on the release's patched RTL, with its coverage
-# and mutants, the clock-switch runs on it, the spare-reach check's bad input,
-# and the arbitration runs on the sources without the mend
-.PHONY: ci-c
-ci-c: c-src
-	signoff run signoff/vergennes_133_c.toml --only design,bench,coverage,mutants --out $(C_BUILD)/signoff-ci -j $(THREADS)
-	$(MAKE) --no-print-directory c-bist-hook-rtl c-spare-reach-bad c-arbitration-before

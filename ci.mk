@@ -6,7 +6,7 @@ CI_RESULTS := $(BUILD)/ci-results.txt
 # layout steps ci-STEP-PART, which run release 1.0's steps as PART-ci-STEP on
 # the part's own patched RTL, constraints, layout settings and sign-off
 # configuration.
-SHIPPING_PARTS := b deep
+SHIPPING_PARTS := c deepb
 PART_STEPS     := place equiv early floorplan
 PART_CI_STEPS  := $(foreach part,$(SHIPPING_PARTS),ci-$(part) $(foreach step,$(PART_STEPS),ci-$(step)-$(part)))
 

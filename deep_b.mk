@@ -25,7 +25,8 @@ DEEPB_RTL        := $(addprefix $(DEEPB_SRC)/,$(DEEP_EXTRA) $(RTL_FILES))
 DEEPB_VARS = $(DEEP_VARS) BUILD=$(DEEPB_BUILD) RTL_FILES="$(DEEPB_RTL)" DESIGN_FILE=$(DEEPB_BUILD)/design.json \
     SIGNOFF_CONFIG=signoff/vergennes_deep_b.toml SIGNOFF_OUT=$(DEEPB_BUILD)/signoff/vergennes_deep_b \
     PLACED_PICTURE=runs/placed_deep_b.png ROUTED_PICTURE=runs/routed_deep_b.png CLOCK_SWITCHES_TO_LATEST=1 \
-    ECO_SLEW_MARGIN=10
+    ECO_SLEW_MARGIN=10 ARBITRATION_PATCH=deep_b/xbar_arbitration.patch ARBITRATION_SOURCE=$(DEEPB_SRC) \
+    CI_BENCH_CHECKS="$(DEEP_CI_CHECKS) arbitration-before"
 
 .PHONY: deepb-src deepb-src-copy
 
@@ -49,32 +50,3 @@ deepb-src-copy:
 
 deepb-%: deepb-src
 	$(MAKE) --no-print-directory $* $(DEEPB_VARS)
-
-# Both arbitration runs must fail, by the bench's own verdict, on release 3.0's
-# node: the part's RTL with deep_b/xbar_arbitration.patch taken off again, in a
-# copy. DEEPB_BEFORE_RTL names the RTL folder that the runs take in place of the
-# part's.
-DEEPB_BEFORE     := $(DEEPB_BUILD)/arbitration_before
-DEEPB_BEFORE_RTL := $(DEEPB_BEFORE)/rtl
-
-.PHONY: deepb-arbitration-before
-
-deepb-arbitration-before: deepb-src
-	rm -rf $(DEEPB_BEFORE) && mkdir -p $(DEEPB_BEFORE) && cp -r $(DEEPB_SRC)/rtl $(DEEPB_BEFORE)/
-	patch -d $(DEEPB_BEFORE) -R -p1 --no-backup-if-mismatch < deep_b/xbar_arbitration.patch
-	{ printf '%s\n' $(KIT_VERILOG); python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	    print("\n".join(design["files"] + design["bench"]["files"]))' $(DEEPB_BUILD)/design.json; } \
-	    | sed 's|^$(DEEPB_SRC)/rtl/|$(DEEPB_BEFORE_RTL)/|' > $(DEEPB_BEFORE)/files.f
-	! SIM_TIMEOUT=120 $(call bench_run,rtl,vergennes_tb,$(DEEPB_BEFORE)/files.f,$(DEEPB_BEFORE)/runs, \
-	    --run +test=arbitration_priority --run +test=arbitration_round_robin --period $(CORE_PERIOD))
-	@$(call failed_by_bench,$(DEEPB_BEFORE)/runs/arbitration_priority.log)
-	@$(call failed_by_bench,$(DEEPB_BEFORE)/runs/arbitration_round_robin.log)
-
-# In CI: the derivative's bench on its patched RTL, with its coverage and
-# mutants, its gate probe runs, and the arbitration runs on the sources without
-# the mend
-.PHONY: ci-deepb
-ci-deepb: deepb-src
-	signoff run signoff/vergennes_deep_b.toml --only design,bench,coverage,mutants --out $(DEEPB_BUILD)/signoff-ci -j $(THREADS)
-	$(MAKE) --no-print-directory gate-probe-rtl gate-probe-mutants $(DEEPB_VARS)
-	$(MAKE) --no-print-directory deepb-arbitration-before

@@ -338,3 +338,19 @@ timed-bad:
 	    SIM_DIR=$(TIMED_BAD) > $(TIMED_BAD)/stretched/summary.txt 2>&1
 	@grep -E '^(PASS|FAIL) ' $(TIMED_BAD)/stretched/summary.txt
 	@$(call failed_by_bench,$(TIMED_BAD)/timed/stretched/bist.log)
+
+# Both arbitration cases must fail, by the bench's own verdict, on the node
+# before its mend: the release's sources with ARBITRATION_PATCH taken off
+# again, in a copy. Run as c-arbitration-before or deepb-arbitration-before.
+ARBITRATION_BEFORE = $(BUILD)/arbitration_before
+
+.PHONY: arbitration-before
+arbitration-before:
+	rm -rf $(ARBITRATION_BEFORE) && mkdir -p $(ARBITRATION_BEFORE) && cp -r $(ARBITRATION_SOURCE)/rtl $(ARBITRATION_BEFORE)/
+	patch -d $(ARBITRATION_BEFORE) -R -p1 --no-backup-if-mismatch < $(ARBITRATION_PATCH)
+	$(call file_list,$(ARBITRATION_BEFORE)/files.f,$(KIT_VERILOG) \
+	    $(patsubst $(ARBITRATION_SOURCE)/rtl/%,$(ARBITRATION_BEFORE)/rtl/%,$(SIM_RTL)) $(BENCH_FILES))
+	! SIM_TIMEOUT=120 $(call bench_run,rtl,vergennes_tb,$(ARBITRATION_BEFORE)/files.f,$(ARBITRATION_BEFORE)/runs, \
+	    --run +test=arbitration_priority --run +test=arbitration_round_robin --period $(CORE_PERIOD))
+	@$(call failed_by_bench,$(ARBITRATION_BEFORE)/runs/arbitration_priority.log)
+	@$(call failed_by_bench,$(ARBITRATION_BEFORE)/runs/arbitration_round_robin.log)

@@ -19,14 +19,12 @@ Bad inputs
 ----------
 
 We renamed the instance in the patch to ``u_macro_clock_gate`` on a scratch copy. The flow
-stops at the first stage that reads ``func.sdc``, before placement:
+stops at the first stage that reads ``func.sdc``, before placement, where the constraint
+reader warns that neither ``u_macro_clock_or/B`` pin exists:
 
 .. code-block:: text
 
    make ci-place-b THREADS=4
-   read constraints/grade_133_b/func.sdc generated-by: unknown
-     [WARNING STA-0363] pin '*u_ingress_clk_mux.u_macro_clock_or/B' not found.
-     [WARNING STA-0363] pin '*u_egress_clk_mux.u_macro_clock_or/B' not found.
    Error: floorplan.tcl, 3 stage check failed: the constraints name objects that do not exist
    floorplan: FAILED, see build/g133b/floorplan/floorplan.log
    make: *** [ci.mk:63: ci-place-b] Error 2

@@ -84,9 +84,11 @@ patched RTL, and the bench-side checks that its make include lists. Last come th
 with a broken-chain case, the timed-simulation violation classes and the peak-load checks on their
 bad inputs.
 
-`SHIPPING_PARTS` in `ci.mk` lists the parts that ship by make prefix. For a part such as `b`, the
-steps are `ci-b` (bench), `ci-place-b`, `ci-equiv-b`, `ci-early-b` and `ci-floorplan-b`, and each
-can be run alone.
+`SHIPPING_PARTS` in `ci.mk` lists the parts that ship by make prefix, `c` (release 2.4) and
+`deepb` (release 3.1). For `c` the steps are `ci-c` (bench), `ci-place-c`, `ci-equiv-c`,
+`ci-early-c` and `ci-floorplan-c`, and each can be run alone. The bench steps of both parts also
+run the two arbitration cases on their sources without the crossbar node's mend and require both
+to fail (`make c-arbitration-before`, `deepb-arbitration-before`).
 
 | target | what it does |
 |---|---|
