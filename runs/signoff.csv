@@ -121,6 +121,26 @@ vergennes_deep,setup_slack_ns,0.342218
 vergennes_deep,synth_cells,39948
 vergennes_deep,timed_endpoints,87227
 vergennes_deep,wire_length_um,3.31491e+06
+vergennes_deep_b,bench_bist_busy_from_ns,69102
+vergennes_deep_b,bench_bist_busy_to_ns,252752
+vergennes_deep_b,bench_bist_run_cycles,22722
+vergennes_deep_b,bench_converge_busy_permille,939
+vergennes_deep_b,bench_crossing_cycles,68
+vergennes_deep_b,bench_header_cycles,5
+vergennes_deep_b,bench_line_rate_busy_permille,974
+vergennes_deep_b,cell_area_um2,1.00693e+06
+vergennes_deep_b,core_area_um2,5.02356e+06
+vergennes_deep_b,die_area_um2,8.80487e+06
+vergennes_deep_b,excepted_endpoints,53270
+vergennes_deep_b,exceptions,34
+vergennes_deep_b,hold_slack_ns,0.050756
+vergennes_deep_b,max_delays_ns,28.474
+vergennes_deep_b,period_ns,8.474
+vergennes_deep_b,power_mw,110.008
+vergennes_deep_b,setup_slack_ns,0.358412
+vergennes_deep_b,synth_cells,40423
+vergennes_deep_b,timed_endpoints,87504
+vergennes_deep_b,wire_length_um,3.29551e+06
 vergennes_eco1,bench_bist_busy_from_ns,60702
 vergennes_eco1,bench_bist_busy_to_ns,154152
 vergennes_eco1,bench_crossing_cycles,68
