@@ -45,7 +45,7 @@ lp-src-copy:
 lp-%: lp-src
 	$(MAKE) --no-print-directory $* $(LP_VARS)
 
-# Releases 1.0, 1.1, 2.0, 2.1, 3.0, 2.2 and 2.3 rebuilt from this checkout, with their
+# Releases 1.0, 1.1, 2.0, 2.1, 3.0, 2.2, 2.3, 2.4 and 3.1 rebuilt from this checkout, with their
 # final DEFs compared against the released ones. A wrong hash must fail the
 # comparison.
 RELEASE_DEFS := runs/release_defs.sha256
@@ -58,6 +58,8 @@ releases:
 	$(MAKE) --no-print-directory deep-eco
 	$(MAKE) --no-print-directory eco2
 	$(MAKE) --no-print-directory b-eco
+	$(MAKE) --no-print-directory c-eco
+	$(MAKE) --no-print-directory deepb-eco
 	sha256sum --check --strict $(RELEASE_DEFS)
 
 releases-bad:
