@@ -53,6 +53,16 @@ order, clocks, budgets and registers of release 2.1 at the 118 MHz core clock, i
 own. ``make deep-signoff`` writes its views into ``build/deep/handoff/``. It reads its own
 ``ID``, 0x56530002.
 
+Releases 2.4 and 3.1 replace releases 2.3 and 3.0. Each is the release before with the
+crossbar's arbitration mended (interface specification, "Simultaneous requests"), laid out again
+from synthesis in the same die and pad ring with the same pins, bond-pad table, clocks, budgets
+and registers. Release 2.4 reads ``REVISION`` as 0x00000204 and keeps release 2.3's spare-cell
+islands and revision ties. ``make c-signoff`` and ``make deepb-signoff`` write their views into
+``build/g133c/handoff/`` and ``build/deepb/handoff/``. Software sees the mend only in the order
+in which a node takes waiting packets. Every release before them takes the reader just served
+only after any other waiting reader, whatever the priorities, and moves one round-robin pointer
+at every grant (Releases, "Arbitration faults of releases 1.0 to 2.3 and 3.0").
+
 .. list-table::
    :header-rows: 1
 
@@ -121,6 +131,23 @@ own. ``make deep-signoff`` writes its views into ``build/deep/handoff/``. It rea
      - A BIST run takes about 22,700 core cycles (0.19 ms at 118 MHz). 9,703 registers in 16
        chains of 606 or 607, with 18 lockup latches, so capture patterns must be generated
        from the release 3.0 netlist.
+   * - 2.4
+     - Release 2.3 with the crossbar's arbitration mended, from a new layout.
+     - ``REVISION`` reads 0x00000204. A node leaves two idle cycles between its packets (one
+       before). The ``port_clk`` tree has 3.088 ns of insertion and 0.498 ns of skew over every
+       sink, timed on its extracted wires (release 2.3: 3.166 and 0.451 ns); take these figures
+       for the board's clock budget.
+     - The netlist, its scan chains and their order are new (8,527 registers in 16 chains of 532
+       or 533, with 19 lockup latches), so scan capture patterns must be generated from the
+       release 2.4 netlist. The spare cells are in no chain. The BIST run is unchanged.
+   * - 3.1
+     - Release 3.0 with the crossbar's arbitration mended, from a new layout.
+     - ``ID`` reads 0x56530002, as release 3.0. A node leaves two idle cycles between its
+       packets (one before). The ``port_clk`` tree has 3.264 ns of insertion and
+       0.445 ns of skew over every sink, timed on its extracted wires (release 3.0: 3.113
+       and 0.479 ns).
+     - The netlist, its scan chains and their order are new (9,731 registers in 16 chains of 608 or 609, with 17 lockup latches), so capture patterns
+       must be generated from the release 3.1 netlist. The BIST run is unchanged.
 
 Pads
 ----
@@ -343,8 +370,9 @@ the final layout at the slow corner's wire capacitance. Timed so, the insertion 
 every ``port_clk`` sink are 3.167 and 0.204 ns for releases 1.0 and 1.1 (release 1.1's ECO
 left the tree as it was; clock-1.1), 3.108 and 0.601 ns for release 2.0, 3.120 and 0.617 ns for
 release 2.1, 3.089 and 0.539 ns for release 2.2 (eco2-signoff-1), 3.113 and 0.479 ns for
-release 3.0, and 3.166 and 0.451 ns for release 2.3 (b-signoff-2), whose port-side SRAM pins
-sit among the read-back registers they feed. In releases 2.0 and 2.1 the earliest sinks are SRAM clock pins with their lead, so
+release 3.0, 3.166 and 0.451 ns for release 2.3 (b-signoff-2), whose port-side SRAM pins
+sit among the read-back registers they feed, 3.088 and 0.498 ns for release 2.4 (c-signoff-1)
+and 3.264 and 0.445 ns for release 3.1 (deepb-signoff-1). In releases 2.0 and 2.1 the earliest sinks are SRAM clock pins with their lead, so
 the skew over every sink is just over 0.6 ns, while the sign-off's skew check over the
 registers at the ports passed both releases; release 2.2 replaces them for that reason. A
 board that budgets the chip's clock tree should take the figures timed with the wires.
@@ -462,13 +490,19 @@ Software tells the releases apart by ``REVISION`` (interface specification, "Reg
    * - 2.3
      - 0x56530001
      - 0x00000203
+   * - 2.4
+     - 0x56530001
+     - 0x00000204
+   * - 3.1
+     - 0x56530002
+     - 0x00000000 (0xFFFFFFFF while ``CORE_IN_RESET`` is set), as an unlisted address
 
-A later metal-only release of 2.3 changes ``REVISION`` on Via1 and Metal2: each of its 16 bits
+A later metal-only release of 2.3 or 2.4 changes ``REVISION`` on Via1 and Metal2: each of its 16 bits
 comes from a tie-high and a tie-low cell placed side by side next to the cell that reads the bit,
 and the bit's net runs on Metal2 alone. The metal trial (``make b-metal-trial-checks``, on a copy
 of the routed database) moves bit 2 and reads 0x00000207 from the changed netlist.
 
-Release 2.3 carries 36 islands of spare cells on a 340 um grid over the core, each with one
+Releases 2.3 and 2.4 carry 36 islands of spare cells on a 340 um grid over the core, each with one
 NAND2, two NOR2, one INV, three MUX2, one BUF and one flop with reset (``sg13g2_dfrbpq_1``), and
 three tie-low cells that hold every spare input low. Instance names give the island by grid row
 and column from the south-west: ``spare_r2c3_mux2_1_0`` is the first MUX2 of the island in row
@@ -476,7 +510,7 @@ and column from the south-west: ``spare_r2c3_mux2_1_0`` is the first MUX2 of the
 b-spare-reach``). The spare gates and ties are dont_touch. The spare flops are clocked on
 ``core_clk`` leaf nets, with reset and data tied low, and are in no scan chain.
 
-An ECO on release 2.3 that uses a spare takes the cell's input off its tie net, connects it and
+An ECO on release 2.3 or 2.4 that uses a spare takes the cell's input off its tie net, connects it and
 its output with new metal and vias only, and routes the changed nets again on a copy of the
 routed database, as the metal trial does. A flop for another clock domain moves its clock pin
 to a leaf net of that clock with fewer than eight loads, and its reset to the reset tree of the

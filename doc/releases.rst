@@ -1,9 +1,10 @@
 Releases
 ========
 
-Vergennes-SW has six releases of one chip and a deep-buffer derivative. Releases 1.0 and 1.1
-run the core at 118 MHz, releases 2.0 to 2.3 at 133.3 MHz in the same outline, and release 3.0
-holds 14 packets in each ingress buffer in a larger die inside the same pad ring. Each section
+Vergennes-SW has seven releases of one chip and two of a deep-buffer derivative. Releases 1.0
+and 1.1 run the core at 118 MHz, releases 2.0 to 2.4 at 133.3 MHz in the same outline, and
+releases 3.0 and 3.1 hold 14 packets in each ingress buffer in a larger die inside the same pad
+ring. Each section
 below keeps a release's account, its targets and results and its status as they stood after its
 sign-off runs.
 
@@ -15,11 +16,21 @@ sign-off runs.
      - sign-off run
      - commit
      - verdict
+   * - 3.1 (derivative)
+     - release 3.0 with the crossbar's arbitration mended, laid out again; replaces 3.0
+     - deepb-signoff-1, the release run (``--release``, fresh clone), after the record run deepb-record-1 on the working build
+     - ``bb99dba``
+     - see the README
+   * - 2.4
+     - release 2.3 with the crossbar's arbitration mended, laid out again; pin-compatible with 2.2 and 2.3, and replaces 2.3
+     - c-signoff-1, the release run (``--release``, fresh clone), after the record run c-record-1 on the working build
+     - ``5b628b9``
+     - see the README
    * - 2.3
      - release 2.1's function laid out again, with a ``REVISION`` register, spare-cell islands and the port-side SRAM clocks on their own OR; pin-compatible with 2.2, which it replaces
      - b-signoff-3, the release run (``--release``, fresh clone), after the record run b-signoff-2 at ``3f771e0``
      - ``a723a00``
-     - see the README
+     - SIGNOFF PASS, 30 checks with the figure record; every own check passed; hand-off manifest clean
    * - 2.2
      - release 2.1 with a metal-only ECO on its routed layout for the port clock's skew over every sink; replaces 2.0 and 2.1
      - eco2-signoff-2, the release run (``--release``, fresh clone), after the record run eco2-signoff-1 at ``8f5d558``
@@ -27,9 +38,9 @@ sign-off runs.
      - SIGNOFF PASS, 31 checks with the figure record; every own check passed; hand-off manifest clean
    * - 3.0 (derivative)
      - release 2.1's function with 14 ingress slots in 1024x32 SRAMs, 16-entry queues, the free count held at 7, at 118 MHz in its own outline; RTL frozen at ``fc87b67``
-     - deep-signoff-1 from an empty build, its first whole run
-     - ``72fc005``
-     - SIGNOFF PASS; every own check passed
+     - deep-signoff-3, the release run (``--release``, fresh clone), after deep-signoff-1 and the record run deep-signoff-2
+     - ``71beb26``
+     - SIGNOFF PASS, 30 checks with the outline goal; every own check passed; hand-off manifest clean
    * - 2.1
      - release 2.0 with its power and area recovered: clock gates on eight register groups, fewer reset pins, the ingress reader's idle address held, laid out again
      - lp-signoff-2 from an empty build (lp-signoff-1, at ``ca7de1a``, failed DRC on fill density)
@@ -50,6 +61,40 @@ sign-off runs.
      - signoff-4, and signoff-5 with the new bench
      - ``c91c307``, ``add4d9c``
      - SIGNOFF PASS, every own check passed
+
+Releases 2.4 and 3.1, the crossbar's arbitration mended
+-------------------------------------------------------
+
+Releases 2.4 and 3.1 are releases 2.3 and 3.0 with the crossbar node's arbitration mended and
+laid out again from synthesis with the settings of the release before. They replace releases 2.3
+and 3.0. The README gives their targets and results, ``runs/arbitration.rst`` the cause, the
+fix, the tests and the layouts, and the specification's section "Releases 2.4 and 3.1" what
+changed. Each was signed off by a release run in a fresh clone after a record run on the working
+build (``--record`` over the checks that give the main figures, without DRC, LVS, the netlist
+simulations, coverage and mutants, which ran apart on the same sources).
+
+Their known weaknesses:
+
+- Release 2.4's ``port_clk`` skew over every sink is 0.498 ns against its own target of 0.5 ns
+  and the specification's 0.6 ns (release 2.3: 0.451 ns). The earliest sink is a synchronizer of
+  port 1's descriptor FIFO at 2.589 ns, the latest a read-back register of port 3's ingress
+  buffer at 3.088 ns. A later metal-only change has 0.102 ns under the specification's limit.
+- Release 2.4's release run ran DRC without the kit's extra rules, which ``--release`` leaves out
+  above 10,000 cells. A DRC-only run with them on the working build (c-drc-1) had not ended when this was written,
+  and none ran on release 3.1.
+- Release 3.1's supply current at the peak load reads 0.727 of half the LEF limit on a Metal1
+  rail against its own target of 0.75 (release 3.0: 0.705). Its skew keeps 0.055 ns of its own
+  target, and the ingress A reads 0.056 ns of theirs.
+- Release 3.1 needed two layout settings of its own (``CLOCK_SWITCHES_TO_LATEST`` and
+  ``ECO_SLEW_MARGIN``). In no release do the flow's earlier repairs see the nets of
+  ``test_mode`` and ``scan_en``, which every mode holds by case analysis. They were within their
+  slew limit in every layout before deepb-3, and in release 2.4, which runs without the setting.
+- The bench checks the arbitration in two scenarios, at the end of its ``flow`` run. Other
+  mixes of priorities and ports, and the round robin after ``CORE_RESET`` and ``PORT_RESET``,
+  are not checked by their own case.
+- A node now leaves two idle cycles between its packets, where one was left before. At one word
+  a core cycle a node still moves a packet of three words in five cycles, far faster than a link
+  can send it.
 
 Arbitration faults of releases 1.0 to 2.3 and 3.0
 -------------------------------------------------
@@ -101,6 +146,128 @@ is the design review's rows P1 to P15. Its known weaknesses:
 - The record run b-signoff-2 ran its own checks from ``3f771e0``, before the power report's
   classes and the timed shift class were added, and failed in those two places. The release run
   is the first whole run with them.
+
+Targets and results of release 2.3, as its release left them. Figures are from b-signoff-3, the release run (``make b-signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone at ``a723a00`` with an empty build and ``HOME``), unless a row names another run. Power, drop and current density rest on the upper bound of 9.35 mW for each SRAM in BIST and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 2.3
+     - run
+     - commit
+   * - ``core_clk`` period, setup / hold in ``func``
+     - 7.5 ns (133.3 MHz grade); slack at least 0 with 0.25 / 0.05 ns uncertainty and 5% OCV
+     - 0.360 / 0.055 ns
+     - b-signoff-3 (slack)
+     - ``a723a00``
+   * - setup / hold in ``bist`` at core speed
+     - slack at least 0
+     - 0.360 / 0.055 ns
+     - b-signoff-3 (slack)
+     - ``a723a00``
+   * - setup / hold in ``shift``, 25 MHz on the port-clock pad
+     - slack at least 0
+     - 14.033 / 0.051 ns
+     - b-signoff-3 (slack)
+     - ``a723a00``
+   * - ``port_clk`` 50 MHz and ``spi_sclk`` 20 MHz
+     - 0.6 / 1.5 ns setup uncertainty, 0.05 ns hold
+     - timed in every mode and corner
+     - b-signoff-3 (sdc, slack)
+     - ``a723a00``
+   * - link pins
+     - input 2 to 10 ns, output 8 ns into 10 pF
+     - met
+     - b-signoff-3 (sdc, slack, constrained)
+     - ``a723a00``
+   * - SPI pins
+     - input 20 ns, output 25 ns
+     - met
+     - b-signoff-3 (sdc, slack)
+     - ``a723a00``
+   * - ``port_clk`` insertion, on the extracted wires
+     - at most 3.5 ns
+     - 3.166 ns
+     - b-signoff-3 (``make b-clock-report``)
+     - ``a723a00``
+   * - ``port_clk`` skew over every sink, on the extracted wires
+     - at most 0.6 ns; own target 0.5 ns
+     - 0.451 ns
+     - b-signoff-3 (``make b-clock-report``)
+     - ``a723a00``
+   * - ``port_clk`` skew at the port registers
+     - at most 0.6 ns
+     - 0.239 ns
+     - b-signoff-3 (clocks)
+     - ``a723a00``
+   * - SRAM reads at 7.5 ns, slow corner
+     - own target at least 0.2 ns
+     - 0.360 ns
+     - b-signoff-3 (``make b-sram-budget``)
+     - ``a723a00``
+   * - utilization at placement
+     - 52% of a square core
+     - 48.9% of a 2,041.2 um core (floorplan check)
+     - b-signoff-3 (``make b-check-floorplan``)
+     - ``a723a00``
+   * - outline
+     - die at most 7,660,000 um2 (goal)
+     - 7,656,068 um2, 2,766.96 um a side, the pad ring and bond pads of release 2.2
+     - b-signoff-3 (goals, ``make b-pad-map``)
+     - ``a723a00``
+   * - static drop at 1.25 x the BIST run's power
+     - at most 2% per rail (1.6% at the BIST run's power)
+     - VDD 1.174%, VSS 0.991% at 1.25 x; 0.939% and 0.793% at the BIST run's 117.52 mW
+     - b-signoff-3 (ir, ``make b-peak-load``)
+     - ``a723a00``
+   * - supply current at 1.25 x the BIST run's power
+     - half the LEF limit; own target 0.75 of it
+     - worst ratio 0.649
+     - b-signoff-3 (``make b-current-density``)
+     - ``a723a00``
+   * - power in the BIST run / cell area
+     - at most 122 mW / 893,000 um2 (goals)
+     - 117.52 mW / 882,969 um2
+     - b-signoff-3 (goals)
+     - ``a723a00``
+   * - routing layers
+     - signals on Metal1 to Metal5
+     - 0 um of signal wire on TopMetal1 and TopMetal2
+     - b-signoff-3 (goals)
+     - ``a723a00``
+   * - clock trunks
+     - double width from each pad to the last level above the leaves
+     - 555 trunk nets at double width and spacing
+     - b-signoff-3 (clock tree step)
+     - ``a723a00``
+   * - throughput
+     - at most 72 core cycles for a 256-byte payload, header within 6
+     - 68 and 5 cycles
+     - b-signoff-3 (bench)
+     - ``a723a00``
+   * - cells
+     - about 32,000 (an estimate), at most 64,000
+     - 33,052 logic cells, 34,740 after synthesis with buffers
+     - b-signoff-3 (size)
+     - ``a723a00``
+   * - spare cells
+     - own target: every register within 420 um of each type
+     - 432 (324 spares and 108 ties) cells in 36 islands, worst reach 357.6 um
+     - b-signoff-3 (``make b-spare-reach``, ``b-spare-supply``)
+     - ``a723a00``
+   * - ``REVISION`` by metal alone
+     - own target: a flip on at most two masks
+     - 0x00000203; the trial's flip of bit 2 changed Via1 and Metal2 and read 0x00000207
+     - metal-trial-2 (``make b-metal-trial-checks``)
+     - ``984e1c3``
+   * - DRC with density, LVS
+     - clean
+     - passed, 591 rules; the kit's extra rules (863 in all) ran in the record run b-signoff-2 and passed, and ``--release`` leaves them out above 10,000 cells; LVS 24 of 24
+     - b-signoff-3, b-signoff-2 (drc, lvs)
+     - ``a723a00``, ``3f771e0``
+
 
 Release 2.2, the port clock's metal-only ECO
 ---------------------------------------------

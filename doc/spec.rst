@@ -1563,6 +1563,32 @@ estimate below is checked against the measured area:
 The measured area is 930 um2 below the estimate, so re-synthesis saved more than the delay
 chains and the hold buffers added.
 
+Releases 2.4 and 3.1
+--------------------
+
+Releases 2.4 and 3.1 are releases 2.3 and 3.0 with the crossbar node's arbitration mended, as
+"Core side" describes it, and nothing else of the function changed. One patch to ``xbar_node``,
+the same in ``c/series`` and ``deep_b/series``, adds the skipped arbitration after a packet's
+last word and a round-robin pointer for each priority. The ingress reader is unchanged. Release
+2.4 reads ``REVISION`` as 0x00000204. Each node gains seven flops (six for the three extra
+pointers and one for the skipped cycle) and their logic.
+
+Both are laid out again from synthesis with the floorplan, pad ring, settings and own targets of
+the release before, release 2.4 with release 2.3's spare-cell islands and revision ties. Release
+3.1 changes two layout settings, both off for the earlier releases:
+
+- A clock-switch group whose rounded-up end lies more than half a delay step below the latest
+  such end takes one step more (``CLOCK_SWITCHES_TO_LATEST``). Rounded up alone, port 2's ingress
+  group ended a step below the others, and its ``A_CLK`` pin, which leads the group's
+  registers, took the skew over every sink to 0.510 ns.
+- The routed ECO mends slew, capacitance and fanout with a 10% margin, with ``test_mode`` and
+  ``scan_en`` freed from case analysis for that repair (``ECO_SLEW_MARGIN``), because no earlier
+  repair sees their nets while the sign-off judges their slew.
+
+The bench checks the mend with both cases of the interface specification's simultaneous
+requests, at the end of its ``flow`` run. On the node of releases 2.3 and 3.0 both fail (``make
+c-arbitration-before``, ``deepb-arbitration-before``). The account is in ``runs/arbitration.rst``.
+
 Known limitations
 -----------------
 

@@ -121,3 +121,15 @@ releases-9,,make releases in the clone of b-signoff-3 at a723a00 (seven final DE
 ci-parts-bad-1,b,make ci-place-b with u_macro_clock_or renamed in b/clock_mux_glitchfree.patch (failed at the floorplan's constraint check: 2 pins not found),func,,,,,,,,,ci_parts.rst
 ci-parts-bad-2,b,make ci-early-b with line 4 of constraints/grade_133_b/shift.sdc renamed (placement passed; early sign-off failed in sdc and exceptions),shift,,,,,,,,,ci_parts.rst
 ci-parts-1,,make ci THREADS=4 on 5634cae with the parts' layout steps on top (22 of 22 steps in 3446 s),,,,,,,,,,ci_parts.rst
+c-1,c,make c-gds THREADS=8 in the working build (release 2.3's settings on release 2.4's netlist; port_clk skew 0.498 of the own 0.5 ns; reads 0.317 ns),all,0.318,0.000,0.050,,,884135,33126,50.2,arbitration.rst
+c-record-1,c,signoff run --record --only design..electrical on c-1 in the working build (15 checks passed; 17 figures written; coverage and mutants apart: 27 of 30 and 20 of 20),all,0.318,0.000,0.050,,,884135,33126,50.2,arbitration.rst
+deepb-1,deepb,make deepb-gds THREADS=8 in the working build (release 3.0's settings; port_clk skew 0.510 ns over the own 0.50 from port 2's ingress A_CLK at 2.730 ns),all,0.355,0.000,0.049,,,,38632,,arbitration.rst
+deepb-2,deepb,deepb-1 from the clock step with the ingress A lead at 0.24 ns (skew 0.431 ns; port 2's A read 0.294 ns under the own 0.3 ns),all,,,,,,,38632,,arbitration.rst
+deepb-3,deepb,deepb-1 from the clock step with CLOCK_SWITCHES_TO_LATEST (skew 0.444 ns; reads 0.356 ns; sign-off slew failed at 6 test-enable pins: 2.557 of 2.507 ns),all,0.358,0.000,0.051,,,,38632,,arbitration.rst
+deepb-4,deepb,deepb-3 from the routed ECO with repair_design at a 10% margin (the same 6 pins over),all,0.358,0.000,,,,,38632,,arbitration.rst
+deepb-5,deepb,deepb-4 with test_mode and scan_en freed from case analysis for that repair (electrical 28 of 28; skew 0.445 ns; reads 0.356 ns),all,0.358,0.000,0.051,,,1006928,38632,53.1,arbitration.rst
+deepb-record-1,deepb,signoff run --record --only design..electrical on deepb-5 in the working build (15 checks passed; 20 figures written; coverage and mutants apart: 27 of 30 and 20 of 20),all,0.358,0.000,0.051,,,1006928,38632,53.1,arbitration.rst
+c-signoff-1,c,make c-signoff THREADS=8 SIGNOFF_FLAGS=--release from a fresh clone at 5b628b9 (SIGNOFF PASS 30 checks with record 19/19; every own check passed; manifest clean; final DEF 28359018e43f...; 2904 s),all,0.318,0.000,0.050,,0,884135,33126,50.2,arbitration.rst
+deepb-signoff-1,deepb,make deepb-signoff THREADS=8 SIGNOFF_FLAGS=--release from a fresh clone at bb99dba (SIGNOFF PASS 30 checks with record; every own check passed; manifest clean; final DEF 37a6d37a9656...; 3189 s),all,0.358,0.000,0.051,,0,1006928,38632,53.1,arbitration.rst
+ci-clean-17,,.ci/run from a fresh clone at 74ff3c2 with THREADS=4 beside the release runs (22 of 22 steps in 3493 s),,,,,,,,,,arbitration.rst
+releases-10,,make releases in a fresh clone at cb16f9f (nine final DEFs OK; releases 2.4 and 3.1 among them; 1433 s),all,,,,,,,,,arbitration.rst
