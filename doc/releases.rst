@@ -80,8 +80,8 @@ Their known weaknesses:
   port 1's descriptor FIFO at 2.589 ns, the latest a read-back register of port 3's ingress
   buffer at 3.088 ns. A later metal-only change has 0.102 ns under the specification's limit.
 - Release 2.4's release run ran DRC without the kit's extra rules, which ``--release`` leaves out
-  above 10,000 cells. A DRC-only run with them on the working build (c-drc-1) had not ended when this was written,
-  and none ran on release 3.1.
+  above 10,000 cells. A DRC-only run with them (c-drc-1, on the working build's
+  GDS of the same final DEF, 6,348 s) passed all 863 rules. None ran on release 3.1.
 - Release 3.1's supply current at the peak load reads 0.727 of half the LEF limit on a Metal1
   rail against its own target of 0.75 (release 3.0: 0.705). Its skew keeps 0.055 ns of its own
   target, and the ingress A reads 0.056 ns of theirs.

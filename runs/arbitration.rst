@@ -161,7 +161,8 @@ CI and the releases
 
 ci-clean-17 (``.ci/run`` from a fresh clone at ``74ff3c2`` with an empty ``HOME``,
 ``THREADS=4``, beside the release runs) passed 22 of 22 steps in 3,493 s, with the bench,
-layout, equivalence, early and floorplan steps of releases 2.4 and 3.1.
+layout, equivalence, early and floorplan steps of releases 2.4 and 3.1. ci-clean-18, the same
+at ``b41041b`` with ``THREADS=8``, passed 22 of 22 in 1,975 s.
 
 releases-10 (``make releases`` in a fresh clone at ``cb16f9f``, 1,433 s) rebuilt all nine final
 DEFs byte-identical to ``runs/release_defs.sha256``, so the layout scripts that now hold the
@@ -170,8 +171,9 @@ two settings of release 3.1 still build every earlier release as it was released
 Not run
 -------
 
-- The kit's extra DRC rules on either new release in a whole run. A DRC-only run with them on
-  release 2.4's working build (c-drc-1) had not ended when this record was written.
+- The kit's extra DRC rules in a whole run of either new release, and on release 3.1 at all. On
+  release 2.4, c-drc-1 (``signoff run --only drc`` without ``--release`` on the working build's
+  GDS of the same final DEF, 6,348 s) ran all 863 rules and passed.
 - A timed simulation of the two arbitration cases. Untimed, they ran on the synthesized and the
   final netlists of both parts inside the ``flow`` run, from three random starts and from all
   ones (the sign-off's gatesim check, 24 of 24 in each release run).

@@ -133,3 +133,5 @@ c-signoff-1,c,make c-signoff THREADS=8 SIGNOFF_FLAGS=--release from a fresh clon
 deepb-signoff-1,deepb,make deepb-signoff THREADS=8 SIGNOFF_FLAGS=--release from a fresh clone at bb99dba (SIGNOFF PASS 30 checks with record; every own check passed; manifest clean; final DEF 37a6d37a9656...; 3189 s),all,0.358,0.000,0.051,,0,1006928,38632,53.1,arbitration.rst
 ci-clean-17,,.ci/run from a fresh clone at 74ff3c2 with THREADS=4 beside the release runs (22 of 22 steps in 3493 s),,,,,,,,,,arbitration.rst
 releases-10,,make releases in a fresh clone at cb16f9f (nine final DEFs OK; releases 2.4 and 3.1 among them; 1433 s),all,,,,,,,,,arbitration.rst
+c-drc-1,c,signoff run --only drc on the working build's GDS of c-1 without --release (863 rules with the kit's extra ones; passed; 6348 s),all,,,,,0,,,,arbitration.rst
+ci-clean-18,,.ci/run from a fresh clone at b41041b with THREADS=8 beside a DRC-only run (22 of 22 steps in 1975 s),,,,,,,,,,arbitration.rst

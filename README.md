@@ -49,7 +49,7 @@ estimates.
 | cells | about 32,000 (an estimate), at most 64,000 | 33,126 logic cells, 34,803 after synthesis with buffers | c-signoff-1 (size) | `5b628b9` |
 | spare cells | own target: every register within 420 um of each type | 432 (324 spares and 108 ties) cells in 36 islands, worst reach 361.5 um | c-signoff-1 (`make c-spare-reach`, `c-spare-supply`) | `5b628b9` |
 | `REVISION` | own target: each bit on Via1 and Metal2 alone | 0x00000204; 16 bits on Metal2 and Via1 alone | c-signoff-1 (bench, `make c-revision-layers`) | `5b628b9` |
-| DRC with density, LVS | clean | passed, 591 rules (`--release` leaves out the kit's extra rules above 10,000 cells); LVS 24 of 24 | c-signoff-1 (drc, lvs) | `5b628b9` |
+| DRC with density, LVS | clean | passed, 591 rules (`--release` leaves out the kit's extra rules above 10,000 cells), and all 863 in the DRC-only run c-drc-1 on the working build's GDS; LVS 24 of 24 | c-signoff-1, c-drc-1 (drc, lvs) | `5b628b9` |
 
 ## Targets and results, release 3.1
 
@@ -176,24 +176,24 @@ Closed:
 - `make releases` rebuilt the final DEFs of all nine releases byte-identical to
   `runs/release_defs.sha256` in a fresh clone at `cb16f9f` (releases-10, 1,433 s), the older
   releases' with the layout scripts that now hold the two settings of release 3.1.
-- CI passed 22 of 22 steps in a fresh clone at `74ff3c2` with `THREADS=4` in 3,493 s
-  (ci-clean-17), beside the release runs. The commits after it change records, documents, the
-  tools' table, the pending list and the list of released DEFs.
+- CI passed 22 of 22 steps in fresh clones with an empty `HOME`: at `b41041b` with `THREADS=8` in
+  1,975 s (ci-clean-18), and at `74ff3c2` with `THREADS=4` in 3,493 s beside the release runs
+  (ci-clean-17). The commits after `b41041b` change only records and documents.
 
 Open:
 
 - Release 2.4's port clock keeps 0.002 ns of its own skew target and 0.102 ns of the
   specification's cap (release 2.3: 0.049 and 0.149 ns).
 - Neither release run ran the kit's extra DRC rules, which `--release` leaves out above 10,000
-  cells (release 2.3's record run ran them). A DRC-only run with them on release 2.4's working
-  build (c-drc-1) had not ended when these figures were written.
+  cells. On release 2.4 a DRC-only run with them (c-drc-1, on the working build's GDS of the
+  same final DEF) passed all 863 rules; on release 3.1 they have not run.
 - The timed scan shift simulation takes the SRAMs' checks as those of macros held disabled,
   since the SDF drops their conditions; static timing covers those inputs in `shift`.
 - The spare counts come from reading the patches, and every spare flop is on `core_clk`.
 - Mutants 9, 18 and 24 of release 2.4 and mutant 9 of release 3.1 survive every check, as in
   releases 2.3 and 3.0. The specification argues each.
-- CI takes about 58 minutes beside other runs, against the 20 that it aims at; the benches with
-  their mutants are most of it.
+- CI takes 33 minutes at `THREADS=8` and 58 beside other runs at `THREADS=4`, against the 20 that
+  it aims at. The benches with their mutants are most of it.
 - The metal trial (`make b-metal-trial-checks`) belongs to release 2.3, runs outside the build
   and CI, and last ran at `984e1c3` (metal-trial-2).
 - The other known weaknesses, none of them a failing check, are listed in `runs/arbitration.rst`
